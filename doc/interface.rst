@@ -1,0 +1,512 @@
+===========================================
+Araguaia-RAST slice interface specification
+===========================================
+
+The slice takes column runs from the acquisition block on the run stream,
+adds each run's energy into a 32-column by 256-row map of 16-bit cells, and
+on request streams the map to the compositor 16 cells a beat while writing
+every cell back with some decay. Software sets the slice index, enables
+deposits and chooses the decay through an AHB-Lite register port, and reads
+counters of dropped runs, saturations and frames.
+
+The run stream, the map stream and ``frame_req`` are synchronous to
+``clk_rast`` (12.0 ns). The register port and ``irq`` are synchronous to
+``hclk`` (20.0 ns). The two clocks are asynchronous. A transfer on a
+valid/ready pair happens at each rising edge at which both are high.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - clk_rast
+     - in
+     - 1
+     -
+     - map clock, 83.3 MHz
+   * - rst_rast_n
+     - in
+     - 1
+     - async
+     - clk_rast domain reset, active low, synchronized inside
+   * - run_valid
+     - in
+     - 1
+     - clk_rast
+     - a run is offered
+   * - run_ready
+     - out
+     - 1
+     - clk_rast
+     - the slice can take a run
+   * - run_data
+     - in
+     - 48
+     - clk_rast
+     - [47:40] column, [39:28] start, [27:16] end, [15:0] energy
+   * - hclk
+     - in
+     - 1
+     -
+     - AHB clock, 50 MHz
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - AHB reset, active low, released synchronously to hclk
+   * - hsel, hready
+     - in
+     - 1 each
+     - hclk
+     - AHB-Lite slave select and bus ready
+   * - haddr
+     - in
+     - 12
+     - hclk
+     - byte address, [11:2] selects the word
+   * - htrans, hwrite, hsize
+     - in
+     - 2, 1, 3
+     - hclk
+     - AHB-Lite transfer type, direction and size
+   * - hwdata
+     - in
+     - 32
+     - hclk
+     - write data
+   * - hreadyout, hresp
+     - out
+     - 1 each
+     - hclk
+     - always 1 (zero wait states) and 0 (OKAY)
+   * - hrdata
+     - out
+     - 32
+     - hclk
+     - read data
+   * - map_valid, map_last
+     - out
+     - 1 each
+     - clk_rast
+     - a beat is offered, the beat is number 511
+   * - map_ready
+     - in
+     - 1
+     - clk_rast
+     - the compositor takes the beat
+   * - map_data
+     - out
+     - 256
+     - clk_rast
+     - 16 cells in bit-plane order
+   * - frame_req
+     - in
+     - 1
+     - clk_rast
+     - frame request, a level held until beat 0 is taken
+   * - irq
+     - out
+     - 1
+     - hclk
+     - level interrupt, active high
+   * - scan_en, test_mode
+     - in
+     - 1 each
+     -
+     - scan shift enable, reset synchronizer and clock gate bypass
+   * - scan_in, scan_out
+     - in, out
+     - 10 each
+     -
+     - one scan chain per bit (SCAN_CHAINS)
+
+In functional use ``scan_en`` and ``test_mode`` must be 0. ``scan_out`` is
+0 in the RTL and ``scan_in`` is unused until scan is inserted.
+
+
+Run stream
+==========
+
+Run format
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Field
+     - Bits
+     - Meaning
+   * - column ``c8``
+     - [47:40]
+     - [47:45] slice index, [44:40] column ``c`` within the slice
+   * - start ``s``
+     - [39:28]
+     - first position covered, in sixteenths of a row (8.4 fixed point)
+   * - end ``e``
+     - [27:16]
+     - last position covered, inclusive
+   * - energy ``E``
+     - [15:0]
+     - unsigned
+
+Position ``q`` lies in row ``q >> 4``, so a run covers positions ``s`` to
+``e`` and has height ``h = e - s + 1`` (1 to 4096 sixteenths). For example
+``s = 0x105`` and ``e = 0x12A`` cover 11/16 of row 16, all of row 17 and
+11/16 of row 18.
+
+Drops
+-----
+
+A run is accepted and dropped, and the dropped-run counter counts it, when
+any of these holds at the cycle the decoder takes it from the input FIFO:
+
+* ``e < s``,
+* ``c8[7:5]`` differs from CTRL.SLICE,
+* CTRL.DEP_EN is 0.
+
+The CTRL values used are those of the ``clk_rast`` copy at that cycle (see
+`Control word`_). A dropped run changes no cell.
+
+Flow control
+------------
+
+``run_ready`` is high when the input FIFO (16 runs) is not full and the
+slice is ready, which means the clear after ``rst_rast_n`` is done and a
+control word has landed since the last reset of either domain. The slice
+places no other rule on ``run_valid`` and ``run_data``. The decoder takes a
+run that touches groups ``gf = s >> 8`` to ``gl = e >> 8`` in
+``gl - gf + 1`` cycles and a dropped run in one, so with the FIFO never empty
+the slice sustains one group a cycle.
+
+Deposit arithmetic
+------------------
+
+Every accepted run that is not dropped adds a deposit to each row it
+touches, computed exactly as below. All values are unsigned, and ``>>`` is a
+logical shift.
+
+.. code-block:: text
+
+   h   = e - s + 1                                 13 bits, 1..4096
+   k   = index of the leading one of h             0..12
+   m   = h << (12 - k)                             13 bits, 4096..8191
+   i   = m[11:4]
+   S   = (2^24 + (4104 + 16 i)) / (2 (4104 + 16 i))   integer division, 11 bits
+   p   = m * S                                     24 bits
+   t   = 2^24 - p                                  24 bits
+   t16 = t >> 8                                    16 bits
+   x   = S * t16                                   27 bits
+   r   = x >> 9                                    18 bits
+   w   = (E * r) >> k                              34 bits
+
+   for each row = 16 g + lane, g in gf..gl, lane in 0..15:
+     lo  = max(s, 16 row)
+     hi  = min(e, 16 row + 15)
+     cov = hi >= lo ? hi - lo + 1 : 0              0..16
+     d   = (w * cov + 2^16) >> 17
+     d17 = min(d, 65536)
+
+   cell update at (row, c):
+     sum = cell + d17
+     new = sum > 65535 ? 65535 : sum               saturated when sum > 65535
+
+``S`` is ``2^23 / (4096 + 16 i + 8)`` rounded half up. For the example run
+above with ``E = 1000`` (``h = 38``, ``k = 5``, ``m = 4864``, ``S = 1722``,
+``r = 110376``, ``w = 3449250``), rows 16, 17 and 18 of column ``c`` receive
+289, 421 and 289.
+
+Deposits are applied in the order the runs were accepted and, within a run,
+in group order. Because every deposit is non-negative, each cell ends at
+``min(65535, cell + sum of its deposits)`` whatever the order. The
+saturation count does depend on the order (see `Counters`_).
+
+
+Map stream
+==========
+
+Frames
+------
+
+The compositor asks for a frame by raising ``frame_req`` and holding it high
+until it has taken beat 0 (``map_valid`` and ``map_ready`` both high). The
+frame starts at the first rising edge of ``clk_rast`` at which ``frame_req``
+is high, the clear after reset is done and no frame is active. A frame is
+active from its start until beat 511 has been taken and the last decayed
+word has been written back. A new frame needs ``frame_req`` high again after
+that. The first beat comes about 20 cycles after the frame starts with the
+input idle, but this delay depends on the deposits in flight and is not part
+of the interface.
+
+The frame shows every cell as it was before the frame's decay. After the
+frame every cell is written back decayed by the shift ``sd`` that the slice
+latched at the frame's start:
+
+.. code-block:: text
+
+   sd == 0            new = cell
+   sd != 0, cell == 0 new = 0
+   otherwise          new = cell - max(1, cell >> sd)
+
+For example at ``sd = 4`` a cell of 1000 becomes 938, and a cell of 15
+becomes 14.
+
+Beats
+-----
+
+A frame has 512 beats. Beat ``n`` carries rows ``16 g`` to ``16 g + 15`` of
+column ``c``, with ``g = n >> 5`` and ``c = n & 31``, so the beats run through
+all 32 columns of rows 0 to 15 first. Cell ``i`` of a beat (0 to 15) is row
+``16 g + i``. ``map_last`` is high on beat 511 only.
+
+The 256 data bits are in bit-plane order, with bit ``p`` of cell ``i`` at
+``map_data[16 p + i]``. ``map_data[15:0]`` thus holds bit 0 of cells 0 to 15
+and ``map_data[255:240]`` holds bit 15 of cells 0 to 15. For example, if cell
+3 of a beat is 0x8001, then ``map_data[3]`` and ``map_data[243]`` are 1.
+
+Handshake
+---------
+
+Once ``map_valid`` is high it stays high, with ``map_data`` and ``map_last``
+unchanged, until the beat is taken. ``map_ready`` may be low at any beat for
+any number of cycles without loss. With ``map_ready`` held high,
+``map_valid`` stays high from beat 0 to beat 511, and the frame takes exactly
+512 cycles from the first beat to the last.
+
+
+Register port
+=============
+
+The slave is AHB-Lite with zero wait states. ``hreadyout`` is always 1 and
+``hresp`` always OKAY. An address phase is taken at a rising edge of ``hclk``
+with ``hsel``, ``hready`` and ``htrans[1]`` high, and the write data or read
+data follows in the next cycle. ``haddr[11:2]`` selects the word and
+``haddr[1:0]`` are ignored. Accesses are words, and a write with ``hsize``
+other than 3'b010 is ignored. Addresses not in the map read 0 and ignore
+writes, and so do the unused bits of every register. A read in the transfer
+right after a write to the same register returns the value written.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 16 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x0000_0001
+     - [0] DEP_EN, [6:4] SLICE, [11:8] DECAY
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [0] READY, [1] FRAME_ACTIVE, [2] MIRROR_VALID
+   * - 0x008
+     - IRQ_STATUS
+     - RW1C
+     - 0x0000_0000
+     - [0] FRAME_DONE, [1] DROP, [2] SAT
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - 0x0000_0000
+     - [0] FRAME_DONE, [1] DROP, [2] SAT
+   * - 0x010
+     - DROP_COUNT
+     - RO
+     - 0x0000_0000
+     - [31:0] runs dropped
+   * - 0x014
+     - SAT_COUNT
+     - RO
+     - 0x0000_0000
+     - [31:0] deposit groups that saturated a cell
+   * - 0x018
+     - FRAME
+     - RO
+     - 0x0000_0000
+     - [15:0] frames completed since ``rst_rast_n``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Field
+     - Meaning
+   * - CTRL.DEP_EN
+     - 1 lets runs deposit, 0 drops every run
+   * - CTRL.SLICE
+     - runs whose ``c8[7:5]`` differs are dropped
+   * - CTRL.DECAY
+     - decay shift, latched at the start of each frame
+   * - STATUS.READY
+     - the clear is done and a control word has landed (``run_ready`` less the FIFO full term)
+   * - STATUS.FRAME_ACTIVE
+     - a frame is active
+   * - STATUS.MIRROR_VALID
+     - the mirrors hold a value sent since the last reset of either domain
+   * - IRQ_STATUS bits
+     - set when the counter mirror brings a changed FRAME, DROP_COUNT or SAT_COUNT, cleared by writing 1
+   * - IRQ_ENABLE bits
+     - enable the matching IRQ_STATUS bit onto ``irq``
+
+Control word
+------------
+
+CTRL is held in the ``hclk`` domain and copied to the ``clk_rast`` side by a
+loop that sends the whole word again after every acknowledge. A round of the
+loop takes at most 128 ns (four cycles of each clock) and about 96 ns on
+average. A value written to CTRL reaches the ``clk_rast`` side within two
+rounds, 256 ns after the write's data phase.
+
+Counters
+--------
+
+The counters live in the ``clk_rast`` domain. STATUS bits 0 and 1,
+DROP_COUNT, SAT_COUNT and FRAME read mirrors of them that a second loop
+refreshes, so a read never waits on ``clk_rast``, and a mirror lags its
+counter by at most two rounds (256 ns). All 82 mirrored bits are updated at
+the same ``hclk`` edge, so one read returns one round's value, while two
+reads may see two rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Counter
+     - Bits
+     - Counts
+   * - drop_count
+     - 32
+     - every run accepted and dropped
+   * - sat_count
+     - 32
+     - every deposit group in which at least one of its 16 cells saturated (``sum > 65535``)
+   * - frame_count
+     - 16
+     - every ``map_last`` handshake
+
+All three wrap. A cell at 65535 saturates again with every nonzero deposit,
+and a zero deposit never saturates. For example a cell at 65530 that receives
+10, then 0, then 3 saturates in the first and third of those groups, which
+adds two to the count, while the order 0, 3, 10 adds one.
+
+Interrupt
+---------
+
+An IRQ_STATUS bit is set when a round of the counter loop brings a value of
+its counter that differs from the mirror, except in the first round after a
+clear of the ``hclk`` half of that loop (after either reset). Several changes
+within one round set the bit once. A write of 1 clears a bit, but a set in
+the same cycle wins. ``irq`` is the registered OR of IRQ_STATUS AND
+IRQ_ENABLE, so it follows a change of either by one ``hclk`` cycle.
+
+
+Resets
+======
+
+Both resets are active low and must be held low for at least four cycles of
+the slower of the two clocks, 80 ns with ``hclk`` at 50 MHz (200 ns in scan
+shift). Each is synchronized inside the slice into both clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - Reset
+     - Clears
+     - Survives
+     - First access after it
+   * - ``rst_rast_n`` alone
+     - input FIFO, decoder, pipelines, counters, frame state, the ``clk_rast`` copy of CTRL, both loops, then the map (512 cycles writing zero), mirrors to 0
+     - CTRL, IRQ_STATUS, IRQ_ENABLE, ``irq``
+     - ``run_ready`` rises when the clear is done and a control word has landed, about 520 ``clk_rast`` cycles after the release, and a run offered then is taken. A frame request is served once the clear is done.
+   * - ``hresetn`` alone
+     - CTRL, IRQ_STATUS, IRQ_ENABLE, ``irq``, mirrors to 0, the ``clk_rast`` copy of CTRL back to its default, both loops
+     - the map, the counters, runs in the input FIFO, a frame in progress
+     - an AHB transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises is served
+   * - both
+     - everything above, and the registers and map start from their defaults
+     - nothing
+     - both of the above, in either order of release
+
+What happens around a reset:
+
+* During the synchronizer delay after ``rst_rast_n`` falls (two
+  ``clk_rast`` cycles, three when the fall is close to an edge),
+  ``run_ready`` may still be high. A run accepted then is discarded by the
+  reset, and so is every other run not yet deposited.
+* In mid-frame, ``rst_rast_n`` ends the frame without ``map_last``.
+  ``map_valid`` falls within the same synchronizer delay, and beats taken
+  before then belong to the aborted frame. The compositor must discard the
+  partial frame and raise ``frame_req`` again. The request is served once the
+  clear is done, and that frame shows the cleared map plus what has been
+  deposited since.
+* While the ``clk_rast`` copy of CTRL is back at its default and no control
+  word has landed, ``run_ready`` is low and the decoder takes no run. After
+  ``hresetn`` alone this lasts until the first round after the release
+  lands, about 100 ns after ``hresetn`` rises, and the runs in the FIFO are then decoded with the default CTRL
+  (DEP_EN 1, SLICE 0, DECAY 0), so a slice other than slice 0 drops them
+  until CTRL is written again.
+* A frame in progress at ``hresetn`` completes with the decay shift it
+  latched. A frame that starts later uses DECAY 0 until a new value lands.
+* The mirrors read 0 and STATUS.MIRROR_VALID is 0 after either reset, until
+  the first round of the counter loop lands. That round sets no IRQ_STATUS
+  bit. After ``rst_rast_n`` the counters restart from 0.
+* ``frame_req`` held through a reset is served once the clear is done.
+
+The first access after ``hresetn`` is served because ``hresetn`` is released
+synchronously and re-timed by one ``hclk`` flop, so the slave is out of
+reset at the edge that samples that address phase.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Deposits to the same word, back to back or close together
+     - Each adds, in acceptance order. The second of two deposits one or two cycles apart uses the first one's sum, so the result is exact at any spacing.
+   * - Deposits against the sweep
+     - The sweep owns the banks once a frame starts. The frame shows exactly a prefix, in acceptance and group order, of the groups accepted before its start. A run accepted during a frame is deposited after the frame and appears in the next one. A run being split when the frame starts may be cut, with its first groups in this frame and the rest in the next. When no run has been accepted and no frame has been active in the 300 cycles before the frame starts, the prefix is every run accepted.
+   * - CTRL write against a control transfer in flight
+     - The transfer in flight carries the old word unchanged, never a mix. The next round carries the new value, so it reaches the ``clk_rast`` side within two rounds (256 ns). A value overwritten within one round may never reach it.
+   * - CTRL change against runs in flight
+     - The decoder applies DEP_EN and SLICE as it takes each run, so runs taken after the new value lands see it and earlier runs keep the old one. A checker must allow either for runs taken within 256 ns of the write.
+   * - DECAY against a frame
+     - The decay shift is sampled at frame start. A change during a frame applies from the next frame, and a value that has landed before a frame starts is used by it.
+   * - ``frame_req`` during the clear or a reset
+     - Served once the clear is done, as one frame.
+   * - ``frame_req`` during a frame
+     - Requests the next frame, which starts after beat 511 has been taken and the write-back has landed. Held high throughout, it gives back-to-back frames, and deposits then get only the cycles between frames.
+   * - IRQ_STATUS write of 1 against a set of the same bit
+     - The set wins and the bit stays 1.
+   * - AHB read against a mirror update
+     - The read returns the value of one round. DROP_COUNT, SAT_COUNT and FRAME read in separate transfers may come from different rounds.
+   * - ``rst_rast_n`` and ``hresetn`` overlapping
+     - The order of assertion and release is free.
+
+The ECO revision changes the second row only. When the input FIFO holds 12
+or more runs during a frame, deposits take the banks for up to four cycles at
+a time, so a deposit to a word that the sweep has not yet read appears in
+this frame (and is decayed with it), while one to a word already read appears
+in the next. Its frames may then take more than 512 cycles.

@@ -1,0 +1,911 @@
+=================================
+Araguaia-RAST slice specification
+=================================
+
+The slice turns column runs from the acquisition block into an intensity map
+that fades like the phosphor of an analog scope. It owns a stripe of 32
+columns by 256 rows, 8,192 cells of 16 bits, held in eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. Each run adds its energy, spread
+evenly over its height, to the cells of one column. On a frame request the
+map streams out at 16 cells a beat, and every cell is written back less a
+programmable fraction, so old traces fade away.
+
+The chip places this layout eight times side by side, so the slice is built
+flat as ``rast_slice`` in sky130hd and signed off as a single level. It runs
+at 83.3 MHz on ``clk_rast`` (12.0 ns) with an AHB-Lite register port on
+``hclk`` (20.0 ns), and holds about 35,000 standard cells. The base revision
+is signed off first, and a later ECO (``rast_slice_eco``) lets deposits
+continue while a frame is read out.
+
+What the slice shows at its ports and registers, including the bit-exact
+deposit and decay arithmetic, is in the Araguaia-RAST slice interface
+specification. This document covers how the slice is built and why its sizes
+and margins are what they are.
+
+
+Data flow
+=========
+
+A run enters on the 48-bit run stream and waits in a 16-entry input FIFO.
+The run decoder takes it from the head, checks it against the control word
+and splits it into 16-row groups, issuing one group a cycle. A run that
+touches groups ``gf`` to ``gl`` takes ``gl - gf + 1`` decoder cycles, and a
+dropped run takes one. Each group beat carries the run's height, energy,
+column and ends into the reciprocal pipeline, which recomputes the weight
+(energy over height) for every group, so it never stalls.
+
+The weight is broadcast to the 16 row lanes. Row lane ``i`` works out how many
+sixteenths of row ``16 g + i`` the run covers and scales the weight by that
+coverage. The lanes are paired into eight bank lanes, and each bank lane does
+a saturating read-modify-write of one 32-bit word (two cells) of its macro
+every cycle. A 16-row group of one column is therefore one word in each of
+the eight banks, read and written in the same cycle.
+
+On a frame request the arbiter stops the decoder, lets the deposits in flight
+land and hands the banks to the readout sweep. The sweep reads the 512
+addresses in order, sends each raw word through a six-entry output FIFO to the
+256-bit map stream and writes the decayed word back. When the last write-back
+has landed the banks return to the deposits.
+
+Only the decoder ever stalls, on an empty FIFO, on the later groups of a
+multi-group run and when the arbiter withholds the deposit grant. Every other
+stage of the deposit path has a fixed latency.
+
+Units
+-----
+
+Cell counts are the plan's estimates before scan, clock tree and repair.
+They add up to about 30,000 cells against the 35,000 of the requirements
+(Araguaia-RAST block implementation specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 46 8 14
+
+   * - Unit
+     - Module
+     - Work
+     - Stages
+     - Cells (estimate)
+   * - Input FIFO
+     - run_fifo
+     - 16 entries of 48 bits, one clock gate per entry, occupancy count
+     - 1
+     - 2,000
+   * - Run decoder
+     - run_decoder
+     - drop checks, group split, dropped-run counter
+     - 1
+     - 800
+   * - Reciprocal
+     - recip_unit, recip_seed
+     - 256-entry seed table, one Newton step, weight = energy x 1/h
+     - 8
+     - 4,500
+   * - Row lanes (16)
+     - row_lane
+     - coverage of one row in sixteenths, deposit = weight x coverage
+     - 1
+     - 16 x 300
+   * - Bank lanes (8)
+     - bank_lane, sram_bank
+     - read, forward, add, saturate, write, sweep decay
+     - 4
+     - 8 x 1,300
+   * - Arbiter
+     - bank_arbiter
+     - owner select ``owner_q`` for all banks, hand-over drain, saturation counter
+     - 1
+     - 150
+   * - Readout
+     - readout_sweep
+     - clear, address sweep, credit counter, output FIFO, frame counter
+     - 2
+     - 6,000
+   * - Register port
+     - ahb_regs
+     - AHB-Lite slave, CTRL and IRQ registers, counter mirrors, irq
+     - 1
+     - 1,200
+   * - Crossings
+     - word_crossing
+     - control loop and counter loop
+     -
+     -
+   * - Wrappers
+     - clock_gate, sync_2ff, reset_sync
+     - kit clock gate, two-flop synchronizer, reset synchronizer
+     -
+     -
+
+Pipeline
+--------
+
+The deposit path has a fixed latency. Counting the cycle in which the
+decoder issues a group beat as cycle 0, the group moves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Stage
+   * - 0
+     - decoder beat ``{g, c, s, e, E, h}`` into the reciprocal pipeline
+   * - 1 to 8
+     - reciprocal stages (two per multiply unless Booth-recoded), weight out as a register
+   * - 9
+     - row-lane register ``dep_value``, with the bank lane's copy of valid and address
+   * - 10
+     - R, the bank lane drives port 1 and the macro samples the address at the end of the cycle
+   * - 11
+     - A, read data arrives after the falling edge, forward mux, add and saturate
+   * - 12
+     - W, the sum drives port 0 and the macro samples it at the end of the cycle
+   * - 13
+     - L, the macro writes the word at the falling edge, L holds a copy for forwarding
+
+The last deposit of a group has therefore landed by the end of cycle 13. The
+arbiter's drain counter waits out these cycles before a frame takes the
+banks.
+
+
+Reciprocal accuracy and deposit sums
+====================================
+
+The weight is ``E x 2^17 / h`` in units of ``2^-17`` energy per sixteenth of a
+row. The height ``h`` (1 to 4096) is normalized to ``m = h << (12 - k)`` with
+``k`` the index of its leading one, so that ``M = m / 4096`` lies in [1, 2).
+The seed ``S`` approximates ``2^11 / M`` from the eight bits of ``m`` below
+its leading one, and one Newton step refines it to ``r``, which approximates
+``2^17 / M``.
+
+Seed
+  The table is indexed by ``m[11:4]``, so each entry serves 16 values of
+  ``m`` and is computed at the bin's centre, ``4096 + 16 i + 8``. The distance
+  to the centre is at most 8 in at least 4096, or ``2^-9``, and rounding
+  ``S`` (at least 1025) to an integer adds at most ``2^-11``. The seed error
+  ``e_s`` is therefore below ``2^-9 + 2^-11``, which is the "about ``2^-9``"
+  that the table was sized for.
+
+Newton step
+  With ``S = (2^23 / m)(1 + e)``, the product ``p = m S`` is ``2^23 (1 + e)``
+  and ``t = 2^24 - p`` is ``2^23 (1 - e)``, so ``S t`` is
+  ``(2^46 / m)(1 - e^2)``. The step alone leaves a relative error of
+  ``e^2``, below ``2^-17.3`` by the bound on ``e_s``, which is the "about
+  ``2^-17``" that one step was chosen for.
+
+Truncations
+  The datapath then drops eight bits of ``t`` (``t16 = t >> 8``, with
+  ``t16`` near ``2^15``) and nine bits of ``x = S t16`` (``r = x >> 9``,
+  with ``r`` above ``2^16``). These add at most ``2^-15 (1 + e_s)`` and
+  ``2^-16`` and dominate the result. Both truncations and the ``e^2`` term
+  make ``r`` low, never high, so the relative error ``delta`` of ``r``
+  satisfies
+
+  ``0 <= delta < e_s^2 + 2^-15 (1 + e_s) + 2^-16``, about ``2^-14.2``.
+
+``r`` is at most ``2^17 - 1`` (at ``m = 4096``), so a row's deposit never
+exceeds the run's energy and the clamp of ``d`` to 65536 never acts for a
+legal run. It is kept as a guard on the 17-bit value.
+
+The measured seed error, the measured ``delta`` over all 4096 values of
+``m`` and the worst deposit-sum error against the tolerance below are printed
+by ``model/check_model.py``. They are inserted here when the model is final.
+
+Deposit-sum tolerance
+---------------------
+
+A run that covers ``rows`` rows deposits, for no saturated cell,
+
+``|sum - E| <= rows/2 + E x delta + rows x 2^-13``
+
+The three terms come from the three places where the exact share
+``E cov / h`` of a row is lost:
+
+* ``d = (w cov + 2^16) >> 17`` rounds each row's share to the nearest count,
+  which is off by at most 1/2 a row.
+* ``r`` is low by the relative error ``delta``, and since the coverages of a
+  run add up to exactly ``h``, the shares add up to ``E (1 - delta)``.
+* ``w = (E r) >> k`` drops less than one unit of ``2^-17`` per sixteenth, and
+  a row covers at most 16 sixteenths, so each row loses less than
+  ``16 x 2^-17 = 2^-13`` of a count.
+
+For example a run of ``E = 1000`` over positions 0x105 to 0x12A covers rows
+16 to 18 with coverages 11, 16 and 11 (``h = 38``). It deposits 289, 421 and
+289, a sum of 999, within the tolerance of about 1.55. A full group
+(``h = 256``) at ``E = 65535`` deposits 4096 in each of 16 rows, 65536 in all,
+within a tolerance of about 11.4.
+
+
+Map layout in the banks
+=======================
+
+Row ``r`` of column ``c`` is stored in bank ``(r >> 1) & 7``, in the low half
+of the word for even ``r`` and the high half for odd ``r``, at address
+``{r >> 4, c}`` (group in bits [8:5], column in bits [4:0]). Bank ``b`` thus
+serves row lanes ``2b`` and ``2b + 1``. A 16-row group of one column lies at
+the same address in all eight banks, which is why a group needs one cycle
+and why readout beat ``n`` reads address ``n`` in every bank at once.
+
+
+Bank lane timing
+================
+
+Each bank lane uses port 1 of its macro for reads only and port 0 for writes
+only, so it can start one read-modify-write every cycle. The macro samples
+its inputs at the rising edge. Port 1 read data appears after the falling
+edge (0.38 to 0.53 ns after it in the macro's typical Liberty, an estimate
+since no other corner exists), and port 0 writes at the falling edge of the
+cycle after it samples. Three kinds of operation pass through the lane:
+deposit (DEP, read-modify-write), sweep (SWP, read and decay write-back) and
+clear (CLR, write zero). Edge ``n`` below is the rising edge that begins cycle
+``n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 36 30 18
+
+   * - Cycle
+     - Stage
+     - DEP
+     - SWP
+     - CLR
+   * - t
+     - R
+     - op, address and both deposit halves drive port 1 (csb1 low, addr1), compares against A and W made and registered, macro samples at edge t+1
+     - same read of address n
+     - no read
+   * - t+1
+     - A
+     - ``dout1`` valid after the falling edge, ``old`` from W, L or ``dout1``, two 16-bit saturating adds into W at edge t+2
+     - ``dout1`` into RAW at edge t+2
+     - zero into W at edge t+2
+   * - t+2
+     - W
+     - W drives port 0 (csb0 and web0 low, wmask 1111), macro samples at edge t+3
+     - decay of RAW computed and loaded into the port 0 register at edge t+3, RAW written into the output FIFO at edge t+3
+     - W drives port 0, sampled at edge t+3
+   * - t+3
+     - L
+     - macro writes at the falling edge, L holds the same word
+     - port 0 driven with the decayed word, sampled at edge t+4
+     - macro writes at the falling edge
+   * - t+4
+     -
+     -
+     - macro writes at the falling edge
+     -
+
+A deposit therefore writes its word two cycles after reading it (edge t+1
+to edge t+3) and a sweep three cycles after (edge t+1 to edge t+4). Both are
+inside the four-cycle window that the requirements allow (Araguaia-RAST
+block implementation specification, Known risks), and the sweep uses
+the extra cycle because a variable shift and a subtract do not fit between
+the falling edge and the next rising edge.
+
+Forwarding window
+-----------------
+
+A deposit that reads a word still being updated by an earlier deposit must
+take the earlier sum rather than the macro's data. With the earlier deposit
+in R at cycle t and a later one to the same word ``k`` cycles behind it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - k
+     - Later read sampled at
+     - Source of ``old``
+   * - 1
+     - edge t+2, before the earlier write is sampled
+     - W (the earlier sum, in W during t+2)
+   * - 2
+     - edge t+3, the same edge that samples the earlier write
+     - L, since the macro's read-during-write result is undefined
+   * - 3 or more
+     - edge t+4 or later, after the write at the falling edge of t+3
+     - ``dout1``
+
+Two sources cover every distance because the deposit writes two cycles after
+its read. When both match, W is newer and wins. The compares (R address
+against the A address for ``match_w``, R address against the W address for
+``match_l``, both operations DEP) are made one stage early and registered, so
+the add cycle holds only the three-way mux, the adders and saturation.
+Deposits and the sweep never forward to each other, because the arbiter
+changes owner only after the other side's writes have landed, and the sweep
+never reads an address twice in a frame.
+
+Decay
+-----
+
+With ``s`` the decay shift latched at frame start, ``s = 0`` leaves a cell
+unchanged, and otherwise a nonzero cell loses ``max(1, cell >> s)``. The
+``max`` makes faint cells fade to zero, which a plain shift never does (at
+``s = 4`` a cell of 15 would stay at 15).
+
+Output FIFO depth
+-----------------
+
+The sweep issues a read only while it holds a credit, and a credit returns
+when a beat is popped from the output FIFO. The loop from a registered issue
+to its pop takes five cycles: issue (``op_valid``), macro (R), capture (A,
+into RAW), FIFO write (W) and pop. The credit leaves the counter one cycle
+earlier, when the issue is decided, and the returned credit is counted at the
+end of the pop cycle. Each credit is thus away for six cycles, and one read a
+cycle needs six credits. The output FIFO has six entries so that every credit
+has a place to land. With six, a frame takes exactly 512 cycles from the
+first beat to the last with ``map_ready`` held high (five would give about
+614 and three about 1,022), and ``map_ready`` may stall at any beat without
+overflow because credits never exceed free entries.
+
+
+Arbitration
+===========
+
+One owner register in bank_arbiter, ``owner_q`` (DEP, SWP or CLR), drives the
+address, data and enable muxes of all eight lanes. After ``rast_rst_n`` the
+owner is CLR, and the readout unit writes zero to addresses 0 to 511 through
+port 0. The owner then becomes DEP.
+
+In the base revision a frame starts when ``frame_req`` is high, the clear is
+done and no frame is active. The arbiter drops ``dep_grant`` so the decoder
+issues no more groups, waits on its drain counter until the last issued
+deposit has been written, and sets the owner to SWP. The sweep reads its 512
+addresses, one a cycle while it has a credit, waits for its last write-back
+to land and returns the owner to DEP. Because the deposit path has a fixed
+latency, the grant is given at the decoder and the owner change follows the
+drain, rather than switching the banks under deposits in flight.
+
+The arbiter already takes the input FIFO occupancy (``fifo_count``), which
+the base policy ignores, so the ECO needs no new port.
+
+Planned ECO policy
+------------------
+
+The ECO changes only the grant during a frame. When the input FIFO holds 12
+or more runs, deposits take the banks for up to four cycles and the sweep
+then gets at least one cycle. Every hand-over first lets the other side's
+writes in flight land, so forwarding between deposits and the sweep is still
+never needed. The change needs a compare on ``fifo_count``, a burst counter
+and a state bit (about four flops and 60 to 100 gates) in the cone that
+drives ``owner_q`` and ``dep_grant``. Macros, pins and the clock tree stay
+frozen, new flops join existing clock leaves and scan chains, and at most 300
+existing cells may be moved or resized. In the ECO revision a deposit during
+a frame lands in that frame if its word has not yet been swept, and a frame
+may take longer than 512 cycles.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - func
+     - shift
+     - Times
+   * - clk_rast
+     - 12.0 ns
+     - 50.0 ns
+     - everything except the register port
+   * - hclk
+     - 20.0 ns
+     - 50.0 ns
+     - AHB slave, CTRL and IRQ registers, mirrors, irq
+
+The two clocks are asynchronous. Mode ``func`` has ``scan_en = 0`` and
+``test_mode = 0``. Mode ``shift`` has ``scan_en = 1`` and ``test_mode = 1``
+with both clocks at 20 MHz. Every clock gate is a sky130_fd_sc_hd__sdlclkp_1
+behind the clock_gate wrapper with SCE on ``scan_en``, so it is transparent
+while shifting. There are 10 scan chains (9 on ``clk_rast``, 1 on ``hclk``),
+each of about 600 flops. No chain mixes clocks, and no chain starts or ends
+on a synchronizer stage.
+
+Reset scheme
+------------
+
+Every flop has a synchronous reset, written as
+``always_ff @(posedge clk) if (!rst_n) ... else ...``. No flop in the design
+has an asynchronous set or clear pin. We chose this for two reasons. The held
+words of the crossings are loaded from registers that must never change
+between clock edges, and an asynchronous clear could change one at any time
+while the other domain captures it. Scan flops also stay plain sdfxtp cells.
+
+Each reset pin reaches its flops through a ``reset_sync`` wrapper, a chain of
+flops on the receiving clock without reset whose output is the raw pin when
+``test_mode`` is high. Assertion and release are both synchronous to the
+receiving clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 16 40
+
+   * - Instance
+     - Source
+     - Stages
+     - Clock
+     - Clears
+   * - u_rast_reset
+     - rst_rast_n
+     - 2
+     - clk_rast
+     - the whole clk_rast domain (``rast_rst_n``)
+   * - u_hclk_reset
+     - hresetn
+     - 1
+     - hclk
+     - the whole hclk domain (``hclk_rst_n``)
+   * - u_rast_clear_h
+     - rst_rast_n
+     - 2
+     - hclk
+     - the hclk halves of both crossings
+   * - u_hclk_clear_rast
+     - hresetn
+     - 2
+     - clk_rast
+     - the clk_rast halves of both crossings
+
+``hresetn`` is released synchronously to ``hclk`` and has an input delay, so
+one stage only re-times its asynchronous assertion. With one stage the slave
+is out of reset at the edge that samples the first address phase after the
+release, and that transfer is served.
+
+Each reset clears its own domain and both halves of both crossings, so after
+any reset the loops restart from a known state and carry the current values
+without a register write. A reset of ``clk_rast`` alone also clears the map
+(512 cycles) and leaves the registers. A reset of ``hclk`` alone returns the
+registers and the ``clk_rast`` copy of CTRL to their defaults and leaves the
+map and the counters. The interface specification gives each case as seen at
+the ports.
+
+Minimum reset length
+--------------------
+
+Each reset pin must be held low for at least four cycles of the slower of
+``hclk`` and ``clk_rast``, which is 80 ns in ``func`` with ``hclk`` at 50 MHz
+and 200 ns in ``shift``. The four cycles are:
+
+* one cycle of phase uncertainty, because the pin may fall just after an edge
+  or resolve late at the first stage,
+* two cycles for the low level to pass both synchronizer stages while the pin
+  is still low, so that the chain holds a clean low rather than a single
+  sample,
+* one cycle in which the synchronized reset is low at an edge of the flops it
+  clears.
+
+The length also makes the clears of the two halves of each crossing overlap.
+For ``rst_rast_n`` held for 80 ns, the ``clk_rast`` side enters its clear 24
+to 36 ns after the fall and stays in it for at least 72 ns, and the ``hclk``
+side enters 40 to 60 ns after the fall and stays for at least 60 ns. Both
+are in clear together for at least 36 ns, which holds an edge of each clock.
+Both toggles then restart from zero together, and neither side can capture a
+held word while the other is loading it. For ``hresetn`` the overlap is at
+least 60 ns.
+
+Crossing loops
+==============
+
+Values cross between the clocks through two instances of
+``word_crossing #(WIDTH, DEFAULT)``, a two-phase toggle handshake that runs
+all the time.
+
+* The source side loads ``held`` from its word and flips ``req_toggle``
+  whenever ``req_toggle`` equals ``ack_sync`` and its clear is released.
+  ``held`` has no reset and changes only between transfers.
+* The destination side sees the flip on ``req_sync`` (two flops), copies
+  ``held`` into ``dst_word``, sets ``dst_valid`` and flips ``ack_toggle``,
+  which returns through ``ack_sync`` (two flops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 36 30
+
+   * - Loop
+     - Direction
+     - Word
+     - Clears (source, destination)
+   * - control
+     - hclk to clk_rast
+     - dep_en, slice[2:0], decay[3:0] (8 bits)
+     - ``hclk_rst_n & rast_clear_h_n``, ``rast_rst_n & hclk_clear_rast_n``
+   * - counter
+     - clk_rast to hclk
+     - drop_count[31:0], sat_count[31:0], frame_count[15:0], ready, frame_active (82 bits)
+     - ``rast_rst_n & hclk_clear_rast_n``, ``hclk_rst_n & rast_clear_h_n``
+
+Round length
+------------
+
+A round runs from one load of ``held`` to the next. The request flip reaches
+the destination capture after two synchronizer stages and one capture edge,
+with up to one more cycle of phase uncertainty, so within four destination
+cycles. The acknowledge returns in four source cycles by the same count. A
+round is therefore at most ``4 x 12.0 + 4 x 20.0 = 128`` ns in ``func`` and
+about 96 ns on average (three cycles of each clock). A CTRL value written
+just after a load waits for the next one, so the ``clk_rast`` side sees it
+within two rounds, 256 ns.
+
+Crossing constraints
+--------------------
+
+The held-word paths into ``dst_word`` and the paths into the first stage of
+every ``sync_2ff`` and ``reset_sync`` are bounded by ``set_max_delay`` of 12.0
+ns instead of being timed as synchronous paths. The reason is that ``held``
+is stable from the source edge that flips the toggle until the acknowledge
+returns, and the destination cannot capture it sooner than two of its own
+cycles after that edge (24 ns for ``clk_rast``, 40 ns for ``hclk``). A 12.0 ns
+bound keeps the captured word settled with at least one ``clk_rast`` cycle of
+margin, and bounds the skew between toggle and data on every crossing.
+
+
+Floorplan
+=========
+
+Outline and utilization
+-----------------------
+
+Utilization is the placed standard-cell area after scan replacement, with
+taps and fill excluded, over the core area less the macro area. It starts at
+44% with an outline of about 1.5 to 1 (Araguaia-RAST block implementation
+specification, Targets).
+
+The eight macros (683.1 x 416.54 um each) take 2.276 mm2. At 35,000 cells
+of about 14 um2 the logic is 0.49 mm2, which at 44% needs 1.11 mm2 of core
+outside the macros. The core is then 3.39 mm2, or about 2,255 x 1,503 um at
+1.5 to 1, and we start from 2,262 x 1,508 um. The macros fill two thirds of
+it. The first synthesis corrects the cell area before the outline is frozen.
+
+Macro grid
+----------
+
+Each macro has its port 0 pins (``din0``, ``wmask0``, ``addr0[1:0]``) on its
+south edge and the rest of port 0 on its west edge, and port 1 (``dout1``,
+``clk1``, ``addr1[1:0]``) on its north edge and the rest of port 1 on its east
+edge, with ``addr1[8:7]`` on the south edge. Every macro therefore needs a
+channel on all four sides, and no two macros abut. The macros sit in a three
+by three grid of slots (columns A to C west to east, rows 1 to 3 south to
+north). The south-west slot A1 is left for the front end (FIFO, decoder,
+reciprocal, arbiter, sweep control, register port and crossings), above the
+run stream and AHB pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 29 29
+
+   * - Row
+     - Slots
+     - Orientation
+     - South edge faces
+     - North edge faces
+   * - 3 (north)
+     - A3, B3, C3
+     - MX
+     - read port, into channel 2-3
+     - write port, into the north channel
+   * - 2
+     - A2, B2, C2
+     - MX
+     - read port, into channel 1-2
+     - write port, into channel 2-3
+   * - 1 (south)
+     - front end, B1, C1
+     - R0
+     - write port, into the south band
+     - read port, into channel 1-2
+
+Banks 0 to 7 take the slots B1, C1, A2, B2, C2, A3, B3, C3 in that order.
+Each bank lane with its two row lanes sits beside its macro's read edge, five
+in channel 1-2 and three in channel 2-3. The read-to-sum path then stays
+short, and the sum travels to the write port as registered data with a full
+cycle. The output FIFO sits in the south band under its pins, in pin order,
+beside the write pins of row 1. The side edges are 30 um, and the two
+gaps between columns share the rest of the width, about 75 um each at
+2,262 um and never less than 60 um. Macro top edges sit a small fixed offset
+above a multiple of 6.9 um, at which columns of these macros have routed (the
+floorplan settings hold the offset). A hard halo keeps cell rows back from
+the macro edges, and a soft halo keeps logic thin in front of the macro pins.
+
+Channel heights
+---------------
+
+A bank lane with its two row lanes is about 1,900 cells, or 27,000 um2 at 14
+um2 a cell. We place it at 55% local density before the clock tree, which
+leaves 7 to 10 points for taps, tree buffers and repair, so it needs about
+49,000 um2, a strip about 70 um deep along the macro's 683 um read edge.
+Channel 1-2 holds lanes on both of its sides and wants about 140 um, and
+channel 2-3 holds one row of lanes plus the write wires of row 2 and wants
+about 75 um.
+
+The output FIFO is 6 x 257 flops, about 40,500 um2 after scan replacement
+(sdfxtp_1 at 26.3 um2), plus about 12,500 um2 of read mux, or 53,000 um2
+(estimate). At 70% density, which its regular structure allows, it fills a
+band about 55 um deep under the roughly 1,400 um of map pins. The south band
+is planned at 60 um, so it has little room left for the gather wires and the
+write pins of row 1.
+
+The grid leaves 1,508 - 3 x 416.54 = 258 um of height for four horizontal
+channels, while the estimates ask for 295 um. The vertical budget does not
+close at these estimates. It is settled from the measured lane area at the
+first synthesis, before the outline is frozen, with these remedies in order:
+
+#. Lanes spill into the vertical channels and into the open slot beside their
+   read ports.
+#. The open slot moves to the south centre (B1), between the two halves of
+   channel 1-2.
+#. The die is widened within about 1.5 to 1.
+#. The row lanes move to the front end, at the cost of a 256-bit broadcast.
+
+The first floorplan shares the height that the macros leave among the four
+channels in proportion to the estimates, which for 258 um gives the column
+below. The measured column is filled in from the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 14 14 20
+
+   * - Channel
+     - Holds
+     - Estimate (um)
+     - Share of 258 um
+     - Measured
+   * - South band
+     - output FIFO, gather, row 1 write pins
+     - 60
+     - 53
+     - measured at the first placement, see runs/
+   * - Channel 1-2
+     - five bank lanes (row 1 and row 2 read edges)
+     - 140
+     - 123
+     - measured at the first placement, see runs/
+   * - Channel 2-3
+     - three bank lanes (row 3), row 2 write pins
+     - 75
+     - 66
+     - measured at the first placement, see runs/
+   * - North channel
+     - row 3 write pins
+     - 20
+     - 18
+     - measured at the first placement, see runs/
+   * - Total
+     -
+     - 295
+     - 258
+     - measured at the first placement, see runs/
+
+Routing demand
+--------------
+
+Beside row 2 the demand is highest. There, 96 gather wires from channel 2-3,
+141 write wires of row 2 and about 60 broadcast wires share about 200 um of
+vertical channel on met2 and met4, about 300 tracks. Beside row 1 the gather
+is 256 wires, but the front-end slot is open to them, and beside row 3 the
+141 write wires of row 3 climb to the north channel. Along the south band up
+to 128 gather wires cross its middle, beside the 38 write pins (met4) of each
+row 1 macro. A 60 um band has 88 met3 tracks at the 0.68 um pitch, so about
+40 of those wires must run on met1 over the FIFO cells. These figures are judged at global route, and if the channels overflow the grid is
+widened or turned before any other fix.
+
+Pins
+----
+
+Every signal pin is on the south edge. The other edges abut sibling slices.
+From west to east the pins are in the order below, with every vector from its
+highest bit to its lowest. ``map_data[255]`` is bit 15 of cell 15, so the map
+pins give bit 15 of all 16 cells first, which is the compositor's bit-plane
+order. The pins are on met2. The run, clock and AHB pins spread evenly under the
+front-end slot, and the rest spread over the remaining edge at about 5.3 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Order
+     - Pins
+     - Count
+   * - 1
+     - run_valid, run_ready, run_data[47:0]
+     - 50
+   * - 2
+     - clk_rast, rst_rast_n
+     - 2
+   * - 3
+     - hclk, hresetn, hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready, hreadyout, hresp, hrdata[31:0]
+     - 88
+   * - 4
+     - map_valid, map_last, map_ready, map_data[255:0]
+     - 259
+   * - 5
+     - frame_req, irq
+     - 2
+   * - 6
+     - scan_en, test_mode, then scan_in[n], scan_out[n] for chains 0 to 9
+     - 22
+   * -
+     - Total
+     - 423
+
+Signals use met1 to met4, and met5 carries power only.
+
+
+Power grid
+==========
+
+The grid has met1 rails along the standard-cell rows, met4 straps of 1.6 um
+over the cell areas and down every vertical channel, and met5
+straps running east to west over the whole slice, macros included. The met5
+straps connect to the met4 supply bars on the east and west sides of each
+macro (``vccd1`` and ``vssd1``) and to the met4 straps. The slice is fed only
+at the east and west ends of its met5 straps, where the chip grid continues
+through the sibling slices.
+
+IR drop in a row of slices
+--------------------------
+
+Because the slices abut, an inner slice is fed through its neighbours, and
+its straps carry their current as well as its own. We size the met5 straps
+for a whole row of eight slices fed at the two ends of the row, and judge IR
+with that.
+
+Take a row of ``n`` slices of width ``w``, each drawing ``I_s`` spread evenly
+along it, and let ``R_s`` be the east-to-west resistance of the slice's met5
+straps of one net in parallel. At a distance ``x`` from the west end the
+current still flowing east is ``(I_s / w)(n w / 2 - x)``, and integrating the
+drop gives
+
+``V(x) = (I_s R_s / 2)(x / w)(n - x / w)``
+
+The worst drop is at the middle of the row, ``n^2 I_s R_s / 8``. For one slice
+with ideal supplies at its edges (``n = 1``) it is ``I_s R_s / 8``, and for a
+row of eight it is ``8 I_s R_s``, 64 times as much. The two middle slices are the worst. Slice 4 (counting from the west)
+draws its current through its west edge, which sits at ``7.5 I_s R_s``. Of
+that, ``3 I_s R_s`` is its own current through the ``3 R_s`` of the three
+slices west of it, and ``4.5 I_s R_s`` is the drop of those slices' own
+through-current. Its east edge is the middle of the row at ``8 I_s R_s``,
+behind the ``4 R_s`` of the four slices east of it, and carries no current.
+Slice 5 is the mirror image. The IR analysis of one slice therefore feeds its
+west met5 ends through ``3 R_s`` from a supply lowered by ``4.5 I_s R_s`` and
+its east ends through ``4 R_s`` from a supply lowered by ``8 I_s R_s``, and its
+worst drop must stay within the limit.
+
+Numbers
+  The limit is 3% of 1.8 V, 54 mV per rail. We give 45 mV to the met5 straps
+  along the row and 9 mV to the path down to the cells (via4, met4, the via
+  stacks and the met1 rails), which is small because those paths are short.
+  Each slice draws 8 mW for each of its eight SRAMs (the specification's
+  figure, 64 mW) plus an estimated 30 mW of logic, 94 mW or
+  ``I_s = 52`` mA at 1.8 V. The logic figure is an estimate. A clock network
+  of about 5,000 flops at about 8 fF each switching every cycle gives 11 mW,
+  30,000 other cells at about 5 fF and 15% activity give 6 mW, and we allow
+  about as much again for internal power, glitches and leakage. The
+  workload run's activity replaces it once the design is placed.
+
+Strap resistance
+  ``8 I_s R_s <= 45`` mV requires ``R_s <= 0.108`` ohm. The met5 sheet
+  resistance is 0.0285 ohm per square (RESISTANCE RPERSQ of met5 in the
+  sky130_fd_sc_hd nominal technology LEF, which the sky130hd platform uses).
+  Across a slice width of 2,262 um this needs at least
+  ``0.0285 x 2262 / 0.108 = 597`` um of met5 width per net, 40% of the
+  1,508 um height. The grid has straps of 20 um in VDD and VSS pairs every
+  50 um (5 um apart), about 30 per net and 600 um, so met5 covers 80% of the
+  slice. Then ``R_s = 0.107`` ohm, the middle of the row drops 44.6 mV on
+  met5, and a lone slice with ideal edges would drop only 0.7 mV. The technology LEF sets no maximum density on met5. Near the
+  row ends the straps carry half the row's current, about 210 mA over 600 um,
+  far below the met5 limit of 10.17 mA/um.
+
+These figures rest on the estimated logic power, on the 8 mW per SRAM of the
+specification and on the nominal sheet resistance. At the kit's maximum
+figure (0.0358 ohm per square) the met5 share rises to 56 mV, over its 45 mV
+share. The straps are resized from the measured power at the first placement.
+
+
+Clock tree
+==========
+
+The ``clk_rast`` tree is rooted at its pin and balanced over about 5,000
+flops and the sixteen SRAM clock pins. Clock gates (one per input FIFO entry,
+one per output FIFO entry and one per held word) sit at the leaves of the
+trees.
+The ``hclk`` tree stays in the front-end slot.
+
+The SRAM clocks follow two rules.
+
+* ``clk1`` of every macro must be clocked no earlier than the registers that
+  capture ``dout1`` (the lane's A-stage sum register W and RAW). The macro's
+  model drives ``dout1`` to X one time unit after the rising edge, while its
+  Liberty only times ``dout1`` from the falling edge, so static timing sees
+  no hold problem if ``clk1`` is early. An early ``clk1`` would lose the read
+  data before it is captured.
+* ``clk0`` may be up to 0.5 ns early. The port 0 inputs come from registers
+  one full cycle away, so an early ``clk0`` costs only setup margin that
+  these paths have.
+
+The clock-tree stage must meet the ``clk1`` rule, and a script run after it
+and after routing checks it at every corner as a hold check from the
+``clk1`` rising edge to each capturing register. It takes the macro's minimum
+``dout1`` hold time as 0 ns, an assumption since the kit gives no figure.
+``clk1`` should also not be late by more than 0.2 ns, because that time comes
+out of the read-data window below.
+
+
+Budgets
+=======
+
+Figures that depend on the SRAM's typical-only Liberty are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Budget
+   * - clk_rast setup
+     - 12.0 ns less 0.36 ns uncertainty, 5% OCV, and 10% on the SRAM arcs because only a typical view exists
+   * - Read data to W (estimate)
+     - 6.0 ns half cycle less 0.5 ns read (0.45 ns typical plus 10%), 0.36 ns uncertainty and up to 0.2 ns of late ``clk1``, about 4.9 ns for the forward mux, 16-bit add and saturation, which need about 4.6 ns at ss
+   * - Sweep decay
+     - a full cycle from RAW to the port 0 register
+   * - Output FIFO write
+     - a full cycle from RAW to the south band
+   * - Run stream
+     - 4.8 ns input delay, 4.8 ns output delay on run_ready
+   * - Map stream and frame_req
+     - 6.0 ns input and output delay, 20 fF load on map pins
+   * - AHB and irq
+     - 9.0 ns input and output delay of 20.0 ns
+   * - Crossings
+     - ``set_max_delay`` 12.0 ns, reason above
+   * - Scan shift
+     - 40% of 50 ns at every port
+   * - Hold
+     - 50 ps uncertainty, checked at ff
+   * - IR drop
+     - 54 mV per rail, 45 mV on met5 along the row and 9 mV down to the cells
+   * - Deposit throughput
+     - one run of up to 16 aligned rows per cycle, FIGURE deposit_rate_pct exactly 100
+   * - Frame
+     - 512 cycles from first to last beat, FIGURE frame_cycles 512
+
+
+Verification and sign-off
+=========================
+
+The Python reference model comes before the RTL and is bit-exact with it. It
+writes golden cases into ``tests/cases/``, and ``model/check_model.py``
+checks the reciprocal bound and the deposit-sum tolerance for every height
+from 1 to 4096. Murphi models, run by ``make model``, cover the bank pipeline
+with its forwarding and the hand-over between deposits and the sweep in both
+revisions, and each counterexample they find becomes a bench case.
+
+The self-checking testbench is written from the interface specification,
+independently of the RTL. It predicts the map with its own
+SystemVerilog reference, replays the golden cases so that the two references
+check each other, and keeps a scoreboard of checked, matched, mismatched and
+dropped beats. Its workload run streams runs with no frame requests for the
+measured window, then mixes frames in, and gives the activity for power. It
+prints FIGURE deposit_rate_pct, 100 times allowed over taken decoder cycles in
+the steady state with the input FIFO full, where a run's allowed cycles are
+``gl - gf + 1``, so a correct design prints exactly 100. It also prints
+FIGURE frame_cycles, the cycles from the first to the last beat of a frame
+requested with the input idle and ``map_ready`` high, 512 in both revisions.
+Reset runs cover each reset alone and both together at the minimum length,
+in mid-traffic, from a random start state and in each cycle of a crossing
+transfer, with an access in the first cycle after each reset.
+
+Sign-off is the ``signoff`` command, configured by ``signoff/rast_slice.toml``
+(which includes the locked limits) and ``signoff/rast_slice_eco.toml`` (the
+same limits with a ``[frozen]`` table and the ECO's own goals). Our own
+scripts cover what the command does not measure: a scan shift simulation of
+every chain, a four-state simulation in which no control output is unknown
+after reset, the ``clk1`` hold check of every macro, and the IR drop of the
+row with the edge resistance and through-current above. CI runs the lock,
+design and bench checks and the flow through global placement, and
+equivalence on its last netlist. ``make signoff`` rebuilds both revisions to
+GDS and runs everything, and each miss stays in ``signoff/pending`` with its
+figure until it passes.
