@@ -1,0 +1,63 @@
+# Araguaia-RAST slice: build, test and sign-off
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+export PDK_ROOT ?= /opt/pdk
+export PDK ?= sky130A
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+BUILD := build
+TOP := rast_slice
+CONFIG := signoff/$(TOP).toml
+PYTHON ?= python3
+
+RTL := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+
+.PHONY: help ci lint check-model cases bench function early signoff signoff-timing
+
+help:
+	@echo "make ci          the continuous-integration test (README, Testing)"
+	@echo "make lint        lint the RTL"
+	@echo "make bench       the testbench on the RTL (sign-off's bench check)"
+	@echo "make model       the protocol models (outside CI)"
+	@echo "make place       synthesis, floorplan, scan and placement"
+	@echo "make early       sign-off's early checks on the placed design"
+	@echo "make signoff     every sign-off check on the routed design"
+
+# RTL lint
+lint:
+	mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timescale 1ns/1ps \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(TOP) -Irtl lint/waivers.vlt $(RTL) $(SRAM_MODEL) $(CELL_MODELS) \
+	  -Wno-fatal 2>&1 | tee $(BUILD)/lint/lint.log
+	! grep -E "^%(Error|Warning)" $(BUILD)/lint/lint.log
+
+# Reference model and golden cases
+check-model:
+	$(PYTHON) model/check_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code -- tests/cases
+
+# Function: design rules, testbench, mutants
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff_function
+
+# Constraints and taps on the placed design
+early: $(FLOW_OUT)/3_place.def
+	signoff run $(CONFIG) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff_early
+
+ci: lint check-model cases function place eqcheck-place early check-floorplan check-floorplan-selftest
+	@echo "ci: 1 passed, 0 failed"
