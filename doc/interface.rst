@@ -212,11 +212,10 @@ logical shift.
      lo  = max(s, 16 row)
      hi  = min(e, 16 row + 15)
      cov = hi >= lo ? hi - lo + 1 : 0              0..16
-     d   = (w * cov + 2^16) >> 17
-     d17 = min(d, 65536)
+     d   = (w * cov + 2^16) >> 17              16 bits, never above E
 
    cell update at (row, c):
-     sum = cell + d17
+     sum = cell + d
      new = sum > 65535 ? 65535 : sum               saturated when sum > 65535
 
 ``S`` is ``2^23 / (4096 + 16 i + 8)`` rounded half up. For the example run

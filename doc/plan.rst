@@ -185,13 +185,24 @@ Truncations
 
   ``0 <= delta < e_s^2 + 2^-15 (1 + e_s) + 2^-16``, about ``2^-14.2``.
 
-``r`` is at most ``2^17 - 1`` (at ``m = 4096``), so a row's deposit never
-exceeds the run's energy and the clamp of ``d`` to 65536 never acts for a
-legal run. It is kept as a guard on the 17-bit value.
+``r`` never exceeds ``2^29 / m`` (it is ``2^17 - 1`` at ``m = 4096``), so
+``w <= E 2^17 / h`` and a row's deposit never exceeds the run's energy. The
+deposit is therefore carried in 16 bits with no clamp.
 
-The measured seed error, the measured ``delta`` over all 4096 values of
-``m`` and the worst deposit-sum error against the tolerance below are printed
-by ``model/check_model.py``. They are inserted here when the model is final.
+``model/check_model.py`` measures these figures over every value of ``m``:
+
+=============================  ====================================
+Figure                         Measured
+=============================  ====================================
+Seed error, worst              2.113e-3 (2^-8.89), at ``m = 4144``
+``delta``, worst               4.556e-5 (2^-14.42), at ``m = 7889``
+Deposit-sum bound              held for 196,008 runs (every ``h``,
+                               four starts, eleven energies)
+Tightest run against bound     ratio 0.9997 (s 3835, e 3844, E 1)
+=============================  ====================================
+
+The seed error is a little above ``2^-9`` because ``S`` itself is rounded to
+11 bits.
 
 Deposit-sum tolerance
 ---------------------
