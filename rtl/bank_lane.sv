@@ -159,18 +159,31 @@ module bank_lane #(
     a_high_q <= r_high_q;
   end
 
-  // A stage: forward, add, saturate
+  // A stage: add, saturate, forward
+  // Each forward source gets its own adders, so the late read data passes only one adder and the
+  // final select, whose controls are registered.
   logic [31:0] l_data_q;
-  logic [31:0] old_word;
+  logic [16:0] sum_read_low;
+  logic [16:0] sum_read_high;
+  logic [16:0] sum_w_low;
+  logic [16:0] sum_w_high;
+  logic [16:0] sum_l_low;
+  logic [16:0] sum_l_high;
   logic [16:0] sum_low;
   logic [16:0] sum_high;
   logic [31:0] new_word;
 
-  assign old_word = a_match_w_q ? w_data_q : a_match_l_q ? l_data_q : read_data;
-  assign sum_low = {1'b0, old_word[15:0]} + {1'b0, a_low_q};
-  assign sum_high = {1'b0, old_word[31:16]} + {1'b0, a_high_q};
-  assign new_word[15:0] = sum_low[16] ? 16'hFFFF : sum_low[15:0];
-  assign new_word[31:16] = sum_high[16] ? 16'hFFFF : sum_high[15:0];
+  assign sum_read_low = {1'b0, read_data[15:0]} + {1'b0, a_low_q};
+  assign sum_read_high = {1'b0, read_data[31:16]} + {1'b0, a_high_q};
+  assign sum_w_low = {1'b0, w_data_q[15:0]} + {1'b0, a_low_q};
+  assign sum_w_high = {1'b0, w_data_q[31:16]} + {1'b0, a_high_q};
+  assign sum_l_low = {1'b0, l_data_q[15:0]} + {1'b0, a_low_q};
+  assign sum_l_high = {1'b0, l_data_q[31:16]} + {1'b0, a_high_q};
+
+  assign sum_low = a_match_w_q ? sum_w_low : a_match_l_q ? sum_l_low : sum_read_low;
+  assign sum_high = a_match_w_q ? sum_w_high : a_match_l_q ? sum_l_high : sum_read_high;
+  assign new_word[15:0] = sum_low[15:0] | {16{sum_low[16]}};
+  assign new_word[31:16] = sum_high[15:0] | {16{sum_high[16]}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
