@@ -44,7 +44,7 @@ module readout_sweep (
   logic         write_en;
   logic [256:0] write_word;
   logic [2:0]   write_ptr;
-  logic [2:0]   read_ptr;
+  logic [ENTRIES-1:0] read_select;
   logic [2:0]   fill;
   logic [256:0] entry [ENTRIES];
 
@@ -137,14 +137,14 @@ module readout_sweep (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= 3'd0;
-      read_ptr <= 3'd0;
+      read_select <= ENTRIES'(1);
       fill <= 3'd0;
     end else begin
       if (write_en) begin
         write_ptr <= (write_ptr == 3'(ENTRIES - 1)) ? 3'd0 : write_ptr + 3'd1;
       end
       if (pop) begin
-        read_ptr <= (read_ptr == 3'(ENTRIES - 1)) ? 3'd0 : read_ptr + 3'd1;
+        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
       if (write_en && !pop) begin
         fill <= fill + 3'd1;
@@ -172,9 +172,19 @@ module readout_sweep (
     assign entry[i] = stored;
   end
 
+  // Head of the FIFO, an AND-OR mux on a one-hot read pointer
+  logic [256:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head = head | (entry[i] & {257{read_select[i]}});
+    end
+  end
+
   assign map_valid = (fill != 3'd0);
-  assign map_data = entry[read_ptr][255:0];
-  assign map_last = entry[read_ptr][256];
+  assign map_data = head[255:0];
+  assign map_last = head[256];
 
   // completed frames
   always_ff @(posedge clk) begin
