@@ -184,7 +184,8 @@ module readout_sweep (
 
   assign map_valid = (fill != 3'd0);
   assign map_data = head[255:0];
-  assign map_last = head[256];
+  // The entries have no reset, so map_last is held low while the FIFO is empty to keep it known.
+  assign map_last = map_valid & head[256];
 
   // completed frames
   always_ff @(posedge clk) begin
