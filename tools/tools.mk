@@ -72,3 +72,8 @@ eqcheck-synth: $(SYNTH_OUT)/$(TOP).v
 eqcheck-place: $(BUILD)/flow/3_place.v $(SYNTH_OUT)/$(TOP).v
 	$(call equivalence,place,$<)
 	cd "$$(realpath $(EQ_OUT))" && $(EQ_RUN) --config place.yaml
+
+# Simulator options for the own simulations of RTL and netlists
+# $(call sim_top,MODULE) names the testbench top.
+sim_top = --top $(1)
+SIM_GATE_FLAGS := --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -nospecify
