@@ -20,6 +20,8 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include tests/scan/scan.mk
+-include tests/xcheck/xcheck.mk
 
 .PHONY: help ci lint check-model cases bench function early signoff signoff-timing
 
