@@ -13,7 +13,7 @@ KIT_VIEWS := $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
 SYNTH_OUT := $(BUILD)/synth
 EQ_OUT := $(BUILD)/eq
 
-.PHONY: kit synth synth-units eqcheck-synth eqcheck-place FORCE
+.PHONY: kit synth synth-units equiv-synth equiv-place FORCE
 
 # Run-time kit views
 kit: $(KIT_VIEWS)
@@ -64,12 +64,12 @@ define equivalence
 	  -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml.in > $(EQ_OUT)/$(1).yaml
 endef
 
-eqcheck-synth: $(SYNTH_OUT)/$(TOP).v
+equiv-synth: $(SYNTH_OUT)/$(TOP).v
 	$(call equivalence,synth,$<)
 	cd "$$(realpath $(EQ_OUT))" && $(EQ_RUN) --config synth.yaml
 
 # The placed netlist comes from the layout flow, written without its tap cells.
-eqcheck-place: $(BUILD)/flow/3_place.v $(SYNTH_OUT)/$(TOP).v
+equiv-place: $(BUILD)/flow/3_place.v $(SYNTH_OUT)/$(TOP).v
 	$(call equivalence,place,$<)
 	cd "$$(realpath $(EQ_OUT))" && $(EQ_RUN) --config place.yaml
 
