@@ -19,6 +19,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/backend.mk
 -include model/model.mk
 -include tests/scan/scan.mk
 -include tests/xcheck/xcheck.mk
@@ -61,5 +62,5 @@ function:
 early: $(FLOW_OUT)/3_place.def
 	signoff run $(CONFIG) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff_early
 
-ci: lint check-model cases function place eqcheck-place early check-floorplan check-floorplan-selftest
+ci: lint check-model cases function place equiv-place early check-floorplan check-floorplan-selftest
 	@echo "ci: 1 passed, 0 failed"

@@ -124,3 +124,14 @@ set_false_path -hold -from $held_to_ahb -to $word_in_ahb
 set_max_delay 12.0 -ignore_clock_latency -from $toggle_to_ahb -to $sync_in_ahb
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from $toggle_to_ahb -to $sync_in_ahb
+
+# Reset pins across the clocks
+# Through the test_mode bypass each reset pin also reaches flops of the other clock, to which it is
+# asynchronous in the design. Setup of those paths stays timed within the 50 ns period, and each pin
+# keeps its hold check at the flops of its own clock.
+set rast_flops [all_registers -cells -edge_triggered -clock clk_rast]
+set ahb_flops [all_registers -cells -edge_triggered -clock hclk]
+# hresetn into clk_rast flops: asynchronous, no hold relation.
+set_false_path -hold -from [get_ports hresetn] -to $rast_flops
+# rst_rast_n into hclk flops: asynchronous, no hold relation.
+set_false_path -hold -from [get_ports rst_rast_n] -to $ahb_flops

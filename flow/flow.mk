@@ -65,10 +65,21 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.
 check-floorplan: $(FLOW_OUT)/3_place.def $(FLOW_OUT)/2_scan.def
 	$(FLOORPLAN_CHECK) --start $(FLOW_OUT)/2_scan.def $(FLOW_OUT)/3_place.def
 
-# The check must reject a small placed design whose pins break the order.
+# The check must reject a small placed design whose pins break the order,
+# whatever the pending list holds, and must reject a listed row whose item
+# passes.
 check-floorplan-selftest:
 	mkdir -p $(FLOW_LOGS)
-	if $(FLOORPLAN_CHECK) tests/cases/floorplan_bad_pins.def > $(FLOW_LOGS)/check_selftest.log 2>&1; then \
+	if $(FLOORPLAN_CHECK) --pending /dev/null tests/cases/floorplan_bad_pins.def \
+	  > $(FLOW_LOGS)/check_selftest.log 2>&1; then \
 	  echo "check_floorplan passed a bad layout"; exit 1; \
 	fi
 	grep -q "^FAIL pin order" $(FLOW_LOGS)/check_selftest.log
+	printf 'check_floorplan.pin_sides  self-test row\ncheck_floorplan.pin_order  self-test row\n' \
+	  > $(FLOW_LOGS)/check_selftest_pending
+	if $(FLOORPLAN_CHECK) --pending $(FLOW_LOGS)/check_selftest_pending tests/cases/floorplan_bad_pins.def \
+	  > $(FLOW_LOGS)/check_selftest_listed.log 2>&1; then \
+	  echo "check_floorplan passed a listed row whose item passes"; exit 1; \
+	fi
+	grep -q "^FAIL pin sides: listed but passing" $(FLOW_LOGS)/check_selftest_listed.log
+	grep -q "^OPEN (listed) pin order" $(FLOW_LOGS)/check_selftest_listed.log

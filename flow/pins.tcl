@@ -39,8 +39,8 @@ foreach column {A B C} {
     break
   }
 }
-set pin_x0 [expr {max($core_x0, $column_x($open_column) - $column_gap / 2.0)}]
-set pin_x1 [expr {min($core_x1, $column_x($open_column) + $macro_w + $column_gap / 2.0)}]
+set pin_x0 [expr {max($core_x0, $column_x($open_column) - $gap_west($open_column) / 2.0)}]
+set pin_x1 [expr {min($core_x1, $column_x($open_column) + $macro_w + $gap_east($open_column) / 2.0)}]
 set step [expr {($pin_x1 - $pin_x0) / [llength $pin_names]}]
 if {$step < $pins(min_pitch)} {
   error "pin pitch [format %.2f $step] um under $pins(min_pitch) um"

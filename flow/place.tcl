@@ -36,8 +36,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
   -digits 3 > $reports_dir/3_place_timing.rpt
 set timing_report [open $reports_dir/3_place_summary.rpt w]
-puts $timing_report [format "corner %s  wns %.3f ns  tns %.3f ns" $place(report_corner) \
-  [expr {min(0.0, [sta::worst_slack -max])}] [sta::total_negative_slack -max]]
+puts $timing_report [format "corner %s  worst slack %.3f ns  tns %.3f ns" $place(report_corner) \
+  [sta::worst_slack -max] [sta::total_negative_slack -max]]
 close $timing_report
 
 write_db $results_dir/3_place.odb

@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 set enable_net [[$block findBTerm $scan(enable_port)] getNet]
 
 # The twin has two more pins, which the database cannot swap in place, so
-# each flop is made anew under its own name with the same connections.
+# each flop is made anew under its own name with the same connections and
+# in its lane's group.
 set flops {}
 foreach inst [$block getInsts] {
   set twin [scan_twin_master [$inst getMaster]]
@@ -31,8 +32,12 @@ foreach entry $flops {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $twin $name]
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   foreach {pin net} $connections {
     [$flop findITerm $pin] connect $net
   }

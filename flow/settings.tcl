@@ -50,32 +50,62 @@ set floorplan(site) unithd
 # route overflowed twice as much.
 set floorplan(bank_slots) {A1 C1 A2 B2 C2 A3 B3 C3}
 set floorplan(row_orient) {1 R0 2 MX 3 MX}
-set floorplan(side_edge) 30.0
+
+# Column C is mirrored about its vertical axis (R0 becomes MY, MX becomes
+# R180). Its write port and port 0 control pins then face the east side
+# channel, as column A's face the west one, and the gap between B and C
+# carries only port 1 addresses instead of a second 41-wire write bus.
+set floorplan(mirrored_columns) {C}
+
+# Side channels carry the write buses of columns A and C round their macros
+# to the port 0 pins on the outer edges, and the broadcast and control wires
+# that climb to the outer lanes of row 3. At 40 um the side channel beside
+# row 2 was a track short along its whole height.
+set floorplan(side_edge) 50.0
 set floorplan(min_column_gap) 70.0
 
+# A gap that a write bus runs through is wider by the bus: 41 wires at about
+# 1.6 vertical tracks a micron (met2 and met4 after the route adjustments)
+# take 26 um.
+set floorplan(write_bus_width) 30.0
+
 # Floorplan: channel heights
-# The north channel only carries the write wires of row 3 to their pins.
-# The south band and channels 1-2 and 2-3 get at least the heights below,
-# and share by weight what the outline leaves over. Where the outline at the
-# target utilization leaves less, the core is made taller and the
-# utilization falls. The least heights were settled at global route.
-set floorplan(north_channel) 20.0
+# A channel holds the lane strips of the rows whose read edges face it, each
+# as deep as the largest lane needs at the lane density, and, on top of them,
+# the route space below: the soft rings on both sides, the run of the write
+# buses to their pins and the buses from the front end along the channel.
+# Whatever the outline leaves over is shared by weight. The lane density is
+# the placer's, so a strip holds its lane without spreading it out of its
+# box; at 0.45 the broadcast to the far lanes lost half a nanosecond.
+set floorplan(lane_density) 0.50
+set floorplan(min_channels) {south 30 ch12 40 ch23 54 north 24}
 set floorplan(channel_weights) {south 60 ch12 140 ch23 75}
-set floorplan(min_channels) {south 60 ch12 80 ch23 45}
+
+# Port 0 register band
+# The port 0 register of a lane (the W stage) keeps to a band of rows next
+# to the read edge over this share of the strip, from the end beside the
+# write pins. Half the macro covers the write pins and the near half of the
+# read data pins, and four rows hold the 42 flops at about a third full.
+set floorplan(write_register_reach) 0.5
+set floorplan(write_band_rows) 4
+set floorplan(write_registers) {w_write_q w_addr_q w_data_q}
 
 # Top edges of the macros sit 0.8 um above a multiple of 6.9 um, where
-# columns of these SRAMs were seen to route; 2.5 and 3.6 overflowed.
+# columns of these SRAMs were seen to route; 2.5 and 3.6 overflowed. The
+# step is the router's gcell, and the vertical edges sit on its lines.
 set floorplan(macro_top_grid) 6.9
 set floorplan(macro_top_offset) 0.8
 
-# A gap under this width beside a macro would hold rows without taps, so
-# the macro goes flush with the core edge instead.
+# Row pieces under this width would get no tap, so they are dropped, and a
+# south band under it would go.
 set floorplan(min_row_piece) 14.0
 
 # Keep-outs around macros
+# Vertical channels beside macros hold routes only, with no rows. The lanes
+# fit in the horizontal channels, and logic in the gaps took the tracks that
+# the write buses, the broadcast and the gather need there.
 set floorplan(halo) 6.0
-set floorplan(soft_halo) 16.0
-set floorplan(mouth_depth) 40.0
+set floorplan(soft_halo) 10.0
 
 # Taps
 set floorplan(tap_cell) sky130_fd_sc_hd__tapvpwrvgnd_1

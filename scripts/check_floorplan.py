@@ -18,13 +18,15 @@ ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY",
                 "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
-LIST_SETTINGS = {"bank_slots", "row_orient", "clock_order", "sync_patterns", "async_ports"}
+LIST_SETTINGS = {"bank_slots", "row_orient", "mirrored_columns", "clock_order", "sync_patterns",
+                 "async_ports"}
+MIRRORED = {"R0": "MY", "MX": "R180", "MY": "R0", "R180": "MX"}
 
 
 def read_settings(path):
     script = (
         f"source {path}\n"
-        "foreach name {utilization aspect bank_slots row_orient halo soft_halo min_row_piece "
+        "foreach name {utilization aspect bank_slots row_orient mirrored_columns halo soft_halo min_row_piece "
         "macro_top_grid macro_top_offset tap_cell} {puts [join [concat floorplan $name $floorplan($name)] \\t]}\n"
         "foreach name {in_port out_port enable_port clock_order sync_patterns async_ports "
         "sync_cone_depth} {puts [join [concat scan $name $scan($name)] \\t]}\n"
@@ -170,14 +172,43 @@ def parse_section(design, section, body):
                     design["special_layers"][words[position + 1]].add(name)
 
 
+def read_pending(path):
+    listed = {}
+    if not path or not os.path.exists(path):
+        return listed
+    for line in open(path):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        listed[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return listed
+
+
+def item_key(name):
+    return "check_floorplan." + re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
+
+
 class Report:
-    def __init__(self):
+    """A listed miss is reported as open and does not fail the run; a listed
+    item that passes does, so that its row is removed."""
+
+    def __init__(self, listed):
+        self.listed = listed
         self.failed = 0
+        self.open = 0
 
     def result(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        if not passed:
+        key = item_key(name)
+        if key in self.listed and passed:
+            print(f"FAIL {name}: listed but passing: remove the row {key} ({detail})")
             self.failed += 1
+        elif key in self.listed:
+            print(f"OPEN (listed) {name}: {detail} [{key}: {self.listed[key]}]")
+            self.open += 1
+        else:
+            print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+            if not passed:
+                self.failed += 1
 
 
 def plain(name):
@@ -257,7 +288,10 @@ def check_macros(report, design, masters, settings):
         orient = ORIENT_NAMES.get(component["orient"], component["orient"])
         if bank >= len(slots) or slot != slots[bank]:
             problems.append(f"bank {bank} in slot {slot}")
-        if orient != orients.get(slot[1]):
+        expected = orients.get(slot[1])
+        if slot[0] in floorplan["mirrored_columns"]:
+            expected = MIRRORED.get(expected)
+        if orient != expected:
             problems.append(f"bank {bank} {orient} in row {slot[1]}")
         if component["status"] not in ("FIXED", "FIRM"):
             problems.append(f"bank {bank} not fixed")
@@ -307,7 +341,7 @@ def check_keepouts(report, design, masters, settings):
                             problems.append(f"channel mouth at x {a[2] / dbu:.1f} y {probe[1] / dbu:.1f} open")
     report.result("keep-outs", not problems,
                   "; ".join(problems[:6]) or f"halos of {halo / dbu:.1f} um, {len(soft)} soft blockages "
-                  "over halos and channel mouths")
+                  "over halos and vertical channels")
 
 
 def overlaps(a, b):
@@ -577,6 +611,8 @@ def main():
     parser.add_argument("--start", help="DEF after scan replacement, before any repair")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--sram-lef", default="build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="list of open items, one 'KEY  reason' a line")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -585,14 +621,14 @@ def main():
     design = read_def(args.placed_def)
     start = read_def(args.start) if args.start else design
 
-    report = Report()
+    report = Report(read_pending(args.pending))
     check_outline(report, design, masters, settings, start)
     check_macros(report, design, masters, settings)
     check_keepouts(report, design, masters, settings)
     check_pins(report, design, settings)
     check_layers(report, design, settings)
     check_scan(report, design, masters, settings)
-    print(f"check_floorplan: {report.failed} failed")
+    print(f"check_floorplan: {report.failed} failed, {report.open} open and listed")
     return 1 if report.failed else 0
 
 

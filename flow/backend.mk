@@ -1,0 +1,91 @@
+# Layout stages after placement: clock tree, routing, final database, GDS and views
+
+SHIFT_SDC ?= constraints/shift.sdc
+BACKEND_ENV = $(FLOW_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC)
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_OUT := $(FLOW_OUT)/views
+CELL_GDS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+.PHONY: cts route final gds views clock-report clock-report-negative
+
+# $(1): stage, $(2): script, $(3): input database
+define backend_step
+	$(BACKEND_ENV) INPUT_DB=$(3) $(PNR_RUN) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
+endef
+
+# Content stamps
+$(FLOW_OUT)/4_cts.sha256: $(FLOW_OUT)/3_place.sha256 FORCE
+	sha256sum $< $(SHIFT_SDC) flow/cts.tcl > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_OUT)/5_route.sha256: $(FLOW_OUT)/4_cts.sha256 FORCE
+	sha256sum $< flow/route.tcl > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_OUT)/6_final.sha256: $(FLOW_OUT)/5_route.sha256 FORCE
+	sha256sum $< flow/finish.tcl > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_OUT)/6_final_gds.sha256: $(FLOW_OUT)/6_final.sha256 FORCE
+	sha256sum $< flow/gds.py > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_OUT)/views.sha256: $(FLOW_OUT)/6_final.sha256 FORCE
+	sha256sum $< flow/views.tcl > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Clock trees and repair after them
+$(FLOW_OUT)/4_cts.odb $(FLOW_OUT)/4_cts.def &: $(FLOW_OUT)/4_cts.sha256 | $(FLOW_OUT)/3_place.odb
+	$(call backend_step,4_cts,flow/cts.tcl,$(FLOW_OUT)/3_place.odb)
+
+# Global route, antennas and detailed route
+# The step stops after global route when it overflows, leaving 5_1_grt.odb.
+$(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.def &: $(FLOW_OUT)/5_route.sha256 | $(FLOW_OUT)/4_cts.odb
+	$(call backend_step,5_route,flow/route.tcl,$(FLOW_OUT)/4_cts.odb)
+
+# Fill, checks, netlist and constraints
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/6_final.sha256 | $(FLOW_OUT)/5_route.odb
+	$(call backend_step,6_final,flow/finish.tcl,$(FLOW_OUT)/5_route.odb)
+
+# GDS from the kit's cell layouts
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final_gds.sha256 | $(FLOW_OUT)/6_final.def
+	klayout -zz -r flow/gds.py -rd def_path=$(FLOW_OUT)/6_final.def -rd out_path=$@ \
+	  -rd lefs="$(PLATFORM_LEFS) $(KIT)/$(SRAM).lef" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	  > $(FLOW_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
+
+# Views, one corner a session
+$(VIEWS_OUT)/views.done: $(FLOW_OUT)/views.sha256 | $(FLOW_OUT)/6_final.odb
+	mkdir -p $(VIEWS_OUT)
+	for corner in $(CORNERS); do \
+	  $(BACKEND_ENV) INPUT_DB=$(FLOW_OUT)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_OUT) \
+	    $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+cts: $(FLOW_OUT)/4_cts.odb
+route: $(FLOW_OUT)/5_route.odb
+final: $(FLOW_OUT)/6_final.odb
+gds: $(FLOW_OUT)/6_final.gds
+views: $(VIEWS_OUT)/views.done
+
+# Clock figures and the SRAM port 1 rule at every corner, on the extracted views
+clock-report: $(VIEWS_OUT)/views.done
+	for corner in $(CORNERS); do \
+	  $(BACKEND_ENV) CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_CORNER=$$corner \
+	    CLOCK_SPEF=$(VIEWS_OUT)/rast_slice_$$corner.spef \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(FLOW_LOGS)/clock_$$corner.log 2>&1 \
+	    || { grep -h "^FAIL\|Error" $(FLOW_LOGS)/clock_$$corner.log; exit 1; }; \
+	done
+
+# The report must fail when one bank's capture registers are clocked after its clk1.
+clock-report-negative: $(VIEWS_OUT)/views.done
+	if $(BACKEND_ENV) CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_CORNER=ff_n40C_1v95 CLOCK_LATE_BANK=3 \
+	  CLOCK_SPEF=$(VIEWS_OUT)/rast_slice_ff_n40C_1v95.spef CLOCK_REPORT=$(FLOW_REPORTS)/clock_negative.rpt \
+	  $(PNR_RUN) scripts/clock_report.tcl > $(FLOW_LOGS)/clock_negative.log 2>&1; then \
+	  echo "clock report passed a late capture clock"; exit 1; \
+	fi
+	grep -q "^FAIL func: clk1 of g_bank\[3\]" $(FLOW_REPORTS)/clock_negative.rpt

@@ -1,0 +1,38 @@
+# Hand-off views of the routed slice at one corner: SPEF, Liberty model, LEF abstract
+source [file join [file dirname [info script]] settings.tcl]
+
+set corner [setting_from_env VIEW_CORNER tt_025C_1v80]
+set input_db [setting_from_env INPUT_DB $results_dir/6_final.odb]
+set views_dir [setting_from_env VIEWS_DIR $results_dir/views]
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+
+# One corner a session: with several loaded, the fast model takes the slow
+# clock-to-output and hides hold misses at the top.
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $cell_lib
+read_liberty $sram_lib
+read_db $input_db
+file mkdir $views_dir
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# The model would count the port driver of the constraints into every arc,
+# the clock port's too, so the inputs are driven ideally here.
+set_input_transition 0.0 [all_inputs]
+
+# Parasitics
+extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rc_rules.calibre
+write_spef $views_dir/rast_slice_$corner.spef
+read_spef $views_dir/rast_slice_$corner.spef
+
+# Timing model and abstract
+write_timing_model -library_name rast_slice_$corner -cell_name rast_slice $views_dir/rast_slice_$corner.lib
+if {$corner eq "tt_025C_1v80"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/rast_slice.lef
+}
