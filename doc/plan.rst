@@ -13,7 +13,8 @@ programmable fraction, so old traces fade away.
 The chip places this layout eight times side by side, so the slice is built
 flat as ``rast_slice`` in sky130hd and signed off as a single level. It runs
 at 83.3 MHz on ``clk_rast`` (12.0 ns) with an AHB-Lite register port on
-``hclk`` (20.0 ns), and holds about 35,000 standard cells. The base revision
+``hclk`` (20.0 ns), and holds about 24,300 standard cells after synthesis
+(the requirements estimated 35,000; see `Outline and utilization`_). The base revision
 is signed off first, and a later ECO (``rast_slice_eco``) lets deposits
 continue while a frame is read out.
 
@@ -54,9 +55,11 @@ stage of the deposit path has a fixed latency.
 Units
 -----
 
-Cell counts are the plan's estimates before scan, clock tree and repair.
-They add up to about 30,000 cells against the 35,000 of the requirements
-(Araguaia-RAST block implementation specification).
+Cell counts in the table are the plan's estimates before scan, clock tree and
+repair. They add up to about 30,000 cells against the 35,000 of the
+requirements (Araguaia-RAST block implementation specification). The first
+synthesis gave 24,268 cells with 16 row lanes, so the planned size is
+corrected to about 24,300.
 
 .. list-table::
    :header-rows: 1
@@ -561,32 +564,55 @@ Outline and utilization
 -----------------------
 
 Utilization is the placed standard-cell area after scan replacement, with
-taps and fill excluded, over the core area less the macro area. It starts at
-44% with an outline of about 1.5 to 1 (Araguaia-RAST block implementation
-specification, Targets).
+taps and fill excluded, over the core area less the macro area. The
+requirements ask for 44% at an outline of about 1.5 to 1 (Araguaia-RAST block
+implementation specification, Targets).
 
-The eight macros (683.1 x 416.54 um each) take 2.276 mm2. At 35,000 cells
-of about 14 um2 the logic is 0.49 mm2, which at 44% needs 1.11 mm2 of core
-outside the macros. The core is then 3.39 mm2, or about 2,255 x 1,503 um at
-1.5 to 1, and we start from 2,262 x 1,508 um. The macros fill two thirds of
-it. The first synthesis corrects the cell area before the outline is frozen.
+The plan started from 35,000 cells of about 14 um2, 0.49 mm2 of logic, which
+at 44% needs 1.11 mm2 of core outside the eight macros (2.276 mm2). The first
+synthesis gave 24,268 cells and 270,149 um2 after scan replacement, 56% of that
+estimate, with ROW_LANES at 16, the largest accepted value. The planned size
+is therefore corrected to about 24,300 cells. At 44% this logic would need a
+core of 2.89 mm2, about 2,085 x 1,390 um, which leaves about 35 um between
+the three macro columns and about 140 um for all the channels between macro
+rows. The channels need about 270 um of height and the gaps about 170 um of
+width for their routes alone (see `Channels`_), so the outline is set by the
+macro grid and its routes, not by the cell area:
+
+=======================  =====================================
+Figure                   Value (placement run P03)
+=======================  =====================================
+Die                      2,344.16 x 1,593.92 um (aspect 1.471)
+Core                     2,333.12 x 1,583.04 um
+Macros                   2.276 mm2, 61% of the die
+Utilization              19.06% after scan, 22.33% placed
+=======================  =====================================
+
+The miss against 44% is listed in signoff/pending.
 
 Macro grid
 ----------
 
-Each macro has its port 0 pins (``din0``, ``wmask0``, ``addr0[1:0]``) on its
-south edge and the rest of port 0 on its west edge, and port 1 (``dout1``,
-``clk1``, ``addr1[1:0]``) on its north edge and the rest of port 1 on its east
-edge, with ``addr1[8:7]`` on the south edge. Every macro therefore needs a
-channel on all four sides, and no two macros abut. The macros sit in a three
-by three grid of slots (columns A to C west to east, rows 1 to 3 south to
-north). The south-west slot A1 is left for the front end (FIFO, decoder,
-reciprocal, arbiter, sweep control, register port and crossings), above the
-run stream and AHB pins.
+Each macro has its port 0 control pins (``clk0``, ``csb0``, ``web0``,
+``addr0[8:2]``, met3) on its west edge, the write data (``din0``, ``wmask0``,
+``addr0[1:0]``, met4) on its south edge, the read data (``dout1``, ``clk1``,
+met4) on its north edge and port 1 control (``csb1``, ``addr1``, met3) on its
+east edge, with two ``addr1`` pins on each of the north and south edges. The
+macro blocks met1 to met4 over 97% or more of its area and signals stop at
+met4, so every signal runs in the channels, and every macro needs a channel
+on all four sides.
+
+The macros sit in a three by three grid of slots (columns A to C west to
+east, rows 1 to 3 south to north). The south centre slot B1 is left for the
+front end (FIFO, decoder, reciprocal, arbiter, sweep control, output FIFO,
+register port and crossings), right above all the pins. With the open slot
+at A1, every bus to the banks left it through one corner and global routing
+overflowed twice as much. Banks 0 to 7 take the slots A1, C1, A2, B2, C2, A3,
+B3 and C3 in that order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 14 29 29
+   :widths: 10 18 22 25 25
 
    * - Row
      - Slots
@@ -595,113 +621,69 @@ run stream and AHB pins.
      - North edge faces
    * - 3 (north)
      - A3, B3, C3
-     - MX
+     - MX (C3: R180)
      - read port, into channel 2-3
      - write port, into the north channel
    * - 2
      - A2, B2, C2
-     - MX
+     - MX (C2: R180)
      - read port, into channel 1-2
      - write port, into channel 2-3
    * - 1 (south)
-     - front end, B1, C1
-     - R0
+     - A1, front end, C1
+     - R0 (C1: MY)
      - write port, into the south band
      - read port, into channel 1-2
 
-Banks 0 to 7 take the slots B1, C1, A2, B2, C2, A3, B3, C3 in that order.
-Each bank lane with its two row lanes sits beside its macro's read edge, five
-in channel 1-2 and three in channel 2-3. The read-to-sum path then stays
-short, and the sum travels to the write port as registered data with a full
-cycle. The output FIFO sits in the south band under its pins, in pin order,
-beside the write pins of row 1. The side edges are 30 um, and the two
-gaps between columns share the rest of the width, about 75 um each at
-2,262 um and never less than 60 um. Macro top edges sit a small fixed offset
-above a multiple of 6.9 um, at which columns of these macros have routed (the
-floorplan settings hold the offset). A hard halo keeps cell rows back from
-the macro edges, and a soft halo keeps logic thin in front of the macro pins.
+Column C is mirrored about its vertical axis, so its write data and port 0
+control pins face the east side channel as column A's face the west one.
+The gap between columns B and C then carries only port 1 addresses, and gap
+A-B carries column B's write bus. Macro edges sit on the router's 6.9 um
+gcell lines, with the top edges 0.8 um above a multiple of 6.9 um, at which
+columns of these macros have routed. The macro is exactly 99 gcells wide, and
+a half-covered gcell at the foot of a gap had two thirds of its capacity.
 
-Channel heights
----------------
+Channels
+--------
 
-A bank lane with its two row lanes is about 1,900 cells, or 27,000 um2 at 14
-um2 a cell. We place it at 55% local density before the clock tree, which
-leaves 7 to 10 points for taps, tree buffers and repair, so it needs about
-49,000 um2, a strip about 70 um deep along the macro's 683 um read edge.
-Channel 1-2 holds lanes on both of its sides and wants about 140 um, and
-channel 2-3 holds one row of lanes plus the write wires of row 2 and wants
-about 75 um.
+Each bank lane with its two row lanes is fenced in a strip along its macro's
+read edge, so the read-to-sum path stays short and the sum travels to the
+write port as registered data with a full cycle. A lane measured about
+17,300 um2 at placement (the plan estimated 27,000 um2), so at the placer's
+density of 50% a strip is 54.4 um deep. The 42 flops of the port 0 register
+keep to a band of four rows on the write-pin half of the strip, which shortens
+the write bus. The vertical gaps and the side channels hold routes only, with
+a soft blockage and no rows. With rows there, the rail vias under the met4
+straps took a third of met2 in those gcells, and the placer drifted lanes into
+the gaps.
 
-The output FIFO is 6 x 257 flops, about 40,500 um2 after scan replacement
-(sdfxtp_1 at 26.3 um2), plus about 12,500 um2 of read mux, or 53,000 um2
-(estimate). At 70% density, which its regular structure allows, it fills a
-band about 55 um deep under the roughly 1,400 um of map pins. The south band
-is planned at 60 um, so it has little room left for the gather wires and the
-write pins of row 1.
+=============  =============================================  ============
+Channel        Holds                                          Height (um)
+=============  =============================================  ============
+South band     gather to the output FIFO, row 1 write pins    34.2
+Channel 1-2    five lane strips (rows 1 and 2), 40 um routes  156.2
+Channel 2-3    three lane strips (row 3), row 2 write pins    114.8
+North channel  row 3 write pins                               28.3
+Side channels  write buses of columns A and C, port 0 pins    56.6, 54.7
+Gap A-B        column B's write bus, broadcast, gather        103.5
+Gap B-C        port 1 addresses, broadcast, gather            69.0
+=============  =============================================  ============
 
-The grid leaves 1,508 - 3 x 416.54 = 258 um of height for four horizontal
-channels, while the estimates ask for 295 um. The vertical budget does not
-close at these estimates. It is settled from the measured lane area at the
-first synthesis, before the outline is frozen, with these remedies in order:
-
-#. Lanes spill into the vertical channels and into the open slot beside their
-   read ports.
-#. The open slot moves to the south centre (B1), between the two halves of
-   channel 1-2.
-#. The die is widened within about 1.5 to 1.
-#. The row lanes move to the front end, at the cost of a 256-bit broadcast.
-
-The first floorplan shares the height that the macros leave among the four
-channels in proportion to the estimates, which for 258 um gives the column
-below. The measured column is filled in from the first placement.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 34 14 14 20
-
-   * - Channel
-     - Holds
-     - Estimate (um)
-     - Share of 258 um
-     - Measured
-   * - South band
-     - output FIFO, gather, row 1 write pins
-     - 60
-     - 53
-     - measured at the first placement, see runs/
-   * - Channel 1-2
-     - five bank lanes (row 1 and row 2 read edges)
-     - 140
-     - 123
-     - measured at the first placement, see runs/
-   * - Channel 2-3
-     - three bank lanes (row 3), row 2 write pins
-     - 75
-     - 66
-     - measured at the first placement, see runs/
-   * - North channel
-     - row 3 write pins
-     - 20
-     - 18
-     - measured at the first placement, see runs/
-   * - Total
-     -
-     - 295
-     - 258
-     - measured at the first placement, see runs/
+These heights came from the global-route congestion of sixteen placement runs
+(runs/p03_congestion.rst), which settles review finding R7 from measured
+areas. The first floorplan, at the plan's heights with the outer macros flush
+with the core, overflowed by 10,585 tracks; this one overflows by 7 at
+placement.
 
 Routing demand
 --------------
 
-Beside row 2 the demand is highest. There, 96 gather wires from channel 2-3,
-141 write wires of row 2 and about 60 broadcast wires share about 200 um of
-vertical channel on met2 and met4, about 300 tracks. Beside row 1 the gather
-is 256 wires, but the front-end slot is open to them, and beside row 3 the
-141 write wires of row 3 climb to the north channel. Along the south band up
-to 128 gather wires cross its middle, beside the 38 write pins (met4) of each
-row 1 macro. A 60 um band has 88 met3 tracks at the 0.68 um pitch, so about
-40 of those wires must run on met1 over the FIFO cells. These figures are judged at global route, and if the channels overflow the grid is
-widened or turned before any other fix.
+Row 2's write bus (41 wires a macro) and row 3's climb from their lanes
+through the gaps and side channels to their write edges. The broadcast from
+the reciprocal (about 68 wires) reaches every lane, and the 256-bit gather
+returns from all lanes to the output FIFO in the open slot. The scan chains
+run through the lane strips. Signals use met1 to met4 and met5 carries power
+only.
 
 Pins
 ----
@@ -710,8 +692,8 @@ Every signal pin is on the south edge. The other edges abut sibling slices.
 From west to east the pins are in the order below, with every vector from its
 highest bit to its lowest. ``map_data[255]`` is bit 15 of cell 15, so the map
 pins give bit 15 of all 16 cells first, which is the compositor's bit-plane
-order. The pins are on met2. The run, clock and AHB pins spread evenly under the
-front-end slot, and the rest spread over the remaining edge at about 5.3 um.
+order. The pins are on met2. All 423 pins sit under the
+front-end slot.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,58 @@
+Run table
+=========
+
+Every run that reached a stage of the flow and decided something is listed
+here, newest last. Figures are at ss_100C_1v60 in the ``func`` mode unless a
+column says otherwise. Placement runs use ideal clocks with scan flops in, and
+overflow is the global router's count of tracks over capacity, measured on a
+scratch copy of the placed design. Area is placed standard-cell area after
+scan replacement, taps and fill excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 9 9 8 11 7 12 24
+
+   * - Run
+     - Source
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P01
+     - ``e8e62b9`` RTL, flow of ``a49b04c``
+     - placement
+     - -1.752
+     - -51.52
+     - not run
+     - 14,849
+     - not run
+     - 272,156
+     - `P01 and P02: first placement and the read-add path`_
+   * - P02
+     - ``a49b04c``
+     - placement
+     - +0.106
+     - 0.000
+     - not run
+     - 10,585
+     - not run
+     - 270,283
+     - `P01 and P02: first placement and the read-add path`_
+
+   * - P03
+     - ``8eb2ae4``
+     - placement
+     - -0.059
+     - -0.059
+     - not run
+     - 7
+     - not run
+     - 270,149
+     - `P03: global-route congestion and the outline`_
+
+.. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
+.. _P03\: global-route congestion and the outline: p03_congestion.rst
