@@ -10,8 +10,25 @@ set cts(max_skew) 0.25
 set cts(setup_margin) 0.05
 set cts(hold_margin) 0.10
 set cts(buffer_percent) 30
-set cts(macro_buffer) sky130_fd_sc_hd__clkbuf_8
-set cts(pin_buffer) sky130_fd_sc_hd__clkbuf_4
+
+# Tree cells
+# Clock buffers only: with inverters the builder hung inv_12 leaves on an
+# inv_8 under each clock gate and took 14 levels, and both edges were slow.
+set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
+
+# Clock-pin slew
+# The limit is 150 ps at the typical corner, which the slow corner reads as
+# about 220 ps (0.68 of it on these buffers). The tree builder bounds only
+# the register pins, so drivers of slower clock nets are sized up after it.
+set cts(slew_target) 0.20
+set cts(slew_rounds) 3
+
+# SRAM clock links: a repeater at least every link_step um on the way from
+# the leaf to the pin, and a smaller one at the pin.
+set cts(link_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(pin_buffer) sky130_fd_sc_hd__clkbuf_8
+set cts(link_step) 350.0
 
 # Corners: ss for setup, ff for hold; the SRAM has its typical view at both
 read_lef $tech_lef
@@ -84,7 +101,8 @@ foreach cell [all_registers -cells -edge_triggered] {
 }
 
 # Tree
-clock_tree_synthesis -max_skew $cts(max_skew) -apply_ndr none
+clock_tree_synthesis -max_skew $cts(max_skew) -apply_ndr none -no_inverters \
+  -buf_list $cts(buffers) -root_buf $cts(root_buffer)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -99,9 +117,16 @@ proc late_clock_arrival {cell} {
 }
 
 # Both ports of a macro hang on the leaf net of its latest capture register,
-# each behind two buffers, one beside the leaf driver and one at the pin:
-# the pins lie far from the leaf, and the buffers also clock port 1 a little
-# after its capture registers.
+# which also clocks port 1 a little after those registers. The way from the
+# leaf driver to the pin runs along the lane's channel to the pin's column
+# and then beside the macro, where the vertical gaps have no rows, so the
+# repeaters stand in the channel: one at the corner and others every
+# link_step um back to the driver. A single buffer over 400 to 800 um gave
+# 0.25 ns of slew at the typical corner.
+proc link_point {x y} {
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
 foreach entry $sram_clock_pins {
   lassign $entry inst name root_net
   set latest ""
@@ -120,22 +145,57 @@ foreach entry $sram_clock_pins {
   set leaf [$block findNet [get_full_name [get_nets -of_objects $clock_pin]]]
   set iterm [$inst findITerm $name]
   $iterm connect $leaf
+  set leaf_driver_input NULL
   foreach leaf_iterm [$leaf getITerms] {
     if {[$leaf_iterm isOutputSignal]} {
       set driver_box [[$leaf_iterm getInst] getBBox]
+      foreach driver_iterm [[$leaf_iterm getInst] getITerms] {
+        if {[$driver_iterm isInputSignal]} {
+          set leaf_driver_input $driver_iterm
+        }
+      }
     }
   }
-  set x [$driver_box xCenter]
-  set y [$driver_box yCenter]
-  set macro_pin [get_pins "[string map {\\ ""} [$inst getName]]/$name"]
+  set driver_x [$driver_box xCenter]
+  set driver_y [$driver_box yCenter]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set pin_buffer [insert_buffer -buffer_cell $cts(pin_buffer) -load_pins $macro_pin -buffer_name sram_clock \
-    -net_name sram_clock -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]]
-  set pin_buffer_input [get_pins -of_objects [get_cells [get_full_name $pin_buffer]] -filter "direction == input"]
-  insert_buffer -buffer_cell $cts(macro_buffer) -load_pins $pin_buffer_input -buffer_name sram_clock \
-    -net_name sram_clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  puts [format "%s/%s behind a buffer on %s (%s at %.3f ns)" [$inst getName] $name [$leaf getName] \
-    [get_full_name $latest] $latest_time]
+
+  set points {}
+  set step [expr {round($cts(link_step) * $dbu)}]
+  if {abs($pin_y - $driver_y) > $step / 8} {
+    lappend points [list $pin_x $driver_y]
+  }
+  set run [expr {abs($pin_x - $driver_x)}]
+  set pieces [expr {max(1, int(ceil(double($run) / $step)))}]
+  for {set piece 1} {$piece <= $pieces} {incr piece} {
+    lappend points [list [expr {$pin_x + ($driver_x - $pin_x) * $piece / $pieces}] $driver_y]
+  }
+
+  set macro_pin [get_pins "[string map {\\ ""} [$inst getName]]/$name"]
+  set buffer [insert_buffer -buffer_cell $cts(pin_buffer) -load_pins $macro_pin -buffer_name sram_clock \
+    -net_name sram_clock -location [link_point $pin_x $pin_y]]
+  foreach point $points {
+    set input [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction == input"]
+    set buffer [insert_buffer -buffer_cell $cts(link_buffer) -load_pins $input -buffer_name sram_clock \
+      -net_name sram_clock -location [link_point {*}$point]]
+  }
+
+  # The first repeater stands beside the leaf driver and takes its input
+  # from the same net as that driver, so that it runs level with the leaf
+  # and the rest of the link adds only its own repeaters to the pin.
+  set source $leaf
+  if {$leaf_driver_input ne "NULL" && [$leaf_driver_input getNet] ne "NULL"} {
+    set source [$leaf_driver_input getNet]
+    set first [$block findInst [get_full_name $buffer]]
+    foreach first_iterm [$first getITerms] {
+      if {[$first_iterm isInputSignal]} {
+        $first_iterm disconnect
+        $first_iterm connect $source
+      }
+    }
+  }
+  puts [format "%s/%s behind %d buffers on %s (%s at %.3f ns)" [$inst getName] $name \
+    [expr {[llength $points] + 1}] [$source getName] [get_full_name $latest] $latest_time]
 }
 detailed_placement
 global_connect
@@ -144,6 +204,54 @@ global_connect
 set ::clock_tree_built 1
 read_modes
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock-net slew
+# A driver whose net is over the target at any pin gets the next size up.
+set clock_sizes {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+}
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+for {set round 1} {$round <= $cts(slew_rounds)} {incr round} {
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [net_slew $net] <= $cts(slew_target)} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      set size [lsearch $clock_sizes $master]
+      set next [lindex $clock_sizes [expr {$size + 1}]]
+      if {$size >= 0 && [regsub {_[0-9]+$} $next ""] eq [regsub {_[0-9]+$} $master ""]} {
+        replace_cell [get_cells [string map {\\ ""} [$driver getName]]] $next
+        incr resized
+      }
+    }
+  }
+  puts "clock slew round $round: $resized drivers sized up"
+  if {$resized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+detailed_placement
 estimate_parasitics -placement
 
 proc report_scenes {stage} {

@@ -66,8 +66,11 @@ set floorplan(min_column_gap) 70.0
 
 # A gap that a write bus runs through is wider by the bus: 41 wires at about
 # 1.6 vertical tracks a micron (met2 and met4 after the route adjustments)
-# take 26 um.
-set floorplan(write_bus_width) 30.0
+# take 26 um. The gap between columns A and B also carries most of the
+# broadcast to and the gather from the lanes of channel 2-3, so it gets
+# two gcells more: at 30 um it was a track short in most of its gcells,
+# beside the whole height of row 2, once the clock trees were in.
+set floorplan(write_bus_width) 44.0
 
 # Floorplan: channel heights
 # A channel holds the lane strips of the rows whose read edges face it, each
@@ -78,7 +81,11 @@ set floorplan(write_bus_width) 30.0
 # the placer's, so a strip holds its lane without spreading it out of its
 # box; at 0.45 the broadcast to the far lanes lost half a nanosecond.
 set floorplan(lane_density) 0.50
-set floorplan(min_channels) {south 30 ch12 40 ch23 54 north 24}
+
+# Channel 1-2 carries the broadcast and the gather of the lanes west of the
+# front end past the foot of the A-B gap; with 40 um of route space it was
+# a track short across most of its height there.
+set floorplan(min_channels) {south 30 ch12 54 ch23 54 north 24}
 set floorplan(channel_weights) {south 60 ch12 140 ch23 75}
 
 # Port 0 register band
@@ -118,7 +125,14 @@ set pins(min_pitch) 1.38
 # Power grid
 set pdn(rail_width) 0.48
 set pdn(met4_width) 1.6
-set pdn(met4_pitch) 27.6
+# A strap every 55.2 um (a VDD and VSS pair every 110.4). Each strap takes
+# a via stack down to every rail it crosses, and those stacks cut the
+# horizontal tracks of the strap's gcell column. With a strap every 13.8 um
+# global route overflowed in strap columns all across channel 1-2; each
+# halving of the strap count took about half of that overflow away. The
+# rails carry a few microamperes between straps, so the wider pitch costs
+# no drop worth counting.
+set pdn(met4_pitch) 110.4
 set pdn(met5_width) 10.0
 set pdn(met5_spacing) 2.5
 set pdn(met5_pitch) 25.0

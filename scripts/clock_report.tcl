@@ -12,6 +12,7 @@ set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 # The macro model drives dout1 to X right after the rising edge of clk1.
 set dout_hold 0.0
 set port0_lead_limit 0.5
+set typical_slew_limit 0.150
 
 # One corner, both modes
 read_lef $tech_lef
@@ -272,6 +273,11 @@ foreach file [list $sdc_file $shift_sdc_file] {
     }
   }
 }
+# Without a clock-path limit in the constraints, the sign-off limit holds at
+# the typical corner.
+if {$slew_limit eq "" && [string match tt_* $corner]} {
+  set slew_limit $typical_slew_limit
+}
 set worst_slew 0.0
 set worst_slew_pin ""
 set over 0
@@ -296,7 +302,7 @@ foreach net [$block getNets] {
 }
 note [format "Clock slew: worst %.3f ns at %s" $worst_slew $worst_slew_pin]
 if {$slew_limit eq ""} {
-  note "The constraints set no clock-path slew limit (set_max_transition -clock_path)."
+  note "No clock-path slew limit at this corner (set_max_transition -clock_path)."
 } elseif {$over > 0} {
   fail [format "%d clock pins over the %.3f ns clock-path slew limit, worst %.3f ns at %s" \
     $over $slew_limit $worst_slew $worst_slew_pin]
