@@ -54,5 +54,17 @@ scan replacement, taps and fill excluded.
      - 270,149
      - `P03: global-route congestion and the outline`_
 
+   * - R02
+     - ``9136279``
+     - global route
+     - +0.004
+     - 0.000
+     - +0.039 (ff)
+     - 17
+     - not run
+     - 270,149 before repair
+     - `R01 to R03: clock tree and global route`_
+
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
+.. _R01 to R03\: clock tree and global route: r01_clock_tree.rst
