@@ -1,5 +1,5 @@
-R01 to R03: clock tree and global route
-=======================================
+R01 and R02: clock tree and global route
+========================================
 
 These runs took the placed design of P03 through the clock trees, repair and
 global route, at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the

@@ -63,8 +63,8 @@ scan replacement, taps and fill excluded.
      - 17
      - not run
      - 270,149 before repair
-     - `R01 to R03: clock tree and global route`_
+     - `R01 and R02: clock tree and global route`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
-.. _R01 to R03\: clock tree and global route: r01_clock_tree.rst
+.. _R01 and R02\: clock tree and global route: r01_clock_tree.rst
