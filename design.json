@@ -19,25 +19,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_rast", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_rast",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_rast_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_rast_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "rast_slice_tb",
-    "files": ["tb/rast_slice_tb.sv"],
+    "files": [
+      "tb/rast_ref_pkg.sv",
+      "tb/rast_slice_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=registers",
+      "+test=golden",
+      "+test=deposit",
+      "+test=deposit +seed=2",
+      "+test=decay",
+      "+test=stalls",
+      "+test=workload",
+      "+test=reset_rast",
+      "+test=reset_hclk",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rast_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_deposit_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_deposit_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
