@@ -56,11 +56,20 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff_function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function
 
 # Constraints and taps on the placed design
 early: $(FLOW_OUT)/3_place.def
 	signoff run $(CONFIG) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff_early
 
-ci: lint check-model cases function place equiv-place early check-floorplan check-floorplan-selftest
-	@echo "ci: 1 passed, 0 failed"
+CI_CHECKS := lint check-model cases function place equiv-place early check-floorplan \
+  check-floorplan-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
+
+ci:
+	failed=0; passed=0; \
+	for check in $(CI_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$check FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
