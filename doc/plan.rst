@@ -580,12 +580,12 @@ width for their routes alone (see `Channels`_), so the outline is set by the
 macro grid and its routes, not by the cell area:
 
 =======================  =====================================
-Figure                   Value (placement run P03)
+Figure                   Value (run R02)
 =======================  =====================================
-Die                      2,344.16 x 1,593.92 um (aspect 1.471)
-Core                     2,333.12 x 1,583.04 um
-Macros                   2.276 mm2, 61% of the die
-Utilization              19.06% after scan, 22.33% placed
+Die                      2,357.96 x 1,607.52 um (aspect 1.467)
+Core                     2,346.92 x 1,596.64 um
+Macros                   2.276 mm2, 60% of the die
+Utilization              18.37% after scan, 21.48% placed
 =======================  =====================================
 
 The miss against 44% is listed in signoff/pending.
@@ -661,11 +661,11 @@ the gaps.
 Channel        Holds                                          Height (um)
 =============  =============================================  ============
 South band     gather to the output FIFO, row 1 write pins    34.2
-Channel 1-2    five lane strips (rows 1 and 2), 40 um routes  156.2
+Channel 1-2    five lane strips (rows 1 and 2), 54 um routes  170.0
 Channel 2-3    three lane strips (row 3), row 2 write pins    114.8
 North channel  row 3 write pins                               28.3
 Side channels  write buses of columns A and C, port 0 pins    56.6, 54.7
-Gap A-B        column B's write bus, broadcast, gather        103.5
+Gap A-B        column B's write bus, broadcast, gather        117.3
 Gap B-C        port 1 addresses, broadcast, gather            69.0
 =============  =============================================  ============
 
@@ -673,7 +673,9 @@ These heights came from the global-route congestion of sixteen placement runs
 (runs/p03_congestion.rst), which settles review finding R7 from measured
 areas. The first floorplan, at the plan's heights with the outer macros flush
 with the core, overflowed by 10,585 tracks; this one overflows by 7 at
-placement.
+placement. Two more gcells on gap A-B and 14 um more of route space in
+channel 1-2 came from the clock-tree runs (runs/r01_clock_tree.rst), where the
+gap beside row 2 was full along its whole height.
 
 Routing demand
 --------------
@@ -731,7 +733,7 @@ Power grid
 ==========
 
 The grid has met1 rails along the standard-cell rows, met4 straps of 1.6 um
-over the cell areas and down every vertical channel, and met5
+every 110.4 um over the cell areas, and met5
 straps running east to west over the whole slice, macros included. The met5
 straps connect to the met4 supply bars on the east and west sides of each
 macro (``vccd1`` and ``vssd1``) and to the met4 straps. The slice is fed only
@@ -783,19 +785,23 @@ Strap resistance
   ``8 I_s R_s <= 45`` mV requires ``R_s <= 0.108`` ohm. The met5 sheet
   resistance is 0.0285 ohm per square (RESISTANCE RPERSQ of met5 in the
   sky130_fd_sc_hd nominal technology LEF, which the sky130hd platform uses).
-  Across a slice width of 2,262 um this needs at least
-  ``0.0285 x 2262 / 0.108 = 597`` um of met5 width per net, 40% of the
-  1,508 um height. The grid has straps of 20 um in VDD and VSS pairs every
-  50 um (5 um apart), about 30 per net and 600 um, so met5 covers 80% of the
-  slice. Then ``R_s = 0.107`` ohm, the middle of the row drops 44.6 mV on
-  met5, and a lone slice with ideal edges would drop only 0.7 mV. The technology LEF sets no maximum density on met5. Near the
-  row ends the straps carry half the row's current, about 210 mA over 600 um,
+  Across a slice width of 2,358 um this needs at least
+  ``0.0285 x 2358 / 0.108 = 622`` um of met5 width per net, 39% of the
+  1,608 um height. The grid has 10 um straps, one VDD and one VSS in every
+  25 um, about 64 per net and 640 um, so met5 covers 80% of the slice. Then
+  ``R_s = 0.105`` ohm, the middle of the row drops 43.7 mV on met5, and a lone
+  slice with ideal edges would drop only 0.7 mV. The technology LEF sets no
+  maximum density on met5. Near the row ends the straps carry half the row's
+  current, about 210 mA over 640 um,
   far below the met5 limit of 10.17 mA/um.
 
 These figures rest on the estimated logic power, on the 8 mW per SRAM of the
 specification and on the nominal sheet resistance. At the kit's maximum
-figure (0.0358 ohm per square) the met5 share rises to 56 mV, over its 45 mV
-share. The straps are resized from the measured power at the first placement.
+figure (0.0358 ohm per square) the met5 share rises to 55 mV, over its 45 mV
+share. The straps are resized from the measured power once the design is
+routed; the row analysis itself has not been run yet. The met4 straps were
+spread from pairs every 27.6 um to one every 110.4 um because their via stacks
+cut the horizontal routing tracks of the channels (runs/r01_clock_tree.rst).
 
 
 Clock tree
