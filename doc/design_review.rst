@@ -23,57 +23,57 @@ names the flow stage at which the check is made.
      - With an output FIFO shallower than its credit loop (three entries), the sweep waits for credits, so a frame read with ``map_ready`` high takes hundreds of cycles more than 512 and has gaps the compositor has not agreed to.
      - serious
      - Six entries, derived from the loop (issue, macro, capture, FIFO write, pop, plus the credit's return). Goal bench_frame_cycles at most 512.
-     - Bench run workload: frame with idle input and ``map_ready`` high prints FIGURE frame_cycles 512. Bench run map stalls: ``map_ready`` low at every beat position.
+     - Bench run ``+test=workload`` prints FIGURE frame_cycles 512 (passes). Bench run ``+test=stalls``: ``map_ready`` low at each of the 512 beat positions (passes).
    * - R2
      - Subtracting ``cell >> s`` clears the whole map at ``s = 0``, which should leave it unchanged, and at ``s = 4`` a cell of 15 never fades.
      - serious
      - ``s = 0`` leaves cells unchanged, otherwise a nonzero cell loses ``max(1, cell >> s)``.
-     - Bench run decay: ``s`` = 0, 1, 8 and 15 with cells at 0, 1, ``2^s - 1``, ``2^s`` and 65535.
+     - Bench run ``+test=decay``: every shift 0 to 15 with cells at 0, 1, ``2^s - 1``, ``2^s``, 65535 and others (passes); golden cases at shifts 0, 1, 4, 8, 12 and 15.
    * - R3
      - The decayed word computed inside the read-data window misses timing. About 5.1 ns remain after the falling edge and the read, while shift, subtract and select need about 6.7 ns at ss.
      - serious
      - The decay is computed from the captured raw word one cycle later and written three cycles after the read, inside the four-cycle window.
-     - Placed run (3_place) and routed run (6_final): setup at ss from RAW to the port 0 register. Murphi model of the bank pipeline with the three-cycle sweep write.
+     - Murphi model ``model/bank_pipeline.m`` (passes). Setup at ss from RAW to the port 0 register met at placement and global route (runs P03, R02); routed run still to come.
    * - R4
      - CTRL written while ``clk_rast`` is in reset, or ``rst_rast_n`` pulsed alone after a transfer, leaves the ``clk_rast`` copy at its defaults while CTRL reads back the written value, so every run is dropped.
      - serious
      - Both crossings run as continuous loops that resend the whole word after each acknowledge, and ``run_ready`` waits for the clear and a control word.
-     - Bench run resets: CTRL written during each reset and in each synchronizer cycle after it, and each reset alone in mid-traffic.
+     - Bench runs ``+test=reset_rast``, ``+test=reset_hclk`` and ``+test=reset_sweep`` (CTRL written 0.7 to 207 ns into a ``rst_rast_n`` pulse, 30 points): all pass.
    * - R5
      - A one-cycle ``frame_req`` during reset or in the first cycle after it meets a flop still in reset, so no frame starts and the compositor hangs. Two pulses during the clear merge into one frame.
      - serious
      - ``frame_req`` is a level held until beat 0 is taken.
-     - Bench run frame requests: ``frame_req`` raised during reset, in the first cycle after it, during the clear and during a frame.
+     - Bench runs ``+test=reset_rast`` (``frame_req`` during the reset, in the first cycle after it and during the clear) and ``+test=stalls`` (during a frame): pass.
    * - R6
      - The synchronizer that carries ``rst_rast_n`` into ``hclk`` sits on a scan chain without a bypass, and a 0 shifting through it clears the handshake flops of the same chain.
      - serious
      - Every reset synchronizer is the ``reset_sync`` wrapper, which takes the raw pin when ``test_mode`` is high.
-     - Scan shift simulation of 0011 patterns through every chain, on the scan-inserted netlist (2_scan) and the routed netlist (6_final).
+     - ``make scan-shift``: 0011 patterns through all ten chains of the placed, scan-inserted netlist (passes; its self-test breaks a chain). On the routed netlist once it exists.
    * - R7
      - A bank lane with its row lanes is 1,900 cells, 27,000 um2 rather than the 13,000 first stated. Channel 1-2 then needs about 140 um, and the horizontal channels need 295 um against the 258 um the grid leaves.
      - serious
      - The plan keeps one estimate and an ordered list of remedies, settled from the measured lane area at the first synthesis, before the outline is frozen.
-     - First placement (3_place): local density per channel and global-route overflow, recorded in runs/.
+     - Settled at placement from the measured lane area (about 17,300 um2) and the congestion of sixteen runs (runs/p03_congestion.rst, runs/r01_clock_tree.rst). Overflow is 17 tracks after the clock tree, still open.
    * - R8
      - A throughput goal of 98% passes a decoder that loses a cycle after every multi-group run.
      - serious
      - Goal bench_deposit_rate_pct at least 100, measured in the steady state with the input FIFO full, where a correct design gives exactly 100.
-     - Bench run workload: FIGURE deposit_rate_pct.
+     - Bench run ``+test=workload`` prints FIGURE deposit_rate_pct 100 (passes).
    * - R9
      - One Newton step from a 64-entry seed lands below ``1/h``, and truncated deposits lose up to 4 counts of a run at ``E = 65535`` and one count in ten at ``E = 10``.
      - minor
      - A 256-entry seed good to about ``2^-9``, deposits rounded to nearest, and a derived tolerance on each run's sum.
-     - Model check of every height from 1 to 4096 (``model/check_model.py``). Bench run deposit sums: map sum against energy per run.
+     - ``model/check_model.py``: the tolerance holds for 196,008 runs over every height (passes). Bench runs ``+test=golden`` and ``+test=deposit`` compare every beat with both references.
    * - R10
      - The south band's wire count left out the 38 met4 write pins of each row 1 macro, which share the band with the gather.
      - minor
      - Counted in the plan's routing demand.
-     - First placement (3_place): global-route congestion map of the south band.
+     - Congestion map at placement and global route (runs P03, R02): no overflowed edge in the south band.
    * - R11
      - A 16 by 16 multiply in one reciprocal stage meets 12.0 ns at ss only when Booth-recoded.
      - minor
      - Eight reciprocal stages, two per multiply unless Booth-recoded.
-     - Placed run (3_place): setup at ss through the reciprocal.
+     - Placed and global-routed runs (P03, R02): no reciprocal path among the failing ones.
    * - R12
      - The locked cell bar of 70,000 lets synthesis reach 1.5 times the planned size or more.
      - declined
@@ -93,19 +93,19 @@ names the flow stage at which the check is made.
      - SRAMs clocked early lose port 1 read data before it is captured. The macro drops ``dout1`` shortly after the rising edge of ``clk1``, but its Liberty launches ``dout1`` from the falling edge, so static timing sees no hold problem.
      - serious
      - ``clk1`` of every macro is clocked no earlier than the W and RAW registers that capture ``dout1``. ``clk0`` may be up to 0.5 ns early. A script checks hold from the ``clk1`` rising edge to those registers at every corner, with a ``dout1`` hold time of 0 ns assumed.
-     - Routed runs 4_cts and 6_final: ``clk1`` hold check at every corner.
+     - ``scripts/clock_report.tcl`` at every corner after the clock tree: passes at ss and tt, misses by 7 ps at bank 1 at ff on estimated wires (run R02, open). Its negative test delays one bank's capture registers and fails.
    * - R16
      - IR judged with ideal supplies at the slice edges passes, although an inner slice of an abutted row is fed through its siblings, and the drop grows with the square of the row length (64 times for eight slices).
      - serious
-     - The met5 straps are sized for a row of eight fed at its ends (at most 0.108 ohm per slice and net, 20 um straps in pairs every 50 um), and IR is judged with the equivalent edge resistance and the siblings' through-current.
-     - Routed run 6_final: IR analysis with the row's edge resistance and through-current.
+     - The met5 straps are sized for a row of eight fed at its ends (at most 0.108 ohm per slice and net; 10 um straps, one per net every 25 um), and IR is to be judged with the equivalent edge resistance and the siblings' through-current.
+     - Not run yet: needs the routed design (open).
    * - R17
      - ``hresetn`` clears the held control word while ``clk_rast`` captures it, and the captured decay shift is illegal (1 when only 5 or 0 was ever written).
      - serious
      - Held words have no reset and load only between transfers. Cross-domain clears are synchronous in the receiving clock, and the minimum reset length makes the clears of both halves of a loop overlap.
-     - Bench run resets: ``hresetn`` at the minimum length in each cycle of a control transfer, from a random start state, with every frame's decay checked against the values written.
+     - Bench run ``+test=reset_sweep``: ``hresetn`` alone and with ``rst_rast_n`` at 0.3 to 184 ns after a CTRL write (40 points), every fourth at exactly 80 ns, with the control value in use checked (passes, also from random start states). RTL simulation changes all bits of a word together, so the design's structure is what closes the case: the held words have no reset.
    * - R18
      - ``rst_rast_n`` in mid-frame leaves the compositor waiting for beats that will never come.
      - serious
      - The interface requires the compositor to discard the partial frame and raise ``frame_req`` again. The bench's compositor does so.
-     - Bench run resets: ``rst_rast_n`` between beats 0 and 511.
+     - Bench run ``+test=reset_rast``: ``rst_rast_n`` after beats 1, 2, 255 and 511, the partial frame discarded and requested again (passes).
