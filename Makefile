@@ -24,6 +24,8 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 -include tests/scan/scan.mk
 -include tests/xcheck/xcheck.mk
 
+
+.PHONY: check-place check-place-selftest
 .PHONY: help ci lint check-model cases bench function early signoff signoff-timing
 
 help:
@@ -62,7 +64,34 @@ function:
 early: $(FLOW_OUT)/3_place.def
 	signoff run $(CONFIG) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff_early
 
-CI_CHECKS := lint check-model cases function place equiv-place early check-floorplan \
+# Placed design: constrained endpoints, legal macros, connected supplies
+CHECK_PLACE_ENV = SRAM_LEF=$(KIT)/$(SRAM).lef SRAM_LIB=$(KIT)/$(SRAM)_TT_1p8V_25C.lib
+
+check-place: $(FLOW_OUT)/3_place.def
+	$(CHECK_PLACE_ENV) CHECK_DEF=$< SDC_FILE=constraints/func.sdc $(PNR_RUN) scripts/check_place.tcl \
+	  > $(FLOW_LOGS)/check_place.log 2>&1 || { grep -E '^(FAIL|Error)' $(FLOW_LOGS)/check_place.log; exit 1; }
+	grep -E '^(PASS|FAIL|check_place)' $(FLOW_LOGS)/check_place.log
+
+# The check must fail on a copy whose SRAMs lose their supply and overlap, and on
+# constraints that leave the reset synchronizers unbounded.
+CHECK_PLACE_BAD := $(FLOW_OUT)/check_place_selftest
+
+check-place-selftest: $(FLOW_OUT)/3_place.def
+	mkdir -p $(CHECK_PLACE_BAD)
+	sed -e 's/ ( \* vccd1 )//' \
+	  -e '/g_bank\\\[1\\\].u_bank_lane.u_sram.u_macro sky130_sram/s/FIXED ( [0-9]* [0-9]* )/FIXED ( 62100 39660 )/' \
+	  $< > $(CHECK_PLACE_BAD)/bad.def
+	sed -e '/set_max_delay .*rst_rast_n/d' constraints/func.sdc > $(CHECK_PLACE_BAD)/bad.sdc
+	if $(CHECK_PLACE_ENV) CHECK_DEF=$(CHECK_PLACE_BAD)/bad.def SDC_FILE=$(CHECK_PLACE_BAD)/bad.sdc \
+	  $(PNR_RUN) scripts/check_place.tcl > $(CHECK_PLACE_BAD)/check.log 2>&1; then \
+	  echo "check_place passed a bad layout"; exit 1; \
+	fi
+	grep -E '^FAIL' $(CHECK_PLACE_BAD)/check.log
+	grep -q '^FAIL timing setup: u_rast_reset' $(CHECK_PLACE_BAD)/check.log
+	grep -q '^FAIL macros .* overlap' $(CHECK_PLACE_BAD)/check.log
+	grep -q '^FAIL supply pin .*vccd1 is not connected' $(CHECK_PLACE_BAD)/check.log
+
+CI_CHECKS := lint check-model cases function place equiv-place early check-place check-place-selftest check-floorplan \
   check-floorplan-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
 
 ci:
