@@ -32,6 +32,108 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
+# Rail vias in steps
+# Each via stack from a met4 strap down to a rail takes about two met3
+# tracks and its share of met1 in the strap's gcell column, at every rail
+# of its net. A rail meets a stack only at every rail_via_step-th strap of
+# its net, staggered from rail to rail, so each strap column keeps that
+# share of its horizontal tracks. A rail then carries its current at most
+# one strap pitch further, which the IR budget easily allows.
+set step $pdn(rail_via_step)
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rails {}
+  set stacks {}
+  set straps {}
+  set strap_vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set bottom [expr {$via ne "NULL" ? [[$via getBottomLayer] getName] : [[[$box getTechVia] getBottomLayer] getName]}]
+        if {$bottom eq "met4"} {
+          lappend strap_vias [list [$box xCenter] [$box yCenter]]
+        } elseif {$bottom in {met1 met2 met3}} {
+          dict lappend stacks [list [$box xCenter] [$box yCenter]] $box
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "met1"} {
+        lappend rails $box
+      } elseif {$layer eq "met4"} {
+        lappend straps $box
+      } elseif {$layer in {met2 met3}} {
+        dict lappend stacks [list [$box xCenter] [$box yCenter]] $box
+      }
+    }
+  }
+
+  # Only stacks under a strap that has its own via up to met5 are thinned.
+  # The short met4 pieces that pdngen adds beside macros reach met5 only
+  # through the rails, so their stacks all stay.
+  set fixed {}
+  foreach strap $straps {
+    set fed 0
+    foreach point $strap_vias {
+      lassign $point x y
+      if {$x >= [$strap xMin] && $x <= [$strap xMax] && $y >= [$strap yMin] && $y <= [$strap yMax]} {
+        set fed 1
+        break
+      }
+    }
+    if {$fed} {
+      continue
+    }
+    dict for {center boxes} $stacks {
+      lassign $center x y
+      if {$x >= [$strap xMin] && $x <= [$strap xMax] && $y >= [$strap yMin] && $y <= [$strap yMax]} {
+        dict set fixed $center 1
+      }
+    }
+  }
+
+  # A stack under two overlapping rail pieces stays if either keeps it.
+  set rail_ys [lsort -integer -unique [lmap rail $rails {$rail yCenter}]]
+  set kept {}
+  set seen {}
+  foreach rail $rails {
+    set along {}
+    dict for {center boxes} $stacks {
+      lassign $center x y
+      if {$y >= [$rail yMin] && $y <= [$rail yMax] && $x >= [$rail xMin] && $x <= [$rail xMax]
+          && ![dict exists $fixed $center]} {
+        lappend along $center
+        dict set seen $center 1
+      }
+    }
+    set along [lsort -integer -index 0 $along]
+    set phase [expr {[lsearch -exact $rail_ys [$rail yCenter]] % $step}]
+    set index 0
+    set rail_kept 0
+    foreach center $along {
+      if {($index + $phase) % $step == 0} {
+        dict set kept $center 1
+        incr rail_kept
+      }
+      incr index
+    }
+    if {!$rail_kept && [llength $along]} {
+      dict set kept [lindex $along [expr {[llength $along] / 2}]] 1
+    }
+  }
+  set dropped 0
+  foreach center [dict keys $seen] {
+    if {![dict exists $kept $center]} {
+      foreach box [dict get $stacks $center] {
+        odb::dbSBox_destroy $box
+      }
+      incr dropped
+    }
+  }
+  puts "$net_name: [dict size $stacks] rail via stacks, $dropped dropped"
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }

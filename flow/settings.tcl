@@ -126,13 +126,16 @@ set pins(min_pitch) 1.38
 set pdn(rail_width) 0.48
 set pdn(met4_width) 1.6
 # A strap every 55.2 um (a VDD and VSS pair every 110.4). Each strap takes
-# a via stack down to every rail it crosses, and those stacks cut the
+# a via stack down to the rails it crosses, and those stacks cut the
 # horizontal tracks of the strap's gcell column. With a strap every 13.8 um
 # global route overflowed in strap columns all across channel 1-2; each
-# halving of the strap count took about half of that overflow away. The
-# rails carry a few microamperes between straps, so the wider pitch costs
-# no drop worth counting.
+# halving of the strap count took about half of that overflow away. A rail
+# is joined only to every rail_via_step-th strap of its net (pdn.tcl), which
+# took the strap columns off the overflow list at a step of 4. The rails
+# carry a few microamperes between straps, so the wider feed pitch costs
+# under 0.7 % of drop.
 set pdn(met4_pitch) 110.4
+set pdn(rail_via_step) 4
 set pdn(met5_width) 10.0
 set pdn(met5_spacing) 2.5
 set pdn(met5_pitch) 25.0

@@ -281,6 +281,7 @@ if {$slew_limit eq "" && [string match tt_* $corner]} {
 set worst_slew 0.0
 set worst_slew_pin ""
 set over 0
+set over_pins {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -297,6 +298,7 @@ foreach net [$block getNets] {
     }
     if {$slew_limit ne "" && $slew > $slew_limit} {
       incr over
+      lappend over_pins [list $slew [get_full_name $pin]]
     }
   }
 }
@@ -304,6 +306,9 @@ note [format "Clock slew: worst %.3f ns at %s" $worst_slew $worst_slew_pin]
 if {$slew_limit eq ""} {
   note "No clock-path slew limit at this corner (set_max_transition -clock_path)."
 } elseif {$over > 0} {
+  foreach entry [lrange [lsort -real -decreasing -index 0 $over_pins] 0 19] {
+    note [format "  %.3f ns  %s" {*}$entry]
+  }
   fail [format "%d clock pins over the %.3f ns clock-path slew limit, worst %.3f ns at %s" \
     $over $slew_limit $worst_slew $worst_slew_pin]
 }
