@@ -6,7 +6,10 @@ here, newest last. Figures are at ss_100C_1v60 in the ``func`` mode unless a
 column says otherwise. Placement runs use ideal clocks with scan flops in, and
 overflow is the global router's count of tracks over capacity, measured on a
 scratch copy of the placed design. Area is placed standard-cell area after
-scan replacement, taps and fill excluded.
+scan replacement, taps and fill excluded, except for routed runs, which give
+sign-off's cell area of the final layout. The hold column is the worst over
+ff_n40C_1v95 and both modes; routed figures are sign-off's, on extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +68,18 @@ scan replacement, taps and fill excluded.
      - 270,149 before repair
      - `R01 and R02: clock tree and global route`_
 
+   * - R03
+     - ``3e22ce3``
+     - routed, GDS
+     - +0.307
+     - 0.000
+     - +0.098
+     - 4
+     - 0
+     - 344,530
+     - `S01: first routed layout and whole sign-off run`_
+
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
 .. _R01 and R02\: clock tree and global route: r01_clock_tree.rst
+.. _S01\: first routed layout and whole sign-off run: s01_first_signoff.rst
