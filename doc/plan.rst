@@ -908,3 +908,25 @@ design and bench checks and the flow through global placement, and
 equivalence on its last netlist. ``make signoff`` rebuilds both revisions to
 GDS and runs everything, and each miss stays in ``signoff/pending`` with its
 figure until it passes.
+
+The slice is one flat level, so its own timing is its flat timing, and no
+separate flat-timing run is needed.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``1f1e601``, the last RTL change, after the first
+whole sign-off run (runs/s01_first_signoff.rst) called for no further RTL
+change: timing closed on the routed layout in both modes and at every corner,
+and the bench, coverage (100% of lines, 99.8% of branches), mutants,
+equivalence, gate-level simulation, DRC and LVS passed. Later RTL changes need
+a reason from a report, a review or a failing test.
+
+=============================  ========================================
+Frozen figure                  Value
+=============================  ========================================
+Die outline                    2,357.96 x 1,607.52 um, 3.790 mm2
+Core                           2,346.92 x 1,596.64 um
+Starting utilization           18.37% after scan replacement
+Cells after synthesis          24,274 (5,502 flops)
+=============================  ========================================

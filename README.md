@@ -50,6 +50,13 @@ slew, detailed routing and everything after it (GDS, views, IR, DRC, LVS, the
 whole sign-off run), the starting utilization, and the ECO revision. Open
 items with their figures are listed in signoff/pending.
 
+## RTL freeze
+
+The RTL is frozen at commit `1f1e601` (doc/plan.rst, RTL freeze), with a die
+outline of 2,357.96 x 1,607.52 um (3.790 mm2) and a starting utilization of
+18.37% after scan replacement. Later RTL changes need a reason from a report,
+a review or a failing test.
+
 ## Testing
 
 The test command is
