@@ -25,7 +25,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 -include tests/xcheck/xcheck.mk
 
 
-.PHONY: check-place check-place-selftest
+.PHONY: check-place check-place-selftest signoff scan-shift-final xcheck-final check-place-final
 .PHONY: help ci lint check-model cases bench function early signoff signoff-timing
 
 help:
@@ -90,6 +90,33 @@ check-place-selftest: $(FLOW_OUT)/3_place.def
 	grep -q '^FAIL timing setup: u_rast_reset' $(CHECK_PLACE_BAD)/check.log
 	grep -q '^FAIL macros .* overlap' $(CHECK_PLACE_BAD)/check.log
 	grep -q '^FAIL supply pin .*vccd1 is not connected' $(CHECK_PLACE_BAD)/check.log
+
+# Whole sign-off: the command on the routed layout, then the own checks of
+# what it does not measure. An own check that fails counts as open when
+# signoff/pending lists its name (the target's, with underscores).
+OWN_SIGNOFF := scan-shift-final xcheck-final check-floorplan check-place-final clock-report
+
+scan-shift-final: $(FLOW_OUT)/6_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_OUT=$(BUILD)/scan_final
+
+xcheck-final: $(FLOW_OUT)/6_final.v
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$< XCHECK_OUT=$(BUILD)/xcheck_final
+
+check-place-final: $(FLOW_OUT)/6_final.def
+	$(CHECK_PLACE_ENV) CHECK_DEF=$< SDC_FILE=constraints/func.sdc $(PNR_RUN) scripts/check_place.tcl \
+	  > $(FLOW_LOGS)/check_place_final.log 2>&1 || { grep -E '^(FAIL|Error)' $(FLOW_LOGS)/check_place_final.log; exit 1; }
+	grep -E '^(PASS|FAIL|check_place)' $(FLOW_LOGS)/check_place_final.log
+
+signoff: $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/views.done
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	for check in $(OWN_SIGNOFF); do \
+	  key=$$(echo $$check | tr - _); \
+	  if $(MAKE) --no-print-directory $$check; then echo "own check $$check: PASS"; \
+	  elif grep -q "^$$key " signoff/pending 2>/dev/null; then echo "own check $$check: OPEN (listed)"; \
+	  else echo "own check $$check: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
 
 CI_CHECKS := lint check-model cases function place equiv-place early check-place check-place-selftest check-floorplan \
   check-floorplan-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest

@@ -16,6 +16,11 @@ file mkdir $reports_dir
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Port buffers
+# Every port that switches gets its own buffer, so the outside load and drive
+# meet one cell and the port timing does not move with the logic behind it.
+buffer_ports -inputs -outputs
+
 # Global placement from the stitched order
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -97,6 +97,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)
+# The timing repair adds buffer chains after the slew repair ran; run 6_final
+# of R03 had a clkbuf_1 left driving 550 um up gap B-C at 2.2 ns. Slew and
+# load are repaired once more on the chains it left.
+repair_design
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $congestion_file

@@ -55,6 +55,13 @@ if {[llength $open_endpoints] || [llength $other]} {
   puts "PASS timing setup: every endpoint constrained ($bounded bounded by set_max_delay), every register clocked, no loop"
 }
 
+# Legal placement of every cell
+if {[catch {check_placement -verbose} why]} {
+  fail "placement: $why"
+} else {
+  puts "PASS placement: check_placement finds every cell legal"
+}
+
 # Macros: placed and fixed, inside the core, on the manufacturing grid, apart
 set block [ord::get_db_block]
 set core [$block getCoreArea]
