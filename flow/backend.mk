@@ -9,7 +9,7 @@ SRAM_GDS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-.PHONY: cts route final gds views clock-report clock-report-negative
+.PHONY: cts route eco final gds views clock-report clock-report-negative
 
 # $(1): stage, $(2): script, $(3): input database
 define backend_step
@@ -25,7 +25,11 @@ $(FLOW_OUT)/5_route.sha256: $(FLOW_OUT)/4_cts.sha256 FORCE
 	sha256sum $< flow/route.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_OUT)/6_final.sha256: $(FLOW_OUT)/5_route.sha256 FORCE
+$(FLOW_OUT)/5_3_eco.sha256: $(FLOW_OUT)/5_route.sha256 FORCE
+	sha256sum $< flow/eco_route.tcl > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_OUT)/6_final.sha256: $(FLOW_OUT)/5_3_eco.sha256 FORCE
 	sha256sum $< flow/finish.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -47,8 +51,12 @@ $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.def &: $(FLOW_OUT)/5_route.sha256 | 
 	$(call backend_step,5_route,flow/route.tcl,$(FLOW_OUT)/4_cts.odb)
 
 # Fill, checks, netlist and constraints
-$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/6_final.sha256 | $(FLOW_OUT)/5_route.odb
-	$(call backend_step,6_final,flow/finish.tcl,$(FLOW_OUT)/5_route.odb)
+# Repair on the routed database, on extracted parasitics
+$(FLOW_OUT)/5_3_eco.odb $(FLOW_OUT)/5_3_eco.def &: $(FLOW_OUT)/5_3_eco.sha256 | $(FLOW_OUT)/5_route.odb
+	$(call backend_step,5_3_eco,flow/eco_route.tcl,$(FLOW_OUT)/5_route.odb)
+
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/6_final.sha256 | $(FLOW_OUT)/5_3_eco.odb
+	$(call backend_step,6_final,flow/finish.tcl,$(FLOW_OUT)/5_3_eco.odb)
 
 # GDS from the kit's cell layouts
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final_gds.sha256 | $(FLOW_OUT)/6_final.def
@@ -68,18 +76,22 @@ $(VIEWS_OUT)/views.done: $(FLOW_OUT)/views.sha256 | $(FLOW_OUT)/6_final.odb
 
 cts: $(FLOW_OUT)/4_cts.odb
 route: $(FLOW_OUT)/5_route.odb
+eco: $(FLOW_OUT)/5_3_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 views: $(VIEWS_OUT)/views.done
 
 # Clock figures and the SRAM port 1 rule at every corner, on the extracted views
+# Every corner is measured, and the target fails at the end if any failed.
 clock-report: $(VIEWS_OUT)/views.done
+	status=0; \
 	for corner in $(CORNERS); do \
 	  $(BACKEND_ENV) CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_CORNER=$$corner \
 	    CLOCK_SPEF=$(VIEWS_OUT)/rast_slice_$$corner.spef \
 	    $(PNR_RUN) scripts/clock_report.tcl > $(FLOW_LOGS)/clock_$$corner.log 2>&1 \
-	    || { grep -h "^FAIL\|Error" $(FLOW_LOGS)/clock_$$corner.log; exit 1; }; \
-	done
+	    || { grep -h "^FAIL\|Error" $(FLOW_LOGS)/clock_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
 
 # The report must fail when one bank's capture registers are clocked after its clk1.
 clock-report-negative: $(VIEWS_OUT)/views.done

@@ -84,8 +84,8 @@ close $report
 # A placement that overflows is not routed in detail: the route would not
 # close, and hours of detailed routing would hide the cause. A few single
 # met1 tracks over on separate gcell edges are left to the detailed router,
-# which cleared the 4 of run R03 with no violation.
-set route(max_overflow) 10
+# which cleared the 4 of run R03 and the 12 of R05 with no violation.
+set route(max_overflow) 20
 if {$overflow > $route(max_overflow)} {
   write_db $results_dir/5_1_grt.odb
   puts [read [open $reports_dir/5_route.rpt]]

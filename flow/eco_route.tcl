@@ -1,0 +1,67 @@
+# Repair on the routed database: timing, hold and slew on extracted parasitics
+source [file join [file dirname [info script]] settings.tcl]
+
+set input_db [setting_from_env INPUT_DB $results_dir/5_route.odb]
+set shift_sdc_file [setting_from_env SHIFT_SDC_FILE constraints/shift.sdc]
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set eco(setup_margin) 0.05
+set eco(hold_margin) 0.05
+set eco(rounds) 3
+
+# Corners and modes, as at the routing stage
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners ss_100C_1v60 ff_n40C_1v95
+read_liberty -corner ss_100C_1v60 $slow_lib
+read_liberty -corner ff_n40C_1v95 $fast_lib
+read_liberty -corner ss_100C_1v60 $sram_lib
+read_liberty -corner ff_n40C_1v95 $sram_lib
+read_db $input_db
+file mkdir $results_dir $reports_dir
+
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+set sram_library [get_name [lindex [get_libs *sram*] 0]]
+define_scene shift_ss -mode shift -liberty [list sky130_fd_sc_hd__ss_100C_1v60 $sram_library]
+define_scene shift_ff -mode shift -liberty [list sky130_fd_sc_hd__ff_n40C_1v95 $sram_library]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Repair rounds
+# The timing repair of the routing stage works on global-route estimates, and
+# long buffer chains it adds in the route-only gaps came out up to 2.2 ns of
+# slew once extracted (run S01). Each round here repairs slew, setup and hold
+# on extracted parasitics, routes the change and keeps it only if it gains.
+repair_routed_timing -rounds $eco(rounds) -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
+  -extract_args [list -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre] \
+  -route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
+set drc_count [detailed_route_num_drvs]
+set antenna_count [check_antennas -report_file $reports_dir/5_3_eco_antenna.rpt]
+
+write_db $results_dir/5_3_eco.odb
+write_def $results_dir/5_3_eco.def
+
+# Timing on extracted parasitics, max rules at ss and min rules at ff
+foreach {corner rules} {ss_100C_1v60 max ff_n40C_1v95 min} {
+  extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $results_dir/5_3_eco_$corner.spef
+}
+foreach {scene corner} {ss_100C_1v60 ss_100C_1v60 shift_ss ss_100C_1v60 ff_n40C_1v95 ff_n40C_1v95 shift_ff ff_n40C_1v95} {
+  read_spef -corner $scene $results_dir/5_3_eco_$corner.spef
+}
+set report [open $reports_dir/5_3_eco.rpt w]
+puts $report "detailed route violations $drc_count, antenna violations $antenna_count"
+foreach scene [get_scenes *] {
+  puts $report [format "eco        %-14s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" [get_name $scene] \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+}
+close $report
+puts [read [open $reports_dir/5_3_eco.rpt]]
