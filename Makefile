@@ -23,6 +23,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 -include model/model.mk
 -include tests/scan/scan.mk
 -include tests/xcheck/xcheck.mk
+-include scripts/ir.mk
 
 
 .PHONY: check-place check-place-selftest signoff scan-shift-final xcheck-final check-place-final
@@ -94,7 +95,7 @@ check-place-selftest: $(FLOW_OUT)/3_place.def
 # Whole sign-off: the command on the routed layout, then the own checks of
 # what it does not measure. An own check that fails counts as open when
 # signoff/pending lists its name (the target's, with underscores).
-OWN_SIGNOFF := scan-shift-final xcheck-final check-floorplan check-place-final clock-report
+OWN_SIGNOFF := scan-shift-final xcheck-final check-floorplan check-place-final clock-report ir-row
 
 scan-shift-final: $(FLOW_OUT)/6_final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_OUT=$(BUILD)/scan_final

@@ -803,6 +803,34 @@ routed; the row analysis itself has not been run yet. The met4 straps were
 spread from pairs every 27.6 um to one every 110.4 um because their via stacks
 cut the horizontal routing tracks of the channels (runs/r01_clock_tree.rst).
 
+Row check
+  Sign-off's ir check feeds a net over its block pins, and the grid generator
+  makes each met5 strap a pin over its whole length, so on its own the check
+  sees a slice fed all along its straps. ``make power-sources`` reads the
+  routed DEF and writes a feed point at each met5 strap end on the east and
+  west die edges into ``signoff/rast_slice_power.toml``, a generated file that
+  the sign-off configuration includes. The ir check then gives the drop of a
+  lone slice with ideal supplies at its edges. After the sign-off run,
+  ``make ir-row`` takes ``R_s`` of each net from the DEF's met5 straps and the
+  met5 sheet resistance of the technology LEF, and ``I_s`` from the run's
+  ``power_mw`` at 1.8 V. It adds the row drop ``n^2 I_s R_s / 8`` for eight
+  slices to the lone slice's worst drop and holds the sum to 54 mV on each
+  rail. Note that ``power_mw`` counts each SRAM at its Liberty power plus the
+  8 mW of ``power.macro_mw``, so about 12.7 mW each. The check fails when the
+  sign-off run is missing, was made on another DEF or fed the nets from their
+  pins. ``make ir-row-selftest`` cuts the met5 straps of a DEF copy to a
+  quarter of their width and requires the check to fail on both rails.
+
+What the row check leaves out
+  The sum counts the met5 drop inside the slice twice, up to ``I_s R_s / 8``
+  or about 1 mV, which errs on the safe side. The row formula spreads each
+  slice's current evenly along its width, while the SRAMs draw most of it in
+  their own columns. The worst slices of the row are fed from one side
+  only, so their current flows differently from the edge-fed run, and we add
+  the two worst drops wherever they lie. Current that flows along the row in
+  met4 and below, the chip grid beyond the row ends, the kit's maximum sheet
+  resistance and current density are not included.
+
 
 Clock tree
 ==========

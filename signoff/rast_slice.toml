@@ -1,5 +1,5 @@
 # Sign-off configuration of the rast_slice block
-include = "signoff/rast_slice.limits.toml"
+include = ["signoff/rast_slice.limits.toml", "signoff/rast_slice_power.toml"]
 design = "design.json"
 
 [files]
