@@ -9,6 +9,10 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set eco(setup_margin) 0.05
 set eco(hold_margin) 0.05
 set eco(rounds) 3
+# The repair holds slew to the Liberty limit (1.5 ns) and not to the 0.75 ns
+# that the constraints set on the whole design; run S02 found 50 pins between
+# the two. A margin of half the Liberty limit brings its target down to 0.75 ns.
+set eco(slew_margin) 50
 
 # Corners and modes, as at the routing stage
 read_lef $tech_lef
@@ -33,6 +37,8 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# and2_0 with a neighbour abutting its west edge breaks npc.2 too (run S02, five markers).
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 # Repair rounds
 # The timing repair of the routing stage works on global-route estimates, and
@@ -41,7 +47,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # on extracted parasitics, routes the change and keeps it only if it gains.
 repair_routed_timing -rounds $eco(rounds) -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
   -extract_args [list -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre] \
-  -route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
+  -route_args [list -bottom_routing_layer met1 -top_routing_layer met4] \
+  -design_args [list -slew_margin $eco(slew_margin)]
 set drc_count [detailed_route_num_drvs]
 set antenna_count [check_antennas -report_file $reports_dir/5_3_eco_antenna.rpt]
 

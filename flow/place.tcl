@@ -24,6 +24,8 @@ buffer_ports -inputs -outputs
 # Global placement from the stitched order
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# and2_0 with a neighbour abutting its west edge breaks npc.2 too (run S02, five markers).
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 global_placement -timing_driven -skip_initial_place \
   -density $place(density) -random_seed $place(seed)
 

@@ -14,6 +14,8 @@ file mkdir $reports_dir
 
 # First placement, for the order of the chains only
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# and2_0 with a neighbour abutting its west edge breaks npc.2 too (run S02, five markers).
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 global_placement -density $place(density) -random_seed $place(seed)
 
 # Connectivity helpers
