@@ -53,7 +53,7 @@ names the flow stage at which the check is made.
      - A bank lane with its row lanes is 1,900 cells, 27,000 um2 rather than the 13,000 first stated. Channel 1-2 then needs about 140 um, and the horizontal channels need 295 um against the 258 um the grid leaves.
      - serious
      - The plan keeps one estimate and an ordered list of remedies, settled from the measured lane area at the first synthesis, before the outline is frozen.
-     - Settled at placement from the measured lane area (about 17,300 um2) and the congestion of sixteen runs (runs/p03_congestion.rst, runs/r01_clock_tree.rst). Overflow is 17 tracks after the clock tree, still open.
+     - Settled at placement from the measured lane area (about 17,300 um2) and the congestion of sixteen runs (runs/p03_congestion.rst, runs/r01_clock_tree.rst). After the clock trunk, 3 tracks of overflow remain at global route, and the detailed route has no violation (run S03).
    * - R8
      - A throughput goal of 98% passes a decoder that loses a cycle after every multi-group run.
      - serious
@@ -93,12 +93,12 @@ names the flow stage at which the check is made.
      - SRAMs clocked early lose port 1 read data before it is captured. The macro drops ``dout1`` shortly after the rising edge of ``clk1``, but its Liberty launches ``dout1`` from the falling edge, so static timing sees no hold problem.
      - serious
      - ``clk1`` of every macro is clocked no earlier than the W and RAW registers that capture ``dout1``. ``clk0`` may be up to 0.5 ns early. A script checks hold from the ``clk1`` rising edge to those registers at every corner, with a ``dout1`` hold time of 0 ns assumed.
-     - ``scripts/clock_report.tcl`` at every corner after the clock tree: passes at ss and tt, misses by 7 ps at bank 1 at ff on estimated wires (run R02, open). Its negative test delays one bank's capture registers and fails.
+     - ``make clock-report`` on the routed, extracted layout at every corner and in both modes: every bank passes, worst +0.044 ns at ff (run S03). Its negative test delays one bank's capture registers and fails.
    * - R16
      - IR judged with ideal supplies at the slice edges passes, although an inner slice of an abutted row is fed through its siblings, and the drop grows with the square of the row length (64 times for eight slices).
      - serious
      - The met5 straps are sized for a row of eight fed at its ends (at most 0.108 ohm per slice and net; 10 um straps, one per net every 25 um), and IR is to be judged with the equivalent edge resistance and the siblings' through-current.
-     - Not run yet: needs the routed design (open).
+     - ``make ir-row`` after the sign-off run, which feeds the slice at its met5 strap ends: 72.3 mV on VDD and 72.5 mV on VSS against 54 mV (run S03, open). met5 alone cannot close it at 134.97 mW a slice; it needs feeds between the slices or less power, at chip level. Its self-test narrows the straps and fails.
    * - R17
      - ``hresetn`` clears the held control word while ``clk_rast`` captures it, and the captured decay shift is illegal (1 when only 5 or 0 was ever written).
      - serious

@@ -799,7 +799,11 @@ These figures rest on the estimated logic power, on the 8 mW per SRAM of the
 specification and on the nominal sheet resistance. At the kit's maximum
 figure (0.0358 ohm per square) the met5 share rises to 55 mV, over its 45 mV
 share. The straps are resized from the measured power once the design is
-routed; the row analysis itself has not been run yet. The met4 straps were
+routed. The row check below, run on the routed slice at its measured 134.97 mW
+(run S03), finds 63.0 mV along the straps plus 9.3 mV inside the slice, 72.3
+mV against 54 mV, so the row budget is open: met5 would need 894 um per net,
+more than the slice height holds for both nets, and the fix is at chip level.
+The met4 straps were
 spread from pairs every 27.6 um to one every 110.4 um because their via stacks
 cut the horizontal routing tracks of the channels (runs/r01_clock_tree.rst).
 

@@ -79,7 +79,40 @@ parasitics.
      - 344,530
      - `S01: first routed layout and whole sign-off run`_
 
+   * - R05
+     - ``d6d066d`` with ``clk1_lag`` 0.25
+     - routed
+     - -0.161
+     - -1.277
+     - +0.104
+     - 12
+     - 0
+     - not measured
+     - `R05 and R06: clock trunk, SRAM links and repair on the routed database`_
+   * - R06, S02
+     - ``c46036c``
+     - routed, GDS, sign-off
+     - +0.297
+     - 0.000
+     - +0.091
+     - 8
+     - 5 (npc.2)
+     - 345,540
+     - `S02 and S03: whole sign-off runs after the clock trunk`_
+   * - S03
+     - ``b1c1e07``
+     - routed, GDS, sign-off
+     - +0.230
+     - 0.000
+     - +0.071
+     - 3
+     - 0
+     - 351,570
+     - `S02 and S03: whole sign-off runs after the clock trunk`_
+
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
 .. _R01 and R02\: clock tree and global route: r01_clock_tree.rst
 .. _S01\: first routed layout and whole sign-off run: s01_first_signoff.rst
+.. _R05 and R06\: clock trunk, SRAM links and repair on the routed database: r05_clock_trunk.rst
+.. _S02 and S03\: whole sign-off runs after the clock trunk: s02_signoff.rst

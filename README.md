@@ -13,42 +13,51 @@ doc/interface.rst states everything seen at the ports and registers.
 ![Placed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
 The picture is the placed design of run R02 (commit `9136279`), drawn by
-`make place-picture` (flow/picture.tcl) at 1,000 pixels.
+`make place-picture` (flow/picture.tcl) at 1,000 pixels. The routed layout
+keeps the same floorplan.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit that each run record gives;
-runs/runs.rst has the table of runs. Nothing is signed off yet: the design has
-not been routed, and no whole sign-off run has been made.
+Figures come from the runs named; runs/runs.rst has the table of runs and the
+commit of each. The latest whole sign-off run, S03 (commit `b1c1e07`), ends
+in SIGNOFF FAIL with 26 checks passed: the design is **not signed off**. Every
+open item stands in signoff/pending with its figure.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| `clk_rast` setup at ss_100C_1v60, func, 5% OCV, 10% on SRAMs, 0.36 ns uncertainty | >= 0 after routing; placed WNS >= -0.60 ns | placed -0.324 ns; +0.004 ns at global route after the clock tree | R02 |
-| Hold at ff_n40C_1v95, func and shift | >= 0 | +0.039 ns at global route | R02 |
-| Deposit rate (bench_deposit_rate_pct) | >= 100 | 100 | bench workload |
-| Frame length (bench_frame_cycles) | <= 512 | 512 | bench workload |
-| Size | about 35,000 cells | 24,274 cells, 5,502 flops after synthesis (planned size corrected) | synthesis at `87e9dfc` |
-| Outline | about 1.5 to 1 | 2,357.96 x 1,607.52 um, 1.467 | R02 |
-| Starting utilization | 44% | 18.37% after scan (**open**, listed) | R02 |
-| Pins | south edge, required order | pass (scripts/check_floorplan.py) | R02 |
-| Routing layers | signals met1 to met4, met5 power only | pass at placement; not yet routed | R02 |
-| Global-route overflow | 0 | 17 tracks on 15 gcell edges (**open**) | R02 |
-| Clock-pin slew at tt | <= 150 ps | 222 ps on upper tree buffers (**open**) | R02 |
-| Static IR drop | <= 3% per rail | not run | |
-| RTL coverage (lines, branches) | >= 90% | 100%, 99.8% | CI |
-| Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% | CI |
-| Placed netlist against RTL | proved | equivalent | CI |
-| DRC, LVS, antenna, sign-off | SIGNOFF PASS | not run | |
+| `clk_rast` and `hclk` setup, every mode and corner, 5% OCV, 10% on SRAMs | >= 0 | +0.230 ns (ss, routed, extracted) | S03 |
+| Hold, every mode and corner | >= 0 | +0.071 ns | S03 |
+| Deposit rate (bench_deposit_rate_pct) | >= 100 | 100 | S03 bench |
+| Frame length (bench_frame_cycles) | <= 512 | 512 | S03 bench |
+| Size | about 35,000 cells | 24,274 cells, 5,502 flops after synthesis (planned size corrected) | synthesis |
+| Outline | about 1.5 to 1 | 2,357.96 x 1,607.52 um, 1.467 | S03 |
+| Starting utilization | 44% | 18.37% after scan (**open**, listed) | S03 |
+| Pins | south edge, required order | pass | S03 |
+| Routing layers | signals met1 to met4, met5 power only | pass | S03 |
+| DRC, LVS | no marker | pass, pass | S03 |
+| Antenna | no violation | 1 net (**open**) | S03 |
+| Slew, capacitance, fanout | within limits | 145 `scan_en` pins over 0.75 ns at ss (**open**) | S03 |
+| Clock-pin slew at tt (sign-off, register pins) | <= 150 ps | pass | S03 |
+| Clock-pin slew at tt (own check, every tree pin) | <= 150 ps | 175 ps, 68 pins (**open**) | S03 |
+| SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.044 ns (ff) | S03 |
+| Static IR drop, slice fed at its edges | <= 3% (54 mV) per rail | 9.3 mV, 9.5 mV | S03 |
+| Static IR drop, row of eight slices fed at its ends | <= 54 mV per rail | 72.3 mV, 72.5 mV (**open**) | S03 |
+| RTL coverage (lines, branches) | >= 90% | 100%, 99.8% | S03 |
+| Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% | S03 |
+| Equivalence and RTL match of the final netlist | proved | pass | S03 |
+| Scan shift (all ten chains), four-state reset | pass | pass, on the routed netlist | S03 |
+| Placement legality | legal | own check passes; sign-off's check stops in its tool (**open**, `tool:`) | S03 |
 
-What is closed: the full-size RTL, its testbench (ten runs, 22 s in the
-sign-off bench check), the reference model and golden cases, the Murphi
-models of the bank pipeline and the hand-over, constraints for `func` and
-`shift`, synthesis, floorplan, power grid, scan insertion (ten chains),
-placement within the -0.60 ns bound, and the early sign-off checks of the
-constraints and taps. What is open: zero global-route overflow, clock-pin
-slew, detailed routing and everything after it (GDS, views, IR, DRC, LVS, the
-whole sign-off run), the starting utilization, and the ECO revision. Open
-items with their figures are listed in signoff/pending.
+What is closed: the full-size RTL (frozen), its testbench and reference
+models, constraints for `func` and `shift`, synthesis, floorplan, power grid,
+scan, placement, clock trees, routing with DRC and LVS clean, timing in every
+mode and corner on extracted parasitics, the GDS and the hand-off views (`make
+gds views`: LEF, Liberty for each corner, SPEF, netlist and SDC of each mode).
+What is open: the `scan_en` slew and one antenna net left by the repair on the
+routed database, clock slew on upper tree pins, the row IR budget (which met5
+alone cannot meet at this power), the starting utilization, sign-off's
+placement check (a tool fault, with the project's own check standing in), the
+figures record, and the ECO revision, which has not been started.
 
 ## RTL freeze
 
@@ -71,8 +80,12 @@ floorplan and scan targets, and runs the scan-shift and four-state reset
 simulations with their self-tests. It takes about four minutes on four cores.
 .ci/run installs what it needs and calls it.
 
-Other targets: `make model` runs the Murphi models (needs the Debian package
-rumur), `make place`, `make route`, `make early`, and `make help`.
+`make signoff` rebuilds the layout to GDS and views, runs the whole sign-off
+and then the own checks on the routed design (scan shift and four-state
+simulation of the routed netlist, floorplan, placement, clock tree and row IR
+checks); it takes about 20 minutes on eight cores. Other targets: `make model`
+runs the Murphi models (needs the Debian package rumur), `make place`, `make
+route`, `make gds`, `make views`, `make early`, and `make help`.
 
 ## Tools
 
