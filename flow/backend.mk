@@ -22,11 +22,11 @@ $(FLOW_OUT)/4_cts.sha256: $(FLOW_OUT)/3_place.sha256 FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/5_route.sha256: $(FLOW_OUT)/4_cts.sha256 FORCE
-	sha256sum $< flow/route.tcl > $@.new
+	sha256sum $< flow/route.tcl flow/scenes.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/5_3_eco.sha256: $(FLOW_OUT)/5_route.sha256 FORCE
-	sha256sum $< flow/eco_route.tcl > $@.new
+	sha256sum $< flow/eco_route.tcl flow/scenes.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/6_final.sha256: $(FLOW_OUT)/5_3_eco.sha256 FORCE

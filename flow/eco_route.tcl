@@ -15,30 +15,7 @@ set eco(rounds) 3
 set eco(slew_margin) 50
 
 # Corners and modes, as at the routing stage
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-define_corners ss_100C_1v60 ff_n40C_1v95
-read_liberty -corner ss_100C_1v60 $slow_lib
-read_liberty -corner ff_n40C_1v95 $fast_lib
-read_liberty -corner ss_100C_1v60 $sram_lib
-read_liberty -corner ff_n40C_1v95 $sram_lib
-read_db $input_db
-file mkdir $results_dir $reports_dir
-
-set ::clock_tree_built 1
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
-set sram_library [get_name [lindex [get_libs *sram*] 0]]
-define_scene shift_ss -mode shift -liberty [list sky130_fd_sc_hd__ss_100C_1v60 $sram_library]
-define_scene shift_ff -mode shift -liberty [list sky130_fd_sc_hd__ff_n40C_1v95 $sram_library]
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# and2_0 with a neighbour abutting its west edge breaks npc.2 too (run S02, five markers).
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+source [file join [file dirname [info script]] scenes.tcl]
 
 # Repair rounds
 # The timing repair of the routing stage works on global-route estimates, and

@@ -18,7 +18,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 global_placement -density $place(density) -random_seed $place(seed)
 
-# Connectivity helpers
+# Connectivity procs
 proc net_driver {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {

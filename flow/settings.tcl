@@ -179,7 +179,7 @@ set place(report_corner) ss_100C_1v60
 # Global-route layer adjustments for the congestion measurement
 set place(route_adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
-# Query helpers
+# Query procs
 proc port_bits {name} {
   set bits {}
   foreach bterm [$::block getBTerms] {

@@ -874,7 +874,7 @@ module rast_slice_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Traffic helpers
+  // Traffic tasks
   // ------------------------------------------------------------------
 
   task automatic send(logic [47:0] run, int gap = 0);
