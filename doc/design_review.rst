@@ -33,7 +33,7 @@ names the flow stage at which the check is made.
      - The decayed word computed inside the read-data window misses timing. About 5.1 ns remain after the falling edge and the read, while shift, subtract and select need about 6.7 ns at ss.
      - serious
      - The decay is computed from the captured raw word one cycle later and written three cycles after the read, inside the four-cycle window.
-     - Murphi model ``model/bank_pipeline.m`` (passes). Setup at ss from RAW to the port 0 register met at placement and global route (runs P03, R02); routed run still to come.
+     - Murphi model ``model/bank_pipeline.m`` (passes). Setup at ss from RAW to the port 0 register met at placement, global route and on the routed, extracted layout (runs P03, R02, S03: worst setup +0.230 ns, elsewhere).
    * - R4
      - CTRL written while ``clk_rast`` is in reset, or ``rst_rast_n`` pulsed alone after a transfer, leaves the ``clk_rast`` copy at its defaults while CTRL reads back the written value, so every run is dropped.
      - serious
@@ -68,12 +68,12 @@ names the flow stage at which the check is made.
      - The south band's wire count left out the 38 met4 write pins of each row 1 macro, which share the band with the gather.
      - minor
      - Counted in the plan's routing demand.
-     - Congestion map at placement and global route (runs P03, R02): no overflowed edge in the south band.
+     - Congestion map at placement and global route (runs P03, R02, S03): no overflowed edge in the south band, and the routed layout has no DRC marker there (S03).
    * - R11
      - A 16 by 16 multiply in one reciprocal stage meets 12.0 ns at ss only when Booth-recoded.
      - minor
      - Eight reciprocal stages, two per multiply unless Booth-recoded.
-     - Placed and global-routed runs (P03, R02): no reciprocal path among the failing ones.
+     - Placed, global-routed and routed runs (P03, R02, S03): no reciprocal path among the failing ones; setup met at ss after routing.
    * - R12
      - The locked cell bar of 70,000 lets synthesis reach 1.5 times the planned size or more.
      - declined
