@@ -33,7 +33,7 @@ names the flow stage at which the check is made.
      - The decayed word computed inside the read-data window misses timing. About 5.1 ns remain after the falling edge and the read, while shift, subtract and select need about 6.7 ns at ss.
      - serious
      - The decay is computed from the captured raw word one cycle later and written three cycles after the read, inside the four-cycle window.
-     - Murphi model ``model/bank_pipeline.m`` (passes). Setup at ss from RAW to the port 0 register met at placement, global route and on the routed, extracted layout (runs P03, R02, S03: worst setup +0.230 ns, elsewhere).
+     - Murphi model ``model/bank_pipeline.m`` (passes). Setup at ss from RAW to the port 0 register met at placement, global route and on the routed, extracted layout (runs P03, R02, S03). The worst routed setup path, at +0.230 ns, lies elsewhere.
    * - R4
      - CTRL written while ``clk_rast`` is in reset, or ``rst_rast_n`` pulsed alone after a transfer, leaves the ``clk_rast`` copy at its defaults while CTRL reads back the written value, so every run is dropped.
      - serious
