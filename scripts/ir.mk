@@ -32,6 +32,8 @@ ir-row-selftest:
 	grep -q '^FAIL VSS ' $(IR_SELFTEST)/narrow.log
 	paste <(awk '/^R_s / { print $$3 }' $(IR_SELFTEST)/real.log) <(awk '/^R_s / { print $$3 }' $(IR_SELFTEST)/narrow.log) \
 	  | awk '{ if ($$2 < 3.99 * $$1 || $$2 > 4.01 * $$1) bad = 1 } END { exit bad || NR != 2 }'
+	paste <(awk '$$2 == "edge" { print $$4 }' $(IR_SELFTEST)/real.log) <(awk '$$2 == "edge" { print $$4 }' $(IR_SELFTEST)/narrow.log) \
+	  | awk '{ if ($$2 < 3.99 * $$1 || $$2 > 4.01 * $$1) bad = 1 } END { exit bad || NR != 2 }'
 	if $(IR_ROW) --def $(IR_DEF) --signoff $(IR_SELFTEST)/no_run > $(IR_SELFTEST)/missing.log; then \
 	  echo "ir_row passed without a sign-off run"; exit 1; \
 	fi

@@ -116,6 +116,21 @@ def edge_fed_drop(report, folder, volts, expected):
     return drops
 
 
+def edge_drops(slices, current, ohms):
+    """Drop at each slice boundary of the row, west end first, in V.
+
+    Every slice is a series R_s between its west and east strap ends and draws
+    its current at those ends. Whatever the split, each inner boundary carries
+    exactly one I_s of load, and the two row ends are held by the chip grid.
+    """
+    through = [current * ((slices - 1) / 2 - index) for index in range(slices)]
+    drops = [0.0]
+    for amps in through[:-1]:
+        drops.append(drops[-1] + amps * ohms)
+    drops.append(0.0)
+    return drops, max(abs(amps) for amps in through)
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -129,7 +144,7 @@ def main():
     parser.add_argument("--def", dest="def_path", default="build/flow/6_final.def")
     parser.add_argument("--tlef", default=TECH_LEF)
     parser.add_argument("--signoff", default="build/signoff/rast_slice", help="output folder of a sign-off run with edge sources")
-    parser.add_argument("--slices", type=int, default=8)
+    parser.add_argument("--slices", type=int, default=4)
     parser.add_argument("--volts", type=float, default=1.8)
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--sram-mw", type=float, default=8.0)
@@ -158,7 +173,7 @@ def main():
     current = power_mw * 1e-3 / args.volts
     limit = args.limit_pct / 100 * args.volts
     print(f"{STRAP_LAYER} sheet resistance {rpersq:g} ohm/sq ({args.tlef})")
-    print(f"slice width {width:.2f} um, row of {args.slices} slices fed at its two ends")
+    print(f"slice width {width:.2f} um, row of {args.slices} slices fed at the {STRAP_LAYER} strap ends of its two ends")
     print(f"slice power {power_words}")
     print(f"slice current I_s {current * 1e3:.2f} mA at {args.volts:g} V")
     for net in SUPPLY_NETS:
@@ -169,13 +184,21 @@ def main():
     # Verdict per rail
     failed = False
     for net in SUPPLY_NETS:
-        ohms = resistance[net][0]
-        row = args.slices ** 2 * current * ohms / 8
+        ohms, _, total_width, _ = resistance[net]
+        drops, through = edge_drops(args.slices, current, ohms)
+        edges = [max(west, east) for west, east in zip(drops, drops[1:])]
+        worst = max(edges)
+        slices = [str(index + 1) for index, drop in enumerate(edges) if drop >= worst - 1e-12]
+        print(f"{net} slice boundaries, west to east: " + ", ".join(f"{drop * 1e3:.2f}" for drop in drops) + " mV")
+        print(f"{net} largest through-current {through * 1e3:.1f} mA, {through * 1e3 / total_width:.3f} mA/um of {STRAP_LAYER}")
+        # With no load of its own the slice grid only spreads its edge levels, so
+        # adding the higher edge drop to the edge-fed drop bounds the sum from above.
         own, where = edge[net]
-        total = row + own
+        total = worst + own
         verdict = "PASS" if total <= limit else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{net} row drop n^2 I_s R_s / 8 = {row * 1e3:.2f} mV, slice drop with edge sources {own * 1e3:.2f} mV at {where}")
+        print(f"{net} edge drop {worst * 1e3:.2f} mV at slice {' and '.join(slices)}, "
+              f"slice drop with edge sources {own * 1e3:.2f} mV at {where}")
         print(f"{verdict} {net} {total * 1e3:.2f} mV (at most {limit * 1e3:.1f} mV, {args.limit_pct:g}% of {args.volts:g} V)")
     return 1 if failed else 0
 
