@@ -416,6 +416,58 @@ the same cycle wins. ``irq`` is the registered OR of IRQ_STATUS AND
 IRQ_ENABLE, so it follows a change of either by one ``hclk`` cycle.
 
 
+Clocks
+======
+
+The high phase of ``clk_rast`` at the pin must be 45% to 55% of its period,
+5.4 to 6.6 ns at 12.0 ns. Port 1 of each SRAM launches its read data
+(``dout1``) at the falling edge of ``clk_rast``, and the bank lane adds it
+into its W register at the next rising edge, so that path has the low phase
+only. No other path of the slice starts or ends at a falling edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - High phase
+     - Falling edge
+     - What binds
+   * - 55%
+     - 6.6 ns
+     - setup of the read data from ``dout1`` through the forward mux and the adds to the W register, in the 5.4 ns low phase. Mode ``func`` is signed off at this edge.
+   * - 45%
+     - 5.4 ns
+     - only the minimum pulse widths of the clock pins (below), against a 5.4 ns high phase
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 18 32
+
+   * - Clock pin
+     - Minimum high
+     - Minimum low
+     - Liberty
+   * - SRAM ``clk0``, ``clk1``
+     - 0.978 ns
+     - 0.978 ns
+     - typical (TT 1.8 V 25C), the only view in the PDK
+   * - sdfxtp_1, _2, _4 ``CLK``
+     - 0.37 to 0.42 ns
+     - 0.51 ns
+     - ss_100C_1v60, at 10 ps clock slew
+   * - sdlclkp_1, _2 ``CLK``
+     -
+     - 0.26 ns
+     - ss_100C_1v60, at 10 ps clock slew
+
+The cells' minimums grow with the slew at the pin, and static timing checks
+them at the slew it finds. With a 50% clock, sign-off finds 4.92 ns of
+pulse-width slack at ss, worst at the low phase of ``clk1`` of bank 1 (run
+S03), so either end of the range keeps about 4.3 ns. No high-phase minimum
+exceeds the low-phase one of the same pin, so the ``func`` run at the 6.6 ns
+edge, which sees a 5.4 ns low phase, also covers the 45% end.
+
+
 Resets
 ======
 
@@ -509,3 +561,52 @@ or more runs during a frame, deposits take the banks for up to four cycles at
 a time, so a deposit to a word that the sweep has not yet read appears in
 this frame (and is decayed with it), while one to a word already read appears
 in the next. Its frames may then take more than 512 cycles.
+
+
+Placement and power
+===================
+
+Every signal pin is on the south edge, and the other three edges abut
+sibling slices. The chip holds the eight slices in two rows of four, with the
+north edges of the two rows abutting and the northern row mirrored about the
+east-west axis (MX), so that both rows face their pins outward.
+
+.. code-block:: text
+
+   west                                                   east
+         pins
+   +-------------+-------------+-------------+-------------+
+   |  N1 (MX)    |  N2 (MX)    |  N3 (MX)    |  N4 (MX)    |
+   +-------------+-------------+-------------+-------------+   north edges abut
+   |  S1         |  S2         |  S3         |  S4         |
+   +-------------+-------------+-------------+-------------+
+         pins
+
+The slice takes VDD and VSS only on met5, on 64 horizontal straps of each
+net (10 um wide, one of each net every 25 um) that run from its west edge to
+its east edge. No supply wire reaches the north or south edge. Abutted
+slices of a row join strap to strap, and the chip grid must connect to every
+strap end at the two ends of each row, that is the west edge of S1 and N1 and
+the east edge of S4 and N4. The inner slices are fed through their
+neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Static IR drop, worst slice of a row
+     - VDD
+     - VSS
+   * - along the row's met5 straps, row ends held ideal
+     - 15.8 mV
+     - 15.8 mV
+   * - inside the slice, fed at its edges
+     - 9.3 mV
+     - 9.5 mV
+   * - total, against 54 mV (3% of 1.8 V)
+     - 25.1 mV
+     - 25.3 mV
+
+These figures are at 134.97 mW a slice (run S03), with the two middle slices
+the worst. The drop of the chip grid up to the row ends is not included and
+must stay within the remaining 28.7 mV.

@@ -197,7 +197,7 @@ def main():
         total = worst + own
         verdict = "PASS" if total <= limit else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{net} edge drop {worst * 1e3:.2f} mV at slice {' and '.join(slices)}, "
+        print(f"{net} edge drop {worst * 1e3:.2f} mV at slice{'s' if len(slices) > 1 else ''} {' and '.join(slices)}, "
               f"slice drop with edge sources {own * 1e3:.2f} mV at {where}")
         print(f"{verdict} {net} {total * 1e3:.2f} mV (at most {limit * 1e3:.1f} mV, {args.limit_pct:g}% of {args.volts:g} V)")
     return 1 if failed else 0
