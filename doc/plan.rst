@@ -10,9 +10,9 @@ evenly over its height, to the cells of one column. On a frame request the
 map streams out at 16 cells a beat, and every cell is written back less a
 programmable fraction, so old traces fade away.
 
-The chip places this layout eight times side by side, so the slice is built
-flat as ``rast_slice`` in sky130hd and signed off as a single level. It runs
-at 83.3 MHz on ``clk_rast`` (12.0 ns) with an AHB-Lite register port on
+The chip places this layout eight times, in two rows of four, so the slice
+is built flat as ``rast_slice`` in sky130hd and signed off as a single level.
+It runs at 83.3 MHz on ``clk_rast`` (12.0 ns) with an AHB-Lite register port on
 ``hclk`` (20.0 ns), and holds about 24,300 standard cells after synthesis
 (the requirements estimated 35,000; see `Outline and utilization`_). The base revision
 is signed off first, and a later ECO (``rast_slice_eco``) lets deposits
@@ -736,74 +736,75 @@ The grid has met1 rails along the standard-cell rows, met4 straps of 1.6 um
 every 110.4 um over the cell areas, and met5
 straps running east to west over the whole slice, macros included. The met5
 straps connect to the met4 supply bars on the east and west sides of each
-macro (``vccd1`` and ``vssd1``) and to the met4 straps. The slice is fed only
-at the east and west ends of its met5 straps, where the chip grid continues
-through the sibling slices.
+macro (``vccd1`` and ``vssd1``) and to the met4 straps. No supply wire
+reaches the north or south edge, so the slice is fed only at the east and
+west ends of its met5 straps.
+
+The eight slices stand in two rows of four whose north edges abut, with the
+northern row mirrored (Araguaia-RAST slice interface specification, Placement
+and power). The straps of a row join from slice to slice, and the chip grid
+meets them at the two ends of the row.
 
 IR drop in a row of slices
 --------------------------
 
-Because the slices abut, an inner slice is fed through its neighbours, and
-its straps carry their current as well as its own. We size the met5 straps
-for a whole row of eight slices fed at the two ends of the row, and judge IR
-with that.
+Because the slices abut, the two inner slices of a row are fed through their
+neighbours, and each slice's straps carry its neighbours' current as well as
+its own. Both rows draw the same current and no supply crosses their common
+edge, so each row is judged on its own as a row of four fed at its ends.
 
-Take a row of ``n`` slices of width ``w``, each drawing ``I_s`` spread evenly
-along it, and let ``R_s`` be the east-to-west resistance of the slice's met5
-straps of one net in parallel. At a distance ``x`` from the west end the
-current still flowing east is ``(I_s / w)(n w / 2 - x)``, and integrating the
-drop gives
+We treat each slice as the resistance ``R_s`` of its met5 straps of one net
+in parallel, from its west ends to its east ends, and let it draw its
+current ``I_s`` at those two ends. However a slice splits its current between
+its ends, every inner boundary of the row then carries exactly one ``I_s``,
+because it takes the east share of the slice to its west and the west share
+of the slice to its east. The row ends are held by the chip grid. In a row of
+``n`` slices, slice ``k`` (counting from 1 at the west end) carries
+``((n + 1) / 2 - k) I_s`` along its straps, and boundary ``j`` sits at
 
-``V(x) = (I_s R_s / 2)(x / w)(n - x / w)``
+``V_j = j (n - j) I_s R_s / 2``
 
-The worst drop is at the middle of the row, ``n^2 I_s R_s / 8``. For one slice
-with ideal supplies at its edges (``n = 1``) it is ``I_s R_s / 8``, and for a
-row of eight it is ``8 I_s R_s``, 64 times as much. The two middle slices are the worst. Slice 4 (counting from the west)
-draws its current through its west edge, which sits at ``7.5 I_s R_s``. Of
-that, ``3 I_s R_s`` is its own current through the ``3 R_s`` of the three
-slices west of it, and ``4.5 I_s R_s`` is the drop of those slices' own
-through-current. Its east edge is the middle of the row at ``8 I_s R_s``,
-behind the ``4 R_s`` of the four slices east of it, and carries no current.
-Slice 5 is the mirror image. The IR analysis of one slice therefore feeds its
-west met5 ends through ``3 R_s`` from a supply lowered by ``4.5 I_s R_s`` and
-its east ends through ``4 R_s`` from a supply lowered by ``8 I_s R_s``, and its
-worst drop must stay within the limit.
+below the row ends. In a row of four the three inner boundaries are at 1.5,
+2 and 1.5 times ``I_s R_s``, so the two middle slices, with one edge at
+``2 I_s R_s``, are the worst. Inside a slice, its own load with ideal supplies
+at its edges adds at most the drop that sign-off's ir check finds with the
+feed at the strap ends, since without load the grid only spreads the levels
+of its two edges. The worst slice therefore stays within
+``2 I_s R_s + V_edge``, where ``V_edge`` is that edge-fed drop.
 
 Numbers
   The limit is 3% of 1.8 V, 54 mV per rail. We give 45 mV to the met5 straps
-  along the row and 9 mV to the path down to the cells (via4, met4, the via
-  stacks and the met1 rails), which is small because those paths are short.
-  Each slice draws 8 mW for each of its eight SRAMs (the specification's
-  figure, 64 mW) plus an estimated 30 mW of logic, 94 mW or
-  ``I_s = 52`` mA at 1.8 V. The logic figure is an estimate. A clock network
+  along the row and 9 mV to the slice's own drop, which is small because its
+  paths down to the cells (via4, met4, the via stacks and the met1 rails) are
+  short. At planning each slice drew 8 mW for each of its eight SRAMs (the
+  specification's figure, 64 mW) plus an estimated 30 mW of logic, 94 mW or
+  ``I_s = 52`` mA at 1.8 V. The logic figure was an estimate. A clock network
   of about 5,000 flops at about 8 fF each switching every cycle gives 11 mW,
-  30,000 other cells at about 5 fF and 15% activity give 6 mW, and we allow
+  30,000 other cells at about 5 fF and 15% activity give 6 mW, and we allowed
   about as much again for internal power, glitches and leakage. The
-  workload run's activity replaces it once the design is placed.
+  workload run's activity has since replaced it.
 
 Strap resistance
-  ``8 I_s R_s <= 45`` mV requires ``R_s <= 0.108`` ohm. The met5 sheet
+  ``2 I_s R_s <= 45`` mV requires ``R_s <= 0.43`` ohm. The met5 sheet
   resistance is 0.0285 ohm per square (RESISTANCE RPERSQ of met5 in the
   sky130_fd_sc_hd nominal technology LEF, which the sky130hd platform uses).
-  Across a slice width of 2,358 um this needs at least
-  ``0.0285 x 2358 / 0.108 = 622`` um of met5 width per net, 39% of the
-  1,608 um height. The grid has 10 um straps, one VDD and one VSS in every
-  25 um, about 64 per net and 640 um, so met5 covers 80% of the slice. Then
-  ``R_s = 0.105`` ohm, the middle of the row drops 43.7 mV on met5, and a lone
-  slice with ideal edges would drop only 0.7 mV. The technology LEF sets no
-  maximum density on met5. Near the row ends the straps carry half the row's
-  current, about 210 mA over 640 um,
-  far below the met5 limit of 10.17 mA/um.
+  Across a slice width of 2,358 um this needs at least 155 um of met5 width
+  per net, 10% of the 1,608 um height. The grid has 10 um straps, one VDD and
+  one VSS in every 25 um, about 64 per net and 640 um, so met5 covers 80% of
+  the slice. These straps were sized for a single row of eight and are kept,
+  because they cost no routing (signals stay below met5) and leave the chip
+  grid most of the budget. Then ``R_s = 0.105`` ohm, and the middle of a row
+  of four drops 10.9 mV on met5 at 52 mA. The technology LEF sets no maximum
+  density on met5. The end slices carry the most current along their straps,
+  ``1.5 I_s``, which is 0.18 mA/um at the routed slice's power, far below the
+  met5 limit of 10.17 mA/um.
 
-These figures rest on the estimated logic power, on the 8 mW per SRAM of the
-specification and on the nominal sheet resistance. At the kit's maximum
-figure (0.0358 ohm per square) the met5 share rises to 55 mV, over its 45 mV
-share. The straps are resized from the measured power once the design is
-routed. The row check below, run on the routed slice at its measured 134.97 mW
-(run S03), finds 63.0 mV along the straps plus 9.3 mV inside the slice, 72.3
-mV against 54 mV, so the row budget is open: met5 would need 894 um per net,
-more than the slice height holds for both nets, and the fix is at chip level.
-The met4 straps were
+The routed slice draws 134.97 mW (run S03), more than planned, mostly because
+sign-off's power check counts each SRAM at its Liberty power plus the 8 mW
+of ``power.macro_mw``, about 12.7 mW each. That is stricter than the
+specification's 8 mW per SRAM, and the row check keeps it. Even at the kit's
+maximum sheet resistance (0.0358 ohm per square) the met5 share would then
+be 19.8 mV, within its 45 mV. The met4 straps were
 spread from pairs every 27.6 um to one every 110.4 um because their via stacks
 cut the horizontal routing tracks of the channels (runs/r01_clock_tree.rst).
 
@@ -813,27 +814,43 @@ Row check
   sees a slice fed all along its straps. ``make power-sources`` reads the
   routed DEF and writes a feed point at each met5 strap end on the east and
   west die edges into ``signoff/rast_slice_power.toml``, a generated file that
-  the sign-off configuration includes. The ir check then gives the drop of a
-  lone slice with ideal supplies at its edges. After the sign-off run,
-  ``make ir-row`` takes ``R_s`` of each net from the DEF's met5 straps and the
-  met5 sheet resistance of the technology LEF, and ``I_s`` from the run's
-  ``power_mw`` at 1.8 V. It adds the row drop ``n^2 I_s R_s / 8`` for eight
-  slices to the lone slice's worst drop and holds the sum to 54 mV on each
-  rail. Note that ``power_mw`` counts each SRAM at its Liberty power plus the
-  8 mW of ``power.macro_mw``, so about 12.7 mW each. The check fails when the
-  sign-off run is missing, was made on another DEF or fed the nets from their
-  pins. ``make ir-row-selftest`` cuts the met5 straps of a DEF copy to a
-  quarter of their width and requires the check to fail on both rails.
+  the sign-off configuration includes. The ir check then gives ``V_edge``.
+  After the sign-off run, ``make ir-row`` takes ``R_s`` of each net from the
+  DEF's met5 straps and the met5 sheet resistance of the technology LEF, and
+  ``I_s`` from the run's ``power_mw`` at 1.8 V. It works out the boundary
+  levels of the row of four as above, adds the higher edge of the worst slice
+  to ``V_edge``, and holds the sum to 54 mV on each rail. The check fails when
+  the sign-off run is missing, was made on another DEF or fed the nets from
+  their pins. ``make ir-row-selftest`` cuts the met5 straps of a DEF copy to a
+  quarter of their width and requires the check to fail on both rails, with
+  four times the resistance and the row drop of the real straps, and to fail
+  without a sign-off run.
+
+  ======  ===================  =================  ========  ======
+  Rail    Along the row (mV)   Inside the slice   Sum (mV)  Limit
+  ======  ===================  =================  ========  ======
+  VDD     15.75                9.33               25.07     54
+  VSS     15.75                9.53               25.28     54
+  ======  ===================  =================  ========  ======
+
+  These are the figures of run S03, with ``R_s = 0.105`` ohm and
+  ``I_s = 75.0`` mA. The chip grid's own drop up to the row ends is not in the
+  sum and has the remaining 28.7 mV.
 
 What the row check leaves out
-  The sum counts the met5 drop inside the slice twice, up to ``I_s R_s / 8``
-  or about 1 mV, which errs on the safe side. The row formula spreads each
-  slice's current evenly along its width, while the SRAMs draw most of it in
-  their own columns. The worst slices of the row are fed from one side
-  only, so their current flows differently from the edge-fed run, and we add
-  the two worst drops wherever they lie. Current that flows along the row in
-  met4 and below, the chip grid beyond the row ends, the kit's maximum sheet
-  resistance and current density are not included.
+  The sum adds the two worst drops wherever they lie, and ``R_s`` counts met5
+  alone, although met4 and below also carry some current along the row. Both
+  err on the safe side. Each edge of a slice is taken as one node, while in
+  the chip each strap meets its neighbour's on its own, and all four slices
+  are taken to draw the same current. The chip grid beyond the row ends and
+  the kit's maximum sheet resistance are not included.
+
+Rows of eight
+  A single row of eight fed only at its ends would drop ``8 I_s R_s``, 63.0 mV
+  on met5 alone, and 72.3 mV (VDD) and 72.5 mV (VSS) in all at the power of
+  run S03, over the 54 mV limit. This is a note for chip integration, not a
+  target of the slice. A chip that wants longer rows must feed them between
+  the slices. ``scripts/ir_row.py --slices 8`` gives the figure.
 
 
 Clock tree
@@ -897,7 +914,7 @@ Figures that depend on the SRAM's typical-only Liberty are estimates.
    * - Hold
      - 50 ps uncertainty, checked at ff
    * - IR drop
-     - 54 mV per rail, 45 mV on met5 along the row and 9 mV down to the cells
+     - 54 mV per rail in a row of four, 45 mV on met5 along the row and 9 mV inside the slice
    * - Deposit throughput
      - one run of up to 16 aligned rows per cycle, FIGURE deposit_rate_pct exactly 100
    * - Frame
