@@ -411,6 +411,15 @@ Clocks, resets and modes
      - 50.0 ns
      - AHB slave, CTRL and IRQ registers, mirrors, irq
 
+Port 1 of every SRAM launches ``dout1`` at the falling edge of ``clk_rast``,
+so the read-add path of each bank lane (see `Bank lane timing`_) has the low
+phase only, and the duty cycle at the pin sets its budget. The Araguaia-RAST
+slice interface specification (Clocks) bounds the high phase. Mode ``func``
+times ``clk_rast`` with its falling edge at the late end of that range,
+6.6 ns, which leaves the read path 5.4 ns. The early end only shortens the
+high phase, and the minimum pulse widths given there leave more than 4 ns of
+it to spare.
+
 The two clocks are asynchronous. Mode ``func`` has ``scan_en = 0`` and
 ``test_mode = 0``. Mode ``shift`` has ``scan_en = 1`` and ``test_mode = 1``
 with both clocks at 20 MHz. Every clock gate is a sky130_fd_sc_hd__sdlclkp_1
@@ -896,7 +905,7 @@ Figures that depend on the SRAM's typical-only Liberty are estimates.
    * - clk_rast setup
      - 12.0 ns less 0.36 ns uncertainty, 5% OCV, and 10% on the SRAM arcs because only a typical view exists
    * - Read data to W (estimate)
-     - 6.0 ns half cycle less 0.5 ns read (0.45 ns typical plus 10%), 0.36 ns uncertainty and up to 0.2 ns of late ``clk1``, about 4.9 ns for the forward mux, 16-bit add and saturation, which need about 4.6 ns at ss
+     - 5.4 ns low phase after the latest falling edge, less 0.5 ns read (0.45 ns typical plus 10%), 0.36 ns uncertainty and up to 0.2 ns of late ``clk1``, about 4.3 ns for the forward mux, 16-bit add and saturation, which need about 4.6 ns at ss. The estimate no longer closes, so the routed slack of ``func`` at the 6.6 ns fall decides.
    * - Sweep decay
      - a full cycle from RAW to the port 0 register
    * - Output FIFO write
