@@ -6,9 +6,9 @@ The slice plan was reviewed against the requirements before design work
 began, by working concrete cases through it and recomputing its budgets.
 Every finding below has a failing case, and the plan in the Araguaia-RAST
 slice specification now carries the fix. R12 to R14 were judged not to need
-a change, and the table gives the reason. R15 to R18 came from a later review
-of the same plan. Bench runs are named by what they do, and "routed run"
-names the flow stage at which the check is made.
+a change, and the table gives the reason. R15 and the rows after it came
+from a second review of the same plan. Bench runs are named by what they do,
+and "routed run" names the flow stage at which the check is made.
 
 .. list-table::
    :header-rows: 1
@@ -95,10 +95,10 @@ names the flow stage at which the check is made.
      - ``clk1`` of every macro is clocked no earlier than the W and RAW registers that capture ``dout1``. ``clk0`` may be up to 0.5 ns early. A script checks hold from the ``clk1`` rising edge to those registers at every corner, with a ``dout1`` hold time of 0 ns assumed.
      - ``make clock-report`` on the routed, extracted layout at every corner and in both modes: every bank passes, worst +0.044 ns at ff (run S03). Its negative test delays one bank's capture registers and fails.
    * - R16
-     - IR judged with ideal supplies at the slice edges passes, although an inner slice of an abutted row is fed through its siblings, and the drop grows with the square of the row length (64 times for eight slices).
+     - IR judged with ideal supplies at the slice edges passes, although an inner slice of an abutted row is fed through its siblings, and the drop along the row grows with the square of its length (16 times for a row of four).
      - serious
-     - The met5 straps are sized for a row of eight fed at its ends (at most 0.108 ohm per slice and net; 10 um straps, one per net every 25 um), and IR is to be judged with the equivalent edge resistance and the siblings' through-current.
-     - ``make ir-row`` after the sign-off run, which feeds the slice at its met5 strap ends: 72.3 mV on VDD and 72.5 mV on VSS against 54 mV (run S03, open). met5 alone cannot close it at 134.97 mW a slice; it needs feeds between the slices or less power, at chip level. Its self-test narrows the straps and fails.
+     - The slices stand in two rows of four with their north edges abutting, fed at the met5 strap ends of each row's two ends. IR is judged on a row of four with the siblings' through-current: the higher edge drop of the worst (middle) slice plus its drop with ideal supplies at its strap ends, at sign-off's power per slice. The met5 straps (10 um, one per net every 25 um, 0.105 ohm per slice and net) were sized for a row of eight and are kept.
+     - ``make ir-row`` after the sign-off run, which feeds the slice at its met5 strap ends: 25.1 mV on VDD and 25.3 mV on VSS against 54 mV (15.8 mV along the row, 9.3 and 9.5 mV inside the slice; run S03, passes). Its self-test narrows the straps to a quarter of their width and fails on both rails, and fails without a sign-off run. A single row of eight would read 72.3 and 72.5 mV, which the plan keeps as a note for integration.
    * - R17
      - ``hresetn`` clears the held control word while ``clk_rast`` captures it, and the captured decay shift is illegal (1 when only 5 or 0 was ever written).
      - serious
@@ -109,3 +109,8 @@ names the flow stage at which the check is made.
      - serious
      - The interface requires the compositor to discard the partial frame and raise ``frame_req`` again. The bench's compositor does so.
      - Bench run ``+test=reset_rast``: ``rst_rast_n`` after beats 1, 2, 255 and 511, the partial frame discarded and requested again (passes).
+   * - R20
+     - Nothing bounds the duty cycle of ``clk_rast``. The SRAM launches ``dout1`` at the falling edge of ``clk1``, so with 50% assumed, a clock of 55% high phase at the pin takes 0.6 ns from the read path into the W register. In run S03 that path was the worst setup path of the slice, +0.230 ns at ss (bank 1).
+     - serious
+     - The interface specification states the high-phase range of ``clk_rast`` at the pin, with what binds at each end, and ``func`` is signed off with the falling edge at 6.6 ns.
+     - Whole sign-off run S04: setup of the read path at ss in ``func`` with the 6.6 ns fall, and the pulse-width check with a 5.4 ns low phase.
