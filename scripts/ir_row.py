@@ -83,7 +83,7 @@ def slice_power(report, folder, sram_mw):
         total += missing
         words += f", so {missing:.2f} mW is added here to reach {sram_mw:g} mW for each SRAM"
     else:
-        words += f", which holds the {sram_mw:g} mW for each SRAM"
+        words += f", so each SRAM counts its Liberty power on top of {sram_mw:g} mW"
     return total, words
 
 
