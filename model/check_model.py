@@ -212,6 +212,61 @@ def check_readout():
     check(dut.frame_count == 1, "frame count")
 
 
+def beat_cell(beats, row, column):
+    return model.unpack_beat(beats[((row >> 4) << 5) | column])[row & 15]
+
+
+def check_frame_split():
+    # A base frame holds a prefix of the accepted groups, so it can cut a run between any two groups
+    run = model.Run(9, 0, 4095, 65535)
+    share = model.run_deposits(0, 4095, 65535)[0]
+    for held in range(17):
+        dut = model.RastSlice(decay_shift=2)
+        check(dut.accept(run.pack()) == 16 and len(dut.pending) == 16, "a 256-row run is 16 groups")
+        first = dut.frame(held)
+        check(all(beat_cell(first, row, 9) == (share if row >> 4 < held else 0) for row in range(model.ROWS)),
+              f"frame holding {held} groups of a 256-row run")
+        dut.deposit()
+        second = dut.frame()
+        check(all(beat_cell(second, row, 9) == (model.decay(share, 2) if row >> 4 < held else share)
+                  for row in range(model.ROWS)), f"frame after the split at {held}")
+
+    # Order per cell: a later deposit never lands in a frame without the earlier ones
+    dut = model.RastSlice(decay_shift=4)
+    for energy in (65530, 10):
+        dut.accept(model.Run(3, 16 * 7, 16 * 7, energy).pack())
+    first = dut.frame(1)
+    dut.deposit()
+    second = dut.frame()
+    check(beat_cell(first, 7, 3) == 65530 and beat_cell(second, 7, 3) == 61445 and dut.sat_count == 0,
+          "second deposit after the frame")
+
+    # Per word, as when deposits share the banks with the sweep: the cut grows in beat order, a group for
+    # a word already read lands on its decayed value and shows in the next frame.
+    read_first, read_later = ((7 >> 4) << 5) | 3, ((200 >> 4) << 5) | 3
+    dut = model.RastSlice(decay_shift=4)
+    dut.submit(model.Run(3, 16 * 7, 16 * 7, 65530).pack())
+    dut.submit(model.Run(3, 16 * 200, 16 * 200, 65530).pack())
+    for row in (7, 200):
+        dut.accept(model.Run(3, 16 * row, 16 * row, 10).pack())
+    first = dut.frame([0] * (read_first + 1) + [1] * (read_later - read_first - 1) + [2] * (model.BEATS - read_later))
+    second = dut.frame()
+    check(beat_cell(first, 7, 3) == 65530 and beat_cell(second, 7, 3) == 61445, "deposit after its word is read")
+    check(beat_cell(first, 200, 3) == 65535 and beat_cell(second, 200, 3) == 61440, "deposit before its word is read")
+    check(dut.sat_count == 1, "saturation of the deposit before the read only")
+
+    for prefixes in ([1] * 511 + [0], [18] * 512, [-1] * 512, [0] * 511):
+        dut = model.RastSlice()
+        dut.accept(run.pack())
+        dut.accept(model.Run(0, 0, 0, 1).pack())
+        try:
+            dut.frame(prefixes)
+            check(False, f"frame took prefixes {prefixes[:2]}...{prefixes[-1:]} of {len(prefixes)} for 17 groups")
+        except ValueError:
+            pass
+    print("frames: a 256-row run cut after each of its groups, order per cell, prefixes per word")
+
+
 def check_golden_cases():
     directory = gen_cases.CASE_DIRECTORY
     expected = gen_cases.build_files()
@@ -225,11 +280,19 @@ def check_golden_cases():
         runs = expected[f"case{index}_runs.hex"].split()
         first = [int(line, 16) for line in expected[f"case{index}_map.hex"].split()]
         second = [int(line, 16) for line in expected[f"case{index}_map2.hex"].split()]
-        check(len(meta) == 4 and meta[1] == len(runs) <= 512, f"case {index} run count")
+        check(len(meta) == 5 and meta[1] == len(runs) <= 512, f"case {index} run count")
         check(all(len(line) == 12 for line in runs), f"case {index} run width")
         check(len(first) == len(second) == 512, f"case {index} beat count")
-        check(all(model.unpack_beat(after) == [model.decay(cell, meta[0]) for cell in model.unpack_beat(before)]
-                  for before, after in zip(first, second)), f"case {index} second frame is not the decayed first")
+        last = model.RastSlice().group_beats(model.Run.unpack(int(runs[-1], 16)))
+        if meta[4] == len(last):
+            check(all(model.unpack_beat(after) == [model.decay(cell, meta[0]) for cell in model.unpack_beat(before)]
+                      for before, after in zip(first, second)), f"case {index} second frame is not the decayed first")
+        else:
+            check(0 < meta[4] < len(last) == 16, f"case {index} cuts a 256-row run inside")
+            cut = {(beat.group << 5) | beat.column for beat in last[meta[4]:]}
+            check(all((model.unpack_beat(after) == [model.decay(cell, meta[0]) for cell in model.unpack_beat(before)])
+                      == (address not in cut) for address, (before, after) in enumerate(zip(first, second))),
+                  f"case {index} second frame differs from the decayed first in other words than the cut groups")
 
 
 def main():
@@ -240,6 +303,7 @@ def main():
     check_cell_rules()
     check_counters()
     check_readout()
+    check_frame_split()
     check_golden_cases()
     print(f"{len(failures)} failures")
     return 1 if failures else 0

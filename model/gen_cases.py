@@ -232,17 +232,39 @@ def cluster_case():
     return 12, runs
 
 
-CASES = (height_case, energy_case, drop_case, forward_case, random_case, cluster_case)
+# Case 6: a 256-row run cut by the first frame
+
+SPLIT_HELD = 6
 
 
-def play(decay_shift, runs):
+def split_case():
+    runs = [
+        span(9, 16 * 200, 16, 65500),
+        span(9, 16 * 40, 16, 1000),
+        span(8, 0, 4096, 65535),
+        span(10, 16 * 100 + 5, 1, 77),
+        span(9, 0, 4096, 40000),
+    ]
+    return 3, runs
+
+
+CASES = (height_case, energy_case, drop_case, forward_case, random_case, cluster_case, split_case)
+
+# Groups of the last run that the first frame holds, where the frame cuts it
+HELD = {split_case: SPLIT_HELD}
+
+
+def play(decay_shift, runs, held=None):
+    """Deposits all runs but the last groups of the last one, then two frames."""
     dut = RastSlice(dep_en=1, slice_index=0, decay_shift=decay_shift)
-    for run in runs:
+    for run in runs[:-1]:
         dut.submit(run.pack())
-    drops, saturations = dut.drop_count, dut.sat_count
-    first = dut.frame()
+    dut.accept(runs[-1].pack())
+    held = len(dut.pending) if held is None else held
+    first = dut.frame(held)
+    dut.deposit()
     second = dut.frame()
-    return drops, saturations, first, second
+    return dut.drop_count, dut.sat_count, first, second, held
 
 
 def hex_lines(values, digits):
@@ -255,8 +277,8 @@ def build_files():
         decay_shift, runs = case()
         if len(runs) > 512:
             raise ValueError(f"case {index} has {len(runs)} runs")
-        drops, saturations, first, second = play(decay_shift, runs)
-        files[f"case{index}_meta.hex"] = hex_lines((decay_shift, len(runs), drops, saturations), 8)
+        drops, saturations, first, second, held = play(decay_shift, runs, HELD.get(case))
+        files[f"case{index}_meta.hex"] = hex_lines((decay_shift, len(runs), drops, saturations, held), 8)
         files[f"case{index}_runs.hex"] = hex_lines((run.pack() for run in runs), 12)
         files[f"case{index}_map.hex"] = hex_lines(first, 64)
         files[f"case{index}_map2.hex"] = hex_lines(second, 64)
@@ -315,7 +337,7 @@ def coverage_errors():
                 ends.add(run.end)
                 crossing |= run.first_group != run.last_group
         distances |= word_distances(runs)
-        drops, saturation_count, first, _ = play(decay_shift, runs)
+        drops, saturation_count, first, _, _ = play(decay_shift, runs, HELD.get(case))
         saturations += saturation_count
         errors += probe_errors(decay_shift, runs, first)
 

@@ -151,6 +151,7 @@ class RastSlice:
 
     def reset(self):
         self.cells = [[0] * COLUMNS for _ in range(ROWS)]
+        self.pending = []
         self.drop_count = 0
         self.sat_count = 0
         self.frame_count = 0
@@ -174,24 +175,54 @@ class RastSlice:
             saturated |= lane_saturated
         return saturated
 
-    def submit(self, run_data):
-        """Deposits one run and returns the decoder cycles it takes."""
+    def accept(self, run_data):
+        """Judges one run and queues its groups; returns the decoder cycles it takes."""
         run = Run.unpack(run_data)
         if self.is_dropped(run):
             self.drop_count = (self.drop_count + 1) & COUNT_MASK
             return 1
 
         beats = self.group_beats(run)
-        for beat in beats:
-            if self.deposit_group(beat):
-                self.sat_count = (self.sat_count + 1) & COUNT_MASK
+        self.pending += beats
         return len(beats)
 
-    def frame(self):
-        """Read the map out as 512 map_data beats and write every cell back decayed."""
+    def deposit(self, count=None):
+        """Deposits the oldest pending groups, all of them by default."""
+        count = len(self.pending) if count is None else count
+        if not 0 <= count <= len(self.pending):
+            raise ValueError(f"{count} groups asked for, {len(self.pending)} pending")
+        for beat in self.pending[:count]:
+            if self.deposit_group(beat):
+                self.sat_count = (self.sat_count + 1) & COUNT_MASK
+        del self.pending[:count]
+
+    def submit(self, run_data):
+        """Deposits one run and returns the decoder cycles it takes."""
+        cycles = self.accept(run_data)
+        self.deposit()
+        return cycles
+
+    def frame(self, held=None):
+        """Reads the map out as 512 map_data beats and writes every cell back decayed.
+
+        held is the number of pending groups deposited before the frame, all by
+        default, or a list that gives for each beat the groups deposited before
+        its word is read, in beat order and never decreasing.
+        """
+        if held is None:
+            held = len(self.pending)
+        prefixes = [held] * BEATS if isinstance(held, int) else list(held)
+        if len(prefixes) != BEATS or any(later < earlier for earlier, later in zip(prefixes, prefixes[1:])):
+            raise ValueError("a frame needs 512 prefixes that never decrease")
+        if prefixes[0] < 0 or prefixes[-1] > len(self.pending):
+            raise ValueError(f"prefixes beyond the {len(self.pending)} pending groups")
+
         shift = self.decay_shift
         beats = []
+        done = 0
         for address in range(BEATS):
+            self.deposit(prefixes[address] - done)
+            done = prefixes[address]
             group, column = address >> 5, address & 31
             rows = range(ROW_LANES * group, ROW_LANES * group + ROW_LANES)
             beats.append(pack_beat([self.cells[row][column] for row in rows]))
