@@ -197,6 +197,12 @@ module rast_slice_tb;
   logic [51:0] pend_q [$];
   longint groups_base = 0;
   longint groups_total = 0;
+
+  // Earliest edge at which the decoder can issue each pending group. It takes
+  // one group or dropped run a cycle, and a run no earlier than the edge that
+  // accepts it.
+  longint pend_edge_q [$];
+  longint decode_free = 0;
   int unsigned ref_drops = 0;
   int unsigned ref_sats = 0;
   logic [15:0] ref_frames = 16'd0;
@@ -210,6 +216,7 @@ module rast_slice_tb;
   // every group accepted before it must be in the frame.
   typedef struct packed {
     logic exact;
+    logic tight;
     logic decay_known;
     logic [3:0] decay;
     logic [63:0] low;
@@ -217,14 +224,25 @@ module rast_slice_tb;
 
   frame_request_t req_q [$];
 
+  // First edge that samples frame_req high for the head request with no frame
+  // open, which is the frame's start edge once the clear is done
+  longint head_start = -1;
+  localparam int CLEAR_SETTLED = CLEAR_EDGES + 40;
+
   // Frame being received
   bit frame_open = 1'b0;
   int beat_no = 0;
   logic [255:0] beats [BEATS];
   logic [255:0] expected_beats [BEATS];
   bit interleaved = 1'b0;
+
+  // A group issued in the cycle that begins at edge e is written by edge e + 13,
+  // so a sweep read that sees it gives a beat taken at edge e + 17 or later.
+  localparam int ECO_LANDING = 17;
   real beat_time [BEATS];
+  longint beat_edge [BEATS];
   frame_request_t cur_req;
+  longint cur_start = 0;
   longint cur_high = 0;
   longint first_beat_edge = 0;
   longint last_beat_edge = 0;
@@ -284,11 +302,14 @@ module rast_slice_tb;
       ref_map[i] = 16'd0;
   endfunction
 
-  function automatic void model_accept(logic [47:0] run);
+  function automatic void model_accept(logic [47:0] run, longint edge_no);
     bit dropped;
+    longint issue_edge;
     runs_taken = runs_taken + 1;
     dropped = run_dropped(run, m_dep_en, m_slice);
     run_cycles_q.push_back(decode_cycles(run, dropped));
+    issue_edge = (edge_no > decode_free) ? edge_no : decode_free;
+    decode_free = issue_edge + decode_cycles(run, dropped);
     if (dropped) begin
       ref_drops = ref_drops + 1;
       runs_dropped = runs_dropped + 1;
@@ -296,6 +317,7 @@ module rast_slice_tb;
       runs_deposited = runs_deposited + 1;
       for (int g = first_group(run); g <= last_group(run); g++) begin
         pend_q.push_back({run, 4'(g)});
+        pend_edge_q.push_back(issue_edge + g - first_group(run));
         groups_total = groups_total + 1;
       end
     end
@@ -315,6 +337,7 @@ module rast_slice_tb;
     bit sat;
     logic [15:0] old_level;
     entry = pend_q.pop_front();
+    void'(pend_edge_q.pop_front());
     groups_base = groups_base + 1;
     run = entry[51:4];
     group = int'(entry[3:0]);
@@ -360,6 +383,9 @@ module rast_slice_tb;
   function automatic void model_rast_reset();
     groups_base = groups_total;
     pend_q.delete();
+    pend_edge_q.delete();
+    decode_free = 0;
+    head_start = -1;
     run_cycles_q.delete();
     model_clear_map();
     ref_drops = 0;
@@ -370,10 +396,11 @@ module rast_slice_tb;
       beats_dropped = beats_dropped + beat_no;
       note($sformatf("partial frame of %0d beats discarded by the clk_rast reset", beat_no));
       frame_open = 1'b0;
-      req_q.push_front('{exact: 1'b0, decay_known: 1'b0, decay: 4'd0, low: 64'd0});
+      req_q.push_front('{exact: 1'b0, tight: 1'b0, decay_known: 1'b0, decay: 4'd0, low: 64'd0});
     end
     for (int i = 0; i < req_q.size(); i++) begin
       req_q[i].exact = 1'b0;
+      req_q[i].tight = 1'b0;
       req_q[i].decay_known = 1'b0;
     end
     rst_fall_edge = rast_edges;
@@ -403,7 +430,7 @@ module rast_slice_tb;
     longint low;
     if (req_q.size() == 0) begin
       fail("frame started without frame_req");
-      cur_req = '{exact: 1'b0, decay_known: 1'b0, decay: 4'd0, low: 64'd0};
+      cur_req = '{exact: 1'b0, tight: 1'b0, decay_known: 1'b0, decay: 4'd0, low: 64'd0};
     end else begin
       cur_req = req_q.pop_front();
     end
@@ -413,7 +440,21 @@ module rast_slice_tb;
     if (low < groups_base)
       low = groups_base;
     cur_req.low = 64'(low);
-    cur_high = groups_total;
+
+    // Start edge, or the first beat where the clear may have held the frame back
+    if (head_start >= 0 && head_start > rst_rise_edge + CLEAR_SETTLED)
+      cur_start = head_start;
+    else
+      cur_start = edge_no;
+    head_start = -1;
+
+    // The decoder issues its last group for the frame in the cycle that begins at the start edge
+    cur_high = groups_base;
+    foreach (pend_edge_q[i]) begin
+      if (pend_edge_q[i] > cur_start)
+        break;
+      cur_high = cur_high + 1;
+    end
     frame_open = 1'b1;
     beat_no = 0;
     first_beat_edge = edge_no;
@@ -448,6 +489,13 @@ module rast_slice_tb;
           diff = diff + 1;
       while (diff != 0 && groups_base < cur_high && pend_q.size() > 0)
         diff = diff + model_apply_front(1'b1);
+      if (cur_req.tight) begin
+        note($sformatf("frame %0d holds %0d groups accepted after the request, the decoder issued %0d by the start",
+                       frames_checked, groups_base - longint'(cur_req.low), cur_high - longint'(cur_req.low)));
+        if (diff == 0 && groups_base != cur_high)
+          fail($sformatf("frame %0d cut the groups after %0d of %0d pending, not at its start edge", frames_checked,
+                         groups_base - longint'(cur_req.low), cur_high - longint'(cur_req.low)));
+      end
       for (int b = 0; b < BEATS; b++)
         expected_beats[b] = model_beat(b);
       for (int i = 0; i < CELLS; i++)
@@ -456,7 +504,7 @@ module rast_slice_tb;
       // Deposits may land between sweep reads, so each word takes the earliest
       // later split, in address order, and is decayed once read.
       for (int b = 0; b < BEATS; b++) begin
-        while (model_beat(b) !== beats[b] && groups_base < cur_high && pend_q.size() > 0)
+        while (model_beat(b) !== beats[b] && pend_q.size() > 0 && pend_edge_q[0] + ECO_LANDING <= beat_edge[b])
           diff = model_apply_front(1'b0);
         expected_beats[b] = model_beat(b);
         for (int i = 0; i < 16; i++) begin
@@ -559,8 +607,12 @@ module rast_slice_tb;
       if (rst_rast_n !== 1'b1)
         runs_discarded = runs_discarded + 1;
       else
-        model_accept(run_data);
+        model_accept(run_data, edge_no);
     end
+
+    // Frame start once the previous frame has ended
+    if (!frame_open && head_start < 0 && req_q.size() > 0 && frame_req === 1'b1)
+      head_start = edge_no;
 
     // Map stream
     map_take = (map_valid === 1'b1 && map_ready === 1'b1);
@@ -583,6 +635,7 @@ module rast_slice_tb;
           frame_start(edge_no);
         beats[beat_no] = map_data;
         beat_time[beat_no] = $realtime;
+        beat_edge[beat_no] = edge_no;
         if (map_last !== (beat_no == BEATS - 1))
           fail($sformatf("map_last %b on beat %0d", map_last, beat_no));
         beat_no = beat_no + 1;
@@ -943,13 +996,37 @@ module rast_slice_tb;
   function automatic void request_frame(bit exact);
     bit known;
     known = (rst_rast_n === 1'b1) && (rast_edges > rst_rise_edge + CLEAR_EDGES + 20);
-    req_q.push_back('{exact: exact, decay_known: known, decay: m_decay, low: 64'(groups_total)});
+    req_q.push_back('{exact: exact, tight: 1'b0, decay_known: known, decay: m_decay, low: 64'(groups_total)});
   endfunction
 
   task automatic do_frame(bit exact);
     if (exact)
       do_drain();
     request_frame(exact);
+    wait_frames_done();
+  endtask
+
+  // A frame that starts d cycles after a run is accepted into the idle input.
+  // The decoder issues group k of that run in the cycle that begins k edges after
+  // its acceptance, so the frame must hold exactly groups 0 to d (none for d < 0).
+  task automatic split_frame(logic [47:0] run, int offset);
+    frame_request_t request;
+    drain();
+    request = '{exact: 1'b1, tight: 1'b1, decay_known: 1'b1, decay: m_decay, low: 64'(groups_total)};
+    @(posedge clk_rast);
+    #(DRIVE / 2.0);
+    if (offset < 0)
+      req_q.push_back(request);
+    else
+      send(run);
+    if (offset != 0) begin
+      repeat ((offset < 0) ? -offset : offset) @(posedge clk_rast);
+      #(DRIVE / 2.0);
+    end
+    if (offset < 0)
+      send(run);
+    else
+      req_q.push_back(request);
     wait_frames_done();
   endtask
 
@@ -1380,17 +1457,19 @@ module rast_slice_tb;
   // Golden cases
   // ------------------------------------------------------------------
 
-  logic [31:0] gold_meta [4];
+  logic [31:0] gold_meta [5];
   logic [47:0] gold_runs [MAX_GOLD_RUNS];
 
   task automatic test_golden();
     string prefix;
     int missing;
     int count;
+    int held;
+    logic [47:0] last;
     power_on();
     wait_run_ready();
-    for (int k = 0; k < 6; k++) begin
-      for (int i = 0; i < 4; i++)
+    for (int k = 0; k < 7; k++) begin
+      for (int i = 0; i < 5; i++)
         gold_meta[i] = 32'hFFFF_FFFF;
       for (int i = 0; i < MAX_GOLD_RUNS; i++)
         gold_runs[i] = RUN_FILL;
@@ -1401,7 +1480,7 @@ module rast_slice_tb;
       prefix = $sformatf("tests/cases/case%0d", k);
       $readmemh({prefix, "_meta.hex"}, gold_meta);
       count = int'(gold_meta[1]);
-      if (gold_meta[3] === 32'hFFFF_FFFF || count > MAX_GOLD_RUNS || count < 1) begin
+      if (gold_meta[4] === 32'hFFFF_FFFF || count > MAX_GOLD_RUNS || count < 1) begin
         fail($sformatf("case %0d: meta file missing or unreadable", k));
         continue;
       end
@@ -1424,11 +1503,23 @@ module rast_slice_tb;
       rast_reset();
       wait_run_ready();
       ctrl_set(1'b1, 3'd0, gold_meta[0][3:0]);
-      for (int i = 0; i < count; i++)
-        send(gold_runs[i]);
-      drain();
-      gold_arm = 1;
-      frame();
+
+      // The first frame cuts the last run when the case holds back some of its groups
+      last = gold_runs[count - 1];
+      held = int'(gold_meta[4]);
+      if (!run_dropped(last, 1'b1, 3'd0) && held < last_group(last) - first_group(last) + 1) begin
+        note($sformatf("case %0d: the first frame holds %0d groups of the last run", k, held));
+        for (int i = 0; i < count - 1; i++)
+          send(gold_runs[i]);
+        gold_arm = 1;
+        split_frame(last, held - 1);
+      end else begin
+        for (int i = 0; i < count; i++)
+          send(gold_runs[i]);
+        drain();
+        gold_arm = 1;
+        frame();
+      end
       gold_arm = 2;
       frame();
       check_counters($sformatf("case %0d", k));
@@ -1450,6 +1541,7 @@ module rast_slice_tb;
   // ------------------------------------------------------------------
 
   task automatic test_deposit();
+    int split_offsets [7] = '{-1, 0, 1, 7, 13, 14, 15};
     logic [47:0] run_a;
     logic [47:0] run_b;
     logic [47:0] run_c;
@@ -1485,6 +1577,10 @@ module rast_slice_tb;
     send(make_run(8'd4, 12'd255, 12'd256, 16'd500), 2);
     drain();
     frame();
+
+    // A 256-row run cut by a frame before its first group, after groups 0, 1, 7, 13 and 14, and after its last
+    foreach (split_offsets[i])
+      split_frame(make_run(8'(24 + i % 4), 12'd0, 12'd4095, 16'd65535), split_offsets[i]);
 
     // Heights 1 and 4096, positions 0 and 4095, energies 0, 1 and 65535
     send(make_run(8'd0, 12'd0, 12'd0, 16'd1234));
