@@ -109,6 +109,11 @@ and "routed run" names the flow stage at which the check is made.
      - serious
      - The interface requires the compositor to discard the partial frame and raise ``frame_req`` again. The bench's compositor does so.
      - Bench run ``+test=reset_rast``: ``rst_rast_n`` after beats 1, 2, 255 and 511, the partial frame discarded and requested again (passes).
+   * - R19
+     - A frame that starts while a 256-row run is being split holds only the groups that the decoder has issued. With the input idle, a run accepted five cycles before the start edge puts groups 0 to 5 into the frame and groups 6 to 15 into the next. The plan said only that a frame shows a prefix of the groups accepted before its start, the Python model deposited whole runs, and the bench took any prefix up to beat 0, so a decoder that issued a group after the start edge passed.
+     - serious
+     - The interface specification states which groups a frame holds: a prefix in acceptance and group order that ends with the group issued in the cycle that begins at the start edge, which may cut a run, with the order kept per cell. The Python model keeps accepted groups pending until a frame takes a prefix of them, and the bench bounds the cut from the ports alone.
+     - Bench run ``+test=deposit``: a 256-row run cut before its first group, after groups 0, 1, 7, 13 and 14, and after its last, each cut checked to the group (passes; a copy of the RTL whose decoder sees the grant fall one cycle late fails it). Bench run ``+test=golden``, case 6: the first frame cuts a 256-row run after six groups, against the Python model's files (passes). ``model/check_model.py`` cuts a 256-row run after each of its groups (passes).
    * - R20
      - Nothing bounds the duty cycle of ``clk_rast``. The SRAM launches ``dout1`` at the falling edge of ``clk1``, so with 50% assumed, a clock of 55% high phase at the pin takes 0.6 ns from the read path into the W register. In run S03 that path was the worst setup path of the slice, +0.230 ns at ss (bank 1).
      - serious

@@ -258,6 +258,58 @@ latched at the frame's start:
 For example at ``sd = 4`` a cell of 1000 becomes 938, and a cell of 15
 becomes 14.
 
+Which deposits a frame holds
+----------------------------
+
+The decoder takes runs from the input FIFO in acceptance order and issues one
+16-row group a cycle, and a dropped run takes one cycle and issues none. A
+group is never issued before the cycle that begins at the edge which accepted
+its run, nor in the same cycle as the group before it. Every cell receives its
+deposits in this order, in both revisions, and a frame shows each cell with a
+prefix of its own deposits.
+
+In the base revision the deposit grant is withdrawn at the decoder when a
+frame starts. The last group that the frame holds is the one issued in the
+cycle that begins at its start edge, and the groups after it are deposited
+once the frame has ended and show in the next frame. The cut can fall between
+two groups of one run, since a 256-row run is 16 groups and takes 16 cycles.
+With the input FIFO empty and the decoder idle, a 256-row run accepted at edge
+``a`` issues group ``k`` in the cycle that begins at edge ``a + k``, which gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 256-row run accepted
+     - This frame holds
+     - The next frame holds
+   * - after the start edge
+     - no group
+     - groups 0 to 15
+   * - at the start edge
+     - group 0
+     - groups 1 to 15
+   * - 7 cycles before the start edge
+     - groups 0 to 7
+     - groups 8 to 15
+   * - 14 cycles before the start edge
+     - groups 0 to 14
+     - group 15
+   * - 15 or more cycles before the start edge
+     - groups 0 to 15
+     - no group
+
+Runs waiting in the input FIFO end the prefix earlier, at the group that the
+decoder has reached. When no run has been accepted and no frame has been
+active in the 300 cycles before the frame starts, the prefix is every run
+accepted.
+
+Everything these rules need is seen at the ports: a run is accepted at its
+handshake, and the start edge is the first edge that samples ``frame_req``
+high after beat 511 of the previous frame has been taken, once the clear is
+done. A checker can therefore bound the prefix without looking inside the
+slice, and the same check holds for a netlist.
+
 Beats
 -----
 
@@ -538,7 +590,7 @@ Where requests meet
    * - Deposits to the same word, back to back or close together
      - Each adds, in acceptance order. The second of two deposits one or two cycles apart uses the first one's sum, so the result is exact at any spacing.
    * - Deposits against the sweep
-     - The sweep owns the banks once a frame starts. The frame shows exactly a prefix, in acceptance and group order, of the groups accepted before its start. A run accepted during a frame is deposited after the frame and appears in the next one. A run being split when the frame starts may be cut, with its first groups in this frame and the rest in the next. When no run has been accepted and no frame has been active in the 300 cycles before the frame starts, the prefix is every run accepted.
+     - The sweep owns the banks once a frame starts. The frame holds a prefix, in acceptance and group order, of the accepted groups, ending with the group that the decoder issued in the cycle that begins at the start edge. It can cut a run between two of its groups, and the groups after the prefix appear in the next frame (see `Which deposits a frame holds`_).
    * - CTRL write against a control transfer in flight
      - The transfer in flight carries the old word unchanged, never a mix. The next round carries the new value, so it reaches the ``clk_rast`` side within two rounds (256 ns). A value overwritten within one round may never reach it.
    * - CTRL change against runs in flight

@@ -372,6 +372,15 @@ to land and returns the owner to DEP. Because the deposit path has a fixed
 latency, the grant is given at the decoder and the owner change follows the
 drain, rather than switching the banks under deposits in flight.
 
+``dep_grant`` is a register, so the decoder still issues a group in the cycle
+that begins at the frame's start edge, and that group is the last one the
+frame holds. A run that is being split is cut there. It keeps its place at the
+head of the input FIFO with its next group, and the decoder carries on from
+that group when the grant returns, so every cell still receives its deposits
+in acceptance order. For example a 256-row run (16 groups) accepted into the
+idle input five cycles before the start edge puts groups 0 to 5 into this
+frame and groups 6 to 15 into the next.
+
 The arbiter already takes the input FIFO occupancy (``fifo_count``), which
 the base policy ignores, so the ECO needs no new port.
 
@@ -934,6 +943,8 @@ Verification and sign-off
 =========================
 
 The Python reference model comes before the RTL and is bit-exact with it. It
+keeps accepted groups pending until a frame takes a prefix of them, the rule
+of the interface specification, and it
 writes golden cases into ``tests/cases/``, and ``model/check_model.py``
 checks the reciprocal bound and the deposit-sum tolerance for every height
 from 1 to 4096. Murphi models, run by ``make model``, cover the bank pipeline
@@ -941,7 +952,8 @@ with its forwarding and the hand-over between deposits and the sweep in both
 revisions, and each counterexample they find becomes a bench case.
 
 The self-checking testbench is written from the interface specification,
-independently of the RTL. It predicts the map with its own
+independently of the RTL. It works out from the ports alone which groups a
+frame holds, because it also runs on netlists. It predicts the map with its own
 SystemVerilog reference, replays the golden cases so that the two references
 check each other, and keeps a scoreboard of checked, matched, mismatched and
 dropped beats. Its workload run streams runs with no frame requests for the
