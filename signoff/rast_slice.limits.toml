@@ -1,5 +1,7 @@
 # Araguaia-RAST persistence rasterizer slice: the specification's limits.
-# The ECO revision is signed off against this same file.
+# The ECO revision is signed off against rast_slice_eco.limits.toml, which
+# holds the same limits; its frozen items and its own goals are set in its
+# configuration.
 
 kind = "block"
 kit = "sky130hd"
@@ -115,3 +117,13 @@ min = 100.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 512
+
+# Outline at the specification's 44% starting utilization, for the planned size
+# corrected at the first synthesis and frozen with the RTL: 270,149 um2 of
+# standard cells after scan replacement need 613,975 um2 of core beside the
+# eight macros (2,276,580 um2), a core of 2,890,555 um2, which is 2,082 x 1,388
+# um at 1.5 to 1, and 2,093 x 1,399 um with the core margin of the frozen
+# floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 2930000
