@@ -1,0 +1,79 @@
+# ECO stage on the routed base: netlist patch, layout, GDS and views
+# The stage reads whatever the base's final step left in $(FLOW_OUT) and never
+# builds it; `make final` does.
+
+ECO_OUT := $(BUILD)/eco_flow
+ECO_REPORTS := $(ECO_OUT)/reports
+ECO_LOGS := $(ECO_OUT)/logs
+ECO_VIEWS_OUT := $(ECO_OUT)/views
+ECO_BASE := $(FLOW_OUT)/6_final
+ECO_BASE_NETLIST := $(FLOW_NETLIST)
+ECO_ENV = $(BACKEND_ENV) RESULTS_DIR=$(ECO_OUT) REPORTS_DIR=$(ECO_REPORTS)
+
+# Synthesis and equivalence of the ECO revision
+include tools/eco.mk
+
+.PHONY: eco-patch eco-layout eco-gds eco-views eco-final
+
+# Content stamps
+$(ECO_OUT)/patch.sha256: $(ECO_SYNTH_OUT)/$(TOP).v FORCE
+	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	for file in $(ECO_BASE_NETLIST) $(ECO_BASE).def $(ECO_BASE).odb; do \
+	  test -f $$file || { echo "no base $$file; make final builds it"; exit 1; }; \
+	done
+	sha256sum $(ECO_BASE_NETLIST) $(ECO_BASE).def $< scripts/eco_cone.py $(KIT_VIEWS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_OUT)/layout.sha256: $(ECO_OUT)/patch.tcl FORCE
+	sha256sum $< $(ECO_BASE).odb $(FLOW_SDC) $(SHIFT_SDC) flow/eco_patch.tcl flow/scenes.tcl flow/settings.tcl \
+	  flow/antenna_check.tcl $(PNR_HOOKS)/routed_repair.tcl $(PNR_HOOKS)/final_wiring.tcl > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_OUT)/gds.sha256: $(ECO_OUT)/layout.sha256 FORCE
+	sha256sum $< flow/gds.py > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_OUT)/views.sha256: $(ECO_OUT)/layout.sha256 FORCE
+	sha256sum $< flow/views.tcl > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Netlist patch: the cones that the ECO synthesis changed, mapped onto the base
+$(ECO_OUT)/patch.tcl: $(ECO_OUT)/patch.sha256
+	$(PYTHON) scripts/eco_cone.py --liberty $(CELL_LIB) --liberty $(KIT)/$(SRAM)_TT_1p8V_25C.lib \
+	  --base $(ECO_BASE_NETLIST) --eco $(ECO_SYNTH_OUT)/$(TOP).v --layout $(ECO_BASE).def \
+	  --patch $@ --report $(ECO_REPORTS)/eco_cone.rpt > $(ECO_LOGS)/eco_cone.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_cone.log; exit 1; }
+	grep -E "^(endpoints to patch|registers|gates added|pins)" $(ECO_REPORTS)/eco_cone.rpt
+
+# Patch, placement, clock, scan and routing on the base database, then the
+# antenna check of sign-off's checker. The base's DEF is kept beside it as
+# the start of sign-off's frozen check.
+$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v &: $(ECO_OUT)/layout.sha256
+	cp $(ECO_BASE).def $(ECO_OUT)/base.def
+	$(ECO_ENV) INPUT_DB=$(ECO_BASE).odb ECO_PATCH=$(ECO_OUT)/patch.tcl $(PNR_RUN) flow/eco_patch.tcl \
+	  > $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_patch.log; exit 1; }
+	( $(call antenna_check,$(ECO_OUT)/6_final.def,$(ECO_REPORTS)/eco_antenna_openroad.rpt) ) \
+	  || { mv $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final_failed.def; rm -f $(ECO_OUT)/6_final.odb; exit 1; }
+	grep -E "^(patch|cells added|base cells|nets|detailed|eco )" $(ECO_REPORTS)/eco_patch.rpt
+
+# GDS from the kit's cell layouts
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/gds.sha256 | $(ECO_OUT)/6_final.def
+	klayout -zz -r flow/gds.py -rd def_path=$(ECO_OUT)/6_final.def -rd out_path=$@ \
+	  -rd lefs="$(PLATFORM_LEFS) $(KIT)/$(SRAM).lef" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	  > $(ECO_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/6_final_gds.log; exit 1; }
+
+# Views, one corner a session
+$(ECO_VIEWS_OUT)/views.done: $(ECO_OUT)/views.sha256 | $(ECO_OUT)/6_final.odb
+	mkdir -p $(ECO_VIEWS_OUT)
+	for corner in $(CORNERS); do \
+	  $(ECO_ENV) INPUT_DB=$(ECO_OUT)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS_OUT) \
+	    $(PNR_RUN) flow/views.tcl > $(ECO_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+eco-patch: $(ECO_OUT)/patch.tcl
+eco-layout: $(ECO_OUT)/6_final.odb
+eco-gds: $(ECO_OUT)/6_final.gds
+eco-views: $(ECO_VIEWS_OUT)/views.done
+eco-final: eco-layout eco-gds eco-views
