@@ -85,3 +85,25 @@ reason = "Scan flops and chains are inserted after the floorplan"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Hand-off views of the base revision (make handoff, then make handoff-folder), each
+# against its fresh build. The parasitics are built only; rast_slice.sha256 holds their sums.
+[[rebuilt]]
+committed = "handoff/base/rast_slice.*"
+built = "build/handoff/base/rast_slice.*"
+
+[[rebuilt]]
+committed = "handoff/base/*.lib"
+built = "build/handoff/base/*.lib"
+
+[[rebuilt]]
+committed = "handoff/base/*.sdc"
+built = "build/handoff/base/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/base/*.csv"
+built = "build/handoff/base/*.csv"
+
+[[rebuilt]]
+committed = "handoff/base/*.txt"
+built = "build/handoff/base/*.txt"
