@@ -1,0 +1,329 @@
+=======================================
+Araguaia-RAST slice integration notes
+=======================================
+
+The slice is a hard block of 2,357.96 x 1,607.52 um in sky130hd, placed
+eight times on the chip. It has two clocks, two active-low resets, ten scan
+chains and 423 signal pins, all on its south edge. Everything it shows at its
+ports is stated in the Araguaia-RAST slice interface specification. These
+notes collect what the chip needs to place, feed, clock, constrain and test
+it. Figures come from the whole sign-off run S03 (Run table), whose layout the
+first base hand-off was built from.
+
+
+Hand-off views
+==============
+
+``make handoff REVISION=base`` builds the views of the base revision into
+``build/handoff/base/`` from the final layout of the flow, and
+``REVISION=eco`` builds the ECO revision's from ``build/eco_flow/``. The
+target never runs the layout flow itself. ``make handoff-folder`` copies the
+files that are kept in the repository into ``handoff/REVISION/``, where
+sign-off's rebuilt check compares them with a fresh build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 48 18
+
+   * - File
+     - Content
+     - In the repository
+   * - ``rast_slice.gds.gz``
+     - layout with the kit's cell and SRAM layouts, dates zeroed
+     - yes
+   * - ``rast_slice.v.gz``
+     - final netlist, scan inserted, without fill and tap cells
+     - yes
+   * - ``rast_slice.lef``
+     - abstract, pins and obstructions
+     - yes
+   * - ``rast_slice_CORNER.lib``
+     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - yes
+   * - ``rast_slice_func.sdc``, ``rast_slice_shift.sdc``
+     - constraints of each mode, standing alone
+     - yes
+   * - ``rast_slice_pins.csv``
+     - pin order: name, direction, edge, order, layer, position and size in um
+     - yes
+   * - ``rast_slice_reports.txt``
+     - the flow's reports of the routed repair and the final checks
+     - yes
+   * - ``rast_slice.sha256``
+     - content sums of every file, compressed ones uncompressed
+     - yes
+   * - ``rast_slice_CORNER.spef.gz``
+     - extracted parasitics at each corner
+     - no, 15 MB each
+
+The parasitics are left out of the repository because the three corners of
+both revisions would take about 90 MB even compressed. Their sums stand in
+``rast_slice.sha256``, so a rebuild that gives other parasitics still shows.
+The run records are the sign-off records of the runs named in the Run table.
+
+Each Liberty model is written in a session of its own corner, with the
+parasitics of that corner. With several corners in one session the fast
+model would take the slow clock-to-output times. The models carry the
+slice's clock insertion on ``clk_rast`` and ``hclk`` (min and max clock tree
+path), so the chip's clock tree can balance the slice's registers with its
+own.
+
+The SDC files hold no ``source`` and need no file of the sign-off
+installation. Each input and output delay keeps its budget as a number and
+counts from the clock at one register of the slice (``-reference_pin``), the
+one nearest the mean clock arrival at all three corners. A single number
+could not serve every corner, because the mean arrival moves by 2.1 ns from
+ss to ff. The header of each file gives the mean arrivals. ``make handoff``
+reads both files alone in sta at every corner and requires the same slack at
+every port as the mode's own constraints give. On the layout of run S03 the
+largest difference is 4 ps, from the choice of the reference register.
+
+
+Placement and power
+===================
+
+The eight slices stand in two rows of four whose north edges abut, with the
+northern row mirrored about the east-west axis (MX), so both rows face their
+pins outward. The pair of rows is 9,431.84 x 3,215.04 um. VDD and VSS enter
+only at the ends of the met5 straps (64 of each net, 10 um wide, one of each
+net every 25 um), and the chip grid must meet every strap end at the west
+edge of the first slice and the east edge of the last slice of each row. No
+supply reaches the north or south edge. The interface specification
+(Placement and power) has the drawing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Static IR drop of the worst slice of a row (run S03, 134.97 mW a slice)
+     - VDD
+     - VSS
+     - Limit
+   * - along the row's met5 straps, row ends held ideal
+     - 15.8 mV
+     - 15.8 mV
+     -
+   * - inside the slice, fed at its edges
+     - 9.3 mV
+     - 9.5 mV
+     -
+   * - total
+     - 25.1 mV
+     - 25.3 mV
+     - 54 mV
+
+The chip grid up to the row ends must therefore drop no more than 28.7 mV.
+In a single row of eight the same slices would drop 72.3 mV.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Clock
+     - func
+     - shift
+     - Notes
+   * - ``clk_rast``
+     - 12.0 ns (83.3 MHz)
+     - 50.0 ns (20 MHz)
+     - high phase 45% to 55% of the period at the pin
+   * - ``hclk``
+     - 20.0 ns (50 MHz)
+     - 50.0 ns (20 MHz)
+     - asynchronous to ``clk_rast``
+
+The duty-cycle range is being settled. The SRAMs launch their read data at
+the falling edge of ``clk_rast``, so ``func`` is timed at the latest falling
+edge of the range (6.6 ns), which the next whole sign-off run covers. The
+interface specification (Clocks) states the range and what binds at each
+end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mean clock arrival at the registers (run S03)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk_rast``
+     - 3.334 ns
+     - 1.866 ns
+     - 1.252 ns
+   * - ``hclk``
+     - 1.268 ns
+     - 0.719 ns
+     - 0.490 ns
+
+SRAM clk1 rule
+--------------
+
+Inside the slice, ``clk1`` of every SRAM must rise no earlier than the
+registers that capture its ``dout1``. The macro's model drives ``dout1`` to X
+just after the rising edge of ``clk1``, while its Liberty times ``dout1`` only
+from the falling edge, so no static timing of the slice or of the chip shows
+an early ``clk1``. The slice's clock tree meets the rule at every corner, with
+a ``dout1`` hold of 0 ns assumed because the kit gives none, and the worst
+margin is +0.044 ns at ff (bank 1, run S03). The chip must therefore keep the
+slice's clock tree as delivered, and must not resize, move or re-synthesize
+anything in it.
+
+
+Resets
+======
+
+Both resets are active low and may be asserted and released in any order.
+Each must be held low for at least four cycles of the slower clock, 80 ns in
+``func`` and 200 ns in scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Reset
+     - Timing at the pin
+     - Inside the slice
+   * - ``rst_rast_n``
+     - asynchronous
+     - two-stage synchronizers into ``clk_rast`` and ``hclk``. The clear after it writes the whole map, so ``run_ready`` rises about 520 ``clk_rast`` cycles after the release.
+   * - ``hresetn``
+     - released synchronously to ``hclk``, 9.0 ns input budget
+     - one stage re-times it for the ``hclk`` domain, so the first AHB transfer after the release is served, and a two-stage synchronizer carries it into ``clk_rast``
+
+With ``test_mode`` high every synchronizer passes its reset pin straight
+through, so in scan shift both pins are timed as inputs of both clocks. The
+interface specification (Resets) gives what each reset clears and what
+survives.
+
+
+Port budgets
+============
+
+The budgets are the share of the period outside the slice. They count from
+the mean clock arrival at the slice's registers, with every input driven by a
+sky130_fd_sc_hd__buf_4 and every output loaded with 10 fF (``map_*`` 20 fF).
+Every minimum is 0.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Ports (``func``)
+     - Clock
+     - Input max
+     - Output max
+     - Period
+   * - ``run_valid``, ``run_data``, ``run_ready``
+     - ``clk_rast``
+     - 4.8 ns
+     - 4.8 ns
+     - 12.0 ns
+   * - ``map_ready``, ``frame_req``, ``map_valid``, ``map_last``, ``map_data``
+     - ``clk_rast``
+     - 6.0 ns
+     - 6.0 ns
+     - 12.0 ns
+   * - AHB-Lite port, ``hresetn``, ``irq``
+     - ``hclk``
+     - 9.0 ns
+     - 9.0 ns
+     - 20.0 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` 0 to 8
+     - ``clk_rast``
+     - 4.8 ns
+     - 4.8 ns
+     - 12.0 ns
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``hclk``
+     - 8.0 ns
+     - 8.0 ns
+     - 20.0 ns
+
+``rst_rast_n`` has no input delay. Its wire to the first synchronizer stages
+is bounded to 12.0 ns, as is the wire of ``hresetn`` into its ``clk_rast``
+synchronizer. In ``shift`` every port has 20.0 ns, 40% of the 50 ns period,
+against the clock of its chain or domain, and each reset pin against both
+clocks.
+
+
+Scan
+====
+
+Scan shifts with ``scan_en`` and ``test_mode`` high and both clocks at
+20 MHz. The clock gates are open while ``scan_en`` is high. Chain ``n`` runs
+from ``scan_in[n]`` to ``scan_out[n]``, its flops stitched in order of their
+place after a first placement, and no chain mixes clocks or starts or ends on
+a synchronizer stage. The lengths below are counted along the chains of the
+final netlist (run S03), and they hold all 5,502 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Shift at 20 MHz
+   * - 0 to 7
+     - ``clk_rast``
+     - 589
+     - 29.5 us
+   * - 8
+     - ``clk_rast``
+     - 582
+     - 29.1 us
+   * - 9
+     - ``hclk``
+     - 208
+     - 10.4 us
+
+A full load therefore takes 589 shift cycles. No mode times a capture with
+``scan_en`` low and ``test_mode`` high.
+
+
+Pins
+====
+
+All 423 signal pins are on met2 along the south edge, from x = 804.77 um to
+1,579.41 um at a 1.84 um pitch. From west to east they follow the order of the
+specification (Araguaia-RAST slice specification, Pins): the run stream, the
+clock and reset of ``clk_rast``, the AHB-Lite port with ``hclk`` and
+``hresetn``, the map stream in bit-plane order, ``frame_req`` and ``irq``,
+then ``scan_en``, ``test_mode`` and the scan pins of chains 0 to 9.
+``rast_slice_pins.csv`` gives each pin's place.
+
+
+Open items
+==========
+
+These stand open on the base revision (run S03). None of them changes the
+ports, the pins or the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - State
+   * - ``scan_en`` slew
+     - 145 scan-enable pins over the 0.75 ns limit at ss, worst 1.724 ns. ``scan_en`` is held at 0 in ``func``, so the routed repair did not see its tree.
+   * - Antenna
+     - one net into bank 5's ``din0[10]`` breaks the rule (ratio 7162 against 400)
+   * - Clock slew
+     - 68 clock-tree pins over 150 ps at tt, worst 175 ps at an upper tree buffer. Sign-off's own check on the register pins passes.
+   * - Duty cycle
+     - ``func`` at the 6.6 ns falling edge is not yet signed off
+   * - Utilization
+     - 18.4% after scan replacement against the 44% start. The macro grid and its channels set the outline.
+   * - Placement check
+     - sign-off's placement check stops inside its tool, and the project's own check passes in its place
+   * - Figures record
+     - written once the slew and antenna items pass
+   * - Row IR
+     - listed against a row of eight (72.3 mV). The chip's rows of four read 25.1 mV and 25.3 mV.
+   * - Hand-off
+     - ``handoff/base`` is a first version from the layout of run S03, with ``func`` at the 50% duty cycle that S03 was signed off at. It is rebuilt at the release commit. ``handoff/eco`` follows the ECO's layout.
