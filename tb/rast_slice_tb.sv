@@ -95,8 +95,8 @@ module rast_slice_tb;
   string period_text;
   string test_name;
   int test_id = -1;
-  localparam string TEST_NAMES [9] = '{"registers", "golden", "deposit", "decay", "stalls", "workload",
-                                       "reset_rast", "reset_hclk", "reset_sweep"};
+  localparam string TEST_NAMES [10] = '{"registers", "golden", "deposit", "decay", "stalls", "workload",
+                                        "reset_rast", "reset_hclk", "reset_sweep", "eco"};
   int seed;
 
   initial begin
@@ -239,6 +239,23 @@ module rast_slice_tb;
   // A group issued in the cycle that begins at edge e is written by edge e + 13,
   // so a sweep read that sees it gives a beat taken at edge e + 17 or later.
   localparam int ECO_LANDING = 17;
+
+  // ECO turns of 13 cycles with four deposit grants and four sweep reads, so
+  // a frame with map_ready high takes at most 128 turns from its first beat
+  // to its last, and its beats are at most 10 cycles apart
+  localparam int ECO_TURN = 13;
+  localparam int ECO_BURST = 4;
+  localparam int ECO_FRAME_MAX = ECO_TURN * BEATS / ECO_BURST;
+  localparam int ECO_BEAT_GAP = 10;
+
+  // Groups beyond the required ones that the last frame held, and cuts that
+  // the map could not settle because a deposit hit only cells at 65535
+  longint last_cut = 0;
+  int ambiguous_cuts = 0;
+
+  // Pops of the input FIFO seen by the deposit meter
+  bit pop_logging = 1'b0;
+  longint pop_log [$];
   real beat_time [BEATS];
   longint beat_edge [BEATS];
   frame_request_t cur_req;
@@ -426,6 +443,31 @@ module rast_slice_tb;
   // Frame check
   // ------------------------------------------------------------------
 
+  // The oldest pending group goes to the word of beat b and saturates cells at
+  // 65535 only, so the beat cannot tell whether it landed before the read
+  function automatic bit group_hidden(int b);
+    logic [47:0] run;
+    logic [33:0] weight;
+    logic [16:0] deposit;
+    int group;
+    int index;
+    bit saturates;
+    run = pend_q[0][51:4];
+    group = int'(pend_q[0][3:0]);
+    if (((group << 5) | int'(run_column(run)[4:0])) != b)
+      return 1'b0;
+    weight = run_weight(run_start(run), run_end(run), run_energy(run));
+    saturates = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      index = cell_index(b & 31, 16 * group + i);
+      deposit = row_deposit(weight, run_start(run), run_end(run), 16 * group + i);
+      if (deposit != 17'd0 && ref_map[index] != 16'hFFFF)
+        return 1'b0;
+      saturates = saturates | (deposit != 17'd0);
+    end
+    return saturates;
+  endfunction
+
   function automatic void frame_start(longint edge_no);
     longint low;
     if (req_q.size() == 0) begin
@@ -506,6 +548,11 @@ module rast_slice_tb;
       for (int b = 0; b < BEATS; b++) begin
         while (model_beat(b) !== beats[b] && pend_q.size() > 0 && pend_edge_q[0] + ECO_LANDING <= beat_edge[b])
           diff = model_apply_front(1'b0);
+        if (pend_q.size() > 0 && pend_edge_q[0] + ECO_LANDING <= beat_edge[b] && group_hidden(b)) begin
+          ambiguous_cuts = ambiguous_cuts + 1;
+          note($sformatf("frame %0d beat %0d: the next group changes no cell of the word, the cut is a guess",
+                         frames_checked, b));
+        end
         expected_beats[b] = model_beat(b);
         for (int i = 0; i < 16; i++) begin
           index = cell_index(b & 31, 16 * (b >> 5) + i);
@@ -544,6 +591,9 @@ module rast_slice_tb;
     if (diff != 0)
       note($sformatf("frame %0d: no split of the %0d groups pending explains it", frames_checked,
                      cur_high - longint'(cur_req.low)));
+    last_cut = groups_base - longint'(cur_req.low);
+    if (interleaved && groups_base > cur_high)
+      note($sformatf("frame %0d holds %0d groups issued after its start", frames_checked, groups_base - cur_high));
 
     // Golden case files
     if (gold_arm != 0) begin
@@ -663,6 +713,8 @@ module rast_slice_tb;
           fail($sformatf("deposit meter lost the FIFO count (%0d pops in one cycle)", pops));
           meter_on = 1'b0;
         end else if (pops == 1) begin
+          if (pop_logging)
+            pop_log.push_back(edge_no - 1);
           if (meter_start_edge < 0) begin
             meter_start_edge = edge_no - 1;
           end else if (!meter_done) begin
@@ -1706,6 +1758,7 @@ module rast_slice_tb;
 
   task automatic test_stalls();
     int covered;
+    longint taken;
     power_on();
     wait_run_ready();
     ctrl_set(1'b1, 3'd0, 4'd2);
@@ -1731,15 +1784,19 @@ module rast_slice_tb;
     stall_pct = 85;
     frame();
 
-    // Runs during a held frame wait for it and fill the FIFO
+    // Runs during a held frame wait for it and fill the FIFO. With +eco deposits
+    // take the banks while 12 or more runs wait, so the FIFO keeps taking runs.
     ready_mode = 3;
     request_frame(1'b1);
     rast_wait(20);
+    taken = runs_taken;
     for (int i = 0; i < 40; i++)
       send(random_run(3'd0, 32, 30000), 0);
     rast_wait(300);
-    if (run_ready !== 1'b0)
+    if (!interleaved && run_ready !== 1'b0)
       fail("run_ready high with the FIFO full during a held frame");
+    if (interleaved && runs_taken - taken < 24)
+      fail($sformatf("%0d runs taken during a held frame with deposits sharing the banks", runs_taken - taken));
     ready_mode = 2;
     stall_pct = 30;
     wait_frames_done();
@@ -1832,6 +1889,179 @@ module rast_slice_tb;
       fail($sformatf("frame took %0d cycles from first to last beat", frame_cycles_last));
     frame();
     check_counters("workload end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // ECO revision: deposits sharing the banks with the sweep
+  // ------------------------------------------------------------------
+
+  // A stream of one-group runs that fills the input FIFO once a frame holds the
+  // banks, with every pop logged once it is full
+  task automatic eco_fill(logic [2:0] slice);
+    stream_kind = 2;
+    stream_slice = slice;
+    stream_emax = 127;
+    stream_gap = 0;
+    meter_window = 64'h3FFF_FFFF;
+    meter_primed = 1'b0;
+    meter_done = 1'b0;
+    pop_log.delete();
+    pop_logging = 1'b1;
+    meter_on = 1'b1;
+    src_stream = 1'b1;
+  endtask
+
+  task automatic eco_stop();
+    src_stream = 1'b0;
+    meter_on = 1'b0;
+    pop_logging = 1'b0;
+  endtask
+
+  // Beats at most ECO_BEAT_GAP cycles apart, and at most four pops of one-group
+  // runs in any turn of 13 cycles between the first beat and the last
+  function automatic void eco_frame_check(string what);
+    longint gap;
+    longint widest;
+    int most;
+    int count;
+    widest = 0;
+    for (int b = 1; b < BEATS; b++) begin
+      gap = beat_edge[b] - beat_edge[b - 1];
+      if (gap > widest)
+        widest = gap;
+    end
+    most = 0;
+    foreach (pop_log[i]) begin
+      if (pop_log[i] < beat_edge[0] || pop_log[i] + ECO_TURN - 1 > beat_edge[BEATS - 1])
+        continue;
+      count = 0;
+      for (int j = i; j < pop_log.size() && pop_log[j] < pop_log[i] + ECO_TURN; j++)
+        count = count + 1;
+      if (count > most)
+        most = count;
+    end
+    note($sformatf("%s: %0d cycles, beats at most %0d cycles apart, at most %0d groups in %0d cycles", what,
+                   frame_cycles_last, widest, most, ECO_TURN));
+    if (frame_cycles_last > ECO_FRAME_MAX)
+      fail($sformatf("%s: frame of %0d cycles with map_ready high", what, frame_cycles_last));
+    if (widest > ECO_BEAT_GAP)
+      fail($sformatf("%s: beats %0d cycles apart with map_ready high", what, widest));
+    if (most > ECO_BURST)
+      fail($sformatf("%s: %0d groups within one turn", what, most));
+  endfunction
+
+  task automatic test_eco();
+    int queued [3] = '{11, 12, 12};
+    int held [3] = '{0, 4, 16};
+    longint first_edge;
+    longint groups;
+    longint cycles;
+    longint longest;
+    power_on();
+    wait_run_ready();
+    if (!interleaved)
+      fail("the ECO test needs +eco");
+    ctrl_set(1'b1, 3'd0, 4'd2);
+
+    // 11 and 12 runs queued behind a frame that map_ready holds after six reads, and
+    // 12 with a 256-row run at the head, which takes four turns before it pops
+    for (int k = 0; k < 3; k++) begin
+      drain();
+      ready_mode = 3;
+      request_frame(1'b1);
+      rast_wait(60);
+      for (int i = 0; i < queued[k]; i++)
+        if (k == 2 && i == 0)
+          send(make_run(8'd31, 12'd0, 12'd4095, 16'd4096));
+        else
+          send(make_run(8'(i), 12'(16 * 248), 12'(16 * 248 + 15), 16'(100 + 20 * k + i)));
+      rast_wait(120);
+      ready_mode = 0;
+      wait_frames_done();
+      if (last_cut != held[k])
+        fail($sformatf("%0d runs queued during a frame: %0d groups deposited into it, not %0d", queued[k],
+                       last_cut, held[k]));
+      frame();
+    end
+
+    // Input FIFO full and frame_req held high for three frames
+    first_edge = -1;
+    longest = 0;
+    for (int f = 0; f < 3; f++)
+      request_frame(1'b0);
+    eco_fill(3'd0);
+    for (int f = 0; f < 3; f++) begin
+      wait_beat(1);
+      if (first_edge < 0)
+        first_edge = beat_edge[0];
+      while (frame_open)
+        rast_wait(1);
+      eco_frame_check($sformatf("back-to-back frame %0d", f));
+      if (frame_cycles_last > longest)
+        longest = frame_cycles_last;
+    end
+    cycles = last_frame_edge - first_edge + 1;
+    groups = 0;
+    foreach (pop_log[i])
+      if (pop_log[i] >= first_edge && pop_log[i] <= last_frame_edge)
+        groups = groups + 1;
+    eco_stop();
+    $display("FIGURE eco_frame_cycles %0d", longest);
+    $display("FIGURE eco_deposit_pct %0.2f", 100.0 * real'(groups) / real'(cycles));
+    if (groups < ECO_BURST * (cycles / ECO_TURN) - ECO_BURST)
+      fail($sformatf("%0d groups deposited in %0d cycles of frames", groups, cycles));
+    wait_frames_done();
+    frame();
+
+    // rst_rast_n in each cycle of a turn
+    for (int j = 0; j < ECO_TURN; j++) begin
+      request_frame(1'b0);
+      eco_fill(3'd0);
+      wait_beat(24);
+      rast_wait(j);
+      #(0.5 * j);
+      rast_reset();
+      eco_stop();
+      wait_run_ready();
+      wait_frames_done();
+      frame();
+    end
+    check_counters("rst_rast_n during turns");
+
+    // hresetn in each cycle of a turn; deposits stop until a control word lands, the sweep does not
+    for (int j = 0; j < ECO_TURN; j++) begin
+      ctrl_set(1'b1, 3'd0, 4'd2);
+      request_frame(1'b0);
+      eco_fill(3'd0);
+      wait_beat(24);
+      #(rast_period * j + 1.7);
+      hresetn = 1'b0;
+      model_hclk_reset();
+      #(MIN_RESET);
+      @(posedge hclk);
+      #(DRIVE);
+      hresetn = 1'b1;
+      wait_frames_done();
+      eco_stop();
+      hclk_wait(CTRL_SETTLE);
+      frame();
+    end
+    check_counters("hresetn during turns");
+
+    // Every run dropped: the turns go on and move no deposit
+    ctrl_set(1'b0, 3'd0, 4'd0);
+    request_frame(1'b0);
+    eco_fill(3'd0);
+    wait_frames_done();
+    eco_stop();
+    note($sformatf("frame with DEP_EN = 0 and the input FIFO full: %0d cycles", frame_cycles_last));
+    if (frame_cycles_last > ECO_FRAME_MAX)
+      fail($sformatf("frame of %0d cycles with every run dropped", frame_cycles_last));
+    ctrl_set(1'b1, 3'd0, 4'd0);
+    frame();
+    if (ambiguous_cuts != 0)
+      fail($sformatf("%0d cuts the map could not settle", ambiguous_cuts));
+    check_counters("eco");
   endtask
 
   // ------------------------------------------------------------------
@@ -2278,6 +2508,12 @@ module rast_slice_tb;
   initial begin
     wait (test_id == 9);
     test_reset_sweep();
+    test_end();
+  end
+
+  initial begin
+    wait (test_id == 10);
+    test_eco();
     test_end();
   end
 
