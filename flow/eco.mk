@@ -13,7 +13,7 @@ ECO_ENV = $(BACKEND_ENV) RESULTS_DIR=$(ECO_OUT) REPORTS_DIR=$(ECO_REPORTS)
 # Synthesis and equivalence of the ECO revision
 include tools/eco.mk
 
-.PHONY: eco-patch eco-layout eco-gds eco-views eco-final
+.PHONY: eco-patch eco-layout eco-gds eco-views eco-final eco-scan-shift eco-xcheck
 
 # Content stamps
 $(ECO_OUT)/patch.sha256: $(ECO_SYNTH_OUT)/$(TOP).v FORCE
@@ -71,6 +71,15 @@ $(ECO_VIEWS_OUT)/views.done: $(ECO_OUT)/views.sha256 | $(ECO_OUT)/6_final.odb
 	    || { tail -20 $(ECO_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	touch $@
+
+# The base's own checks on the ECO netlist: scan shift along the chains that
+# the stage traced, and the four-state reset run of the ECO RTL and netlist
+eco-scan-shift: $(ECO_OUT)/6_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_REPORT=$(ECO_REPORTS)/eco_scan_chains.rpt \
+	  SCAN_OUT=$(ECO_OUT)/scan
+
+eco-xcheck: $(ECO_OUT)/6_final.v eco-rtl
+	$(MAKE) --no-print-directory xcheck RTL="$(ECO_RTL)" XCHECK_NETLIST=$< XCHECK_OUT=$(ECO_OUT)/xcheck
 
 eco-patch: $(ECO_OUT)/patch.tcl
 eco-layout: $(ECO_OUT)/6_final.odb

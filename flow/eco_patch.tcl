@@ -529,6 +529,74 @@ foreach name [lsort [concat [lmap entry $removed {lindex $entry 0}] [lmap entry 
   puts $frozen [string map {\\ ""} $name]
 }
 close $frozen
+# Scan chains as the shift test reads them, traced from each scan input
+# through the buffers and inverter pairs on the way
+proc scan_next {net} {
+  set flops {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend flops $inst
+      } elseif {$pin eq "A" && [regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set source [clock_source $net]
+    if {[lindex $source 0] ne "inst"} {
+      return [lindex $source 1]
+    }
+    set clock_pin [[$::block findInst [lindex $source 1]] findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      return ""
+    }
+    set net [$clock_pin getNet]
+  }
+  return ""
+}
+
+set chain_report [open $reports_dir/eco_scan_chains.rpt w]
+foreach in_port [lreverse [port_bits $scan(in_port)]] {
+  set net [[$block findBTerm $in_port] getNet]
+  set chain {}
+  while {1} {
+    lassign [scan_next $net] flops ports
+    if {[llength $flops] == 0} {
+      break
+    }
+    if {[llength $flops] > 1 || [lsearch -exact $chain [lindex $flops 0]] >= 0} {
+      error "scan chain from $in_port forks or loops after [llength $chain] flops"
+    }
+    lappend chain [lindex $flops 0]
+    set net [[[lindex $flops 0] findITerm Q] getNet]
+  }
+  if {[llength $ports] != 1 || ![llength $chain]} {
+    error "scan chain from $in_port ends on [llength $ports] scan outputs after [llength $chain] flops"
+  }
+  puts $chain_report [format "%-12s %-12s %-9s %4d  %s .. %s" $in_port [lindex $ports 0] \
+    [clock_port [[[lindex $chain 0] findITerm CLK] getNet]] [llength $chain] \
+    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+}
+close $chain_report
 puts $report "nets rerouted [llength $rerouted]"
 puts $report "detailed route violations $drc_count, after fill $final_drc; antenna violations $antenna_count, after fill $final_antenna"
 close $report
@@ -556,9 +624,10 @@ foreach scene [get_scenes *] {
     [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
 }
 close $report
+
 # Paths through the patch
 report_checks -path_delay max -scenes ss_100C_1v60 -through [get_pins -of_objects [get_cells eco_*]] \
   -group_path_count 5 -digits 3 > $reports_dir/eco_setup.rpt
-puts [read [open $reports_dir/eco_patch.rpt]]
 report_checks -path_delay min -scenes {ff_n40C_1v95 shift_ff} -through [get_pins -of_objects [get_cells eco_*]] \
   -group_path_count 5 -digits 3 > $reports_dir/eco_hold.rpt
+puts [read [open $reports_dir/eco_patch.rpt]]
