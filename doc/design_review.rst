@@ -7,8 +7,10 @@ began, by working concrete cases through it and recomputing its budgets.
 Every finding below has a failing case, and the plan in the Araguaia-RAST
 slice specification now carries the fix. R12 to R14 were judged not to need
 a change, and the table gives the reason. R15 and the rows after it came
-from a second review of the same plan. Bench runs are named by what they do,
-and "routed run" names the flow stage at which the check is made.
+from a second review of the same plan. E1 to E6 came from a review of the
+ECO policy (Araguaia-RAST slice specification, ECO policy) before its RTL was
+written. Bench runs are named by what they do, and "routed run" names the
+flow stage at which the check is made.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +121,33 @@ and "routed run" names the flow stage at which the check is made.
      - serious
      - The interface specification states the high-phase range of ``clk_rast`` at the pin, with what binds at each end, and ``func`` is signed off with the falling edge at 6.6 ns.
      - Whole sign-off run S04: setup of the read path at ss in ``func`` with the 6.6 ns fall, and the pulse-width check with a 5.4 ns low phase.
+   * - E1
+     - The hand-over from the sweep to deposits was left open. Raising the grant only after the sweep's write-back has landed gives one beat every 21 cycles, about 10,750 cycles a frame. Granting early without stopping the sweep four cycles before the first deposit read loses a deposit, which cannot wait, or lets the decayed write-back overwrite it.
+     - serious
+     - A look-ahead turn of 13 cycles: the decoder is granted in cycles 0 to 3 while the sweep decides its reads in cycles 2 to 5, ``owner_q`` moves to DEP at the end of cycle 9, before the first beat reaches the owner mux ten cycles after its grant, and back to SWP at the end of the next turn's cycle 0.
+     - Murphi model of the hand-over with the RTL's stage offsets and constants (passes; a turn one read too long, or ``owner_q`` one cycle late, fails). ``make eco-assert``: the owner select at every deposit beat and sweep op, and no deposit in R, A or W with a sweep op in R, A, W or the port 0 register, over five ECO runs (passes; its self-test fails on a turn one read too long).
+   * - E2
+     - A sweep paused by dropping ``op_valid`` after its issue was decided skips an address or loses a credit. After six such pauses the sweep has no credit and the output FIFO is empty, so the frame never ends.
+     - serious
+     - The pause acts on ``sweep_grant``, which is a term of the sweep's issue decision, so a decided read goes on to R like any other. ``owner_q`` moves only while no sweep op lies between its decision and the mux.
+     - Murphi invariant that credits, output FIFO entries and reads in flight add up to six, and the owner assertions at the mux (pass). Bench run ``+test=workload +eco``: five shared frames with random ``map_ready`` stalls, then FIGURE frame_cycles 512, which needs all six credits (passes).
+   * - E3
+     - The ECO frame had no bound, the 512-cycle handshake rule broke in the ECO revision, and both figures, frame_cycles with the input idle and deposit_rate_pct without frames, read 512 and 100 there without measuring the ECO.
+     - serious
+     - Four sweep reads a turn. The interface specification gives the gaps (at most 10 cycles), the frame length (at most 1,664 cycles from the first beat to the last) and the deposit share (four groups a turn, 30.8%), and keeps the 512-cycle rule for fewer than 12 runs waiting.
+     - Bench run ``+test=eco +eco`` with the input FIFO full and ``frame_req`` held high: FIGURE eco_frame_cycles 1655, FIGURE eco_deposit_pct 30.73, beats at most 10 cycles apart (passes). Bench run ``+test=workload +eco``: FIGURE frame_cycles 512 and deposit_rate_pct 100 (passes).
+   * - E4
+     - Whether a deposit lands before its word is read depends on the sweep's address, which no port shows. At a decay shift of 4 a cell at 65530 that receives 10 before its read ends at 61440 with SAT_COUNT one higher, and after its read at 61445 with SAT_COUNT unchanged.
+     - serious
+     - The interface specification states a rule that the ports can check: non-decreasing ``p(n)``, with ``p(0)`` at least the base prefix, such that beat ``n``, its write-back and SAT_COUNT reflect the first ``p(n)`` accepted groups for that word.
+     - The bench finds ``p(n)`` beat by beat from the ports, bounded by each group's earliest issue edge, and fails on a beat that no cut explains. All eleven ECO runs pass, with no cut left a guess. ``model/check_model.py`` checks the example above with the Python model's per-word frame (passes).
+   * - E5
+     - A burst that checks the FIFO count every cycle ends after one group when 12 runs wait and the input is idle, so each deposit costs a whole hand-over.
+     - minor
+     - A turn always grants four decoder cycles, and the count is checked once a turn.
+     - Bench run ``+test=eco +eco``: 11 runs queued behind a held frame put no group into it, 12 put exactly four, and a 256-row run at the head of 12 puts all 16 groups in over four turns (passes). The Murphi model and ``make eco-assert`` require four grants in every burst.
+   * - E6
+     - With DEP_EN = 0, runs of another slice, or no control word after ``hresetn``, a burst that waits for beats starves the sweep, and one that does not costs a hand-over for no deposit.
+     - minor
+     - A turn counts its grants, so the sweep never waits on the decoder. A turn of dropped runs still costs the sweep its nine cycles, because keeping the banks with the sweep would need the decoder's beat valid in the arbiter, outside the ``owner_q`` cone. Such a frame stays within the 1,664 cycles.
+     - Bench run ``+test=eco +eco``: ``hresetn`` in each cycle of a turn with the input FIFO full, every frame completes, and a frame with DEP_EN = 0 and the FIFO full takes 1,655 cycles (passes).

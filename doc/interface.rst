@@ -330,7 +330,8 @@ Once ``map_valid`` is high it stays high, with ``map_data`` and ``map_last``
 unchanged, until the beat is taken. ``map_ready`` may be low at any beat for
 any number of cycles without loss. With ``map_ready`` held high,
 ``map_valid`` stays high from beat 0 to beat 511, and the frame takes exactly
-512 cycles from the first beat to the last.
+512 cycles from the first beat to the last. In the ECO revision this holds
+while fewer than 12 runs wait in the input FIFO (see `ECO revision`_).
 
 
 Register port
@@ -608,11 +609,54 @@ Where requests meet
    * - ``rst_rast_n`` and ``hresetn`` overlapping
      - The order of assertion and release is free.
 
-The ECO revision changes the second row only. When the input FIFO holds 12
-or more runs during a frame, deposits take the banks for up to four cycles at
-a time, so a deposit to a word that the sweep has not yet read appears in
-this frame (and is decayed with it), while one to a word already read appears
-in the next. Its frames may then take more than 512 cycles.
+ECO revision
+------------
+
+The ECO revision changes the second row only. While a frame still has words
+to read and 12 or more runs wait in the input FIFO (the run being split
+counts), deposits and the sweep take turns of 13 cycles. A turn grants the
+decoder four cycles, so it deposits up to four groups, and the sweep reads
+four words. A turn starts only with 12 or more runs waiting, and once started
+it always runs its 13 cycles. With 11 or fewer runs waiting the sweep keeps
+the banks as in the base revision, so a frame requested with the input idle
+still takes 512 cycles.
+
+Each word of the frame then shows its own prefix of the accepted groups.
+There are numbers ``p(0) <= p(1) <= ... <= p(511)``, with ``p(0)`` at least the
+prefix that the base revision gives, such that beat ``n`` shows its word with
+exactly the first ``p(n)`` accepted groups. A later group for that word is
+added to its decayed value, shows in the next frame, and counts toward
+SAT_COUNT against that value. For example, at a decay shift of 4 a cell at
+65530 that receives 10 before its word is read shows 65535 in the frame, adds
+one to SAT_COUNT and is written back as 61440. Received after the read, the
+10 leaves the beat at 65530 and SAT_COUNT unchanged, and the cell ends at
+61445.
+
+With ``map_ready`` held high and the turns running, the beat stream has gaps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - ECO revision, 12 or more runs waiting
+   * - Beats of a turn
+     - up to 4 in consecutive cycles, the first turn of a frame up to 7
+   * - Gap between beats
+     - at most 10 cycles
+   * - Frame, first beat to last
+     - at most 1,664 cycles (128 turns of 13), 1,655 when the first turn
+       starts at the frame's first read
+   * - Deposits during a frame
+     - four groups a turn, 30.8% of the cycles
+   * - Input FIFO
+     - takes a run after each pop, so ``run_ready`` rises during a frame
+
+The frame length follows from the four reads a turn. 512 words take 128
+turns, and the first beat and the last are at most ``128 x 13 - 1`` cycles
+apart, when the frame's first read is the last of its turn. A turn of
+dropped runs (DEP_EN low, or runs of another slice) costs the sweep the same
+time as one that deposits.
 
 
 Placement and power

@@ -384,20 +384,69 @@ frame and groups 6 to 15 into the next.
 The arbiter already takes the input FIFO occupancy (``fifo_count``), which
 the base policy ignores, so the ECO needs no new port.
 
-Planned ECO policy
-------------------
+ECO policy
+----------
 
-The ECO changes only the grant during a frame. When the input FIFO holds 12
-or more runs, deposits take the banks for up to four cycles and the sweep
-then gets at least one cycle. Every hand-over first lets the other side's
-writes in flight land, so forwarding between deposits and the sweep is still
-never needed. The change needs a compare on ``fifo_count``, a burst counter
-and a state bit (about four flops and 60 to 100 gates) in the cone that
-drives ``owner_q`` and ``dep_grant``. Macros, pins and the clock tree stay
-frozen, new flops join existing clock leaves and scan chains, and at most 300
-existing cells may be moved or resized. In the ECO revision a deposit during
-a frame lands in that frame if its word has not yet been swept, and a frame
-may take longer than 512 cycles.
+The ECO revision changes only the grant during a frame. While the sweep still
+has words to read and the input FIFO holds 12 or more runs (``fifo_count``,
+which counts the run being split), the arbiter shares the banks in turns of
+13 cycles. A turn grants the decoder four cycles, whatever the decoder does
+with them. The beats of those grants reach the owner mux ten cycles later,
+and the sweep decides four reads in the meantime, so every hand-over still
+lets the other side's writes land first and no forwarding between the two
+sides is needed. At the end of a turn the arbiter starts another one if 12 or
+more runs still wait and reads remain, and otherwise the sweep keeps the banks
+as in the base revision.
+
+.. list-table:: One turn, counted from its first decoder grant
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event
+   * - 0 to 3
+     - ``dep_grant`` high, four groups at most. ``owner_q`` moves to SWP at
+       the end of cycle 0, once the previous turn's last beat has passed the
+       mux.
+   * - 2 to 5
+     - the sweep decides its four reads (``sweep_grant`` high), which reach R
+       in cycles 4 to 7
+   * - 9
+     - ``owner_q`` moves to DEP at the end of the cycle, after the last sweep
+       op has passed the mux
+   * - 10 to 13
+     - this turn's beats pass the mux, deposit reads in R in cycles 11 to 14
+   * - 12
+     - the next turn's first grant is decided
+   * - 17
+     - the next turn's first sweep read in R, three cycles after the last
+       deposit read
+
+The last sweep read of a turn (R in 7) writes its decayed word at the edge
+that ends cycle 10, before the first deposit read is sampled at the end of
+11. The last deposit read (R in 14) writes at the end of 16, before the next
+sweep read is sampled at the end of 17. The first turn starts from the base
+sweep, which keeps its grant until cycle 5 and so reads up to seven words.
+A turn counts its grants rather than its beats, so a decoder that takes no run
+(DEP_EN low, another slice, or no control word after ``hresetn``) never holds
+up the sweep. It still costs the sweep its nine cycles.
+
+The change adds the state bit ``sharing`` and the compare on ``fifo_count``,
+and it counts the turn in the drain counter, which is idle while the sweep owns
+the banks. Macros, pins and the clock tree stay frozen, the new flop joins an
+existing clock leaf and scan chain, and at most 300 existing cells may be moved
+or resized. The interface specification gives the frame length, the beat
+gaps and the deposit share that follow.
+
+Both revisions build from the repository. The base revision is ``rtl/`` as
+frozen, listed in ``design.json``. ``make eco-rtl`` copies the frozen RTL to
+``build/eco/rtl`` and applies ``eco/rtl.patch``, which touches only
+``bank_arbiter.sv``, and it makes the copy again only when the content of the
+RTL or the patch changes. ``eco/design_eco.json`` lists that copy and the
+same testbench, with ``+eco`` on every run and the ECO run added.
+``make eco-bench`` and ``make eco-function`` run sign-off's function checks
+on it with ``signoff/rast_slice_eco.toml``, and ``make eco-assert`` runs the
+hand-over assertions that are bound inside the RTL.
 
 
 Clocks, resets and modes
