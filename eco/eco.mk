@@ -34,7 +34,7 @@ eco-function: eco-rtl
 ECO_ASSERT_OUT := $(BUILD)/eco/assert
 ECO_ASSERT_TESTS := eco workload stalls reset_rast reset_hclk
 ECO_BENCH := tb/rast_ref_pkg.sv tb/rast_slice_tb.sv
-ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL))
+ECO_COPY = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 ECO_SIM_FLAGS = $(call sim_top,rast_slice_tb) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(SRAM_MODEL) $(CELL_MODELS)
 ECO_PASSED = grep -q '^BENCH PASS' $(1) && ! grep -qE '^(ERROR:|%Error)' $(1)
 
@@ -45,7 +45,7 @@ eco-assert: eco-rtl
 	status=0; \
 	for test in $(ECO_ASSERT_TESTS); do \
 	  log=$(ECO_ASSERT_OUT)/$$test.log; \
-	  $(SIM_RUN) $(ECO_SIM_FLAGS) $(ECO_RTL) $(ECO_BENCH) eco/handover_check.sv +test=$$test +eco +period_ns=12 > $$log 2>&1; \
+	  $(SIM_RUN) $(ECO_SIM_FLAGS) $(ECO_COPY) $(ECO_BENCH) eco/handover_check.sv +test=$$test +eco +period_ns=12 > $$log 2>&1; \
 	  if $(call ECO_PASSED,$$log); then echo "$$test: pass"; else echo "$$test: FAIL"; status=1; fi; \
 	done; \
 	exit $$status
@@ -57,7 +57,7 @@ ECO_BROKEN_LINE := TURN_SWEEP_END = 4'd7;
 eco-assert-selftest: eco-rtl
 	rm -rf $(ECO_ASSERT_OUT)/selftest
 	mkdir -p $(ECO_BROKEN)
-	cp $(ECO_RTL) $(ECO_BROKEN)
+	cp $(ECO_COPY) $(ECO_BROKEN)
 	test "$$(grep -c "$(ECO_BROKEN_LINE)" $(ECO_BROKEN)/bank_arbiter.sv)" = 1 || \
 	  { echo "eco-assert-selftest: the end of the sweep's turn is no longer one line of bank_arbiter.sv"; exit 1; }
 	sed -i "s/$(ECO_BROKEN_LINE)/TURN_SWEEP_END = 4'd6;/" $(ECO_BROKEN)/bank_arbiter.sv
