@@ -152,12 +152,17 @@ proc sweep_net {net} {
       return
     }
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
+      lappend inputs [[$iterm getNet] getName]
     }
   }
   remove_inst $driver
+  # An input can die on the way through another one, so each is found again by name.
   foreach input [lsort -unique $inputs] {
-    sweep_net $input
+    set net [$::block findNet $input]
+    if {$net ne "NULL"} {
+      lappend ::touched $input
+      sweep_net $net
+    }
   }
 }
 
@@ -170,12 +175,15 @@ foreach name [lsort -unique $old_nets] {
 }
 
 # Flops that the new netlist drops leave their chains closed behind them.
+# Once the sweep has taken their functional loads, what their outputs still
+# drive is the way to the next flop of the chain, which takes the scan data
+# of the flop instead.
 foreach name $eco_patch(remove_flops) {
   set inst [$block findInst $name]
   set scan_in [[$inst findITerm SCD] getNet]
   set q_net [[$inst findITerm Q] getNet]
   foreach iterm [$q_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
+    if {[$iterm getInst] ne $inst} {
       $iterm disconnect
       $iterm connect $scan_in
     }
@@ -192,7 +200,7 @@ foreach name $eco_patch(remove_flops) {
     }
   }
   remove_inst $inst
-  sweep_net $q_net
+  odb::dbNet_destroy $q_net
   foreach input [lsort -unique $inputs] {
     set net [$block findNet $input]
     if {$net ne "NULL"} {

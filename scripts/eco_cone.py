@@ -484,16 +484,18 @@ class Structure:
 class Simulation:
     """Bit-parallel random simulation; a leaf's words follow from its key alone.
 
-    Half the patterns are uniform. In the other half each leaf is 1 with a
-    chance of 1/8 or of 7/8, so that comparisons of two fields and wide terms
-    of many inputs, which uniform patterns almost never meet, come out true.
+    Three eighths of the patterns are uniform. In the others each leaf is 1
+    with a chance of 1/8, 7/8, 1/32, 31/32 or 63/64, so that comparisons of
+    two fields, wide terms and the upper bits of counters, which uniform
+    patterns almost never reach, come out true too.
     """
 
     def __init__(self, bits):
         self.mask = (1 << bits) - 1
         self.bits = bits
 
-    def words(self, key, count, length):
+    def words(self, key, count):
+        length = self.bits // 8
         data = hashlib.shake_256(repr(key).encode()).digest(count * length // 8)
         step = length // 8
         return [int.from_bytes(data[i * step:(i + 1) * step], "little") for i in range(count)]
@@ -501,17 +503,50 @@ class Simulation:
     def leaf(self, key):
         if key[0] == "const":
             return self.mask if key[1] else 0
-        quarter = self.bits // 4
-        uniform, a, b, c, d, e, f = self.words(key, 7, quarter)
-        sparse = a & b & c
-        dense = d | e | f
-        return uniform | (self.words(key + ("half",), 1, quarter)[0] << quarter) \
-            | (sparse << (2 * quarter)) | (dense << (3 * quarter))
+        words = self.words(key, 20)
+        ones = (1 << (self.bits // 8)) - 1
+
+        def all_of(count):
+            result = ones
+            for word in words[3:3 + count]:
+                result &= word
+            return result
+
+        def any_of(count):
+            result = 0
+            for word in words[3:3 + count]:
+                result |= word
+            return result
+
+        groups = words[:3] + [all_of(3), any_of(3), all_of(5), any_of(5), any_of(6)]
+        value = 0
+        for position, group in enumerate(groups):
+            value |= group << (position * self.bits // 8)
+        return value
 
     def gate(self, function, inputs):
         names = [p for group in function[1] for p in group]
         words = [w for group in inputs for w in group]
         return function[2](dict(zip(names, words)), self.mask)
+
+
+class Support:
+    """Leaves that each net depends on, as a bit set over one numbering of the leaves."""
+
+    def __init__(self):
+        self.index = {}
+
+    def leaf(self, key):
+        if key[0] == "const":
+            return 0
+        return 1 << self.index.setdefault(key, len(self.index))
+
+    def gate(self, function, inputs):
+        result = 0
+        for group in inputs:
+            for word in group:
+                result |= word
+        return result
 
 
 # Patch
@@ -530,6 +565,9 @@ class Patch:
         self.base_value = propagate(base, simulation.leaf, simulation.gate)
         self.eco_value = propagate(eco, simulation.leaf, simulation.gate)
         self.layout_value = propagate(layout, simulation.leaf, simulation.gate)
+        support = Support()
+        self.eco_support = propagate(eco, support.leaf, support.gate)
+        self.layout_support = propagate(layout, support.leaf, support.gate)
         self.cells = []
         self.flops = []
         self.reconnect = []
@@ -537,22 +575,24 @@ class Patch:
         self.count = 0
 
     def index_layout(self, home):
-        """Database net for each simulated value: the one whose driver is nearest the patch, delay cells last."""
+        """Database net for each simulated value and support: the one whose driver is nearest the patch,
+        delay cells last."""
         layout = self.layout
         best = {}
         for net, value in self.layout_value.items():
             driver = layout.driver.get(net)
             if driver is None or value in (0, self.mask):
                 continue
+            key = (value, self.layout_support.get(net))
             if driver[0] == "port":
                 rank = (2, 0, net)
             else:
                 x, y = layout.locations.get(driver[1], home)
                 delay = re.search(r"__(dlygate|dlymetal|clkdlybuf)", layout.cells[driver[1]][0]) is not None
                 rank = (int(delay), abs(x - home[0]) + abs(y - home[1]), net)
-            if value not in best or rank < best[value][0]:
-                best[value] = (rank, net)
-        return {value: net for value, (rank, net) in best.items()}
+            if key not in best or rank < best[key][0]:
+                best[key] = (rank, net)
+        return {key: net for key, (rank, net) in best.items()}
 
     def home(self, keys, layout_registers):
         """Centre of the database cells whose inputs the patch drives."""
@@ -582,14 +622,15 @@ class Patch:
         if net in self.copied:
             return self.copied[net]
         value = self.eco_value.get(net)
+        support = self.eco_support.get(net)
         driver = self.eco.driver.get(net)
         constant = leaf_key(self.eco, net)
         if constant is not None and constant[0] == "const":
             result = self.tie(constant[1])
-        elif not self.weak(value) and value in self.layout_nets:
-            result = self.layout_ref(self.layout_nets[value])
-        elif not self.weak(value) and value ^ self.mask in self.layout_nets:
-            result = self.inverter(self.layout_ref(self.layout_nets[value ^ self.mask]))
+        elif not self.weak(value) and (value, support) in self.layout_nets:
+            result = self.layout_ref(self.layout_nets[(value, support)])
+        elif not self.weak(value) and (value ^ self.mask, support) in self.layout_nets:
+            result = self.inverter(self.layout_ref(self.layout_nets[(value ^ self.mask, support)]))
         elif driver is None or driver[0] == "port":
             raise SystemExit("net %s of the new netlist has no counterpart in the database" % net)
         else:
@@ -684,8 +725,11 @@ class Patch:
         self.reshaped = [k for k, n in eco_points.items() if differ(k, n, base_points, self.base_shape, self.eco_shape)]
         self.refunctioned = [k for k, n in eco_points.items()
                              if differ(k, n, base_points, self.base_value, self.eco_value)]
+        # An endpoint keeps its database cone only if the two cones read the same leaves and agree on
+        # every pattern.
         self.changed = sorted((k for k, n in eco_points.items()
-                               if differ(k, n, layout_points, self.layout_value, self.eco_value)), key=str)
+                               if differ(k, n, layout_points, self.layout_value, self.eco_value)
+                               or differ(k, n, layout_points, self.layout_support, self.eco_support)), key=str)
         self.removed_points = sorted(set(layout_points) - set(eco_points), key=str)
         self.layout_drift = sorted((k for k, n in base_points.items()
                                     if differ(k, n, layout_points, self.layout_value, self.base_value)), key=str)
