@@ -4,6 +4,8 @@ SYNTH_RUN := gatesyn
 PNR_RUN := laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM_RUN := poppy sim --threads $(THREADS)
 EQ_RUN := eqcheck
+# Steps that use laypnr's own commands, sourced by the layout scripts
+PNR_HOOKS := tools/hooks
 
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 CELL_LIB := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
