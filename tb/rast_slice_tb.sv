@@ -2013,6 +2013,17 @@ module rast_slice_tb;
     wait_frames_done();
     frame();
 
+    // Turns that start partway into a frame and last until its reads end, an odd or
+    // even number of them, after which deposits must own the banks again
+    for (int k = 0; k < 4; k++) begin
+      request_frame(1'b0);
+      wait_beat(100 + 4 * k);
+      eco_fill(3'd0);
+      wait_frames_done();
+      eco_stop();
+      frame();
+    end
+
     // rst_rast_n in each cycle of a turn
     for (int j = 0; j < ECO_TURN; j++) begin
       request_frame(1'b0);
