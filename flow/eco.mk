@@ -8,7 +8,7 @@ ECO_LOGS := $(ECO_OUT)/logs
 ECO_VIEWS_OUT := $(ECO_OUT)/views
 ECO_BASE := $(FLOW_OUT)/6_final
 ECO_BASE_NETLIST := $(FLOW_NETLIST)
-ECO_ENV = $(BACKEND_ENV) RESULTS_DIR=$(ECO_OUT) REPORTS_DIR=$(ECO_REPORTS)
+ECO_ENV = $(BACKEND_ENV) PNR_HOOKS=$(PNR_HOOKS) RESULTS_DIR=$(ECO_OUT) REPORTS_DIR=$(ECO_REPORTS)
 
 # Synthesis and equivalence of the ECO revision
 include tools/eco.mk
