@@ -1,7 +1,9 @@
 # rast_slice functional mode
 
 # Clocks
-create_clock -name clk_rast -period 12.0 [get_ports clk_rast]
+# The high phase of clk_rast may be 45% to 55% of the period at the pin. The read data of every bank
+# lane leave the SRAM after the falling edge, so the latest falling edge (6.6 ns) is the one timed here.
+create_clock -name clk_rast -period 12.0 -waveform {0.0 6.6} [get_ports clk_rast]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.36 [get_clocks clk_rast]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
