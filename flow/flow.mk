@@ -30,7 +30,7 @@ $(FLOW_OUT)/2_scan.sha256: $(FLOW_OUT)/1_floorplan.sha256 FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/3_place.sha256: $(FLOW_OUT)/2_scan.sha256 $(FLOW_SDC) FORCE
-	sha256sum $< $(FLOW_SDC) flow/place.tcl > $@.new
+	sha256sum $< $(FLOW_SDC) flow/place.tcl flow/scan_enable_tree.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Floorplan, pins and power grid

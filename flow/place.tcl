@@ -21,15 +21,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # meet one cell and the port timing does not move with the logic behind it.
 buffer_ports -inputs -outputs
 
+# The scan_en tree goes in before the placer's own repair, which would
+# otherwise buffer the 5,500 enable pins by the func constraints, where
+# scan_en is a constant. The loads stand where the stitch's placement put them.
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
 # Global placement from the stitched order
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # and2_0 with a neighbour abutting its west edge breaks npc.2 too (run S02, five markers).
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
-global_placement -timing_driven -skip_initial_place \
-  -density $place(density) -random_seed $place(seed)
+# Routability-driven placement swells cells where the routes will crowd;
+# it only starts once the estimated overflow passes the check level, which
+# is set low because the few tracks over were all in lane B2 (run G16).
+global_placement -timing_driven -routability_driven -routability_check_overflow $place(routability_check) \
+  -skip_initial_place -density $place(density) -random_seed $place(seed)
 
-# Slew, capacitance and fanout, scan_en tree included
+# Slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 
