@@ -162,7 +162,7 @@ foreach column {A B C} {
   set write_side($column) [expr {$column in $floorplan(mirrored_columns) ? "east" : "west"}]
 }
 foreach {gap west east} {AB A B BC B C} {
-  set gap_w($gap) $floorplan(min_column_gap)
+  set gap_w($gap) [expr {$floorplan(min_column_gap) + [dict get $floorplan(extra_gap) $gap]}]
   if {$write_side($west) eq "east"} {
     set gap_w($gap) [expr {$gap_w($gap) + $floorplan(write_bus_width)}]
   }
@@ -190,7 +190,7 @@ foreach row {1 2 3} {
 }
 foreach channel [dict keys $strips] {
   set least_channel($channel) [expr {[dict get $floorplan(min_channels) $channel]
-    + [dict get $strips $channel] * $lane_depth}]
+    + [dict get $strips $channel] * ($lane_depth + $floorplan(read_ring) - $floorplan(soft_halo))}]
 }
 set least_h [expr {3 * $macro_h + 3 * $floorplan(macro_top_grid)
   + $least_channel(south) + $least_channel(ch12) + $least_channel(ch23) + $least_channel(north)}]
@@ -280,7 +280,8 @@ foreach entry $banks slot $floorplan(bank_slots) {
 # widened for it. The legalizer gives a site to one region only, so the
 # lane's own region is the strip without that band. Other cells may use
 # both.
-set ring [expr {round($floorplan(soft_halo) * $dbu)}]
+set write_corners {}
+set ring [expr {round($floorplan(read_ring) * $dbu)}]
 set depth [expr {round($lane_depth * $dbu)}]
 set band [expr {round($floorplan(write_band_rows) * $row_h * $dbu)}]
 set reach [expr {round($macro_w * $floorplan(write_register_reach) * $dbu)}]
@@ -314,6 +315,23 @@ foreach entry $banks slot $floorplan(bank_slots) {
     set other_x0 [$box xMin]
     set other_x1 $write_x0
   }
+
+  if {$write_side($column) eq "west"} {
+    set corner_x0 [$box xMin]
+    set corner_x1 [expr {$corner_x0 + round($floorplan(write_corner_width) * $dbu)}]
+  } else {
+    set corner_x1 [$box xMax]
+    set corner_x0 [expr {$corner_x1 - round($floorplan(write_corner_width) * $dbu)}]
+  }
+  set corner_h [expr {round($floorplan(write_corner_rows) * $row_h * $dbu)}]
+  if {[$inst getOrient] in {R0 MY}} {
+    set corner_y0 $band_y0
+    set corner_y1 [expr {$band_y0 + $corner_h}]
+  } else {
+    set corner_y1 $band_y1
+    set corner_y0 [expr {$band_y1 - $corner_h}]
+  }
+  lappend write_corners [list [um $corner_x0] [um $corner_y0] [um $corner_x1] [um $corner_y1]]
 
   set lane_region [odb::dbRegion_create $block lane_$index]
   odb::dbBox_create $lane_region $other_x0 $y0 $other_x1 $y1
@@ -357,8 +375,15 @@ foreach entry $banks {
   set y1 [um [$box yMax]]
   soft_box [expr {$x0 - $ring}] [expr {$y0 - $ring}] $x0 [expr {$y1 + $ring}]
   soft_box $x1 [expr {$y0 - $ring}] [expr {$x1 + $ring}] [expr {$y1 + $ring}]
-  soft_box $x0 [expr {$y0 - $ring}] $x1 $y0
-  soft_box $x0 $y1 $x1 [expr {$y1 + $ring}]
+  set below $ring
+  set above $ring
+  if {[[lindex $entry 1] getOrient] in {R0 MY}} {
+    set above $floorplan(read_ring)
+  } else {
+    set below $floorplan(read_ring)
+  }
+  soft_box $x0 [expr {$y0 - $below}] $x1 $y0
+  soft_box $x0 $y1 $x1 [expr {$y1 + $above}]
 }
 
 # Vertical channels
@@ -419,6 +444,39 @@ foreach row {1 2 3} {
     soft_box $x0 $y0 $x1 $y1
     cut_rows_across $x0 $y0 $x1 $y1
   }
+}
+
+# Gap feet
+# Where a gap between two columns meets channel 1-2 or 2-3, the buses that
+# climb the gap cross those that run along the channel, next to the corners
+# where the write buses turn. Logic placed there took the tracks that they
+# need (run R09). The gap's width is route-only over the whole channel but
+# for a band of rows round the channel's middle, where the clock trunk has
+# its nodes.
+set half_band [expr {$floorplan(gap_band_rows) * $row_h / 2.0}]
+foreach {low high} {1 2 2 3} {
+  set y0 [expr {$row_y($low) + $macro_h}]
+  set y1 $row_y($high)
+  if {$high == 3} {
+    set middle [expr {($y0 + $floorplan(soft_halo) + $y1 - $floorplan(read_ring) - $lane_depth) / 2.0}]
+  } else {
+    set middle [expr {($y0 + $y1) / 2.0}]
+  }
+  foreach {west east} {A B B C} {
+    set x0 [expr {$column_x($west) + $macro_w}]
+    set x1 $column_x($east)
+    foreach {box_y0 box_y1} [list $y0 [expr {$middle - $half_band}] [expr {$middle + $half_band}] $y1] {
+      soft_box $x0 $box_y0 $x1 $box_y1
+      cut_rows_across $x0 $box_y0 $x1 $box_y1
+    }
+  }
+}
+
+# Write-bus corners
+# The corner of each strip where the write bus turns holds routes only.
+foreach corner $write_corners {
+  soft_box {*}$corner
+  cut_rows_across {*}$corner
 }
 
 # Taps

@@ -94,6 +94,16 @@ foreach net_name {VDD VSS} {
   }
 
   # A stack under two overlapping rail pieces stays if either keeps it.
+  # Stacks in the lane strips all go, but for one a rail piece if it has no
+  # other. The strips are the densest rows, and a strap column's stacks
+  # there left its gcells a track or two short (runs R11 and G06 to G11,
+  # always at the same strap in B2's strip).
+  set band_boxes {}
+  foreach region [$block getRegions] {
+    if {[string match lane_* [$region getName]]} {
+      lappend band_boxes {*}[$region getBoundaries]
+    }
+  }
   set rail_ys [lsort -integer -unique [lmap rail $rails {$rail yCenter}]]
   set kept {}
   set seen {}
@@ -112,7 +122,14 @@ foreach net_name {VDD VSS} {
     set index 0
     set rail_kept 0
     foreach center $along {
-      if {($index + $phase) % $step == 0} {
+      lassign $center x y
+      set in_band 0
+      foreach band $band_boxes {
+        if {$x >= [$band xMin] && $x <= [$band xMax] && $y >= [$band yMin] && $y <= [$band yMax]} {
+          set in_band 1
+        }
+      }
+      if {!$in_band && ($index + $phase) % $step == 0} {
         dict set kept $center 1
         incr rail_kept
       }

@@ -7,9 +7,6 @@ set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
-# Layer adjustments that routed a flat sky130hd block with SRAMs; the
-# placement's own congestion measurement uses the same values.
-set route(adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route(setup_margin) 0.05
 set route(hold_margin) 0.10
 set route(diode) sky130_fd_sc_hd__diode_2
@@ -46,9 +43,6 @@ proc route_overflow {file} {
 }
 
 # Global route
-foreach {layer adjustment} $route(adjustments) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set congestion_file $reports_dir/5_1_grt_congestion.rpt
 file delete $congestion_file
 global_route -allow_congestion -verbose -congestion_report_file $congestion_file
@@ -60,10 +54,8 @@ puts $report "global route overflow $overflow on $overflow_edges gcell edges"
 close $report
 
 # A placement that overflows is not routed in detail: the route would not
-# close, and hours of detailed routing would hide the cause. A few single
-# met1 tracks over on separate gcell edges are left to the detailed router,
-# which cleared the 4 of run R03 and the 12 of R05 with no violation.
-set route(max_overflow) 20
+# close, and hours of detailed routing would hide the cause.
+set route(max_overflow) [setting_from_env ROUTE_MAX_OVERFLOW 0]
 if {$overflow > $route(max_overflow)} {
   write_db $results_dir/5_1_grt.odb
   puts [read [open $reports_dir/5_route.rpt]]

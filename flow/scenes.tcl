@@ -13,7 +13,7 @@ file mkdir $results_dir $reports_dir
 
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
+read_sdc -mode shift [flow_shift_sdc $shift_sdc_file]
 set sram_library [get_name [lindex [get_libs *sram*] 0]]
 define_scene shift_ss -mode shift -liberty [list sky130_fd_sc_hd__ss_100C_1v60 $sram_library]
 define_scene shift_ff -mode shift -liberty [list sky130_fd_sc_hd__ff_n40C_1v95 $sram_library]
@@ -24,3 +24,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # and2_0 with a neighbour abutting its west edge breaks npc.2 too (run S02, five markers).
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+
+# Routing resources
+# Layer adjustments that routed a flat sky130hd block with SRAMs; the
+# placement's own congestion measurement uses the same values.
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}

@@ -64,6 +64,11 @@ set floorplan(mirrored_columns) {C}
 set floorplan(side_edge) 50.0
 set floorplan(min_column_gap) 70.0
 
+# Gap B-C carries the port 1 address buses of B2 and C2 and the clock trunk's
+# climb to channel 2-3 beside row 2. At 69 um it was a track short there
+# (run G05), so it gets one gcell more.
+set floorplan(extra_gap) {AB 0.0 BC 6.9}
+
 # A gap that a write bus runs through is wider by the bus: 41 wires at about
 # 1.6 vertical tracks a micron (met2 and met4 after the route adjustments)
 # take 26 um. The gap between columns A and B also carries most of the
@@ -97,6 +102,17 @@ set floorplan(write_register_reach) 0.5
 set floorplan(write_band_rows) 4
 set floorplan(write_registers) {w_write_q w_addr_q w_data_q}
 
+# The write bus leaves the band round the macro's corner on the write side
+# and turns up the gap or side channel there. With the band's cells in that
+# corner, global route overflowed by up to five horizontal tracks in its
+# gcells (B2's corner, run R07), so the strip's first four gcells from the
+# corner hold routes only, over the band and six rows more.
+set floorplan(write_corner_width) 27.6
+set floorplan(write_corner_rows) 10
+
+# Rows of the gap feet kept for the clock trunk's nodes (floorplan.tcl)
+set floorplan(gap_band_rows) 8
+
 # Top edges of the macros sit 0.8 um above a multiple of 6.9 um, where
 # columns of these SRAMs were seen to route; 2.5 and 3.6 overflowed. The
 # step is the router's gcell, and the vertical edges sit on its lines.
@@ -114,6 +130,12 @@ set floorplan(min_row_piece) 14.0
 set floorplan(halo) 6.0
 set floorplan(soft_halo) 10.0
 
+# Between a macro's read edge and its lane strip the ring is deeper: the
+# write bus leaves the W band along it to the corner where it turns, and
+# with the 10 um ring the band's gcells were a track short along B2's strip
+# (runs R11 and G03).
+set floorplan(read_ring) 17.0
+
 # Taps
 set floorplan(tap_cell) sky130_fd_sc_hd__tapvpwrvgnd_1
 set floorplan(tap_distance) 14
@@ -130,12 +152,14 @@ set pdn(met4_width) 1.6
 # horizontal tracks of the strap's gcell column. With a strap every 13.8 um
 # global route overflowed in strap columns all across channel 1-2; each
 # halving of the strap count took about half of that overflow away. A rail
-# is joined only to every rail_via_step-th strap of its net (pdn.tcl), which
-# took the strap columns off the overflow list at a step of 4. The rails
-# carry a few microamperes between straps, so the wider feed pitch costs
-# under 0.7 % of drop.
+# is joined only to every rail_via_step-th strap of its net (pdn.tcl). A
+# step of 4 took the strap columns off the overflow list at first, but once
+# the other hot spots were gone, B2's strip was still a track short at one
+# strap column; at 6 and 8 global route had no overflow (runs G20 and G21).
+# The rails carry a few microamperes between stacks, so the wider feed
+# pitch costs well under 1 % of drop.
 set pdn(met4_pitch) 110.4
-set pdn(rail_via_step) 4
+set pdn(rail_via_step) 8
 set pdn(met5_width) 10.0
 set pdn(met5_spacing) 2.5
 set pdn(met5_pitch) 25.0
@@ -171,6 +195,7 @@ set scan(twins) {
 
 # Placement
 set place(density) 0.50
+set place(routability_check) 0.05
 set place(seed) 1
 set place(slew_margin) 10
 set place(cap_margin) 10
@@ -178,6 +203,34 @@ set place(report_corner) ss_100C_1v60
 
 # Global-route layer adjustments for the congestion measurement
 set place(route_adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# Shift constraints of the repair stages
+# Sign-off holds scan_en and test_mode at 1 in shift (and at 0 in func),
+# which leaves their nets out of every repair: scan_en's tree reached 1.7 ns
+# of slew at ss (run S03), and test_mode's inverter drove seven mux selects
+# at 1.4 ns (run R12). The stages after placement read a copy without those
+# two lines, so that both are timed from their port budgets and repaired in
+# shift.
+proc flow_shift_sdc {sdc} {
+  set text [read [open $sdc]]
+  set kept {}
+  set dropped 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+(scan_en|test_mode)\]\s*$} $line]} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped != 2} {
+    error "$sdc: expected case analysis on scan_en and test_mode, found $dropped lines"
+  }
+  set copy $::results_dir/shift_flow.sdc
+  set out [open $copy w]
+  puts -nonewline $out [join $kept "\n"]
+  close $out
+  return $copy
+}
 
 # Query procs
 proc port_bits {name} {
