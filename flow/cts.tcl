@@ -17,9 +17,10 @@ set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 set cts(trunk_buffer) sky130_fd_sc_hd__clkbuf_16
 
 # Clock-pin slew
-# The limit is 150 ps at the typical corner. A clkbuf_16 reaches it at
-# about 0.12 pF, so no trunk net is much longer than 400 um of met3.
-set cts(slew_target) 0.20
+# The limit is 150 ps at the typical corner, about 0.20 ns at ss, where the
+# tree is built. A clkbuf_16 reaches it at about 0.12 pF, so no trunk net is
+# much longer than 400 um of met3.
+set cts(slew_target) 0.19
 set cts(slew_rounds) 3
 
 # Trunks
@@ -27,66 +28,79 @@ set cts(slew_rounds) 3
 # one for each group of sinks: the clock gates, the free registers of the
 # front end (south and in channel 1-2) and each bank lane. The tree builder
 # then works only below the taps and behind the gates. Trunk nodes are
-# {name parent x y} in um, and no trunk net is much over 450 um of wire.
+# {name parent x y}, with x and y given by the anchors below, which come
+# from the placed macros, so that the trunk follows the floorplan. No trunk
+# net is much over 450 um of wire.
 # The lane strips are regions packed near full, so the trunk and the lane
-# taps run in the free rows between them: channel 1-2 at y 541 um, channel
-# 2-3 at y 1075 um. The trunk climbs to channel 2-3 through gaps A-B and
-# B-C, which have no rows, so each climbing net has one load.
+# taps run in the free rows between them: ch12 is the middle of channel 1-2,
+# between its two strips, and ch23 the middle of the band between row 2's
+# top and the strips of channel 2-3. The trunk climbs to channel 2-3
+# through gaps A-B and B-C, which have no rows, so each climbing net has one
+# load.
 set trunk(clk_rast) {
-  root_west  port       905   30
-  root_mid   port       905   30
-  root_east  port       905   30
-  west_feed  root_west  830  320
-  gap_ab     west_feed  804  541
-  climb_ab   west_feed  804  541
-  west_1     gap_ab     480  541
-  upper_ab   climb_ab   804 1075
-  upper_west upper_ab   480 1075
-  upper_mid  upper_ab   830 1075
-  south      root_mid  1050  250
-  north      south     1180  420
-  hub        north     1180  541
-  east_feed  root_east 1200  100
-  east_rise  east_feed 1500  250
-  gap_bc     east_rise 1580  541
-  climb_bc   east_rise 1580  541
-  east_1     gap_bc    1900  541
-  upper_bc   climb_bc  1580 1075
-  upper_east upper_bc  1880 1075
+  root_west  port       port_x       port_y
+  root_mid   port       port_x       port_y
+  root_east  port       port_x       port_y
+  west_feed  root_west  open_west    row1_mid
+  gap_ab     west_feed  gap_ab       ch12
+  climb_ab   west_feed  gap_ab       ch12
+  west_1     gap_ab     col_a        ch12
+  upper_ab   climb_ab   gap_ab       ch23
+  upper_west upper_ab   col_a        ch23
+  upper_mid  upper_ab   open_west    ch23
+  south      root_mid   open_south   row1_mid
+  front_west south      open_west_q  row1_mid
+  front_east south      open_east_q  row1_mid
+  north      south      open_mid     row1_top
+  hub        north      open_mid     ch12
+  east_feed  root_east  open_mid     port_rise
+  east_rise  east_feed  open_east    row1_mid
+  gap_bc     east_rise  gap_bc       ch12
+  climb_bc   east_rise  gap_bc       ch12
+  east_1     gap_bc     col_c        ch12
+  upper_bc   climb_bc   gap_bc       ch23
+  upper_east upper_bc   col_c        ch23
 }
 set trunk(hclk) {
-  root       port       905   40
+  root       port       port_x       port_y
 }
 
-# Taps: group, the trunk node that feeds it, and the y of its row band
-# (empty: the centre of its sinks). Each lane has a tap for each half of
-# its strip: a root over the whole 680 um strip gave 0.25 ns of slew at tt.
-# The front end's registers in channel 1-2 have one for each quarter of
-# column B, for the same reason (0.19 ns with halves).
+# Taps: group, the trunk node that feeds it, and its row band (empty: the
+# centre of its sinks). Each lane has a tap for each quarter of its
+# registers in x order: with halves of the strip, the net from the tree's
+# first buffer to its leaves spanned 340 um and reached 0.178 ns at tt (run
+# R10). The front end's registers in channel 1-2 have one for each quarter
+# of column B, and those in the open slot one for each quarter of theirs
+# (one tap for all 656 gave 0.166 ns at tt in run R12), for the same reason.
+# The registers that take a lane's read data raw (raw_word) have taps of
+# their own, for each half of the strip, clocked early (below).
 set taps(clk_rast) {
   gates        south      {}
-  front        south      {}
-  channel_0    hub        541
-  channel_1    hub        541
-  channel_2    hub        541
-  channel_3    hub        541
-  upper        upper_mid  1075
-  lane_0_west  west_1     541
-  lane_0_east  west_1     541
-  lane_2_west  west_1     541
-  lane_2_east  west_1     541
-  lane_3_west  hub        541
-  lane_3_east  hub        541
-  lane_1_west  east_1     541
-  lane_1_east  east_1     541
-  lane_4_west  east_1     541
-  lane_4_east  east_1     541
-  lane_5_west  upper_west 1075
-  lane_5_east  upper_west 1075
-  lane_6_west  upper_mid  1075
-  lane_6_east  upper_mid  1075
-  lane_7_west  upper_east 1075
-  lane_7_east  upper_east 1075
+  front_q0     front_west {}
+  front_q1     front_west {}
+  front_q2     front_east {}
+  front_q3     front_east {}
+  channel_0    hub        ch12
+  channel_1    hub        ch12
+  channel_2    hub        ch12
+  channel_3    hub        ch12
+  upper        upper_mid  ch23
+}
+# Each lane half has a trunk node of its own over the middle of that half,
+# so that no trunk net carries more than three taps: the hub with all six
+# of B2's taps besides the channel's reached 0.181 ns at tt (run R11).
+set lane_feeds {
+  0 west_1 col_a ch12  2 west_1 col_a ch12  3 north col_b ch12  1 east_1 col_c ch12  4 east_1 col_c ch12
+  5 upper_west col_a ch23  6 upper_mid col_b ch23  7 upper_east col_c ch23
+}
+foreach {bank parent column band} $lane_feeds {
+  lappend trunk(clk_rast) lane_${bank}_west $parent ${column}_west $band lane_${bank}_east $parent ${column}_east $band
+  foreach part {q0 q1 raw_west} {
+    lappend taps(clk_rast) lane_${bank}_$part lane_${bank}_west $band
+  }
+  foreach part {q2 q3 raw_east} {
+    lappend taps(clk_rast) lane_${bank}_$part lane_${bank}_east $band
+  }
 }
 set taps(hclk) {
   gates      root       {}
@@ -96,6 +110,7 @@ set taps(hclk) {
 # Delay cells that even out the taps and gates, and the SRAM links, with
 # their delay at ss in a short net
 set cts(pad_cells) {
+  sky130_fd_sc_hd__clkbuf_1 0.15
   sky130_fd_sc_hd__clkbuf_2 0.23
   sky130_fd_sc_hd__clkdlybuf4s18_2 0.37
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.53
@@ -103,13 +118,9 @@ set cts(pad_cells) {
 }
 
 # SRAM clock links
-# clk1 comes this much after the latest register that captures dout1, and
-# every ps of it is lost again on the dout1 to W path at ss: 0.25 ns here
-# left that path 0.161 ns short (run R05), 0.18 ns met it and kept the clk1
-# rule at +0.043 ns at ff (run R06). Likewise
-# clk0 this much after the mean of its lane, at the fast corner. A repeater at least every
-# link_step um; the last one stands in the channel at the pin's column.
-set cts(clk1_lag) 0.18
+# clk0 comes this much after the mean of its lane, at the fast corner. A
+# repeater at least every link_step um; the last one stands in the channel
+# at the pin's column.
 set cts(clk0_lag) -0.05
 set cts(link_step) 300.0
 
@@ -137,7 +148,7 @@ file mkdir $results_dir $reports_dir
 # Both modes, so that repair sees hold in scan shift
 proc read_modes {} {
   read_sdc -mode func $::sdc_file
-  read_sdc -mode shift $::shift_sdc_file
+  read_sdc -mode shift [flow_shift_sdc $::shift_sdc_file]
 }
 
 proc define_shift_scenes {} {
@@ -180,19 +191,71 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Registers whose D cone holds a macro's dout1
-proc capture_registers {inst} {
-  set name [string map {\\ ""} [$inst getName]]
-  set found {}
-  foreach pin [get_pins -quiet "$name/dout1*"] {
-    foreach end [get_fanout -from $pin -flat -endpoints_only] {
-      set cell [get_cells -quiet -of_objects $end]
-      if {$cell ne "" && [dict exists $::register_cells [get_full_name $cell]]} {
-        dict set found [get_full_name $cell] $cell
-      }
+# Trunk anchors (um) from the macros of the floorplan
+# Columns A to C and rows 1 to 3 are told apart by the macros' lower-left
+# corners. The open slot is the one position of the grid with no macro.
+proc bbox_um {box} {
+  return [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+    [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+}
+set macro_boxes [lmap bank [lsort -integer [array names lane_box]] {bbox_um [$lane_box($bank) getBBox]}]
+set column_x0 [lsort -real -unique [lmap box $macro_boxes {lindex $box 0}]]
+set row_y0 [lsort -real -unique [lmap box $macro_boxes {lindex $box 1}]]
+if {[llength $column_x0] != 3 || [llength $row_y0] != 3} {
+  error "expected a 3 x 3 macro grid, found [llength $column_x0] columns and [llength $row_y0] rows"
+}
+set macro_w [expr {[lindex $macro_boxes 0 2] - [lindex $macro_boxes 0 0]}]
+set macro_h [expr {[lindex $macro_boxes 0 3] - [lindex $macro_boxes 0 1]}]
+lassign $column_x0 col_a0 col_b0 col_c0
+lassign $row_y0 row1_y0 row2_y0 row3_y0
+set open_x0 ""
+foreach x $column_x0 {
+  set filled 0
+  foreach box $macro_boxes {
+    if {[lindex $box 0] == $x && [lindex $box 1] == $row1_y0} {
+      set filled 1
     }
   }
-  return [dict values $found]
+  if {!$filled} {
+    set open_x0 $x
+  }
+}
+if {$open_x0 eq ""} {
+  error "no open slot in the first macro row"
+}
+set strip_depth 0.0
+foreach region [$block getRegions] {
+  if {[regexp {^lane_[0-9]+$} [$region getName]]} {
+    foreach box [$region getBoundaries] {
+      set strip_depth [expr {max($strip_depth, ([$box yMax] - [$box yMin]) / double($dbu))}]
+    }
+  }
+}
+# The roots stand in the south band above their pins, hclk's a row higher.
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set root_height {clk_rast 25.0 hclk 35.0}
+set anchor(port_rise) [expr {$core_y0 + 95.0}]
+set anchor(col_a) [expr {$col_a0 + $macro_w / 2.0}]
+set anchor(col_c) [expr {$col_c0 + $macro_w / 2.0}]
+foreach column {a b c} x0 [list $col_a0 $col_b0 $col_c0] {
+  set anchor(col_${column}_west) [expr {$x0 + $macro_w / 4.0}]
+  set anchor(col_${column}_east) [expr {$x0 + 3.0 * $macro_w / 4.0}]
+}
+set anchor(gap_ab) [expr {($col_a0 + $macro_w + $col_b0) / 2.0}]
+set anchor(gap_bc) [expr {($col_b0 + $macro_w + $col_c0) / 2.0}]
+set anchor(open_west) [expr {$open_x0 + 20.0}]
+set anchor(open_south) [expr {$open_x0 + 0.27 * $macro_w}]
+set anchor(open_mid) [expr {$open_x0 + 0.47 * $macro_w}]
+set anchor(open_west_q) [expr {$open_x0 + $macro_w / 4.0}]
+set anchor(open_east_q) [expr {$open_x0 + 3.0 * $macro_w / 4.0}]
+set anchor(open_east) [expr {$open_x0 + $macro_w - 45.0}]
+set anchor(row1_mid) [expr {$row1_y0 + $macro_h / 2.0}]
+set anchor(row1_top) [expr {$row1_y0 + $macro_h - 36.0}]
+set anchor(ch12) [expr {($row1_y0 + $macro_h + $row2_y0) / 2.0}]
+set anchor(ch23) [expr {($row2_y0 + $macro_h + $floorplan(soft_halo) + $row3_y0 - $floorplan(read_ring)
+  - $strip_depth) / 2.0}]
+foreach name [lsort [array names anchor]] {
+  puts [format "anchor %-10s %8.1f um" $name $anchor($name)]
 }
 
 set register_cells {}
@@ -262,11 +325,26 @@ proc sink_group {clock iterm} {
   }
   if {[regexp {^g_bank\[([0-9]+)\]} [plain_name $inst] -> bank]} {
     set box [$::lane_box($bank) getBBox]
-    set side [expr {[[$inst getBBox] xCenter] < [$box xCenter] ? "west" : "east"}]
-    return lane_${bank}_$side
+    set x [[$inst getBBox] xCenter]
+    if {[string match {*.raw_word\[*} [plain_name $inst]]} {
+      return lane_${bank}_raw_[expr {$x < [$box xCenter] ? "west" : "east"}]
+    }
+    set part 0
+    foreach cut $::lane_cuts($bank) {
+      if {$x >= $cut} {
+        incr part
+      }
+    }
+    return lane_${bank}_q$part
   }
   if {[[$inst getBBox] yCenter] < $::row_one_top} {
-    return front
+    set part 0
+    foreach cut $::front_cuts {
+      if {[[$inst getBBox] xCenter] >= $cut} {
+        incr part
+      }
+    }
+    return front_q$part
   }
   set box [$::lane_box(3) getBBox]
   if {[[$inst getBBox] yCenter] > [$box yMax]} {
@@ -274,6 +352,32 @@ proc sink_group {clock iterm} {
   }
   set part [expr {4 * ([[$inst getBBox] xCenter] - [$box xMin]) / ([$box xMax] - [$box xMin])}]
   return channel_[expr {max(0, min(3, int($part)))}]
+}
+
+# Lane quarters hold equal numbers of registers: the lanes of column C use
+# little of the strip's far end.
+set lane_xs {}
+foreach iterm [[[$block findBTerm clk_rast] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {^g_bank\[([0-9]+)\]} [plain_name $inst] -> bank]
+      && ![string match {*.raw_word\[*} [plain_name $inst]]} {
+    dict lappend lane_xs $bank [[$inst getBBox] xCenter]
+  }
+}
+set front_xs {}
+foreach iterm [[[$block findBTerm clk_rast] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![regexp {^g_bank\[} [plain_name $inst]] && ![string match *sdlclkp* [[$inst getMaster] getName]]
+      && [[$inst getBBox] yCenter] < $row_one_top} {
+    lappend front_xs [[$inst getBBox] xCenter]
+  }
+}
+set front_xs [lsort -integer $front_xs]
+set front_cuts [lmap quarter {1 2 3} {lindex $front_xs [expr {$quarter * [llength $front_xs] / 4}]}]
+dict for {bank xs} $lane_xs {
+  set xs [lsort -integer $xs]
+  set count [llength $xs]
+  set lane_cuts($bank) [lmap quarter {1 2 3} {lindex $xs [expr {$quarter * $count / 4}]}]
 }
 
 # Trunks and taps
@@ -288,7 +392,11 @@ foreach clock {clk_rast hclk} {
     dict lappend groups [sink_group $clock $iterm] $iterm
   }
   set nodes [dict create port $port_net]
+  set anchor(port_x) [expr {[[[$block findBTerm $clock] getBBox] xCenter] / double($dbu)}]
+  set anchor(port_y) [expr {$core_y0 + [dict get $root_height $clock]}]
   foreach {name parent x y} $trunk($clock) {
+    set x $anchor($x)
+    set y $anchor($y)
     set inst [add_clock_cell ${clock}_trunk_$name $cts(trunk_buffer) $x $y [dict get $nodes $parent]]
     dict set nodes $name [output_net $inst]
   }
@@ -305,7 +413,7 @@ foreach clock {clk_rast hclk} {
       set sy [expr {$sy + [$box yCenter]}]
     }
     set x [expr {$sx / [llength $sinks] / $dbu}]
-    set y [expr {$band eq "" ? $sy / [llength $sinks] / $dbu : $band}]
+    set y [expr {$band eq "" ? $sy / [llength $sinks] / $dbu : $anchor($band)}]
     set tap [add_clock_cell ${clock}_tap_$group $cts(trunk_buffer) $x $y [dict get $nodes $parent]]
     set tap_net [output_net $tap]
     foreach iterm $sinks {
@@ -408,12 +516,22 @@ foreach unit $pad_units {
   puts [format "%s %-40s registers %.3f to %.3f ns" $clock $name $low $high]
 }
 
+# The raw_word registers take dout1 straight from the macro, so they bind
+# the clk1 rule below. Clocked this much ahead of the lane, at ss, they let
+# clk1 come earlier, and every ps of that is gained on the read path from
+# dout1 to the W register. Their own paths have a full cycle to spare.
+set cts(raw_lead) 0.25
+
 for {set round 1} {$round <= 6} {incr round} {
   set added 0
   foreach unit $pad_units {
     lassign $unit clock name inst x y
     set centre [expr {[arrival_mid $clock $sample($clock/$name)] + $centre_offset($clock/$name)}]
-    incr added [add_pad $inst $x $y [expr {[dict get $clock_centre $clock] - $centre}]]
+    set aim [dict get $clock_centre $clock]
+    if {[string match lane_*_raw_* $name]} {
+      set aim [expr {$aim - $cts(raw_lead)}]
+    }
+    incr added [add_pad $inst $x $y [expr {$aim - $centre}]]
   }
   puts "tap padding round $round: $added delay cells"
   if {$added == 0} {
@@ -423,48 +541,93 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 
 # SRAM clock links
-# Each pin gets a chain of repeaters from the tap of the lane half that
-# holds its latest capture register (clk1) or that is nearer to it (clk0),
-# so that the link shares the trunk with its registers. The chain runs
-# along the row band to the pin's column, then across the macro's edge (or
-# up a gap or side channel, where nothing can stand) to the pin. Delay
-# cells at the start bring the pin to its target.
-proc lane_side {inst x} {
-  return [expr {$x < [[$inst getBBox] xCenter] ? "west" : "east"}]
+# Each pin gets a chain of repeaters from the tap of the lane quarter
+# nearest to it, so that the link shares the trunk with its registers. The
+# chain runs along the row band to the pin's column, then across the
+# macro's edge (or up a gap or side channel, where nothing can stand) to the
+# pin. Delay cells at the start bring the pin to its target.
+#
+# clk0 aims at the mean of its lane, less clk0_lag. clk1 aims at the dout1
+# rule of scripts/clock_report.tcl: dout1 may change from the early rising
+# edge of clk1, and must stay until the late clock of every capture
+# register plus its hold time, with no credit for the shared tree. The link
+# gets delay until the worst such margin at the fast corner, where the rule
+# is tightest, is clk1_margin.
+set cts(clk1_margin) 0.06
+
+proc rise_arrival {scene pin} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  if {[regexp {\(clk_rast \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+    return [list $early $late]
+  }
+  error "no clk_rast arrival at [get_full_name $pin]"
+}
+
+proc json_number {text key} {
+  if {![regexp "\"$key\": (\[-0-9.e+\]+)" $text -> value]} {
+    error "no $key in the path report"
+  }
+  return $value
+}
+
+proc capture_endpoints {inst} {
+  set name [plain_name $inst]
+  set found {}
+  foreach pin [get_pins -quiet "$name/dout1*"] {
+    foreach end [get_fanout -from $pin -flat -endpoints_only] {
+      set cell [get_cells -quiet -of_objects $end]
+      if {$cell ne "" && [dict exists $::register_cells [get_full_name $cell]]} {
+        dict set found [get_full_name $end] $end
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc dout_hold_margin {inst scene} {
+  set name [plain_name $inst]
+  set clk1_early [lindex [rise_arrival $scene [get_pins $name/clk1]] 0]
+  with_output_to_variable text {
+    report_checks -path_delay min -scenes $scene -through [get_pins $name/dout1*] \
+      -to [capture_endpoints $inst] -endpoint_path_count 1 -group_path_count 1000 -format json -digits 6
+  }
+  set worst 1e9
+  set start 0
+  while {[set at [string first "\"type\": \"check\"" $text $start]] >= 0} {
+    set next [string first "\"type\": \"check\"" $text [expr {$at + 1}]]
+    set chunk [string range $text $at [expr {$next < 0 ? "end" : $next - 1}]]
+    set start [expr {$at + 1}]
+    set source_at [string first "\"source_path\"" $chunk]
+    if {$source_at < 0 || ![regexp {"arrival": ([-0-9.e+]+)} [string range $chunk $source_at end] -> dout_arrival]} {
+      continue
+    }
+    set path_delay [expr {([json_number $chunk data_arrival_time] - $dout_arrival) * 1e9}]
+    set required [expr {([json_number $chunk required_time] + abs([json_number $chunk crpr])) * 1e9}]
+    set worst [expr {min($worst, $clk1_early + $path_delay - $required)}]
+  }
+  if {$worst == 1e9} {
+    error "no timed path from $name/dout1 to its capture registers"
+  }
+  return $worst
 }
 
 set links {}
-set link_targets {}
 foreach entry $sram_clock_pins {
   lassign $entry inst name
   regexp {^g_bank\[([0-9]+)\]} [plain_name $inst] -> bank
   lassign [[$inst findITerm $name] getAvgXY] found pin_x pin_y
-  if {$name eq "clk1"} {
-    set latest -1e9
-    foreach cell [capture_registers $inst] {
-      set pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
-      set time [arrival_mid clk_rast $pin $cts(link_scene)]
-      if {$time > $latest} {
-        set latest $time
-        set side [lane_side $inst [[[$block findInst [get_full_name $cell]] getBBox] xCenter]]
-      }
-    }
-    set target [expr {$latest + $cts(clk1_lag)}]
-  } else {
-    set side [lane_side $inst $pin_x]
-    set mids {}
-    foreach half {west east} {
-      lassign [dict get $tap_cells clk_rast lane_${bank}_$half] tap
-      lappend mids {*}[lmap pin [tree_registers [output_net $tap]] {arrival_mid clk_rast $pin $cts(link_scene)}]
-    }
-    set target [expr {[tcl::mathop::+ {*}$mids] / [llength $mids] + $cts(clk0_lag)}]
-  }
-  dict set link_targets $bank/$name $target
-  lassign [dict get $tap_cells clk_rast lane_${bank}_$side] tap parent tap_x tap_y
   set pin_x [expr {double($pin_x) / $dbu}]
+  set nearest 1e12
+  foreach part {q0 q1 q2 q3} {
+    lassign [dict get $tap_cells clk_rast lane_${bank}_$part] tap parent x y
+    if {abs($x - $pin_x) < $nearest} {
+      set nearest [expr {abs($x - $pin_x)}]
+      lassign [list $tap $x $y] tap_cell tap_x tap_y
+    }
+  }
   set run [expr {abs($pin_x - $tap_x)}]
   set pieces [expr {max(1, int(ceil($run / $cts(link_step))))}]
-  set net [output_net $tap]
+  set net [output_net $tap_cell]
   set first ""
   for {set piece 0} {$piece <= $pieces} {incr piece} {
     set x [expr {$tap_x + ($pin_x - $tap_x) * $piece / $pieces}]
@@ -475,17 +638,32 @@ foreach entry $sram_clock_pins {
     }
   }
   [$inst findITerm $name] connect $net
-  set macro_pin [get_pins "[plain_name $inst]/$name"]
-  lappend links [list $bank $name $inst $first $macro_pin $tap_x $tap_y]
+  lappend links [list $bank $name $inst $first [get_pins "[plain_name $inst]/$name"] $tap_x $tap_y]
 }
 estimate_parasitics -placement
+
+set clk0_targets {}
+foreach {bank parent column band} $lane_feeds {
+  set mids {}
+  foreach part {q0 q1 q2 q3} {
+    lassign [dict get $tap_cells clk_rast lane_${bank}_$part] tap
+    lappend mids {*}[lmap pin [tree_registers [output_net $tap]] {arrival_mid clk_rast $pin $cts(link_scene)}]
+  }
+  dict set clk0_targets $bank [expr {[tcl::mathop::+ {*}$mids] / [llength $mids] + $cts(clk0_lag)}]
+}
+
+proc link_need {bank name inst macro_pin} {
+  if {$name eq "clk0"} {
+    return [expr {[dict get $::clk0_targets $bank] - [arrival_mid clk_rast $macro_pin $::cts(link_scene)]}]
+  }
+  return [expr {$::cts(clk1_margin) - [dout_hold_margin $inst $::cts(link_scene)]}]
+}
 
 for {set round 1} {$round <= 6} {incr round} {
   set added 0
   foreach link $links {
     lassign $link bank name inst first macro_pin tap_x tap_y
-    set need [expr {[dict get $link_targets $bank/$name] - [arrival_mid clk_rast $macro_pin $cts(link_scene)]}]
-    incr added [add_pad $first $tap_x $tap_y $need $cts(link_scale)]
+    incr added [add_pad $first $tap_x $tap_y [link_need $bank $name $inst $macro_pin] $cts(link_scale)]
   }
   puts "link padding round $round: $added delay cells"
   if {$added == 0} {
@@ -495,8 +673,13 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 foreach link $links {
   lassign $link bank name inst first macro_pin
-  puts [format "%s/%s at %.3f ns, target %.3f ns" [$inst getName] $name [arrival_mid clk_rast $macro_pin $cts(link_scene)] \
-    [dict get $link_targets $bank/$name]]
+  if {$name eq "clk1"} {
+    puts [format "%s/clk1 at %.3f ns, dout1 rule margin %+.3f ns at %s" [$inst getName] \
+      [arrival_mid clk_rast $macro_pin $cts(link_scene)] [dout_hold_margin $inst $cts(link_scene)] $cts(link_scene)]
+  } else {
+    puts [format "%s/clk0 at %.3f ns, target %.3f ns" [$inst getName] [arrival_mid clk_rast $macro_pin $cts(link_scene)] \
+      [dict get $clk0_targets $bank]]
+  }
 }
 detailed_placement
 global_connect
