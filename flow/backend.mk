@@ -1,7 +1,7 @@
 # Layout stages after placement: clock tree, routing, final database, GDS and views
 
 SHIFT_SDC ?= constraints/shift.sdc
-BACKEND_ENV = $(FLOW_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC)
+BACKEND_ENV = $(FLOW_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOKS=$(PNR_HOOKS)
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_OUT := $(FLOW_OUT)/views
 CELL_GDS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -9,7 +9,7 @@ SRAM_GDS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-.PHONY: cts route eco final gds views clock-report clock-report-negative
+.PHONY: cts route eco final gds views clock-report clock-report-negative antenna-check-negative
 
 # $(1): stage, $(2): script, $(3): input database
 define backend_step
@@ -26,11 +26,12 @@ $(FLOW_OUT)/5_route.sha256: $(FLOW_OUT)/4_cts.sha256 FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/5_3_eco.sha256: $(FLOW_OUT)/5_route.sha256 FORCE
-	sha256sum $< flow/eco_route.tcl flow/scenes.tcl > $@.new
+	sha256sum $< flow/eco_route.tcl flow/scenes.tcl flow/antenna_check.tcl flow/antenna_reroute.tcl \
+	  $(PNR_HOOKS)/routed_repair.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/6_final.sha256: $(FLOW_OUT)/5_3_eco.sha256 FORCE
-	sha256sum $< flow/finish.tcl > $@.new
+	sha256sum $< flow/finish.tcl $(PNR_HOOKS)/final_wiring.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/6_final_gds.sha256: $(FLOW_OUT)/6_final.sha256 FORCE
@@ -40,6 +41,13 @@ $(FLOW_OUT)/6_final_gds.sha256: $(FLOW_OUT)/6_final.sha256 FORCE
 $(FLOW_OUT)/views.sha256: $(FLOW_OUT)/6_final.sha256 FORCE
 	sha256sum $< flow/views.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Antenna check with sign-off's checker: $(1) DEF, $(2) report
+define antenna_check
+	ANTENNA_DEF=$(1) ANTENNA_REPORT=$(2) SRAM_LEF=$(KIT)/$(SRAM).lef \
+	  openroad -no_splash -threads $(THREADS) -exit flow/antenna_check.tcl > $(2:.rpt=.log) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) antenna' $(2:.rpt=.log) || tail -5 $(2:.rpt=.log); exit $$status
+endef
 
 # Clock trees and repair after them
 $(FLOW_OUT)/4_cts.odb $(FLOW_OUT)/4_cts.def &: $(FLOW_OUT)/4_cts.sha256 | $(FLOW_OUT)/3_place.odb
@@ -54,6 +62,14 @@ $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.def &: $(FLOW_OUT)/5_route.sha256 | 
 # Repair on the routed database, on extracted parasitics
 $(FLOW_OUT)/5_3_eco.odb $(FLOW_OUT)/5_3_eco.def &: $(FLOW_OUT)/5_3_eco.sha256 | $(FLOW_OUT)/5_route.odb
 	$(call backend_step,5_3_eco,flow/eco_route.tcl,$(FLOW_OUT)/5_route.odb)
+	if ! ( $(call antenna_check,$(FLOW_OUT)/5_3_eco.def,$(FLOW_REPORTS)/5_3_eco_antenna_openroad.rpt) ); then \
+	  cp $(FLOW_OUT)/5_3_eco.odb $(FLOW_OUT)/5_3_eco_repair.odb; \
+	  $(BACKEND_ENV) INPUT_DB=$(FLOW_OUT)/5_3_eco_repair.odb ANTENNA_NETS=$(FLOW_REPORTS)/5_3_eco_antenna_openroad.nets \
+	    $(PNR_RUN) flow/antenna_reroute.tcl > $(FLOW_LOGS)/5_3_eco_reroute.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_3_eco_reroute.log; rm -f $(FLOW_OUT)/5_3_eco.odb; exit 1; }; \
+	  ( $(call antenna_check,$(FLOW_OUT)/5_3_eco.def,$(FLOW_REPORTS)/5_3_eco_antenna_rerouted.rpt) ) \
+	    || { mv $(FLOW_OUT)/5_3_eco.def $(FLOW_OUT)/5_3_eco_failed.def; rm -f $(FLOW_OUT)/5_3_eco.odb; exit 1; }; \
+	fi
 
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/6_final.sha256 | $(FLOW_OUT)/5_3_eco.odb
 	$(call backend_step,6_final,flow/finish.tcl,$(FLOW_OUT)/5_3_eco.odb)
@@ -101,3 +117,13 @@ clock-report-negative: $(VIEWS_OUT)/views.done
 	  echo "clock report passed a late capture clock"; exit 1; \
 	fi
 	grep -q "^FAIL func: clk1 of g_bank\[3\]" $(FLOW_REPORTS)/clock_negative.rpt
+
+# The stage's antenna check must fail on a routed layout that breaks the rule,
+# such as run S03's (ANTENNA_BAD_DEF).
+antenna-check-negative:
+	test -f "$(ANTENNA_BAD_DEF)"
+	mkdir -p $(FLOW_REPORTS)
+	if ( $(call antenna_check,$(ANTENNA_BAD_DEF),$(FLOW_REPORTS)/antenna_negative.rpt) ); then \
+	  echo "antenna check passed a layout with a violation"; exit 1; \
+	fi
+	grep -q '^FAIL antenna: [1-9]' $(FLOW_REPORTS)/antenna_negative.log

@@ -13,6 +13,8 @@ set eco(rounds) 3
 # that the constraints set on the whole design; run S02 found 50 pins between
 # the two. A margin of half the Liberty limit brings its target down to 0.75 ns.
 set eco(slew_margin) 50
+set eco(diode) sky130_fd_sc_hd__diode_2
+set eco(antenna_margin) 30
 
 # Corners and modes, as at the routing stage
 source [file join [file dirname [info script]] scenes.tcl]
@@ -20,12 +22,19 @@ source [file join [file dirname [info script]] scenes.tcl]
 # Repair rounds
 # The timing repair of the routing stage works on global-route estimates, and
 # long buffer chains it adds in the route-only gaps came out up to 2.2 ns of
-# slew once extracted (run S01). Each round here repairs slew, setup and hold
-# on extracted parasitics, routes the change and keeps it only if it gains.
-repair_routed_timing -rounds $eco(rounds) -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
-  -extract_args [list -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre] \
-  -route_args [list -bottom_routing_layer met1 -top_routing_layer met4] \
-  -design_args [list -slew_margin $eco(slew_margin)]
+# slew once extracted (run S01). The place-and-route tool's own routed repair
+# (a hook in tools/) repairs slew, setup and hold on extracted parasitics.
+source $::env(PNR_HOOKS)/routed_repair.tcl
+
+# Antennas of the repaired nets
+# Every routed repair ends with antenna repair and a detailed route of what
+# it changed. The make step then judges the result with sign-off's own
+# antenna checker (flow/antenna_check.tcl), reroutes what that finds
+# (flow/antenna_reroute.tcl) and fails the stage on anything left.
+repair_antennas $eco(diode) -ratio_margin $eco(antenna_margin)
+detailed_placement
+global_connect
+detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 set drc_count [detailed_route_num_drvs]
 set antenna_count [check_antennas -report_file $reports_dir/5_3_eco_antenna.rpt]
 

@@ -33,7 +33,7 @@ set report [open $reports_dir/6_final.rpt w]
 puts $report "routing violations [detailed_route_num_drvs]"
 puts $report "antenna violations [check_antennas -report_file $reports_dir/6_final_antenna.rpt]"
 close $report
-check_wiring
+source $::env(PNR_HOOKS)/final_wiring.tcl
 
 # Hand-off files
 write_db $results_dir/6_final.odb
