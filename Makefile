@@ -20,6 +20,8 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/handoff.mk
+-include eco/eco.mk
 -include model/model.mk
 -include tests/scan/scan.mk
 -include tests/xcheck/xcheck.mk
@@ -109,6 +111,7 @@ check-place-final: $(FLOW_OUT)/6_final.def
 	grep -E '^(PASS|FAIL|check_place)' $(FLOW_LOGS)/check_place_final.log
 
 signoff: $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/views.done
+	$(MAKE) --no-print-directory handoff REVISION=base
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	for check in $(OWN_SIGNOFF); do \

@@ -57,7 +57,10 @@ def main():
         for cell in layout.top_cells():
             if cell.cell_index() != top.cell_index():
                 cell.prune_cell()
-    layout.write(out_file)
+    # No time stamps, so that the same DEF streams to the same bytes
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(out_file, save)
     print(f"gds: wrote {out_file} with {len(abstracts)} cell layouts from {len(gds_files)} files")
 
 
