@@ -120,7 +120,7 @@ clock-report-negative: $(VIEWS_OUT)/views.done
 
 # The stage's antenna check must fail on a routed layout that breaks the rule,
 # such as run S03's (ANTENNA_BAD_DEF).
-antenna-check-negative:
+antenna-check-negative: $(KIT_VIEWS)
 	test -f "$(ANTENNA_BAD_DEF)"
 	mkdir -p $(FLOW_REPORTS)
 	if ( $(call antenna_check,$(ANTENNA_BAD_DEF),$(FLOW_REPORTS)/antenna_negative.rpt) ); then \
