@@ -123,7 +123,8 @@ signoff: $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/views.done
 	exit $$status
 
 CI_CHECKS := lint check-model cases function place equiv-place early check-place check-place-selftest check-floorplan \
-  check-floorplan-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
+  check-floorplan-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest \
+  eco-function eco-assert eco-assert-selftest eco-bench-selftest
 
 ci:
 	failed=0; passed=0; \
