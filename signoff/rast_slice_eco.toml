@@ -13,10 +13,11 @@ gds = "build/eco_flow/6_final.gds"
 start = "build/eco_flow/base.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = [
-  "_37970_", "_37971_", "_37972_", "_37973_", "_37974_", "_37976_", "_37977_", "_37978_", "_37979_",
-  "_37980_", "_37981_", "_37982_", "_37983_", "_37985_", "_37986_", "_37987_", "_37988_", "_37989_",
-  "_37990_", "_37995_", "_37996_", "_37997_", "_37998_", "_37999_", "_38000_", "_38001_", "_38002_",
-  "_38003_", "_38093_", "_38094_", "_38105_", "rebuffer6579", "rebuffer9258", "u_bank_arbiter.sharing$_DFFE_PP_",
+  "_21769_", "_38554_", "_38555_", "_38556_", "_38557_", "_38558_", "_38559_", "_38560_", "_38561_",
+  "_38562_", "_38563_", "_38564_", "_38565_", "_38566_", "_38567_", "_38568_", "_38570_", "_38571_",
+  "_38572_", "_38576_", "_38577_", "_38578_", "_38579_", "_38580_", "_38581_", "_38582_", "_38583_",
+  "_38584_", "_38675_", "_38676_", "_38677_", "_38689_", "load_slew10401", "rebuffer6039", "rebuffer6306",
+  "rebuffer6605", "u_bank_arbiter.sharing$_DFFE_PP_",
 ]
 reason = "The patch sweeps these base gates, which drive nothing once the changed registers take their new cones, and the new flops are the only sinks that the clock tree gains."
 
