@@ -100,7 +100,7 @@ reason = "Scan flops and chains are inserted after the floorplan"
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,eco"
 
 # Base cells that the ECO moves or resizes
 [[goal]]
