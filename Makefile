@@ -22,6 +22,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 -include flow/backend.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include flow/eco.mk
 -include model/model.mk
 -include tests/scan/scan.mk
 -include tests/xcheck/xcheck.mk

@@ -121,6 +121,22 @@ foreach net_name {VDD VSS} {
     set phase [expr {[lsearch -exact $rail_ys [$rail yCenter]] % $step}]
     set index 0
     set rail_kept 0
+    # The end stacks of a rail piece outside the strips stay too: with a
+    # step of 8 alone, rails east of column C hung up to 850 um from their
+    # nearest stack and their cells dropped 43 mV (run S04).
+    foreach center [list [lindex $along 0] [lindex $along end]] {
+      lassign $center x y
+      set in_band 0
+      foreach band $band_boxes {
+        if {$x >= [$band xMin] && $x <= [$band xMax] && $y >= [$band yMin] && $y <= [$band yMax]} {
+          set in_band 1
+        }
+      }
+      if {$center ne "" && !$in_band} {
+        dict set kept $center 1
+        incr rail_kept
+      }
+    }
     foreach center $along {
       lassign $center x y
       set in_band 0

@@ -156,10 +156,11 @@ set pdn(met4_width) 1.6
 # step of 4 took the strap columns off the overflow list at first, but once
 # the other hot spots were gone, B2's strip was still a track short at one
 # strap column; at 6 and 8 global route had no overflow (runs G20 and G21).
-# The rails carry a few microamperes between stacks, so the wider feed
-# pitch costs well under 1 % of drop.
+# At 8 the rails east of column C hung too far from their stacks (43 mV in
+# the slice, run S04); at 6, with the end stacks of each rail piece kept,
+# the row of four reads 25.6 and 25.8 mV (run F6).
 set pdn(met4_pitch) 110.4
-set pdn(rail_via_step) 8
+set pdn(rail_via_step) 6
 set pdn(met5_width) 10.0
 set pdn(met5_spacing) 2.5
 set pdn(met5_pitch) 25.0
