@@ -29,7 +29,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 -include scripts/ir.mk
 
 
-.PHONY: check-place check-place-selftest signoff scan-shift-final xcheck-final check-place-final
+.PHONY: check-place check-place-selftest signoff signoff-base signoff-eco scan-shift-final xcheck-final check-place-final
 .PHONY: help ci lint check-model cases bench function early signoff signoff-timing
 
 help:
@@ -95,7 +95,7 @@ check-place-selftest: $(FLOW_OUT)/3_place.def
 	grep -q '^FAIL macros .* overlap' $(CHECK_PLACE_BAD)/check.log
 	grep -q '^FAIL supply pin .*vccd1 is not connected' $(CHECK_PLACE_BAD)/check.log
 
-# Whole sign-off: the command on the routed layout, then the own checks of
+# Whole sign-off of both revisions: the command on each routed layout, then the own checks of
 # what it does not measure. An own check that fails counts as open when
 # signoff/pending lists its name (the target's, with underscores).
 OWN_SIGNOFF := scan-shift-final xcheck-final check-floorplan check-place-final clock-report ir-row
@@ -111,11 +111,35 @@ check-place-final: $(FLOW_OUT)/6_final.def
 	  > $(FLOW_LOGS)/check_place_final.log 2>&1 || { grep -E '^(FAIL|Error)' $(FLOW_LOGS)/check_place_final.log; exit 1; }
 	grep -E '^(PASS|FAIL|check_place)' $(FLOW_LOGS)/check_place_final.log
 
-signoff: $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/views.done
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/views.done
 	$(MAKE) --no-print-directory handoff REVISION=base
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	for check in $(OWN_SIGNOFF); do \
+	  key=$$(echo $$check | tr - _); \
+	  if $(MAKE) --no-print-directory $$check; then echo "own check $$check: PASS"; \
+	  elif grep -q "^$$key " signoff/pending 2>/dev/null; then echo "own check $$check: OPEN (listed)"; \
+	  else echo "own check $$check: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The ECO revision: its stage on the routed base, then its own sign-off and
+# the scan-shift and four-state simulations of its netlist
+ECO_OWN_SIGNOFF := eco-scan-shift eco-xcheck
+
+signoff-eco:
+	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory handoff REVISION=eco
+	status=0; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_eco || status=1; \
+	for check in $(ECO_OWN_SIGNOFF); do \
 	  key=$$(echo $$check | tr - _); \
 	  if $(MAKE) --no-print-directory $$check; then echo "own check $$check: PASS"; \
 	  elif grep -q "^$$key " signoff/pending 2>/dev/null; then echo "own check $$check: OPEN (listed)"; \

@@ -116,7 +116,7 @@ eco-scan-shift: $(ECO_OUT)/6_final.v
 	  SCAN_OUT=$(ECO_OUT)/scan
 
 eco-xcheck: $(ECO_OUT)/6_final.v eco-rtl
-	$(MAKE) --no-print-directory xcheck RTL="$(ECO_RTL)" XCHECK_NETLIST=$< XCHECK_OUT=$(ECO_OUT)/xcheck
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(ECO_RTL)" XCHECK_NETLIST=$< XCHECK_OUT=$(ECO_OUT)/xcheck
 
 eco-patch: $(ECO_OUT)/patch.tcl
 eco-layout: $(ECO_OUT)/6_final.odb

@@ -1,6 +1,7 @@
 # Four-state reset simulation of the RTL and of a netlist
 
 XCHECK_NETLIST ?= $(FLOW_OUT)/3_place.v
+XCHECK_RTL ?= $(RTL)
 XCHECK_OUT ?= $(BUILD)/xcheck
 XCHECK_SIM_FLAGS = $(call sim_top,xcheck_tb) $(SIM_GATE_FLAGS)
 XCHECK_SUMMARY := '^(XCHECK|[A-Za-z_]+ (read|unknown in)|run_ready at|frame of)'
@@ -17,7 +18,7 @@ endef
 xcheck: $(XCHECK_NETLIST)
 	mkdir -p $(XCHECK_OUT)
 	status=0; \
-	$(call xcheck_sim,$(RTL),$(XCHECK_OUT)/rtl.log) || status=1; \
+	$(call xcheck_sim,$(XCHECK_RTL),$(XCHECK_OUT)/rtl.log) || status=1; \
 	$(call xcheck_sim,$(XCHECK_NETLIST),$(XCHECK_OUT)/netlist.log) || status=1; \
 	for run in rtl netlist; do \
 	  echo "$$run:"; \
