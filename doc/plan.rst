@@ -647,15 +647,21 @@ width for their routes alone (see `Channels`_), so the outline is set by the
 macro grid and its routes, not by the cell area:
 
 =======================  =====================================
-Figure                   Value (run R02)
+Figure                   Value (runs R13 to R16)
 =======================  =====================================
-Die                      2,357.96 x 1,607.52 um (aspect 1.467)
-Core                     2,346.92 x 1,596.64 um
-Macros                   2.276 mm2, 60% of the die
-Utilization              18.37% after scan, 21.48% placed
+Die                      2,364.86 x 1,629.28 um (aspect 1.451)
+Core                     2,353.82 x 1,618.40 um
+Macros                   2.276 mm2, 59% of the die
+Utilization              17.69% after scan replacement
 =======================  =====================================
 
-The miss against 44% is listed in signoff/pending.
+The outline of run R02 (2,357.96 x 1,607.52 um) grew by one gcell on gap
+B-C and by a 17 um ring at each read edge, which global routing needed to run
+without overflow (runs/r07_closure.rst). A third attempt at a smaller outline
+(run O3) cut the north channel and the south band to what their density
+allows and overflowed in lane B2's strip, so the larger outline stays. The
+miss against 44%, and against the specification's die-area goal of
+2,930,000 um2, are listed in signoff/pending.
 
 Macro grid
 ----------
@@ -1049,3 +1055,9 @@ Core                           2,346.92 x 1,596.64 um
 Starting utilization           18.37% after scan replacement
 Cells after synthesis          24,274 (5,502 flops)
 =============================  ========================================
+
+The RTL has not changed since. Two figures moved at closure without an RTL
+change. The outline became 2,364.86 x 1,629.28 um (3.853 mm2, 17.69%) so that
+global routing has no overflow (see `Outline and utilization`_), and
+synthesis gives 24,571 cells since the func constraints time the read path
+at the latest falling edge of ``clk_rast`` (Araguaia-RAST slice interface specification, Clocks).

@@ -49,8 +49,9 @@ set trunk(clk_rast) {
   upper_west upper_ab   col_a        ch23
   upper_mid  upper_ab   open_west    ch23
   south      root_mid   open_south   row1_mid
-  front_west south      open_west_q  row1_mid
-  front_east south      open_east_q  row1_mid
+  front_hub  root_mid   open_mid     row1_mid
+  front_west front_hub  open_west_q  row1_mid
+  front_east front_hub  open_east_q  row1_mid
   north      south      open_mid     row1_top
   hub        north      open_mid     ch12
   east_feed  root_east  open_mid     port_rise
@@ -76,10 +77,14 @@ set trunk(hclk) {
 # their own, for each half of the strip, clocked early (below).
 set taps(clk_rast) {
   gates        south      {}
-  front_q0     front_west {}
-  front_q1     front_west {}
-  front_q2     front_east {}
-  front_q3     front_east {}
+  front_q0_s   front_west {}
+  front_q0_n   front_west {}
+  front_q1_s   front_west {}
+  front_q1_n   front_west {}
+  front_q2_s   front_east {}
+  front_q2_n   front_east {}
+  front_q3_s   front_east {}
+  front_q3_n   front_east {}
   channel_0    hub        ch12
   channel_1    hub        ch12
   channel_2    hub        ch12
@@ -103,8 +108,9 @@ foreach {bank parent column band} $lane_feeds {
   }
 }
 set taps(hclk) {
-  gates      root       {}
-  front      root       {}
+  gates       root      {}
+  front_west  root      {}
+  front_east  root      {}
 }
 
 # Delay cells that even out the taps and gates, and the SRAM links, with
@@ -321,7 +327,7 @@ proc sink_group {clock iterm} {
     return gates
   }
   if {$clock eq "hclk"} {
-    return front
+    return [expr {[[$inst getBBox] xCenter] < $::hclk_cut ? "front_west" : "front_east"}]
   }
   if {[regexp {^g_bank\[([0-9]+)\]} [plain_name $inst] -> bank]} {
     set box [$::lane_box($bank) getBBox]
@@ -344,7 +350,7 @@ proc sink_group {clock iterm} {
         incr part
       }
     }
-    return front_q$part
+    return front_q${part}_[expr {[[$inst getBBox] yCenter] < $::front_ycut ? "s" : "n"}]
   }
   set box [$::lane_box(3) getBBox]
   if {[[$inst getBBox] yCenter] > [$box yMax]} {
@@ -365,15 +371,22 @@ foreach iterm [[[$block findBTerm clk_rast] getNet] getITerms] {
   }
 }
 set front_xs {}
+set front_ys {}
 foreach iterm [[[$block findBTerm clk_rast] getNet] getITerms] {
   set inst [$iterm getInst]
   if {![regexp {^g_bank\[} [plain_name $inst]] && ![string match *sdlclkp* [[$inst getMaster] getName]]
       && [[$inst getBBox] yCenter] < $row_one_top} {
     lappend front_xs [[$inst getBBox] xCenter]
+    lappend front_ys [[$inst getBBox] yCenter]
   }
 }
 set front_xs [lsort -integer $front_xs]
 set front_cuts [lmap quarter {1 2 3} {lindex $front_xs [expr {$quarter * [llength $front_xs] / 4}]}]
+set front_ys [lsort -integer $front_ys]
+set front_ycut [lindex $front_ys [expr {[llength $front_ys] / 2}]]
+set hclk_xs [lsort -integer [lmap iterm [[[$block findBTerm hclk] getNet] getITerms] {
+  [[$iterm getInst] getBBox] xCenter}]]
+set hclk_cut [lindex $hclk_xs [expr {[llength $hclk_xs] / 2}]]
 dict for {bank xs} $lane_xs {
   set xs [lsort -integer $xs]
   set count [llength $xs]
@@ -442,6 +455,26 @@ set cts_nets [lmap net [concat $tree_nets $gate_nets] {$net getName}]
 clock_tree_synthesis -clk_nets $cts_nets -apply_ndr none -no_inverters \
   -buf_list $cts(buffers) -root_buf $cts(trunk_buffer)
 set_propagated_clock [all_clocks]
+
+# The builder puts clkbuf_16 at leaves of a handful of registers, and six
+# such inputs on one net took the nets above the leaves of the run FIFO's
+# gated trees to 0.153 ns at tt on estimated wires. A leaf of up to
+# small_leaf registers takes a clkbuf_8, whose input is half the load. The
+# same for every tree buffer of up to 12 loads (run R16) made the lane trees
+# worse (0.159 ns at tt, skew 0.703 ns at ss) and was dropped.
+set cts(small_leaf) 12
+set small_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+    continue
+  }
+  set net [output_net $inst]
+  if {$net ne "NULL" && [llength [$net getITerms]] - 1 <= $cts(small_leaf)} {
+    replace_cell [get_cells [plain_name $inst]] sky130_fd_sc_hd__clkbuf_8
+    incr small_leaves
+  }
+}
+puts "leaves of up to $cts(small_leaf) registers set to clkbuf_8: $small_leaves"
 estimate_parasitics -placement
 
 # Mid rising arrival at the slow corner

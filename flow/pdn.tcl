@@ -151,8 +151,11 @@ foreach net_name {VDD VSS} {
       }
       incr index
     }
+    # A rail piece left with none keeps one, staggered by its phase, so that
+    # the rails of a strip do not all take the same strap column: with the
+    # middle one each, B3's strip was a track short at that column (run R15).
     if {!$rail_kept && [llength $along]} {
-      dict set kept [lindex $along [expr {[llength $along] / 2}]] 1
+      dict set kept [lindex $along [expr {int(($phase + 0.5) * [llength $along] / $step)}]] 1
     }
   }
   set dropped 0
