@@ -10,7 +10,7 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set eco(setup_margin) 0.05
 set eco(hold_margin) 0.05
 set eco(rounds) 3
-set eco(slew_margin) 50
+set eco(slew_margin) 55
 set eco(diode) sky130_fd_sc_hd__diode_2
 set eco(antenna_margin) 30
 set eco(antenna_rounds) 3

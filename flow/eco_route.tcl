@@ -11,8 +11,10 @@ set eco(hold_margin) 0.05
 set eco(rounds) 3
 # The repair holds slew to the Liberty limit (1.5 ns) and not to the 0.75 ns
 # that the constraints set on the whole design; run S02 found 50 pins between
-# the two. A margin of half the Liberty limit brings its target down to 0.75 ns.
-set eco(slew_margin) 50
+# the two. A margin of 55% of the Liberty limit brings its target to 0.675
+# ns: at half, a buf_2 left driving 435 um up gap B-C read 0.78 ns once
+# extracted for sign-off (run S06).
+set eco(slew_margin) 55
 set eco(diode) sky130_fd_sc_hd__diode_2
 set eco(antenna_margin) 30
 
