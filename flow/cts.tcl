@@ -169,6 +169,8 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# and2_0 with a neighbour abutting its west edge breaks npc.2 too (run S02, five markers).
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 proc plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]

@@ -26,6 +26,41 @@ source [file join [file dirname [info script]] scenes.tcl]
 # long buffer chains it adds in the route-only gaps came out up to 2.2 ns of
 # slew once extracted (run S01). The place-and-route tool's own routed repair
 # (a hook in tools/) repairs slew, setup and hold on extracted parasitics.
+# and2_0 mirrored in x
+# Its implant reaches its drawn west edge, which placement keeps a free
+# site beside. Placed as S or FN that edge faces east, and one such cell
+# broke npc.2 against its east neighbour (run S06). Those cells are flipped
+# to FS or N in their row, keeping their site, and their nets routed again.
+set flip {S FS FN N}
+set flipped_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0" || ![dict exists $flip [$inst getOrient]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  $inst setOrient [dict get $flip [$inst getOrient]]
+  $inst setLocation $x $y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $flipped_nets} {
+      lappend flipped_nets $net
+    }
+  }
+}
+puts "and2_0 flipped: [llength $flipped_nets] nets to route again"
+if {[llength $flipped_nets]} {
+  global_route -start_incremental
+  foreach net $flipped_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/5_3_eco_flip_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+}
+
 source $::env(PNR_HOOKS)/routed_repair.tcl
 
 # Antennas of the repaired nets

@@ -29,18 +29,8 @@ source [file join [file dirname [info script]] scan_enable_tree.tcl]
 # Global placement from the stitched order
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# and2_0 breaks npc.2 beside its neighbours: with a site kept free on its
-# west edge it still did so on the east edge once placed rotated (run S06,
-# one marker). Every and2_0 of the netlist becomes an and2_1, and the
-# repairs may use none.
-set and2_swapped 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
-    replace_cell [get_cells [string map {\\ ""} [$inst getName]]] sky130_fd_sc_hd__and2_1
-    incr and2_swapped
-  }
-}
-puts "and2_0 swapped for and2_1: $and2_swapped"
+# and2_0 with a neighbour abutting its west edge breaks npc.2 too (run S02, five markers).
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 # Routability-driven placement swells cells where the routes will crowd;
 # it only starts once the estimated overflow passes the check level, which
 # is set low because the few tracks over were all in lane B2 (run G16).

@@ -27,7 +27,6 @@ set sram_lib [setting_from_env SRAM_LIB build/kit/${sram_master}_TT_1p8V_25C.lib
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
-  sky130_fd_sc_hd__and2_0
 }
 
 # Routing layers
