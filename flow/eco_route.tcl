@@ -30,8 +30,9 @@ source [file join [file dirname [info script]] scenes.tcl]
 # Its implant reaches its drawn west edge, which placement keeps a free
 # site beside. Placed as S or FN that edge faces east, and one such cell
 # broke npc.2 against its east neighbour (run S06). Those cells are flipped
-# to FS or N in their row, keeping their site, and their nets routed again.
-set flip {S FS FN N}
+# to FS or N (MX or R0) in their row, keeping their site, and their nets
+# routed again.
+set flip {R180 MX MY R0}
 set flipped_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0" || ![dict exists $flip [$inst getOrient]]} {
