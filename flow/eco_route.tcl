@@ -64,6 +64,74 @@ if {[llength $flipped_nets]} {
 
 source $::env(PNR_HOOKS)/routed_repair.tcl
 
+# Slew on extracted wires
+# The routed repair judged its new buffers on its own estimate: a buf_2 it
+# put at the foot of gap B-C drove 435 um up the gap at 0.82 ns once
+# sign-off extracted it (runs S06 and S07). Every buffer that still drives a
+# pin over slew_check at ss on extracted wires takes the next size, and the
+# nets of the cells that this moves are routed again.
+set eco(slew_check) 0.68
+set buffer_sizes {
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+  sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
+extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || $worst <= $eco(slew_check)} {
+    continue
+  }
+  set size [lsearch $buffer_sizes [[$driver getMaster] getName]]
+  if {$size >= 0 && $size < [llength $buffer_sizes] - 1} {
+    replace_cell [get_cells [string map {\\ ""} [$driver getName]]] [lindex $buffer_sizes [expr {$size + 1}]]
+    incr upsized
+  }
+}
+puts "buffers sized up for extracted slew: $upsized"
+if {$upsized} {
+  global_route -start_incremental
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set before [dict get $places [$inst getName]]
+    if {[lindex $before 0] ne [$inst getLocation] || [lindex $before 1] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $touched} {
+          lappend touched $net
+        }
+      }
+    }
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/5_3_eco_slew_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+  puts "nets routed again after sizing: [llength $touched]"
+}
+
 # Antennas of the repaired nets
 # Every routed repair ends with antenna repair and a detailed route of what
 # it changed. The make step then judges the result with sign-off's own
