@@ -2,8 +2,8 @@
 # Port budgets count from the clock at their -reference_pin register, the one nearest
 # the mean clock arrival at every corner. Mean arrival at the registers (ns):
 #   clock        ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
-#   clk_rast            3.592          1.985          1.327
-#   hclk                1.401          0.782          0.530
+#   clk_rast            3.593          1.986          1.327
+#   hclk                1.401          0.783          0.530
 ###############################################################################
 # Created by write_sdc
 ###############################################################################

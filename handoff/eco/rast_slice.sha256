@@ -1,13 +1,13 @@
-4880f53d047fd9ce813d6aa58b04e71e0e4d4cf17b446a8428f71ca4d72af2c7  rast_slice.gds
-0933fe25fc88cc1caf710e21b9c90a483139f32c6bcf49fc9b8c171da1405559  rast_slice.lef
-6d8b60481f1b761b9dd237ba4d051381953f1c4a56496ea254916d1d91af95e4  rast_slice.v
-056f00478023a5e6b0408ee45f1863452e8edfb47669594d6a5e305f84941727  rast_slice_ff_n40C_1v95.lib
-fc0dc5cd1727e61c79c3635c9961eba2d79cac20cd8231017eace1eca49a1806  rast_slice_ff_n40C_1v95.spef
-994bc1b21fe7af0c99d58e80aa884fd4dbe162fc953d5ad45ce1874c34d517ac  rast_slice_func.sdc
+7f256020f09bbf801306f2488b92ce3377af5bdb7de865721794daa7008576b0  rast_slice.gds
+53ee9fc6c5ef398b68d2c0c8c5d7cb36a4c5b39a3b40fb3743a120262d61b508  rast_slice.lef
+5e0cdcc99363080c8f9ffa4ada1c37304d0497f767e65f41530b1ebbc700ae79  rast_slice.v
+103b59c9816005a8df5bdeb601f9ae484ae6f3396e9583b1f8b2b839fde9319e  rast_slice_ff_n40C_1v95.lib
+ee298a7c57d82229540d57501ecb7a9c6b9897e25d6bba9f66cf8ec1603b88e6  rast_slice_ff_n40C_1v95.spef
+3472fa841ce6095b05b786a4d11eba100767d6f6dad15dd3528c44e4534302c5  rast_slice_func.sdc
 e0af588beb2bbf402fbad3b00231f94d39ba0d52ecd2d50729265ed7f83474cf  rast_slice_pins.csv
-b760bfdea92a67e41b388f2a35eabc3dc0b8d218380d2fceb15e4d3aa20abe9a  rast_slice_reports.txt
-b313cdabc6ba75f85e279a4d7231d9afdbae39ccaaecf484a7d31989816e8c25  rast_slice_shift.sdc
-84f88247d9d3459f1776bb8a9b311a8e63a2a0bfb4bb9d0fd33c5b599f53e9b1  rast_slice_ss_100C_1v60.lib
-b448023c92f49bbfcdab34e982a814450c02798639aeb109cc9ab86c7dd212fd  rast_slice_ss_100C_1v60.spef
-243ecbe9062c0092d7bd6f7230e1cb5f22fb109c2583c991f715e12094745261  rast_slice_tt_025C_1v80.lib
-265b4b00362a6ea54a69bfb8a55b9a46d9c42a5c610c5015ae0927e7ef46ed87  rast_slice_tt_025C_1v80.spef
+0a025e917162eeeb5eda4dd2df2664dad4c8e775294ed46d66425dcee4152e00  rast_slice_reports.txt
+4912939311ba6c830dd949a572d0d7ffb629a92364a65a403e5b1cdb5d57b631  rast_slice_shift.sdc
+58e70d0b386833ca4cc7d239fe902e839acf388962443bb7eeeb09f577dae80f  rast_slice_ss_100C_1v60.lib
+41e52e984b17393c1c50344975fcb97c5738a1e62fac89e9eb1411942bbf301c  rast_slice_ss_100C_1v60.spef
+6e9502b88e8444ae3cb327bee989a1e48d4d03570d5bbe19c95401d36d955bec  rast_slice_tt_025C_1v80.lib
+0d416795d1e4fcbdee5239fe420445eebef761d6b85f3745cc8f05be4aab9420  rast_slice_tt_025C_1v80.spef
