@@ -110,9 +110,112 @@ parasitics.
      - 351,570
      - `S02 and S03: whole sign-off runs after the clock trunk`_
 
+   * - R07
+     - ``b1c1e07`` flow, ``clk_rast`` fall at 6.6 ns
+     - routed
+     - +0.081
+     - 0.000
+     - +0.087
+     - 10
+     - 0
+     - not measured
+     - `R07 to R13: closure of the routed slice`_
+   * - R08 to R11, G01 to G21, O3
+     - working tree between ``2ef69f5`` and ``dadba2e``
+     - global route (G, O), routed (R)
+     - see record
+     - see record
+     - see record
+     - 1,957 to 0
+     - 0
+     - not measured
+     - `R07 to R13: closure of the routed slice`_
+   * - R12, R13
+     - working tree of ``4ae68e0`` to ``14842c9``
+     - routed, GDS
+     - +0.032, +0.137
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - not measured
+     - `R07 to R13: closure of the routed slice`_
+   * - S04
+     - ``04ee95c`` and working tree
+     - routed, GDS, sign-off
+     - +0.211
+     - 0.000
+     - +0.083
+     - 0
+     - 0
+     - 355,730
+     - `S04 to S08: whole sign-off runs of the closure and of both revisions`_
+   * - R14, S05, S05e
+     - ``0d35cc0``
+     - sign-off, base and ECO
+     - +0.203
+     - 0.000
+     - +0.083
+     - 0
+     - 0
+     - 356,870
+     - `S04 to S08: whole sign-off runs of the closure and of both revisions`_
+   * - F4, F6, R15, R16
+     - working tree of ``5402215`` to ``57c2de4``
+     - routed, GDS
+     - see record
+     - 0.000
+     - see record
+     - 0 (R15 first 1)
+     - 0
+     - not measured
+     - `R07 to R13: closure of the routed slice`_
+   * - R17, S06
+     - ``57c2de4``
+     - sign-off, base
+     - +0.153
+     - 0.000
+     - +0.090
+     - 0
+     - 1 (npc.2)
+     - 361,270
+     - `S04 to S08: whole sign-off runs of the closure and of both revisions`_
+   * - R18, C1, C2
+     - ``4ef369f``
+     - global route
+     - -0.124 to -0.168
+     - see record
+     - see record
+     - 1, 2, 1
+     - not run
+     - not measured
+     - `S04 to S08: whole sign-off runs of the closure and of both revisions`_
+   * - S07
+     - ``a17e3ff``
+     - sign-off, base
+     - +0.153
+     - 0.000
+     - +0.090
+     - 0
+     - 0
+     - 361,395
+     - `S04 to S08: whole sign-off runs of the closure and of both revisions`_
+   * - S08, S08e
+     - ``c02bc09``
+     - sign-off, base and ECO
+     - +0.153
+     - 0.000
+     - +0.090
+     - 0
+     - 0
+     - 361,398
+     - `S04 to S08: whole sign-off runs of the closure and of both revisions`_
+
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
 .. _R01 and R02\: clock tree and global route: r01_clock_tree.rst
 .. _S01\: first routed layout and whole sign-off run: s01_first_signoff.rst
 .. _R05 and R06\: clock trunk, SRAM links and repair on the routed database: r05_clock_trunk.rst
 .. _S02 and S03\: whole sign-off runs after the clock trunk: s02_signoff.rst
+.. _R07 to R13\: closure of the routed slice: r07_closure.rst
+.. _S04 to S08\: whole sign-off runs of the closure and of both revisions: s04_signoff.rst
