@@ -2,13 +2,13 @@
 Araguaia-RAST slice integration notes
 =======================================
 
-The slice is a hard block of 2,357.96 x 1,607.52 um in sky130hd, placed
+The slice is a hard block of 2,364.86 x 1,629.28 um in sky130hd, placed
 eight times on the chip. It has two clocks, two active-low resets, ten scan
 chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
-it. Figures come from the whole sign-off run S03 (Run table), whose layout the
-first base hand-off was built from.
+it. Figures come from the whole sign-off runs S08 (base) and S08e (ECO) of
+release 1.0 (Run table), whose layouts the hand-off folders hold.
 
 
 Hand-off views
@@ -75,8 +75,8 @@ one nearest the mean clock arrival at all three corners. A single number
 could not serve every corner, because the mean arrival moves by 2.1 ns from
 ss to ff. The header of each file gives the mean arrivals. ``make handoff``
 reads both files alone in sta at every corner and requires the same slack at
-every port as the mode's own constraints give. On the layout of run S03 the
-largest difference is 4 ps, from the choice of the reference register.
+every port as the mode's own constraints give. On the layout of run S08 the
+largest difference is 1 ps, from the choice of the reference register.
 
 
 Placement and power
@@ -84,7 +84,7 @@ Placement and power
 
 The eight slices stand in two rows of four whose north edges abut, with the
 northern row mirrored about the east-west axis (MX), so both rows face their
-pins outward. The pair of rows is 9,431.84 x 3,215.04 um. VDD and VSS enter
+pins outward. The pair of rows is 9,459.44 x 3,258.56 um. VDD and VSS enter
 only at the ends of the met5 straps (64 of each net, 10 um wide, one of each
 net every 25 um), and the chip grid must meet every strap end at the west
 edge of the first slice and the east edge of the last slice of each row. No
@@ -95,25 +95,25 @@ supply reaches the north or south edge. The interface specification
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Static IR drop of the worst slice of a row (run S03, 134.97 mW a slice)
+   * - Static IR drop of the worst slice of a row (run S08, 137.83 mW a slice)
      - VDD
      - VSS
      - Limit
    * - along the row's met5 straps, row ends held ideal
-     - 15.8 mV
-     - 15.8 mV
+     - 16.1 mV
+     - 15.9 mV
      -
    * - inside the slice, fed at its edges
-     - 9.3 mV
-     - 9.5 mV
+     - 14.0 mV
+     - 19.0 mV
      -
    * - total
-     - 25.1 mV
-     - 25.3 mV
+     - 30.1 mV
+     - 34.8 mV
      - 54 mV
 
-The chip grid up to the row ends must therefore drop no more than 28.7 mV.
-In a single row of eight the same slices would drop 72.3 mV.
+The chip grid up to the row ends must therefore drop no more than 19.2 mV.
+In a single row of eight the same slices would drop 78.5 and 82.5 mV.
 
 
 Clocks
@@ -136,28 +136,28 @@ Clocks
      - 50.0 ns (20 MHz)
      - asynchronous to ``clk_rast``
 
-The duty-cycle range is being settled. The SRAMs launch their read data at
-the falling edge of ``clk_rast``, so ``func`` is timed at the latest falling
-edge of the range (6.6 ns), which the next whole sign-off run covers. The
+The SRAMs launch their read data at the falling edge of ``clk_rast``, so
+``func`` is timed at the latest falling edge of the range (6.6 ns). The
 interface specification (Clocks) states the range and what binds at each
-end.
+end: the earliest falling edge binds only minimum pulse widths, which keep
+more than 4 ns of margin.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean clock arrival at the registers (run S03)
+   * - Mean clock arrival at the registers (run S08)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_rast``
-     - 3.334 ns
-     - 1.866 ns
-     - 1.252 ns
+     - 3.602 ns
+     - 2.012 ns
+     - 1.347 ns
    * - ``hclk``
-     - 1.268 ns
-     - 0.719 ns
-     - 0.490 ns
+     - 1.397 ns
+     - 0.786 ns
+     - 0.533 ns
 
 SRAM clk1 rule
 --------------
@@ -168,7 +168,7 @@ just after the rising edge of ``clk1``, while its Liberty times ``dout1`` only
 from the falling edge, so no static timing of the slice or of the chip shows
 an early ``clk1``. The slice's clock tree meets the rule at every corner, with
 a ``dout1`` hold of 0 ns assumed because the kit gives none, and the worst
-margin is +0.044 ns at ff (bank 1, run S03). The chip must therefore keep the
+margin is +0.045 ns at ff (bank 5, run S08). The chip must therefore keep the
 slice's clock tree as delivered, and must not resize, move or re-synthesize
 anything in it.
 
@@ -258,7 +258,8 @@ Scan shifts with ``scan_en`` and ``test_mode`` high and both clocks at
 from ``scan_in[n]`` to ``scan_out[n]``, its flops stitched in order of their
 place after a first placement, and no chain mixes clocks or starts or ends on
 a synchronizer stage. The lengths below are counted along the chains of the
-final netlist (run S03), and they hold all 5,502 flops.
+final netlist (run S08), and they hold all 5,502 flops. The ECO revision's
+new flop joins chain 4, which then holds 590.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +290,7 @@ Pins
 ====
 
 All 423 signal pins are on met2 along the south edge, from x = 804.77 um to
-1,579.41 um at a 1.84 um pitch. From west to east they follow the order of the
+1,582.63 um at a 1.84 um pitch. From west to east they follow the order of the
 specification (Araguaia-RAST slice specification, Pins): the run stream, the
 clock and reset of ``clk_rast``, the AHB-Lite port with ``hclk`` and
 ``hresetn``, the map stream in bit-plane order, ``frame_req`` and ``irq``,
@@ -300,8 +301,10 @@ then ``scan_en``, ``test_mode`` and the scan pins of chains 0 to 9.
 Open items
 ==========
 
-These stand open on the base revision (run S03). None of them changes the
-ports, the pins or the outline.
+Neither revision is signed off. Their whole sign-off runs of release 1.0
+(S08 and S08e) end in SIGNOFF OPEN with these items, which signoff/pending
+lists with their figures. None of them changes the ports, the pins or the
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -309,21 +312,11 @@ ports, the pins or the outline.
 
    * - Item
      - State
-   * - ``scan_en`` slew
-     - 145 scan-enable pins over the 0.75 ns limit at ss, worst 1.724 ns. ``scan_en`` is held at 0 in ``func``, so the routed repair did not see its tree.
-   * - Antenna
-     - one net into bank 5's ``din0[10]`` breaks the rule (ratio 7162 against 400)
-   * - Clock slew
-     - 68 clock-tree pins over 150 ps at tt, worst 175 ps at an upper tree buffer. Sign-off's own check on the register pins passes.
-   * - Duty cycle
-     - ``func`` at the 6.6 ns falling edge is not yet signed off
+   * - Die area
+     - 3,853,000 um2 against the specification's goal of 2,930,000. The 3 x 3 macro grid with a channel on every side of every macro sets the outline.
    * - Utilization
-     - 18.4% after scan replacement against the 44% start. The macro grid and its channels set the outline.
+     - 17.7% after scan replacement against the 44% start, for the same reason.
    * - Placement check
-     - sign-off's placement check stops inside its tool, and the project's own check passes in its place
-   * - Figures record
-     - written once the slew and antenna items pass
-   * - Row IR
-     - listed against a row of eight (72.3 mV). The chip's rows of four read 25.1 mV and 25.3 mV.
-   * - Hand-off
-     - ``handoff/base`` is a first version from the layout of run S03, with ``func`` at the 50% duty cycle that S03 was signed off at. It is rebuilt at the release commit. ``handoff/eco`` follows the ECO's layout.
+     - sign-off's placement check stops inside its tool on every run, and the project's own check passes in its place.
+   * - Clock slew
+     - six pins of one gated clock tree at 0.152 to 0.153 ns at tt against 150 ps. Sign-off's own check of the register clock pins passes. The tree must not be rebuilt at chip level.

@@ -7,64 +7,92 @@ the cells it covers (weighted by the run's height, so steep edges glow
 faintly), and on a frame request streams the map out 16 cells a beat while
 writing every cell back less a programmable decay. It runs at 83.3 MHz
 (`clk_rast`, 12.0 ns) in sky130hd with an AHB-Lite register port on `hclk`,
-and is placed eight times on the chip. doc/plan.rst is the specification and
-doc/interface.rst states everything seen at the ports and registers.
+and is placed eight times on the chip. doc/plan.rst is the specification,
+doc/interface.rst states everything seen at the ports and registers, and
+doc/integration.rst gathers what chip integration needs.
 
-![Placed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
+![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
-The picture is the placed design of run R02 (commit `9136279`), drawn by
-`make place-picture` (flow/picture.tcl) at 1,000 pixels. The routed layout
-keeps the same floorplan.
+The picture is the routed layout of sign-off run S08 (commit `c02bc09`, the
+placement and trees of run R17), drawn by flow/picture.tcl at 1,000 pixels.
+
+## Release 1.0
+
+Release 1.0 delivers two revisions from the RTL frozen at commit `1f1e601`:
+the base, and the ECO revision, in which deposits keep flowing during a frame
+readout once 12 or more runs wait. The ECO is a scripted stage on the base's
+routed database (flow/eco_patch.tcl), with its RTL change as a patch
+(eco/rtl.patch) applied to a copy. The layout and flow of both revisions
+are those of commit `c02bc09`, whose whole sign-off runs S08 (base) and S08e
+(ECO) recorded their figures in runs/signoff.csv. The release commit adds only
+those records, the hand-off folders of the same layouts, the ECO
+configuration's list of swept base cells for that base, and the documents.
+Hand-off views of both stand in handoff/ (handoff/README.rst).
+
+**Neither revision is signed off.** Both runs end in SIGNOFF OPEN: every
+check passes but for the rows that stand in signoff/pending, each with its
+figure and cause:
+
+| Open item | Figure | Why it stays open |
+|---|---|---|
+| Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid: about 3.5 mm2 with the least channels that the lanes need. Three attempts are listed; the smaller one overflowed global routing. |
+| Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
+| Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on this core's rows on every run; the place-and-route tool's check passes and stands in (`make check-place-final`). |
+| Clock-tree pin slew at tt (own check) | 6 pins at up to 0.153 ns against 150 ps | Upper nets of one gated tree driven by clkbuf_16; sign-off's clock-pin slew on register pins passes. |
 
 ## Targets and results
 
-Figures come from the runs named; runs/runs.rst has the table of runs and the
-commit of each. The latest whole sign-off run, S03 (commit `b1c1e07`), ends
-in SIGNOFF FAIL with 26 checks passed: the design is **not signed off**. Every
-open item stands in signoff/pending with its figure.
+Figures come from the whole sign-off runs S08 and S08e (commit `c02bc09`)
+unless the row names another run; runs/runs.rst has the table of runs.
 
-| Target (specification) | Required | Measured | Run |
+| Target (specification) | Required | Base | ECO |
 |---|---|---|---|
-| `clk_rast` and `hclk` setup, every mode and corner, 5% OCV, 10% on SRAMs | >= 0 | +0.230 ns (ss, routed, extracted) | S03 |
-| Hold, every mode and corner | >= 0 | +0.071 ns | S03 |
-| Deposit rate (bench_deposit_rate_pct) | >= 100 | 100 | S03 bench |
-| Frame length (bench_frame_cycles) | <= 512 | 512 | S03 bench |
-| Size | about 35,000 cells | 24,274 cells, 5,502 flops after synthesis (planned size corrected) | synthesis |
-| Outline | about 1.5 to 1 | 2,357.96 x 1,607.52 um, 1.467 | S03 |
-| Starting utilization | 44% | 18.37% after scan (**open**, listed) | S03 |
-| Pins | south edge, required order | pass | S03 |
-| Routing layers | signals met1 to met4, met5 power only | pass | S03 |
-| DRC, LVS | no marker | pass, pass | S03 |
-| Antenna | no violation | 1 net (**open**) | S03 |
-| Slew, capacitance, fanout | within limits | 145 `scan_en` pins over 0.75 ns at ss (**open**) | S03 |
-| Clock-pin slew at tt (sign-off, register pins) | <= 150 ps | pass | S03 |
-| Clock-pin slew at tt (own check, every tree pin) | <= 150 ps | 175 ps, 68 pins (**open**) | S03 |
-| SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.044 ns (ff) | S03 |
-| Static IR drop, slice fed at its edges | <= 3% (54 mV) per rail | 9.3 mV, 9.5 mV | S03 |
-| Static IR drop, row of eight slices fed at its ends | <= 54 mV per rail | 72.3 mV, 72.5 mV (**open**) | S03 |
-| RTL coverage (lines, branches) | >= 90% | 100%, 99.8% | S03 |
-| Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% | S03 |
-| Equivalence and RTL match of the final netlist | proved | pass | S03 |
-| Scan shift (all ten chains), four-state reset | pass | pass, on the routed netlist | S03 |
-| Placement legality | legal | own check passes; sign-off's check stops in its tool (**open**, `tool:`) | S03 |
+| Setup, `clk_rast` and `hclk`, every mode and corner, 5% OCV, 10% on SRAMs, `clk_rast` falling edge at 6.6 ns | >= 0 | +0.153 ns | +0.153 ns |
+| Hold, every mode and corner | >= 0 | +0.090 ns | +0.090 ns |
+| Deposit rate (bench_deposit_rate_pct) | >= 100 | 100 | 100 |
+| Frame length with the input idle (bench_frame_cycles) | <= 512 | 512 | 512 |
+| Frame length and deposit share with the input FIFO full (ECO figures) | at most 1,664 cycles (interface specification, ECO revision) | n/a | 1,655 cycles, 30.73% |
+| Size | about 35,000 cells | 24,571 cells after synthesis, 5,502 flops | 24,464 cells |
+| Outline | about 1.5 to 1 | 2,364.86 x 1,629.28 um, 1.451 | same, frozen |
+| Die area (goal) | <= 2,930,000 um2 | 3,853,000 um2 (**open**) | same |
+| Starting utilization | 44% | 17.69% after scan (**open**) | n/a |
+| Pins | south edge, required order | pass | pass, frozen |
+| Routing layers | signals met1 to met4, met5 power only | pass | pass |
+| Global route | no overflow | 0 tracks | incremental routes only |
+| DRC, LVS | no marker | pass, pass | pass, pass |
+| Antenna | no violation | pass | pass |
+| Slew, capacitance, fanout | within limits | pass | pass |
+| Clock-pin slew at tt, sign-off (register pins) | <= 150 ps | pass | pass |
+| Clock-pin slew at tt, own check (every tree pin) | <= 150 ps | 6 pins, worst 0.153 ns (**open**) | tree frozen |
+| SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.045 ns (ff) | tree frozen |
+| Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 19.0 mV | 19.3 mV |
+| Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.1 mV (VDD), 34.8 mV (VSS) | n/a |
+| Power (workload run) | recorded | 137.83 mW | 136.77 mW |
+| RTL coverage (lines, branches) | >= 90% | 100%, 99.8% | 100%, 99.8% |
+| Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% | 96.7%, 95% |
+| Equivalence and RTL match of the final netlist | proved | pass | pass (against the ECO RTL) |
+| Scan shift (all ten chains), four-state reset | pass | pass, routed netlist | pass, ECO netlist |
+| ECO cells moved plus resized | <= 300 | n/a | 0 moved, 0 resized |
+| ECO cells added, removed | reported | n/a | 82 added, 35 removed, one new flop |
+| Frozen macros, pins, pin order, outline, clock tree | unchanged | n/a | pass |
+| Placement legality | legal | own check passes; sign-off's stops in its tool (**open**, `tool:`) | same |
 
-What is closed: the full-size RTL (frozen), its testbench and reference
-models, constraints for `func` and `shift`, synthesis, floorplan, power grid,
-scan, placement, clock trees, routing with DRC and LVS clean, timing in every
-mode and corner on extracted parasitics, the GDS and the hand-off views (`make
-gds views`: LEF, Liberty for each corner, SPEF, netlist and SDC of each mode).
-What is open: the `scan_en` slew and one antenna net left by the repair on the
-routed database, clock slew on upper tree pins, the row IR budget (which met5
-alone cannot meet at this power), the starting utilization, sign-off's
-placement check (a tool fault, with the project's own check standing in), the
-figures record, and the ECO revision, which has not been started.
+What is closed: the full-size RTL and its testbench and models, constraints
+for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
+floorplan, power grid, scan with a timed `scan_en` tree, placement, clock
+trees derived from the floorplan, routing at zero global-route overflow, the
+routed repair with its antenna check, timing in every mode and corner on
+extracted parasitics, DRC and LVS, IR of a row of four, the ECO stage with its
+proof of equivalence and frozen checks, and the hand-off views of both
+revisions.
 
 ## RTL freeze
 
-The RTL is frozen at commit `1f1e601` (doc/plan.rst, RTL freeze), with a die
-outline of 2,357.96 x 1,607.52 um (3.790 mm2) and a starting utilization of
-18.37% after scan replacement. Later RTL changes need a reason from a report,
-a review or a failing test.
+The RTL is frozen at commit `1f1e601` (Araguaia-RAST slice specification, RTL
+freeze). The outline
+frozen with it (2,357.96 x 1,607.52 um) grew at closure to 2,364.86 x
+1,629.28 um (3.853 mm2) so that global routing has no overflow, as the
+record of runs R07 to R13 gives.
 
 ## Testing
 
@@ -73,19 +101,22 @@ The test command is
     make ci
 
 which lints the RTL, checks the reference model and that the golden cases are
-current, runs sign-off's design, bench, coverage and mutant checks, synthesizes
-and places the slice, proves the placed netlist equal to the RTL, runs
-sign-off's early checks on the placed design, holds the placement to the
-floorplan and scan targets, and runs the scan-shift and four-state reset
-simulations with their self-tests. It takes about four minutes on four cores.
-.ci/run installs what it needs and calls it.
+current, runs sign-off's design, bench, coverage and mutant checks on both
+revisions and the ECO's owner-select assertions, synthesizes and places the
+slice, proves the placed netlist equal to the RTL, runs sign-off's early
+checks on the placed design, holds the placement to the floorplan and scan
+targets, and runs the scan-shift and four-state reset simulations, each
+check with its self-test. It takes about six minutes on four cores (5 min 26 s in a clean clone). .ci/run
+installs what it needs and calls it.
 
-`make signoff` rebuilds the layout to GDS and views, runs the whole sign-off
-and then the own checks on the routed design (scan shift and four-state
-simulation of the routed netlist, floorplan, placement, clock tree and row IR
-checks); it takes about 20 minutes on eight cores. Other targets: `make model`
-runs the Murphi models (needs the Debian package rumur), `make place`, `make
-route`, `make gds`, `make views`, `make early`, and `make help`.
+`make signoff` rebuilds both revisions to GDS and views, runs the whole
+sign-off of each and then the own checks on the routed designs (scan shift and
+four-state simulation of the routed netlists, floorplan, placement, clock tree
+and row IR checks); it takes about 45 minutes on eight cores, and
+`SIGNOFF_ARGS=--record` renews runs/signoff.csv. `make handoff REVISION=base`
+(or `eco`) builds the hand-off views. Other targets: `make model` runs the
+Murphi models (needs the Debian package rumur), `make place`, `make route`,
+`make eco-final`, `make views`, `make early`, and `make help`.
 
 ## Tools
 
@@ -101,13 +132,15 @@ and is not part of the repository.
 | Folder | Holds |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `rast_slice` |
+| eco/ | the ECO revision's RTL patch, design file and its assertions |
 | tb/ | self-checking testbench and its reference model |
 | model/ | Python reference model, golden-case generator, Murphi models |
 | tests/ | golden cases, scan-shift and four-state simulations |
 | constraints/ | `func.sdc` and `shift.sdc` |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, GDS and view scripts |
-| scripts/ | own checks of the layout (floorplan and scan targets, clock tree) |
-| tools/ | tool-specific make include, synthesis script and tool notes |
-| signoff/ | sign-off configuration, the specification's locked limits, open items |
-| doc/ | specification, interface, design review |
-| runs/ | table of runs and a record of each run that decided something |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO stage, GDS, view and hand-off scripts |
+| scripts/ | own checks of the layout, the ECO patch computation, pin order and hand-off constraints |
+| tools/ | tool-specific make includes, synthesis script, hooks and tool notes |
+| signoff/ | sign-off configurations of both revisions, the specification's locked limits, open items |
+| handoff/ | hand-off views of both revisions |
+| doc/ | specification, interface, integration notes, design review |
+| runs/ | table of runs, a record of each run that decided something, and the figures record |
