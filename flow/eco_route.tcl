@@ -62,6 +62,129 @@ if {[llength $flipped_nets]} {
   detailed_route -output_drc $reports_dir/5_3_eco_flip_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 }
 
+# Clock nets on extracted wires
+# The tree builder hangs up to eight clkbuf_16 inputs on its upper nets, and
+# some nets of the run FIFO's gated trees reach the clock-pin slew limit of
+# 150 ps at tt once routed: 0.153 ns at the level-2 buffers of output-FIFO
+# entry 4's tree in run S08, where their driver was already a clkbuf_16.
+# On these nets tt reads 0.59 to 0.62 of ss with max rules, so a builder's
+# net over split_slew at ss (about 0.142 ns at tt) keeps its driver for one
+# half of its loads, split along the longer side of their spread, and a
+# second clkbuf_16 on the same input drives the other half from their
+# centre. The nets that this touches are routed again, before the routed
+# repair, so that it times and repairs against the new clock arrivals.
+# Splitting at the tree stage instead changed the repair after the tree, and
+# global route then overflowed by one track at the south-east corner of B2.
+set eco(split_slew) 0.235
+set eco(split_buffer) sky130_fd_sc_hd__clkbuf_16
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+proc iterm_centre {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {round($sx / [llength $iterms])}] [expr {round($sy / [llength $iterms])}]]
+}
+# The second buffer loads the net above, which can then be split in turn.
+set eco(split_rounds) 3
+set split_count 0
+set split_master [[ord::get_db] findMaster $eco(split_buffer)]
+for {set round 1} {$round <= $eco(split_rounds)} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] eq $eco(split_buffer) && [llength $loads] >= 2
+        && [set worst [net_worst_slew $net]] > $eco(split_slew)} {
+      lappend splits [list $net $driver $loads $worst]
+    }
+  }
+  if {$splits eq {}} {
+    break
+  }
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  set split_nets {}
+  foreach entry $splits {
+    lassign $entry net driver loads worst
+    set xs [lmap iterm $loads {[[$iterm getInst] getBBox] xMin}]
+    set ys [lmap iterm $loads {[[$iterm getInst] getBBox] yMin}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {
+      list $iterm [lindex [[$iterm getInst] getLocation] $index]
+    }]]
+    set half [expr {[llength $sorted] / 2}]
+    set moved [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+    set input [[$driver findITerm A] getNet]
+    set name clkbuf_split_[incr split_count]
+    set clone [odb::dbInst_create $block $split_master $name]
+    lassign [iterm_centre $moved] cx cy
+    $clone setLocation [expr {$cx - [$split_master getWidth] / 2}] [expr {$cy - [$split_master getHeight] / 2}]
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block ${name}_out]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm X] connect $clone_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lappend split_nets $net $input $clone_net
+    puts [format "clock split round %d: %s at %.3f ns, %d loads to %s" $round [$net getName] $worst \
+      [llength $moved] $name]
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_connect
+  set touched $split_nets
+  foreach inst [$block getInsts] {
+    if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $touched} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/5_3_eco_split_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+  puts "clock split round $round: [llength $splits] nets split, [llength $touched] nets routed again"
+}
+puts "clock nets split on extracted wires: $split_count"
+
 source $::env(PNR_HOOKS)/routed_repair.tcl
 
 # Slew on extracted wires
@@ -75,7 +198,7 @@ set buffer_sizes {
   sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
   sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 }
-extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+extract_parasitics -for_timing -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 set places {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
