@@ -137,6 +137,7 @@ ECO_OWN_SIGNOFF := eco-scan-shift eco-xcheck
 signoff-eco:
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory handoff REVISION=eco
+	$(MAKE) --no-print-directory eco-except-check
 	status=0; \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_eco || status=1; \
 	for check in $(ECO_OWN_SIGNOFF); do \
@@ -149,7 +150,7 @@ signoff-eco:
 
 CI_CHECKS := lint check-model cases function place equiv-place early check-place check-place-selftest check-floorplan \
   check-floorplan-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest \
-  eco-function eco-assert eco-assert-selftest eco-bench-selftest
+  eco-function eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest
 
 ci:
 	failed=0; passed=0; \
