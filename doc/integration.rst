@@ -7,7 +7,7 @@ eight times on the chip. It has two clocks, two active-low resets, ten scan
 chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
-it. Figures come from the whole sign-off runs S08 (base) and S08e (ECO) of
+it. Figures come from the whole sign-off runs S09 (base) and S09e (ECO) of
 release 1.0 (Run table), whose layouts the hand-off folders hold.
 
 
@@ -75,8 +75,9 @@ one nearest the mean clock arrival at all three corners. A single number
 could not serve every corner, because the mean arrival moves by 2.1 ns from
 ss to ff. The header of each file gives the mean arrivals. ``make handoff``
 reads both files alone in sta at every corner and requires the same slack at
-every port as the mode's own constraints give. On the layout of run S08 the
-largest difference is 1 ps, from the choice of the reference register.
+every port as the mode's own constraints give. On the layout of run S09 the
+largest difference is 1.7 ps (at ss), from the choice of the reference
+register.
 
 
 Placement and power
@@ -95,7 +96,7 @@ supply reaches the north or south edge. The interface specification
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Static IR drop of the worst slice of a row (run S08, 137.83 mW a slice)
+   * - Static IR drop of the worst slice of a row (run S09, 137.87 mW a slice)
      - VDD
      - VSS
      - Limit
@@ -146,18 +147,18 @@ more than 4 ns of margin.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean clock arrival at the registers (run S08)
+   * - Mean clock arrival at the registers (run S09)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_rast``
-     - 3.602 ns
-     - 2.012 ns
-     - 1.347 ns
+     - 3.584 ns
+     - 1.981 ns
+     - 1.323 ns
    * - ``hclk``
-     - 1.397 ns
-     - 0.786 ns
-     - 0.533 ns
+     - 1.401 ns
+     - 0.783 ns
+     - 0.530 ns
 
 SRAM clk1 rule
 --------------
@@ -168,7 +169,7 @@ just after the rising edge of ``clk1``, while its Liberty times ``dout1`` only
 from the falling edge, so no static timing of the slice or of the chip shows
 an early ``clk1``. The slice's clock tree meets the rule at every corner, with
 a ``dout1`` hold of 0 ns assumed because the kit gives none, and the worst
-margin is +0.045 ns at ff (bank 5, run S08). The chip must therefore keep the
+margin is +0.043 ns at ff (bank 7 in ``shift``, run S09). The chip must therefore keep the
 slice's clock tree as delivered, and must not resize, move or re-synthesize
 anything in it.
 
@@ -258,7 +259,7 @@ Scan shifts with ``scan_en`` and ``test_mode`` high and both clocks at
 from ``scan_in[n]`` to ``scan_out[n]``, its flops stitched in order of their
 place after a first placement, and no chain mixes clocks or starts or ends on
 a synchronizer stage. The lengths below are counted along the chains of the
-final netlist (run S08), and they hold all 5,502 flops. The ECO revision's
+final netlist (run S09), and they hold all 5,502 flops. The ECO revision's
 new flop joins chain 4, which then holds 590.
 
 .. list-table::
@@ -302,7 +303,7 @@ Open items
 ==========
 
 Neither revision is signed off. Their whole sign-off runs of release 1.0
-(S08 and S08e) end in SIGNOFF OPEN with these items, which signoff/pending
+(S09 and S09e) end in SIGNOFF OPEN with these items, which signoff/pending
 lists with their figures. None of them changes the ports, the pins or the
 outline.
 
@@ -318,5 +319,3 @@ outline.
      - 17.7% after scan replacement against the 44% start, for the same reason.
    * - Placement check
      - sign-off's placement check stops inside its tool on every run, and the project's own check passes in its place.
-   * - Clock slew
-     - six pins of one gated clock tree at 0.152 to 0.153 ns at tt against 150 ps. Sign-off's own check of the register clock pins passes. The tree must not be rebuilt at chip level.

@@ -150,6 +150,8 @@ input is half a clkbuf_16's: six pins of one gated tree remain, at 0.152 to
 drives a slow net (F4, F6) put the clones on long trunk nets, 0.39 ns at tt,
 and the skew at ss went to 0.99 ns. Setting every tree buffer of up to 12
 loads to clkbuf_8 (R16) gave 0.159 ns at tt and 0.703 ns of skew at ss.
+The six pins were closed later by splitting such nets on the routed
+database (run R24, runs/s09_signoff.rst).
 
 =====================================  ==========  ==========  ==========
 Clock figure (own check, extracted)    S05         R15, R17    R16

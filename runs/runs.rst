@@ -210,6 +210,36 @@ parasitics.
      - 0
      - 361,398
      - `S04 to S08: whole sign-off runs of the closure and of both revisions`_
+   * - R19, R20, R21
+     - working tree of ``2f63789``
+     - global route
+     - -0.064, -0.328, -0.243 (before repair)
+     - see record
+     - see record
+     - 1, 1, 1
+     - not run
+     - not measured
+     - `R19 to R24 and S09: clock-tree pin slew closed on the routed database`_
+   * - R22, R23, R24
+     - working tree of ``2f63789``; R24 is ``161ff89``
+     - routed, GDS
+     - see record
+     - 0.000
+     - see record
+     - 0
+     - 0
+     - not measured
+     - `R19 to R24 and S09: clock-tree pin slew closed on the routed database`_
+   * - S09, S09e
+     - ``9936162``
+     - sign-off, base and ECO
+     - +0.154
+     - 0.000
+     - +0.090
+     - 0
+     - 0
+     - 362,908
+     - `R19 to R24 and S09: clock-tree pin slew closed on the routed database`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
@@ -219,3 +249,4 @@ parasitics.
 .. _S02 and S03\: whole sign-off runs after the clock trunk: s02_signoff.rst
 .. _R07 to R13\: closure of the routed slice: r07_closure.rst
 .. _S04 to S08\: whole sign-off runs of the closure and of both revisions: s04_signoff.rst
+.. _R19 to R24 and S09\: clock-tree pin slew closed on the routed database: s09_signoff.rst

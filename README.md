@@ -13,8 +13,9 @@ doc/integration.rst gathers what chip integration needs.
 
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
-The picture is the routed layout of sign-off run S08 (commit `c02bc09`, the
-placement and trees of run R17), drawn by flow/picture.tcl at 1,000 pixels.
+The picture is the routed layout of sign-off run S09 (commit `9936162`, the
+layout of run R24), drawn by flow/picture.tcl at 1,200 pixels
+(`make build/flow/6_final.png`).
 
 ## Release 1.0
 
@@ -23,11 +24,13 @@ the base, and the ECO revision, in which deposits keep flowing during a frame
 readout once 12 or more runs wait. The ECO is a scripted stage on the base's
 routed database (flow/eco_patch.tcl), with its RTL change as a patch
 (eco/rtl.patch) applied to a copy. The layout and flow of both revisions
-are those of commit `c02bc09`, whose whole sign-off runs S08 (base) and S08e
-(ECO) recorded their figures in runs/signoff.csv. The release commit adds only
-those records, the hand-off folders of the same layouts, the ECO
-configuration's list of swept base cells for that base, and the documents.
-Hand-off views of both stand in handoff/ (handoff/README.rst).
+are those of commit `161ff89`; the whole sign-off runs S09 (base) and S09e
+(ECO) ran at commit `9936162`, which adds the hand-off folders of the same
+layouts, and recorded their figures in runs/signoff.csv. Later commits of the
+release add only those records and the documents. Hand-off views of both
+stand in handoff/ (handoff/README.rst). The tag `release-1.0` marks the first
+cut of this release (runs S08 and S08e, commit `c02bc09`), which left six
+clock-tree pins over the slew limit; this cut closes them (runs/s09_signoff.rst).
 
 **Neither revision is signed off.** Both runs end in SIGNOFF OPEN: every
 check passes but for the rows that stand in signoff/pending, each with its
@@ -38,16 +41,15 @@ figure and cause:
 | Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid: about 3.5 mm2 with the least channels that the lanes need. Three attempts are listed; the smaller one overflowed global routing. |
 | Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
 | Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on this core's rows on every run; the place-and-route tool's check passes and stands in (`make check-place-final`). |
-| Clock-tree pin slew at tt (own check) | 6 pins at up to 0.153 ns against 150 ps | Upper nets of one gated tree driven by clkbuf_16; sign-off's clock-pin slew on register pins passes. |
 
 ## Targets and results
 
-Figures come from the whole sign-off runs S08 and S08e (commit `c02bc09`)
+Figures come from the whole sign-off runs S09 and S09e (commit `9936162`)
 unless the row names another run; runs/runs.rst has the table of runs.
 
 | Target (specification) | Required | Base | ECO |
 |---|---|---|---|
-| Setup, `clk_rast` and `hclk`, every mode and corner, 5% OCV, 10% on SRAMs, `clk_rast` falling edge at 6.6 ns | >= 0 | +0.153 ns | +0.153 ns |
+| Setup, `clk_rast` and `hclk`, every mode and corner, 5% OCV, 10% on SRAMs, `clk_rast` falling edge at 6.6 ns | >= 0 | +0.154 ns | +0.154 ns |
 | Hold, every mode and corner | >= 0 | +0.090 ns | +0.090 ns |
 | Deposit rate (bench_deposit_rate_pct) | >= 100 | 100 | 100 |
 | Frame length with the input idle (bench_frame_cycles) | <= 512 | 512 | 512 |
@@ -63,11 +65,11 @@ unless the row names another run; runs/runs.rst has the table of runs.
 | Antenna | no violation | pass | pass |
 | Slew, capacitance, fanout | within limits | pass | pass |
 | Clock-pin slew at tt, sign-off (register pins) | <= 150 ps | pass | pass |
-| Clock-pin slew at tt, own check (every tree pin) | <= 150 ps | 6 pins, worst 0.153 ns (**open**) | tree frozen |
-| SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.045 ns (ff) | tree frozen |
+| Clock-pin slew at tt, own check (every tree pin) | <= 150 ps | pass, worst 0.148 ns (bank 4's `clk0` link) | tree frozen |
+| SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.043 ns (ff) | tree frozen |
 | Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 19.0 mV | 19.3 mV |
 | Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.1 mV (VDD), 34.8 mV (VSS) | n/a |
-| Power (workload run) | recorded | 137.83 mW | 136.77 mW |
+| Power (workload run) | recorded | 137.87 mW | 136.80 mW |
 | RTL coverage (lines, branches) | >= 90% | 100%, 99.8% | 100%, 99.8% |
 | Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% | 96.7%, 95% |
 | Equivalence and RTL match of the final netlist | proved | pass | pass (against the ECO RTL) |
@@ -80,8 +82,9 @@ unless the row names another run; runs/runs.rst has the table of runs.
 What is closed: the full-size RTL and its testbench and models, constraints
 for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
 floorplan, power grid, scan with a timed `scan_en` tree, placement, clock
-trees derived from the floorplan, routing at zero global-route overflow, the
-routed repair with its antenna check, timing in every mode and corner on
+trees derived from the floorplan with every tree pin within 150 ps at tt,
+routing at zero global-route overflow, the routed repair with its antenna
+check, timing in every mode and corner on
 extracted parasitics, DRC and LVS, IR of a row of four, the ECO stage with its
 proof of equivalence and frozen checks, and the hand-off views of both
 revisions.
