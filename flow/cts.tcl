@@ -457,11 +457,13 @@ clock_tree_synthesis -clk_nets $cts_nets -apply_ndr none -no_inverters \
 set_propagated_clock [all_clocks]
 
 # The builder puts clkbuf_16 at leaves of a handful of registers, and six
-# such inputs on one net took the nets above the leaves of the run FIFO's
+# such inputs on one net took the nets above the leaves of the output FIFO's
 # gated trees to 0.153 ns at tt on estimated wires. A leaf of up to
 # small_leaf registers takes a clkbuf_8, whose input is half the load. The
 # same for every tree buffer of up to 12 loads (run R16) made the lane trees
 # worse (0.159 ns at tt, skew 0.703 ns at ss) and was dropped.
+# Nets whose clkbuf_16 driver still reads over the limit are split on the
+# routed database (flow/eco_route.tcl, clock nets on extracted wires).
 set cts(small_leaf) 12
 set small_leaves 0
 foreach inst [$block getInsts] {

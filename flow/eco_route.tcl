@@ -64,7 +64,7 @@ if {[llength $flipped_nets]} {
 
 # Clock nets on extracted wires
 # The tree builder hangs up to eight clkbuf_16 inputs on its upper nets, and
-# some nets of the run FIFO's gated trees reach the clock-pin slew limit of
+# some nets of the output FIFO's gated trees (u_readout_sweep) reach the limit of
 # 150 ps at tt once routed: 0.153 ns at the level-2 buffers of output-FIFO
 # entry 4's tree in run S08, where their driver was already a clkbuf_16.
 # On these nets tt reads 0.59 to 0.62 of ss with max rules, so a builder's
