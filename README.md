@@ -105,11 +105,12 @@ The test command is
 
 which lints the RTL, checks the reference model and that the golden cases are
 current, runs sign-off's design, bench, coverage and mutant checks on both
-revisions and the ECO's owner-select assertions, synthesizes and places the
-slice, proves the placed netlist equal to the RTL, runs sign-off's early
+revisions and the ECO's owner-select assertions, tests the comparison of the
+ECO configuration's except list with the ECO stage's, synthesizes and places
+the slice, proves the placed netlist equal to the RTL, runs sign-off's early
 checks on the placed design, holds the placement to the floorplan and scan
 targets, and runs the scan-shift and four-state reset simulations, each
-check with its self-test. It takes about six minutes on four cores (5 min 26 s in a clean clone). .ci/run
+check with its self-test. It takes about six minutes on four cores (6 min 33 s in a clean clone beside a sign-off run on eight). .ci/run
 installs what it needs and calls it.
 
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
