@@ -18,12 +18,33 @@ read_liberty $sram_lib
 read_db $input_db
 file mkdir $views_dir
 
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# A model may count the port driver of the constraints into every arc, the
+# clock port's too, so the views are written from a copy of the constraints
+# without set_driving_cell, and the inputs are driven ideally. With
+# set_input_transition alone the timer's arrivals still held the driving
+# cell (0.04 ns from the clk_rast port to the trunk's root at ff, 4.6 ps at
+# haddr[3]); the models of run S09's layout came out the same either way,
+# since this writer tabulates the port arcs by input slew.
+set view_sdc $views_dir/view_$corner.sdc
+set kept {}
+set dropped 0
+foreach line [split [read [open $sdc_file]] "\n"] {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+if {$dropped == 0} {
+  error "$sdc_file: no set_driving_cell line to leave out of the views' constraints"
+}
+set out [open $view_sdc w]
+puts -nonewline $out [join $kept "\n"]
+close $out
 
-# The model would count the port driver of the constraints into every arc,
-# the clock port's too, so the inputs are driven ideally here.
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 set_input_transition 0.0 [all_inputs]
 
 # Parasitics
