@@ -240,6 +240,16 @@ parasitics.
      - 0
      - 362,908
      - `R19 to R24 and S09: clock-tree pin slew closed on the routed database`_
+   * - S10, S10e
+     - ``fb8c123``, clean checkout
+     - sign-off, base and ECO
+     - +0.154
+     - 0.000
+     - +0.090
+     - 0
+     - 0
+     - 362,908
+     - `R19 to R24 and S09: clock-tree pin slew closed on the routed database`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst

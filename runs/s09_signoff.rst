@@ -120,6 +120,23 @@ same range error as S04 to S08 ("__n (which is 407) >= this->size() (which
 is 290)"), so its ``tool:`` row stays, and the place-and-route tool's check
 (``make check-place-final``) passed in its place.
 
+S10 and S10e: the release run from a clean checkout
+---------------------------------------------------
+
+Commit ``fb8c123`` (S09's flow with comment changes and the views written
+from a copy of the constraints without ``set_driving_cell``, whose models
+came out byte for byte the same), cloned into an empty folder outside the
+project and run with ``make signoff SIGNOFF_ARGS=--record THREADS=8``:
+synthesis, the whole layout flow of both revisions, their hand-off folders
+and both sign-off runs took 41 minutes. Both verdicts are SIGNOFF OPEN with
+the same open rows (placement's ``tool:`` row and the die-area goal), the
+``rebuilt`` check found both hand-off folders equal to the committed ones,
+every own check passed (utilization listed), and the run left
+runs/signoff.csv byte for byte as S09 wrote it. Its ``lock`` check had
+nothing to compare there (N/A, 27 and 28 checks passed), since the locked
+limits lie beside the project's own folder and not beside the clone; in
+S09, run in the project's folder, it passed.
+
 Worst paths of S09
 ------------------
 

@@ -26,8 +26,11 @@ routed database (flow/eco_patch.tcl), with its RTL change as a patch
 (eco/rtl.patch) applied to a copy. The layout and flow of both revisions
 are those of commit `161ff89`; the whole sign-off runs S09 (base) and S09e
 (ECO) ran at commit `9936162`, which adds the hand-off folders of the same
-layouts, and recorded their figures in runs/signoff.csv. Later commits of the
-release add only those records and the documents. Hand-off views of both
+layouts, and recorded their figures in runs/signoff.csv. Runs S10 and S10e,
+from a clean checkout of commit `fb8c123` (comment changes, and the views
+written from the constraints without `set_driving_cell`), rebuilt both
+revisions, found the hand-off folders equal to the committed ones and wrote
+the same figures byte for byte. Later commits add only the documents. Hand-off views of both
 stand in handoff/ (handoff/README.rst). The tag `release-1.0` marks the first
 cut of this release (runs S08 and S08e, commit `c02bc09`), which left six
 clock-tree pins over the slew limit; this cut closes them (runs/s09_signoff.rst).
