@@ -102,7 +102,7 @@ set eco(split_rounds) 3
 set split_count 0
 set split_master [[ord::get_db] findMaster $eco(split_buffer)]
 for {set round 1} {$round <= $eco(split_rounds)} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+  source $::env(PNR_HOOKS)/extract_for_timing.tcl
   set splits {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
@@ -198,7 +198,7 @@ set buffer_sizes {
   sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
   sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 }
-extract_parasitics -for_timing -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+source $::env(PNR_HOOKS)/extract_for_timing.tcl
 set places {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
