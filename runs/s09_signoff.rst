@@ -42,20 +42,20 @@ R21 tried a local remedy in the routing stage: the cells of each overflowing
 gcell and of the gcells round it moved out under a placement blockage, and
 the nets were routed again. Both on R19's and on R20's placement the same
 edge stayed one track over after two rounds: the overflow is through
-traffic, not pin access. The global router ends once every edge over its
-adjusted capacity still has free tracks (GRT-9010); neither 100 rounds
-(``-congestion_iterations``) nor routing without timing weights changed the
-result. R19 to R21 were dropped, and placement, tree and global route went
+traffic, not pin access. The global router ends its rounds once every edge
+over its adjusted capacity still has free tracks; neither 100 rounds nor
+routing without timing weights changed the result (the router's message and
+options are in tools/README.rst, Hooks). R19 to R21 were dropped, and placement, tree and global route went
 back to S08's.
 
 R22 moved the split to the routed repair stage (flow/eco_route.tcl), on
 extracted wires, before the routed timing repair, with a threshold of 0.235
-ns at ss (about 0.142 ns at tt). It split nothing: the extraction without
-``-for_timing`` writes parasitics for SPEF only, and the timer still had
-none on the clock nets (0.000 pF of wire on the slow net). The same was
-true of the stage's sizing of buffers on extracted slew since run S07,
-which had read the routed repair's last parasitics; both steps now hand
-their extraction to the timer.
+ns at ss (about 0.142 ns at tt). It split nothing: the extraction as the
+stage ran it went to SPEF only, and the timer still had no wire on the clock
+nets (0.000 pF on the slow net). The same was true of the stage's sizing of
+buffers on extracted slew since run S07, which had read the routed repair's
+last parasitics. Both steps now source an extraction hook that hands the
+result to the timer (tools/README.rst, Hooks).
 
 R23 split nine nets in one round, and the first-level net of output-FIFO
 entry 1's tree, which fed two of them and took their new buffers as loads,
@@ -136,6 +136,11 @@ runs/signoff.csv byte for byte as S09 wrote it. Its ``lock`` check had
 nothing to compare there (N/A, 27 and 28 checks passed), since the locked
 limits lie beside the project's own folder and not beside the clone; in
 S09, run in the project's folder, it passed.
+
+After S10 the stage's extraction moved into a hook of tools/ (commits
+``77336f4`` and ``cc9eb3f``). Rerun from the routing stage, both revisions'
+final DEF and netlist came out byte for byte as in S09 and S10, and so did
+their timing models.
 
 Worst paths of S09
 ------------------

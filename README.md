@@ -30,7 +30,9 @@ layouts, and recorded their figures in runs/signoff.csv. Runs S10 and S10e,
 from a clean checkout of commit `fb8c123` (comment changes, and the views
 written from the constraints without `set_driving_cell`), rebuilt both
 revisions, found the hand-off folders equal to the committed ones and wrote
-the same figures byte for byte. Later commits add only the documents. Hand-off views of both
+the same figures byte for byte. Later commits move one extraction option
+of the routed repair into a hook of tools/ (`cc9eb3f`, the layouts rebuilt byte
+for byte the same) and add documents. Hand-off views of both
 stand in handoff/ (handoff/README.rst). The tag `release-1.0` marks the first
 cut of this release (runs S08 and S08e, commit `c02bc09`), which left six
 clock-tree pins over the slew limit; this cut closes them (runs/s09_signoff.rst).
