@@ -677,18 +677,15 @@ foreach entry $sram_clock_pins {
 }
 estimate_parasitics -placement
 
-proc set_clk0_targets {} {
-  set ::clk0_targets {}
-  foreach {bank parent column band} $::lane_feeds {
-    set mids {}
-    foreach part {q0 q1 q2 q3} {
-      lassign [dict get $::tap_cells clk_rast lane_${bank}_$part] tap
-      lappend mids {*}[lmap pin [tree_registers [output_net $tap]] {arrival_mid clk_rast $pin $::cts(link_scene)}]
-    }
-    dict set ::clk0_targets $bank [expr {[tcl::mathop::+ {*}$mids] / [llength $mids] + $::cts(clk0_lag)}]
+set clk0_targets {}
+foreach {bank parent column band} $lane_feeds {
+  set mids {}
+  foreach part {q0 q1 q2 q3} {
+    lassign [dict get $tap_cells clk_rast lane_${bank}_$part] tap
+    lappend mids {*}[lmap pin [tree_registers [output_net $tap]] {arrival_mid clk_rast $pin $cts(link_scene)}]
   }
+  dict set clk0_targets $bank [expr {[tcl::mathop::+ {*}$mids] / [llength $mids] + $cts(clk0_lag)}]
 }
-set_clk0_targets
 
 proc link_need {bank name inst macro_pin} {
   if {$name eq "clk0"} {
@@ -697,32 +694,28 @@ proc link_need {bank name inst macro_pin} {
   return [expr {$::cts(clk1_margin) - [dout_hold_margin $inst $::cts(link_scene)]}]
 }
 
-proc pad_links {stage} {
-  for {set round 1} {$round <= 6} {incr round} {
-    set added 0
-    foreach link $::links {
-      lassign $link bank name inst first macro_pin tap_x tap_y
-      incr added [add_pad $first $tap_x $tap_y [link_need $bank $name $inst $macro_pin] $::cts(link_scale)]
-    }
-    puts "link padding $stage round $round: $added delay cells"
-    if {$added == 0} {
-      break
-    }
-    estimate_parasitics -placement
+for {set round 1} {$round <= 6} {incr round} {
+  set added 0
+  foreach link $links {
+    lassign $link bank name inst first macro_pin tap_x tap_y
+    incr added [add_pad $first $tap_x $tap_y [link_need $bank $name $inst $macro_pin] $cts(link_scale)]
   }
-  foreach link $::links {
-    lassign $link bank name inst first macro_pin
-    if {$name eq "clk1"} {
-      puts [format "%s/clk1 at %.3f ns, dout1 rule margin %+.3f ns at %s" [$inst getName] \
-        [arrival_mid clk_rast $macro_pin $::cts(link_scene)] [dout_hold_margin $inst $::cts(link_scene)] \
-        $::cts(link_scene)]
-    } else {
-      puts [format "%s/clk0 at %.3f ns, target %.3f ns" [$inst getName] \
-        [arrival_mid clk_rast $macro_pin $::cts(link_scene)] [dict get $::clk0_targets $bank]]
-    }
+  puts "link padding round $round: $added delay cells"
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach link $links {
+  lassign $link bank name inst first macro_pin
+  if {$name eq "clk1"} {
+    puts [format "%s/clk1 at %.3f ns, dout1 rule margin %+.3f ns at %s" [$inst getName] \
+      [arrival_mid clk_rast $macro_pin $cts(link_scene)] [dout_hold_margin $inst $cts(link_scene)] $cts(link_scene)]
+  } else {
+    puts [format "%s/clk0 at %.3f ns, target %.3f ns" [$inst getName] [arrival_mid clk_rast $macro_pin $cts(link_scene)] \
+      [dict get $clk0_targets $bank]]
   }
 }
-pad_links first
 detailed_placement
 global_connect
 
@@ -780,246 +773,6 @@ for {set round 1} {$round <= $cts(slew_rounds)} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# Trim
-# The padding aims from arrivals before the links and the clock-slew sizing,
-# which moved some trees by 0.1 ns and more, and a delay cell in its real net
-# can overshoot its aim, which adding cells cannot take back. At the end of
-# run S09's tree step the centres of the lane, front and gate groups lay
-# 0.33 ns apart at ss on estimated wires, against the 0.15 ns step of the
-# smallest delay cell. The trim measures each group again and moves its
-# centre to one aim: it tries every delay-cell master in the place of the
-# cell next to the tap or gate, keeps the one that lands nearest, and adds a
-# cell where the group is still early by more than trim_add. The aim is the
-# latest centre that a group can reach by its nearest delay cell alone, so
-# that groups come down where they can. The raw_word groups keep their lead.
-set cts(trim_tolerance) 0.02
-set cts(trim_add) 0.03
-# Clock cells that the trim may put in a delay cell's place. In front of a
-# tap, clkbuf_2 to clkdlybuf4s50_2 measured -0.02 to +0.68 ns at ss against
-# clkbuf_1, in steps of up to 0.1 ns.
-set cts(trim_masters) {}
-foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s18_1
-  clkdlybuf4s18_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1 clkdlybuf4s50_2} {
-  lappend cts(trim_masters) sky130_fd_sc_hd__$name
-}
-set cts(trim_rounds) 1
-set pad_masters [dict keys $cts(pad_cells)]
-
-proc unit_lead {clock name} {
-  return [expr {[string match lane_*_raw_* $name] ? $::cts(raw_lead) : 0.0}]
-}
-
-# The registers at the two ends of a group's spread, the macros left out
-proc unit_ends {clock inst} {
-  set low ""
-  set high ""
-  foreach pin [tree_registers [output_net $inst]] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::sram_master} {
-      continue
-    }
-    set mid [arrival_mid $clock $pin]
-    if {$low eq "" || $mid < [lindex $low 1]} {
-      set low [list $pin $mid]
-    }
-    if {$high eq "" || $mid > [lindex $high 1]} {
-      set high [list $pin $mid]
-    }
-  }
-  return [list [lindex $low 0] [lindex $high 0]]
-}
-
-proc unit_centre {clock name ends} {
-  lassign $ends low high
-  return [expr {([arrival_mid $clock $low] + [arrival_mid $clock $high]) / 2.0 + [unit_lead $clock $name]}]
-}
-
-# The delay cells in front of a tap or gate, nearest first, up to count
-proc unit_pads {inst count} {
-  set pads {}
-  while {[llength $pads] < $count} {
-    foreach pin_name {CLK A} {
-      if {[set input [$inst findITerm $pin_name]] ne "NULL"} {
-        break
-      }
-    }
-    set driver ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match clock_pad* [$driver getName]]} {
-      break
-    }
-    lappend pads $driver
-    set inst $driver
-  }
-  return $pads
-}
-
-# Masters in the places of the two delay cells nearest to a tap or gate (or
-# of a lone one). Each cell's masters are measured in turn with the other
-# kept, and the pair whose summed changes land nearest the aim is put in
-# and measured; it stays if it comes nearer than the cells as they were.
-# With aim "low", the masters are put back and the earliest centre that the
-# measured changes reach is returned.
-proc fit_pads {pads clock name ends aim} {
-  set cells [lmap pad $pads {get_cells [plain_name $pad]}]
-  set kept [lmap pad $pads {[$pad getMaster] getName}]
-  set base [unit_centre $clock $name $ends]
-  set steps {}
-  foreach cell $cells was $kept {
-    set step {}
-    foreach master $::cts(trim_masters) {
-      replace_cell $cell $master
-      dict set step $master [expr {[unit_centre $clock $name $ends] - $base}]
-    }
-    replace_cell $cell $was
-    lappend steps $step
-  }
-  set combos {{}}
-  foreach step $steps {
-    set longer {}
-    foreach combo $combos {
-      dict for {master change} $step {
-        lappend longer [concat $combo [list $master]]
-      }
-    }
-    set combos $longer
-  }
-  set best $kept
-  set best_guess $base
-  set low $base
-  foreach combo $combos {
-    set guess $base
-    foreach master $combo step $steps {
-      set guess [expr {$guess + [dict get $step $master]}]
-    }
-    set low [expr {min($low, $guess)}]
-    if {$aim ne "low" && abs($guess - $aim) < abs($best_guess - $aim)} {
-      set best $combo
-      set best_guess $guess
-    }
-  }
-  if {$aim eq "low"} {
-    return $low
-  }
-  foreach cell $cells master $best was $kept {
-    if {$master ne $was} {
-      replace_cell $cell $master
-    }
-  }
-  set centre [unit_centre $clock $name $ends]
-  if {abs($centre - $aim) >= abs($base - $aim)} {
-    foreach cell $cells master $kept was $best {
-      if {$master ne $was} {
-        replace_cell $cell $master
-      }
-    }
-    return $base
-  }
-  return $centre
-}
-
-# Takes a delay cell out again, joining its load to its driver's net
-proc take_out_pad {pad} {
-  set in_net ""
-  set out_net ""
-  foreach iterm [$pad getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      set out_net [$iterm getNet]
-    } else {
-      set in_net [$iterm getNet]
-    }
-  }
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] ne $pad} {
-      $iterm disconnect
-      $iterm connect $in_net
-    }
-  }
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $out_net
-}
-
-proc report_trim {clock stage} {
-  set centres {}
-  foreach unit $::trim_units($clock) {
-    lassign $unit name inst ends
-    lappend centres [list $name [unit_centre $clock $name $ends]]
-  }
-  set centres [lsort -real -index 1 $centres]
-  set low [lindex $centres 0 1]
-  set high [lindex $centres end 1]
-  puts [format "trim %s %s: group centres %.3f to %.3f ns (%.3f) at ss, raw_word groups counted with their lead" \
-    $clock $stage $low $high [expr {$high - $low}]]
-  foreach entry [concat [lrange $centres 0 2] [lrange $centres end-2 end]] {
-    puts [format "  %-44s %.3f ns" {*}$entry]
-  }
-}
-
-foreach clock {clk_rast hclk} {
-  set trim_units($clock) {}
-  foreach unit $pad_units {
-    lassign $unit unit_clock name inst
-    if {$unit_clock eq $clock} {
-      lappend trim_units($clock) [list $name $inst [unit_ends $clock $inst]]
-    }
-  }
-  report_trim $clock before
-  set aim -1e9
-  foreach unit $trim_units($clock) {
-    lassign $unit name inst ends
-    set pads [unit_pads $inst 2]
-    set reach [expr {[llength $pads] ? [fit_pads $pads $clock $name $ends low] : [unit_centre $clock $name $ends]}]
-    set aim [expr {max($aim, $reach)}]
-  }
-  for {set round 1} {$round <= $cts(trim_rounds)} {incr round} {
-    set changed 0
-    foreach unit $trim_units($clock) {
-      lassign $unit name inst ends
-      set before [unit_centre $clock $name $ends]
-      set centre $before
-      if {[llength [set pads [unit_pads $inst 2]]]} {
-        set centre [fit_pads $pads $clock $name $ends $aim]
-      }
-      if {abs($aim - $centre) > $cts(trim_add)} {
-        set prior $centre
-        set box [$inst getBBox]
-        insert_buffer -buffer_cell [lindex $pad_masters 0] -load_pins [input_pin $inst] -buffer_name clock_pad \
-          -net_name clock_pad -location [list [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]]
-        estimate_parasitics -placement
-        set pads [unit_pads $inst 2]
-        set centre [fit_pads $pads $clock $name $ends $aim]
-        if {abs($aim - $centre) >= abs($aim - $prior) - 0.002} {
-          take_out_pad [lindex $pads 0]
-          estimate_parasitics -placement
-          set centre [unit_centre $clock $name $ends]
-          if {[llength [set pads [unit_pads $inst 2]]]} {
-            set centre [fit_pads $pads $clock $name $ends $aim]
-          }
-        }
-      }
-      if {abs($centre - $before) > 0.005} {
-        incr changed
-        puts [format "  trim %-40s %.3f to %.3f ns, aim %.3f" $name $before $centre $aim]
-      }
-    }
-    estimate_parasitics -placement
-    report_trim $clock "round $round"
-    if {$changed == 0} {
-      break
-    }
-  }
-}
-set_clk0_targets
-pad_links trim
-detailed_placement
-estimate_parasitics -placement
-
 proc report_scenes {stage} {
   set report [open $::reports_dir/4_cts.rpt a]
   foreach scene [get_scenes *] {
@@ -1040,38 +793,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The tree's cells stay where they are through the repair. Its legalization
-# in the packed lane strips moved leaf buffers by up to 290 um and lane
-# groups by up to 0.16 ns at ss (trial of the trim above).
-proc tree_cells {} {
-  set found {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && ![dict exists $::register_cells [plain_name $inst]]} {
-        dict set found [$inst getName] $inst
-      }
-    }
-  }
-  return [dict values $found]
-}
-set locked_tree [tree_cells]
-foreach inst $locked_tree {
-  $inst setPlacementStatus LOCKED
-}
-puts "[llength $locked_tree] tree cells locked through the repair"
-
 # Repair: setup at ss, hold at ff, both modes
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(buffer_percent)
 detailed_placement
-foreach inst $locked_tree {
-  $inst setPlacementStatus PLACED
-}
 check_placement
 global_connect
 estimate_parasitics -placement
