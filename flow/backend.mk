@@ -9,7 +9,7 @@ SRAM_GDS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-.PHONY: cts route eco final gds views clock-report clock-report-negative antenna-check-negative
+.PHONY: cts route eco final gds views clock-report clock-report-negative clock-groups antenna-check-negative
 
 # $(1): stage, $(2): script, $(3): input database
 define backend_step
@@ -108,6 +108,14 @@ clock-report: $(VIEWS_OUT)/views.done
 	    || { grep -h "^FAIL\|Error" $(FLOW_LOGS)/clock_$$corner.log; status=1; }; \
 	done; \
 	exit $$status
+
+# Register arrivals by tree group at ss, for the record of the tree (no check)
+clock-groups: $(VIEWS_OUT)/views.done
+	$(BACKEND_ENV) CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_CORNER=ss_100C_1v60 \
+	  CLOCK_SPEF=$(VIEWS_OUT)/rast_slice_ss_100C_1v60.spef \
+	  $(PNR_RUN) scripts/clock_groups.tcl > $(FLOW_LOGS)/clock_groups.log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/clock_groups.log; exit 1; }
+	tail -4 $(FLOW_REPORTS)/clock_groups_ss_100C_1v60.rpt
 
 # The report must fail when one bank's capture registers are clocked after its clk1.
 clock-report-negative: $(VIEWS_OUT)/views.done

@@ -250,6 +250,26 @@ parasitics.
      - 0
      - 362,908
      - `R19 to R24 and S09: clock-tree pin slew closed on the routed database`_
+   * - R25
+     - ``5390f02`` (trial, reverted)
+     - global route
+     - +0.345 (tree stage, estimated)
+     - see record
+     - see record
+     - 1
+     - not run
+     - not measured
+     - `R25 to R27: the clock skew and what the SRAM links allow`_
+   * - R26, R27
+     - ``5390f02`` (trial, reverted); R26 is an earlier version of its trim
+     - routed, GDS
+     - -0.049, -0.047 (routed stage's own timing, not sign-off's)
+     - see record
+     - see record
+     - 0
+     - 0
+     - not measured
+     - `R25 to R27: the clock skew and what the SRAM links allow`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
@@ -260,3 +280,4 @@ parasitics.
 .. _R07 to R13\: closure of the routed slice: r07_closure.rst
 .. _S04 to S08\: whole sign-off runs of the closure and of both revisions: s04_signoff.rst
 .. _R19 to R24 and S09\: clock-tree pin slew closed on the routed database: s09_signoff.rst
+.. _R25 to R27\: the clock skew and what the SRAM links allow: s11_clock_skew.rst

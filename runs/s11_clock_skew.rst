@@ -1,0 +1,119 @@
+R25 to R27: the clock skew and what the SRAM links allow
+=========================================================
+
+The specification's sign-off sets no limit on skew, but the closure asked
+for the register skew of ``clk_rast`` to come down to what the trunk's
+matched SRAM links allow, with that figure and its reason. This record
+takes S09's skew apart by tree group, gives the causes that the tree
+stage leaves behind, and records three trials that took the groups
+together. None of them kept both zero global-route overflow and setup at
+every corner, so the layouts of S09 stand; the trial code is in commit
+``5390f02`` and was reverted by the next one.
+
+Where S09's skew comes from
+---------------------------
+
+``make clock-groups`` (scripts/clock_groups.tcl) lists each tap and clock
+gate of the trunk with the registers below it, on S09's final database and
+its ss extraction (build/flow/reports/clock_groups_ss_100C_1v60.rpt)::
+
+    clk_rast, all groups: registers 3.216 to 3.781 ns (0.566), group centres 3.216 to 3.757 ns (0.540)
+    clk_rast, non-raw groups: registers 3.275 to 3.781 ns (0.506), group centres 3.353 to 3.757 ns (0.404)
+    hclk, all groups: registers 1.373 to 1.406 ns (0.033), group centres 1.373 to 1.402 ns (0.029)
+
+The earliest registers are bank 4's west ``raw_word`` group (3.216 ns),
+which leads the lane groups by about 0.43 ns where the tree stage aims at
+0.25 ns; the latest are lane 3's fourth quarter and output-FIFO entry 5's
+gate (3.75 ns). The groups other than ``raw_word`` lie 0.40 ns apart by
+their centres, against the 0.15 ns step of the smallest delay cell, and
+output-sweep entry 1's gate, with 257 registers, is 0.33 ns early.
+
+Causes, measured in a copy of the tree stage
+--------------------------------------------
+
+A copy of flow/cts.tcl measured the groups' register spread (non-raw, ss,
+placement estimates) after each step of S09's tree stage: 0.259 ns after
+the tap padding, 0.351 ns after the clock-slew sizing, and the same after
+the repair. Three causes stand behind that:
+
+- A delay cell is chosen by its nominal delay in a short net and never taken
+  out. In front of a gate, clkbuf_2 measured only 0.012 ns more than
+  clkbuf_1 where the table gives 0.08, and clkdlybuf4s18_2 less than
+  clkdlybuf4s15_1; groups that a cell overshot stay late.
+- The clock-slew sizing, after the padding, sizes whole trees up, which
+  moved groups by up to 0.1 ns.
+- The legalization after the repair moves the tree's leaf buffers in the
+  packed lane strips: by up to 293 um (lane 1's second quarter), and lane
+  groups then moved by up to 0.16 ns. Locking the tree's cells through the
+  repair kept them where they were.
+
+R25: a trim at the tree stage
+-----------------------------
+
+After the slew sizing, every group's centre (middle of its registers'
+arrivals, ``raw_word`` groups counted with their lead) was moved to one
+aim by measuring every clock-cell master in the places of the two delay
+cells nearest to its tap or gate and putting in the pair whose changes
+land nearest; a group further off got one more cell. The links were padded
+again after it, and the tree's cells were locked through the repair.
+
+At the tree stage the groups came within 0.070 ns (3.576 to 3.646 ns) and
+the non-raw registers within 0.078 ns, setup after the repair was +0.345 ns
+on estimated wires. Global
+route then overflowed by one track at (910.8, 503.7) um in channel 1-2
+over the open slot (capacity 16, usage 17), the edge where R20 overflowed:
+17 nets of through traffic, long west-to-east nets from column A's lanes
+to the open slot's logic and repair buffers on them. The router's region
+adjustment only lowers capacity; with met1 set to 0.3 over that channel
+section, 87 tracks were over on 50 edges. R25 was dropped with its placement.
+
+R26 and R27: the trim on the routed database
+--------------------------------------------
+
+The trim then ran in the routed repair stage, after the clock split and
+before the routed repair, on extracted wires (flow/clock_trim.tcl of
+``5390f02``), in two rounds, with the changed cells legalized and their nets
+routed again. Global route stays S09's, and the detailed route had no
+violation in either trial.
+
+R26 (every group to the aim, ``raw_word`` groups at a lead of 0.25 ns; the
+first version of that script) brought the groups within 0.072 ns and the
+register skew to 0.363 ns at ss, 0.252 ns at tt and 0.174 ns at ff (clock
+report, extracted), with every tree pin within 150 ps at tt and the ``clk1``
+rule at +0.024 ns at ff. Setup at ss failed by 0.049 ns on bank 4's read
+path, from ``dout1`` to its W register: ``clk1`` came 0.185 ns later (4.339
+against 4.154 ns of clock network delay) because its link starts on the net
+of lane 4's tap, which the trim raised, while the W register's clock stayed
+at 3.49 ns.
+
+R27 (the script as committed) lowers a ``raw_word`` group but never raises
+it, fits each link's delay cells back to its arrival before the trim (``clk0``
+moved with its lane's mean), and raises a tap that carries a link by a new
+delay cell below the tap, so that the link stays. The links came back only
+to within 0.163 ns, the register skew was 0.555 ns at ss (bank 4's
+``raw_word`` lead kept), and setup at ss was -0.047 ns after the routed
+repair.
+
+The figure: what the links allow
+--------------------------------
+
+Each link shares its trunk with its lane: it starts on a lane tap's net, and
+its ``clk1`` is padded until the dout1 rule holds against its ``raw_word``
+capture registers. Bank 4's read path then binds on how early ``clk1`` may
+come, that is on how far its ``raw_word`` groups lead: at a lead of about
+0.43 ns (S09) it has +0.154 ns, and at 0.25 ns (R26) -0.049 ns, about
+1.1 ns of slack for each ns of lead. Zero slack therefore needs a lead of
+about 0.29 ns at ss, and with the other groups matched to 0.07 ns (R26) the
+register skew that these links allow is about 0.36 ns at ss. Reaching it
+needs the links fed from a point that the trim does not move, which is a
+change to the tree stage; in R25 such a change moved the repair's placement
+enough to overflow the known edge in channel 1-2. S09's 0.566 ns stands,
+0.21 ns above that figure: 0.14 ns of bank 4's lead beyond what its read
+path needs, and the spread of the non-raw groups.
+
+Not done
+--------
+
+The tree-stage change that feeds the links from their own trunk node was
+not tried. The slope of 1.1 ns of read-path slack for each ns of lead comes
+from two runs only (S09 and R26). No whole sign-off ran on R25 to R27.
