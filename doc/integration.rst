@@ -7,8 +7,10 @@ eight times on the chip. It has two clocks, two active-low resets, ten scan
 chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
-it. Figures come from the whole sign-off runs S09 (base) and S09e (ECO) of
-release 1.0 (Run table), whose layouts the hand-off folders hold.
+it. Figures come from the whole sign-off runs S09 (base) and S09e (ECO),
+which the release runs S11 and S11e of release 1.0 repeated byte for byte
+from a clean checkout (Run table), and whose layouts the hand-off folders
+hold.
 
 
 Hand-off views
@@ -303,7 +305,7 @@ Open items
 ==========
 
 Neither revision is signed off. Their whole sign-off runs of release 1.0
-(S09 and S09e) end in SIGNOFF OPEN with these items, which signoff/pending
+(S11 and S11e, as S09 and S09e before them) end in SIGNOFF OPEN with these items, which signoff/pending
 lists with their figures. None of them changes the ports, the pins or the
 outline.
 

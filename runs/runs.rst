@@ -270,6 +270,16 @@ parasitics.
      - 0
      - not measured
      - `R25 to R27: the clock skew and what the SRAM links allow`_
+   * - S11, S11e
+     - ``93790f0``, clean checkout (layouts of S09)
+     - sign-off, base and ECO
+     - +0.154
+     - 0.000
+     - +0.090
+     - 0
+     - 0
+     - 362,908
+     - `S11 and S11e: the release runs from a clean checkout`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
@@ -281,3 +291,4 @@ parasitics.
 .. _S04 to S08\: whole sign-off runs of the closure and of both revisions: s04_signoff.rst
 .. _R19 to R24 and S09\: clock-tree pin slew closed on the routed database: s09_signoff.rst
 .. _R25 to R27\: the clock skew and what the SRAM links allow: s11_clock_skew.rst
+.. _S11 and S11e\: the release runs from a clean checkout: s11_signoff.rst

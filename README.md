@@ -14,7 +14,7 @@ doc/integration.rst gathers what chip integration needs.
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
 The picture is the routed layout of sign-off run S09 (commit `9936162`, the
-layout of run R24), drawn by flow/picture.tcl at 1,200 pixels
+layout of run R24, which runs S10 and S11 rebuilt unchanged), drawn by flow/picture.tcl at 1,200 pixels
 (`make build/flow/6_final.png`).
 
 ## Release 1.0
@@ -24,18 +24,19 @@ the base, and the ECO revision, in which deposits keep flowing during a frame
 readout once 12 or more runs wait. The ECO is a scripted stage on the base's
 routed database (flow/eco_patch.tcl), with its RTL change as a patch
 (eco/rtl.patch) applied to a copy. The layout and flow of both revisions
-are those of commit `161ff89`; the whole sign-off runs S09 (base) and S09e
-(ECO) ran at commit `9936162`, which adds the hand-off folders of the same
-layouts, and recorded their figures in runs/signoff.csv. Runs S10 and S10e,
-from a clean checkout of commit `fb8c123` (comment changes, and the views
-written from the constraints without `set_driving_cell`), rebuilt both
-revisions, found the hand-off folders equal to the committed ones and wrote
-the same figures byte for byte. Later commits move one extraction option
-of the routed repair into a hook of tools/ (`cc9eb3f`, the layouts rebuilt byte
-for byte the same) and add documents. Hand-off views of both
-stand in handoff/ (handoff/README.rst). The tag `release-1.0` marks the first
-cut of this release (runs S08 and S08e, commit `c02bc09`), which left six
-clock-tree pins over the slew limit; this cut closes them (runs/s09_signoff.rst).
+are those of commit `161ff89`. The release runs S11 (base) and S11e (ECO),
+from a clean checkout of commit `93790f0`, rebuilt both revisions from
+synthesis, found the hand-off folders equal to the committed ones and wrote
+runs/signoff.csv byte for byte as committed (runs/s11_signoff.rst); the
+commit that records them carries the tag `release-1.0`. They repeat the
+figures of runs S09 and S09e (commit `9936162`) and of S10 and S10e (clean
+checkout of `fb8c123`): no layout has changed since, only comments, the
+constraints copy that the views are written from (the same models), a hook
+that leaves the layouts byte for byte the same (`cc9eb3f`), the report
+`make clock-groups` and documents. Hand-off views of both revisions stand in
+handoff/ (handoff/README.rst). The first cut of this release (runs S08 and
+S08e, commit `c02bc09`), which left six clock-tree pins over the slew limit,
+carries the tag `release-1.0-s08`.
 
 **Neither revision is signed off.** Both runs end in SIGNOFF OPEN: every
 check passes but for the rows that stand in signoff/pending, each with its
@@ -47,10 +48,16 @@ figure and cause:
 | Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
 | Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on this core's rows on every run; the place-and-route tool's check passes and stands in (`make check-place-final`). |
 
+Beyond sign-off, the register skew of `clk_rast` stays at 0.566 ns at ss,
+above the about 0.36 ns that the SRAM links allow: the trials that matched
+the tree's groups either overflowed global routing or lost setup on bank 4's
+read path (runs/s11_clock_skew.rst).
+
 ## Targets and results
 
-Figures come from the whole sign-off runs S09 and S09e (commit `9936162`)
-unless the row names another run; runs/runs.rst has the table of runs.
+Figures come from the release runs S11 and S11e (clean checkout of commit
+`93790f0`), which repeat those of S09 and S09e (commit `9936162`) byte for
+byte, unless the row names another run; runs/runs.rst has the table of runs.
 
 | Target (specification) | Required | Base | ECO |
 |---|---|---|---|
@@ -72,6 +79,7 @@ unless the row names another run; runs/runs.rst has the table of runs.
 | Clock-pin slew at tt, sign-off (register pins) | <= 150 ps | pass | pass |
 | Clock-pin slew at tt, own check (every tree pin) | <= 150 ps | pass, worst 0.148 ns (bank 4's `clk0` link) | tree frozen |
 | SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.043 ns (ff) | tree frozen |
+| Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow, about 0.36 ns at ss | 0.566 ns at ss (**open**: runs/s11_clock_skew.rst) | tree frozen |
 | Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 19.0 mV | 19.3 mV |
 | Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.1 mV (VDD), 34.8 mV (VSS) | n/a |
 | Power (workload run) | recorded | 137.87 mW | 136.80 mW |
