@@ -185,6 +185,8 @@ for {set round 1} {$round <= $eco(split_rounds)} {incr round} {
 }
 puts "clock nets split on extracted wires: $split_count"
 
+source [file join [file dirname [info script]] clock_trim.tcl]
+
 source $::env(PNR_HOOKS)/routed_repair.tcl
 
 # Slew on extracted wires
