@@ -37,7 +37,7 @@ removed cells: 35
   _38558_ sky130_fd_sc_hd__nor2_1
   rebuffer6306 sky130_fd_sc_hd__buf_1
   _21769_ sky130_fd_sc_hd__o41ai_2
-patch cells 72, patch flops 1, antenna diodes 0, removed cells 35, fill taken out 381
+patch cells 72, patch flops 1, antenna diodes 0, removed cells 35, fill taken out 392
 cells added outside fill: 82
   eco_cell_1 sky130_fd_sc_hd__mux2i_1
   eco_cell_101 sky130_fd_sc_hd__o22ai_1
@@ -50,7 +50,7 @@ cells added outside fill: 82
   eco_cell_113 sky130_fd_sc_hd__nand4_1
   eco_cell_115 sky130_fd_sc_hd__nand4_1
   eco_cell_117 sky130_fd_sc_hd__inv_1
-  eco_cell_119 sky130_fd_sc_hd__o21ai_1
+  eco_cell_119 sky130_fd_sc_hd__o21ai_0
   eco_cell_121 sky130_fd_sc_hd__o32ai_1
   eco_cell_123 sky130_fd_sc_hd__inv_1
   eco_cell_125 sky130_fd_sc_hd__nand3_1
@@ -111,20 +111,20 @@ cells added outside fill: 82
   eco_cell_95 sky130_fd_sc_hd__inv_2
   eco_cell_97 sky130_fd_sc_hd__nor3_1
   eco_cell_99 sky130_fd_sc_hd__a211oi_1
-  load_slew19529 sky130_fd_sc_hd__buf_1
-  load_slew19530 sky130_fd_sc_hd__buf_1
-  load_slew19531 sky130_fd_sc_hd__buf_1
-  load_slew19532 sky130_fd_sc_hd__buf_1
-  load_slew19533 sky130_fd_sc_hd__buf_2
-  load_slew19534 sky130_fd_sc_hd__buf_1
-  load_slew19535 sky130_fd_sc_hd__buf_1
-  load_slew19536 sky130_fd_sc_hd__buf_1
-  load_slew19537 sky130_fd_sc_hd__buf_2
+  load_slew19702 sky130_fd_sc_hd__buf_1
+  load_slew19703 sky130_fd_sc_hd__buf_1
+  load_slew19704 sky130_fd_sc_hd__buf_1
+  load_slew19705 sky130_fd_sc_hd__buf_1
+  load_slew19706 sky130_fd_sc_hd__buf_2
+  load_slew19707 sky130_fd_sc_hd__buf_1
+  load_slew19708 sky130_fd_sc_hd__buf_1
+  load_slew19709 sky130_fd_sc_hd__buf_1
+  load_slew19710 sky130_fd_sc_hd__buf_1
   u_bank_arbiter.sharing$_DFFE_PP_ sky130_fd_sc_hd__sdfxtp_1
-base cells moved 0, resized 0, of 158672 kept
+base cells moved 0, resized 0, of 159028 kept
 nets rerouted 103
 detailed route violations 0, after fill 0; antenna violations 0, after fill 0
-eco        ss_100C_1v60   setup wns   0.082 tns     0.000  hold wns   0.461 tns     0.000
-eco        ff_n40C_1v95   setup wns   2.147 tns     0.000  hold wns   0.095 tns     0.000
-eco        shift_ss       setup wns  10.348 tns     0.000  hold wns   0.461 tns     0.000
+eco        ss_100C_1v60   setup wns   0.032 tns     0.000  hold wns   0.418 tns     0.000
+eco        ff_n40C_1v95   setup wns   2.149 tns     0.000  hold wns   0.095 tns     0.000
+eco        shift_ss       setup wns  10.348 tns     0.000  hold wns   0.418 tns     0.000
 eco        shift_ff       setup wns  11.511 tns     0.000  hold wns   0.095 tns     0.000
