@@ -259,7 +259,7 @@ parasitics.
      - 1
      - not run
      - not measured
-     - `R25 to R27: the clock skew and what the SRAM links allow`_
+     - `R25 to R28: the clock skew and what the SRAM links allow`_
    * - R26, R27
      - ``5390f02`` (trial, reverted); R26 is an earlier version of its trim
      - routed, GDS
@@ -269,7 +269,17 @@ parasitics.
      - 0
      - 0
      - not measured
-     - `R25 to R27: the clock skew and what the SRAM links allow`_
+     - `R25 to R28: the clock skew and what the SRAM links allow`_
+   * - R28
+     - ``8211ff8``
+     - routed, GDS
+     - +0.099 (sign-off's ``slack`` only)
+     - 0.000
+     - +0.090
+     - 0
+     - 0
+     - not measured
+     - `R25 to R28: the clock skew and what the SRAM links allow`_
    * - S11, S11e
      - ``93790f0``, clean checkout (layouts of S09)
      - sign-off, base and ECO
@@ -280,6 +290,16 @@ parasitics.
      - 0
      - 362,908
      - `S11 and S11e: the release runs from a clean checkout`_
+   * - S12, S12e
+     - ``8d878ba``, clean checkout (layouts of R28)
+     - sign-off, base and ECO
+     - +0.099
+     - 0.000
+     - +0.090
+     - 0
+     - 0
+     - 364,115
+     - `S12 and S12e: the release runs after the clock trim`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
@@ -290,5 +310,6 @@ parasitics.
 .. _R07 to R13\: closure of the routed slice: r07_closure.rst
 .. _S04 to S08\: whole sign-off runs of the closure and of both revisions: s04_signoff.rst
 .. _R19 to R24 and S09\: clock-tree pin slew closed on the routed database: s09_signoff.rst
-.. _R25 to R27\: the clock skew and what the SRAM links allow: s11_clock_skew.rst
+.. _R25 to R28\: the clock skew and what the SRAM links allow: s11_clock_skew.rst
 .. _S11 and S11e\: the release runs from a clean checkout: s11_signoff.rst
+.. _S12 and S12e\: the release runs after the clock trim: s12_signoff.rst

@@ -183,8 +183,8 @@ Neither run reached SIGNOFF PASS. What stays open is the die-area goal, the
 utilization row and the ``tool:`` row of the placement check, each in
 signoff/pending with its figure. The skew was not brought below S03's: the
 split makes no branch later, and the lanes' spread comes from the
-``raw_word`` lead and the SRAM links (runs/r07_closure.rst). Runs R25 to R27
-(runs/s11_clock_skew.rst) take it apart by group and give the figure that
-the links allow, about 0.36 ns at ss. The split
+``raw_word`` lead and the SRAM links (runs/r07_closure.rst). Runs R25 to R28
+(runs/s11_clock_skew.rst) take it apart by group; R28 brings it to 0.393 ns
+at ss on the routed database. The split
 threshold rests on the tt-to-ss ratio measured on S08's clock nets; no
 clock net was measured at tt inside the stage, which times only ss and ff.

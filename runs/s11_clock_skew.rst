@@ -1,4 +1,4 @@
-R25 to R27: the clock skew and what the SRAM links allow
+R25 to R28: the clock skew and what the SRAM links allow
 =========================================================
 
 The specification's sign-off sets no limit on skew, but the closure asked
@@ -7,8 +7,9 @@ matched SRAM links allow, with that figure and its reason. This record
 takes S09's skew apart by tree group, gives the causes that the tree
 stage leaves behind, and records three trials that took the groups
 together. None of them kept both zero global-route overflow and setup at
-every corner, so the layouts of S09 stand; the trial code is in commit
-``5390f02`` and was reverted by the next one.
+every corner, and their code (commit ``5390f02``) was reverted. The fourth,
+R28, moves the SRAM links off their taps first; it holds every check and is
+the flow from commit ``8211ff8`` on (run S12).
 
 Where S09's skew comes from
 ---------------------------
@@ -94,26 +95,64 @@ to within 0.163 ns, the register skew was 0.555 ns at ss (bank 4's
 ``raw_word`` lead kept), and setup at ss was -0.047 ns after the routed
 repair.
 
+R28: links off their taps, then the trim
+-----------------------------------------
+
+R26 showed what stood in the way: a link starts on its lane tap's net, so
+raising the tap raises the link. R28 (flow/clock_trim.tcl from commit
+``8211ff8``) first moves each of the 16 links, with its own delay cells, to
+the net that feeds its tap's delay cells: it still shares the trunk with its
+lane, but no tap's cells move it. Then every group is matched as in R26
+(``raw_word`` groups at a lead of 0.25 ns), and each link is fitted to its
+arrival before the trim, moved with its lane's mean (``clk0``) or with its
+bank's ``raw_word`` groups (``clk1``), with up to six added delay cells.
+The trim added 33 delay cells in two rounds; placement and global route
+before the stage are S09's, and the stage's detailed route and antenna
+check found nothing. On the final layout (``make clock-report``,
+``make clock-groups``, extracted)::
+
+    clk_rast, all groups: registers 3.387 to 3.780 ns (0.393), group centres 3.395 to 3.726 ns (0.332)
+    clk_rast, non-raw groups: registers 3.611 to 3.780 ns (0.169), group centres 3.649 to 3.726 ns (0.077)
+
+=====================================  ==========  ==========
+Clock figure (own check, extracted)    S09         R28
+=====================================  ==========  ==========
+Register skew at ss / tt / ff          0.566 ns    0.393 / 0.249 / 0.174 ns
+Insertion mean at ss                   3.584 ns    3.669 ns
+Worst tree-pin slew at tt              0.148 ns    0.148 ns
+``clk1`` rule at ff, worst             +0.043 ns   +0.027 ns (bank 3, ``shift``)
+Links from their aims at ss, worst     n/a         0.082 ns (bank 0 ``clk1``, later)
+Sign-off setup at ss (``slack``)       +0.154 ns   +0.099 ns
+Sign-off hold (``slack``)              +0.090 ns   +0.090 ns
+=====================================  ==========  ==========
+
+The sign-off figures are from ``signoff run ... --only slack,electrical``
+on R28's layout; the whole runs S12 and S12e follow (runs/s12_signoff.rst).
+Setup gave back 0.055 ns on bank 4's read path, whose ``raw_word`` lead fell
+from 0.43 to 0.25 ns, so its ``clk1`` comes later, and the ``clk1`` rule
+kept less of its margin, both still met.
+
 The figure: what the links allow
 --------------------------------
 
-Each link shares its trunk with its lane: it starts on a lane tap's net, and
-its ``clk1`` is padded until the dout1 rule holds against its ``raw_word``
-capture registers. Bank 4's read path then binds on how early ``clk1`` may
-come, that is on how far its ``raw_word`` groups lead: at a lead of about
-0.43 ns (S09) it has +0.154 ns, and at 0.25 ns (R26) -0.049 ns, about
-1.1 ns of slack for each ns of lead. Zero slack therefore needs a lead of
-about 0.29 ns at ss, and with the other groups matched to 0.07 ns (R26) the
-register skew that these links allow is about 0.36 ns at ss. Reaching it
-needs the links fed from a point that the trim does not move, which is a
-change to the tree stage; in R25 such a change moved the repair's placement
-enough to overflow the known edge in channel 1-2. S09's 0.566 ns stands,
-0.21 ns above that figure: 0.14 ns of bank 4's lead beyond what its read
-path needs, and the spread of the non-raw groups.
+Each ``clk1`` link is padded until the dout1 rule holds against its bank's
+``raw_word`` capture registers, so the ``raw_word`` groups' lead is what
+lets ``clk1`` come early enough for the read path from ``dout1`` to the W
+register. At 0.25 ns that path keeps +0.099 ns at ss and the rule +0.027 ns
+at ff (R28); R26, with the links riding their taps, showed that the lead
+cannot fall much further without the read path failing. The register skew
+that the links allow is therefore that lead plus the matching of the other
+groups and the spread inside each: 0.393 ns at ss in R28, of which 0.25 ns is
+the lead, 0.08 ns the spread of the group centres and the rest the spread of
+registers inside a group (the non-raw registers span 0.169 ns). That is
+below S03's 0.398 ns, which had no lead, and 0.17 ns below S09's.
 
 Not done
 --------
 
-The tree-stage change that feeds the links from their own trunk node was
-not tried. The slope of 1.1 ns of read-path slack for each ns of lead comes
-from two runs only (S09 and R26). No whole sign-off ran on R25 to R27.
+The tree stage itself still leaves its groups 0.40 ns apart; its own causes
+(overshooting delay cells, the clock-slew sizing after the padding, the
+legalization that moves leaf buffers) are left in place, and the trim on the
+routed database makes up for them. No whole sign-off ran on R25 to R27. The
+spread of registers inside each group (up to 0.17 ns for the output sweep's
+gated trees) is the tree builder's and was not trimmed.

@@ -13,8 +13,8 @@ doc/integration.rst gathers what chip integration needs.
 
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
-The picture is the routed layout of sign-off run S09 (commit `9936162`, the
-layout of run R24, which runs S10 and S11 rebuilt unchanged), drawn by flow/picture.tcl at 1,200 pixels
+The picture is the routed layout of sign-off run S12 (commit `8d878ba`, the
+layout of run R28), drawn by flow/picture.tcl at 1,200 pixels
 (`make build/flow/6_final.png`).
 
 ## Release 1.0
@@ -24,19 +24,17 @@ the base, and the ECO revision, in which deposits keep flowing during a frame
 readout once 12 or more runs wait. The ECO is a scripted stage on the base's
 routed database (flow/eco_patch.tcl), with its RTL change as a patch
 (eco/rtl.patch) applied to a copy. The layout and flow of both revisions
-are those of commit `161ff89`. The release runs S11 (base) and S11e (ECO),
-from a clean checkout of commit `93790f0`, rebuilt both revisions from
-synthesis, found the hand-off folders equal to the committed ones and wrote
-runs/signoff.csv byte for byte as committed (runs/s11_signoff.rst); the
-commit that records them carries the tag `release-1.0`. They repeat the
-figures of runs S09 and S09e (commit `9936162`) and of S10 and S10e (clean
-checkout of `fb8c123`): no layout has changed since, only comments, the
-constraints copy that the views are written from (the same models), a hook
-that leaves the layouts byte for byte the same (`cc9eb3f`), the report
-`make clock-groups` and documents. Hand-off views of both revisions stand in
-handoff/ (handoff/README.rst). The first cut of this release (runs S08 and
-S08e, commit `c02bc09`), which left six clock-tree pins over the slew limit,
-carries the tag `release-1.0-s08`.
+are those of commit `8211ff8`, whose routed repair stage trims the clock
+tree's groups (run R28, runs/s11_clock_skew.rst). The release runs S12
+(base) and S12e (ECO), from a clean checkout of commit `8d878ba`, rebuilt
+both revisions from synthesis, found the hand-off folders equal to the
+committed ones and recorded their figures in runs/signoff.csv
+(runs/s12_signoff.rst); the commit that records them carries the tag
+`release-1.0`. Hand-off views of both revisions stand in handoff/
+(handoff/README.rst). Before the trim, runs S11 and S11e (clean checkout of
+`93790f0`) had repeated the figures of S09 and S09e byte for byte. The first
+cut of this release (runs S08 and S08e, commit `c02bc09`), which left six
+clock-tree pins over the slew limit, carries the tag `release-1.0-s08`.
 
 **Neither revision is signed off.** Both runs end in SIGNOFF OPEN: every
 check passes but for the rows that stand in signoff/pending, each with its
@@ -48,20 +46,20 @@ figure and cause:
 | Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
 | Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on this core's rows on every run; the place-and-route tool's check passes and stands in (`make check-place-final`). |
 
-Beyond sign-off, the register skew of `clk_rast` stays at 0.566 ns at ss,
-above the about 0.36 ns that the SRAM links allow: the trials that matched
-the tree's groups either overflowed global routing or lost setup on bank 4's
-read path (runs/s11_clock_skew.rst).
+Beyond sign-off, the register skew of `clk_rast` is 0.393 ns at ss (0.566
+ns before the trim): the 0.25 ns lead of the `raw_word` groups, which the
+SRAM `clk1` links need, and the spread of the other groups
+(runs/s11_clock_skew.rst).
 
 ## Targets and results
 
-Figures come from the release runs S11 and S11e (clean checkout of commit
-`93790f0`), which repeat those of S09 and S09e (commit `9936162`) byte for
-byte, unless the row names another run; runs/runs.rst has the table of runs.
+Figures come from the release runs S12 and S12e (clean checkout of commit
+`8d878ba`) unless the row names another run; runs/runs.rst has the table of
+runs.
 
 | Target (specification) | Required | Base | ECO |
 |---|---|---|---|
-| Setup, `clk_rast` and `hclk`, every mode and corner, 5% OCV, 10% on SRAMs, `clk_rast` falling edge at 6.6 ns | >= 0 | +0.154 ns | +0.154 ns |
+| Setup, `clk_rast` and `hclk`, every mode and corner, 5% OCV, 10% on SRAMs, `clk_rast` falling edge at 6.6 ns | >= 0 | +0.099 ns | +0.099 ns |
 | Hold, every mode and corner | >= 0 | +0.090 ns | +0.090 ns |
 | Deposit rate (bench_deposit_rate_pct) | >= 100 | 100 | 100 |
 | Frame length with the input idle (bench_frame_cycles) | <= 512 | 512 | 512 |
@@ -78,11 +76,11 @@ byte, unless the row names another run; runs/runs.rst has the table of runs.
 | Slew, capacitance, fanout | within limits | pass | pass |
 | Clock-pin slew at tt, sign-off (register pins) | <= 150 ps | pass | pass |
 | Clock-pin slew at tt, own check (every tree pin) | <= 150 ps | pass, worst 0.148 ns (bank 4's `clk0` link) | tree frozen |
-| SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.043 ns (ff) | tree frozen |
-| Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow, about 0.36 ns at ss | 0.566 ns at ss (**open**: runs/s11_clock_skew.rst) | tree frozen |
+| SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.027 ns (ff) | tree frozen |
+| Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow | 0.393 ns at ss (0.249 tt, 0.174 ff; sign-off's figure 0.337 ns): the 0.25 ns `raw_word` lead and the groups' spread (run R28) | tree frozen |
 | Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 19.0 mV | 19.3 mV |
-| Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.1 mV (VDD), 34.8 mV (VSS) | n/a |
-| Power (workload run) | recorded | 137.87 mW | 136.80 mW |
+| Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | n/a |
+| Power (workload run) | recorded | 138.25 mW | 137.17 mW |
 | RTL coverage (lines, branches) | >= 90% | 100%, 99.8% | 100%, 99.8% |
 | Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% | 96.7%, 95% |
 | Equivalence and RTL match of the final netlist | proved | pass | pass (against the ECO RTL) |
@@ -95,7 +93,8 @@ byte, unless the row names another run; runs/runs.rst has the table of runs.
 What is closed: the full-size RTL and its testbench and models, constraints
 for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
 floorplan, power grid, scan with a timed `scan_en` tree, placement, clock
-trees derived from the floorplan with every tree pin within 150 ps at tt,
+trees derived from the floorplan with every tree pin within 150 ps at tt and
+their groups matched on the routed database (register skew 0.393 ns at ss),
 routing at zero global-route overflow, the routed repair with its antenna
 check, timing in every mode and corner on
 extracted parasitics, DRC and LVS, IR of a row of four, the ECO stage with its
@@ -129,7 +128,7 @@ installs what it needs and calls it.
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
 sign-off of each and then the own checks on the routed designs (scan shift and
 four-state simulation of the routed netlists, floorplan, placement, clock tree
-and row IR checks); it takes about 45 minutes on eight cores, and
+and row IR checks); it takes about 50 minutes on eight cores, and
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv. `make handoff REVISION=base`
 (or `eco`) builds the hand-off views. Other targets: `make model` runs the
 Murphi models (needs the Debian package rumur), `make place`, `make route`,
