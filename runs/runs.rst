@@ -289,7 +289,7 @@ parasitics.
      - 0
      - 0
      - 362,908
-     - `S11 and S11e: the release runs from a clean checkout`_
+     - `S11 and S11e: S09's layouts again from a clean checkout`_
    * - S12, S12e
      - ``8d878ba``, clean checkout (layouts of R28)
      - sign-off, base and ECO
@@ -311,5 +311,5 @@ parasitics.
 .. _S04 to S08\: whole sign-off runs of the closure and of both revisions: s04_signoff.rst
 .. _R19 to R24 and S09\: clock-tree pin slew closed on the routed database: s09_signoff.rst
 .. _R25 to R28\: the clock skew and what the SRAM links allow: s11_clock_skew.rst
-.. _S11 and S11e\: the release runs from a clean checkout: s11_signoff.rst
+.. _S11 and S11e\: S09's layouts again from a clean checkout: s11_signoff.rst
 .. _S12 and S12e\: the release runs after the clock trim: s12_signoff.rst
