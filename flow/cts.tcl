@@ -793,11 +793,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tree's cells keep their places through the repair. In the packed lane
+# strips the repair moved 61 of the tree's 880 cells by over 20 um, leaf and
+# level-1 buffers by up to 150 um (run R28's tree stage), which stretched
+# their nets after the builder had balanced them. The moves come from the
+# repair's own steps: locking the tree only for the legalization after it
+# changed nothing. Locked from here on, the tree stays where the builder put
+# it (run R29).
+proc tree_cells {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![dict exists $::register_cells [plain_name $inst]]} {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $found]
+}
+set locked_tree [tree_cells]
+foreach inst $locked_tree {
+  $inst setPlacementStatus LOCKED
+}
+puts "[llength $locked_tree] tree cells locked through the repair"
+
 # Repair: setup at ss, hold at ff, both modes
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(buffer_percent)
 detailed_placement
+foreach inst $locked_tree {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 global_connect
 estimate_parasitics -placement
