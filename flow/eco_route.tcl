@@ -103,9 +103,13 @@ set split_count 0
 set split_master [[ord::get_db] findMaster $eco(split_buffer)]
 for {set round 1} {$round <= $eco(split_rounds)} {incr round} {
   source $::env(PNR_HOOKS)/extract_for_timing.tcl
-  set splits {}
+  # Nets of the builder's trees, and the halves of earlier splits, by the
+  # net that feeds their driver
+  set children {}
+  set over {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+    if {[$net getSigType] ne "CLOCK" || !([string match clknet_* [$net getName]]
+        || [string match clkbuf_split_*_out [$net getName]])} {
       continue
     }
     set driver ""
@@ -117,8 +121,27 @@ for {set round 1} {$round <= $eco(split_rounds)} {incr round} {
         lappend loads $iterm
       }
     }
-    if {$driver ne "" && [[$driver getMaster] getName] eq $eco(split_buffer) && [llength $loads] >= 2
-        && [set worst [net_worst_slew $net]] > $eco(split_slew)} {
+    if {$driver eq "" || [[$driver getMaster] getName] ne $eco(split_buffer) || [llength $loads] < 2} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    dict lappend children [$parent getName] [list $net $driver $loads]
+    if {[set worst [net_worst_slew $net]] > $eco(split_slew)} {
+      dict set over [$parent getName] [$net getName] $worst
+    }
+  }
+  # A net over the limit is split with every sibling net that hangs on the
+  # same parent, so that the loads of one tree level stay even and its
+  # branches keep their balance. Split alone, the halves of a net reached
+  # their leaf buffers 0.07 to 0.09 ns ahead of an unsplit sibling's, and
+  # that made the widest spreads inside a gated group (output-FIFO entries 1
+  # and 3, 0.16 and 0.17 ns at ss in run R28). Run R30.
+  set splits {}
+  dict for {parent nets} $over {
+    foreach child [dict get $children $parent] {
+      lassign $child net driver loads
+      set name [$net getName]
+      set worst [expr {[dict exists $nets $name] ? [dict get $nets $name] : [net_worst_slew $net]}]
       lappend splits [list $net $driver $loads $worst]
     }
   }
