@@ -300,6 +300,36 @@ parasitics.
      - 0
      - 364,115
      - `S12 and S12e: the release runs after the clock trim`_
+   * - R29
+     - ``54ed30d``
+     - routed, GDS
+     - +0.178 (sign-off's ``slack`` only)
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - not measured
+     - `R29 to R31: the tree's balance inside its groups`_
+   * - R30
+     - ``441b29f``
+     - routed, GDS
+     - +0.181 (sign-off's ``slack`` only)
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - not measured
+     - `R29 to R31: the tree's balance inside its groups`_
+   * - R31
+     - trial on ``441b29f``, not kept
+     - routed, GDS
+     - +0.196 (sign-off's ``slack`` only)
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - not measured
+     - `R29 to R31: the tree's balance inside its groups`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
@@ -313,3 +343,4 @@ parasitics.
 .. _R25 to R28\: the clock skew and what the SRAM links allow: s11_clock_skew.rst
 .. _S11 and S11e\: S09's layouts again from a clean checkout: s11_signoff.rst
 .. _S12 and S12e\: the release runs after the clock trim: s12_signoff.rst
+.. _R29 to R31\: the tree's balance inside its groups: r29_clock_balance.rst

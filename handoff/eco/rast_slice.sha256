@@ -1,13 +1,13 @@
-230852d42de8ca79ea31e0e2e543db902e3e5f995140387a1fcd48522f5a533e  rast_slice.gds
-4c7728c5d09bd99743d9646f6fcb5f2aeeef06e887a9b8fbea796f07d42a3687  rast_slice.lef
-80100bae3be376bfe6947bc9ebb1b537493c0cebc2bfea6ede4e8873a183ba02  rast_slice.v
-20f866e42f082826ff9b37b1578d4e0dfda84be4c260935db2fdce435ac417e4  rast_slice_ff_n40C_1v95.lib
-af38ee66ddd316784d8e8114ee766cb838cf8436a4a5bb8af67827fe87e57bd5  rast_slice_ff_n40C_1v95.spef
-c05d6e9b8b8c63e65752c45e97617b5e53efa98ab39910728ce5b921386344fe  rast_slice_func.sdc
+881e884fa1581eed9ae8f606d6793070afef1838303ca93a714117acb6f69f5e  rast_slice.gds
+0977b118cabf583769913a84dcba6f75adac9bdcc415b1ebdac920f345e92889  rast_slice.lef
+b3da2afc5bbcee78047e9fc75801eb9b297688f2c94629e47914ac0c0a91e42f  rast_slice.v
+6c793eb0c00006e3bd921eafb8417a2366b088831093f4f8410cd9691e883251  rast_slice_ff_n40C_1v95.lib
+633d569b25c6c233b2aeacff6bf7374a1ecc043d0d4b35b1425796747afaebfa  rast_slice_ff_n40C_1v95.spef
+89f675672e7fc9a5264fd225313d57d3efff528dff1dd8e37d8799e2f7aa1485  rast_slice_func.sdc
 e0af588beb2bbf402fbad3b00231f94d39ba0d52ecd2d50729265ed7f83474cf  rast_slice_pins.csv
-51aad57d5d96b8f4a20fb3e185873dbb761360fd2cbc76896ad021bb10d784ae  rast_slice_reports.txt
-e9bf00ffd3c6a2ccc86e277bcfbcacc23435db5593d90129d346c712febc585f  rast_slice_shift.sdc
-753241febc001b3337807ad26d870e35a2abbff50f4a0b3580e0b548e1b0584a  rast_slice_ss_100C_1v60.lib
-ae460d12098d76a92ad8f4aef08c5930ca318479baf8075fa96e73bf66a703ca  rast_slice_ss_100C_1v60.spef
-59b3f4ff82406c8a10b521422198b31ba0f6e4f5093935cfae224ad2cce6c054  rast_slice_tt_025C_1v80.lib
-a8597de59f81fedc0087cba72c1f5f8f43a035b151e75c4ee6ea0deb0ee236ef  rast_slice_tt_025C_1v80.spef
+ae51e49f97bc35ed9dc0484d83e800089d2d344ec7608d72b3e0317bbdf5b6e8  rast_slice_reports.txt
+0eb5713aa51551f2fc0ff7a31bfbde64ce536fc1cd62d1fad9833216610b3a70  rast_slice_shift.sdc
+cb418ce10af4136d44ee0cd45163b75487e6c2d77da2ccb0217675ab643ff9b6  rast_slice_ss_100C_1v60.lib
+f6cace93a9669181903e50b2e09ddf5f1f4ea46c02b41338c835434a85b90602  rast_slice_ss_100C_1v60.spef
+840bf92725af6dc1325d6a9e2e7894730f5f9304bb0a70fd79e7cfd051107a23  rast_slice_tt_025C_1v80.lib
+872e179084a29789d4113f4ab3e717f44718b133430a65987a4ed4ec3260ca56  rast_slice_tt_025C_1v80.spef

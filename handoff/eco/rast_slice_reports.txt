@@ -37,8 +37,8 @@ removed cells: 35
   _38558_ sky130_fd_sc_hd__nor2_1
   rebuffer6306 sky130_fd_sc_hd__buf_1
   _21769_ sky130_fd_sc_hd__o41ai_2
-patch cells 72, patch flops 1, antenna diodes 0, removed cells 35, fill taken out 392
-cells added outside fill: 82
+patch cells 72, patch flops 1, antenna diodes 0, removed cells 35, fill taken out 307
+cells added outside fill: 81
   eco_cell_1 sky130_fd_sc_hd__mux2i_1
   eco_cell_101 sky130_fd_sc_hd__o22ai_1
   eco_cell_103 sky130_fd_sc_hd__nand2_1
@@ -57,7 +57,7 @@ cells added outside fill: 82
   eco_cell_127 sky130_fd_sc_hd__o21ai_0
   eco_cell_129 sky130_fd_sc_hd__nand2_1
   eco_cell_13 sky130_fd_sc_hd__inv_2
-  eco_cell_131 sky130_fd_sc_hd__o21ai_1
+  eco_cell_131 sky130_fd_sc_hd__o21ai_0
   eco_cell_133 sky130_fd_sc_hd__nand2_1
   eco_cell_135 sky130_fd_sc_hd__a32o_1
   eco_cell_137 sky130_fd_sc_hd__nand4b_1
@@ -104,27 +104,26 @@ cells added outside fill: 82
   eco_cell_83 sky130_fd_sc_hd__nand2_1
   eco_cell_85 sky130_fd_sc_hd__nor2_1
   eco_cell_87 sky130_fd_sc_hd__o22ai_1
-  eco_cell_89 sky130_fd_sc_hd__o21ai_1
+  eco_cell_89 sky130_fd_sc_hd__o21ai_0
   eco_cell_9 sky130_fd_sc_hd__nor4_1
   eco_cell_91 sky130_fd_sc_hd__o21ai_0
   eco_cell_93 sky130_fd_sc_hd__inv_2
   eco_cell_95 sky130_fd_sc_hd__inv_2
   eco_cell_97 sky130_fd_sc_hd__nor3_1
   eco_cell_99 sky130_fd_sc_hd__a211oi_1
-  load_slew19702 sky130_fd_sc_hd__buf_1
-  load_slew19703 sky130_fd_sc_hd__buf_1
-  load_slew19704 sky130_fd_sc_hd__buf_1
-  load_slew19705 sky130_fd_sc_hd__buf_1
-  load_slew19706 sky130_fd_sc_hd__buf_2
-  load_slew19707 sky130_fd_sc_hd__buf_1
-  load_slew19708 sky130_fd_sc_hd__buf_1
-  load_slew19709 sky130_fd_sc_hd__buf_1
-  load_slew19710 sky130_fd_sc_hd__buf_1
+  load_slew17877 sky130_fd_sc_hd__buf_1
+  load_slew17878 sky130_fd_sc_hd__buf_1
+  load_slew17879 sky130_fd_sc_hd__buf_2
+  load_slew17880 sky130_fd_sc_hd__buf_1
+  load_slew17881 sky130_fd_sc_hd__buf_1
+  load_slew17882 sky130_fd_sc_hd__buf_1
+  load_slew17883 sky130_fd_sc_hd__buf_1
+  load_slew17884 sky130_fd_sc_hd__buf_1
   u_bank_arbiter.sharing$_DFFE_PP_ sky130_fd_sc_hd__sdfxtp_1
-base cells moved 0, resized 0, of 159028 kept
-nets rerouted 103
+base cells moved 0, resized 0, of 159048 kept
+nets rerouted 102
 detailed route violations 0, after fill 0; antenna violations 0, after fill 0
-eco        ss_100C_1v60   setup wns   0.032 tns     0.000  hold wns   0.418 tns     0.000
-eco        ff_n40C_1v95   setup wns   2.149 tns     0.000  hold wns   0.095 tns     0.000
-eco        shift_ss       setup wns  10.348 tns     0.000  hold wns   0.418 tns     0.000
-eco        shift_ff       setup wns  11.511 tns     0.000  hold wns   0.095 tns     0.000
+eco        ss_100C_1v60   setup wns   0.066 tns     0.000  hold wns   0.493 tns     0.000
+eco        ff_n40C_1v95   setup wns   2.150 tns     0.000  hold wns   0.093 tns     0.000
+eco        shift_ss       setup wns  10.348 tns     0.000  hold wns   0.493 tns     0.000
+eco        shift_ff       setup wns  11.511 tns     0.000  hold wns   0.093 tns     0.000
