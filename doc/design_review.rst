@@ -35,7 +35,7 @@ flow stage at which the check is made.
      - The decayed word computed inside the read-data window misses timing. About 5.1 ns remain after the falling edge and the read, while shift, subtract and select need about 6.7 ns at ss.
      - serious
      - The decay is computed from the captured raw word one cycle later and written three cycles after the read, inside the four-cycle window.
-     - Murphi model ``model/bank_pipeline.m`` (passes). Setup at ss from RAW to the port 0 register met at placement, global route and on the routed, extracted layout (runs P03, R02, S03, S08, S09, S12). The worst routed setup path of S12, at +0.099 ns, lies elsewhere.
+     - Murphi model ``model/bank_pipeline.m`` (passes). Setup at ss from RAW to the port 0 register met at placement, global route and on the routed, extracted layout (runs P03, R02, S03, S08, S09, S12, S13). The worst routed setup path of S13, at +0.181 ns, lies elsewhere.
    * - R4
      - CTRL written while ``clk_rast`` is in reset, or ``rst_rast_n`` pulsed alone after a transfer, leaves the ``clk_rast`` copy at its defaults while CTRL reads back the written value, so every run is dropped.
      - serious
@@ -70,12 +70,12 @@ flow stage at which the check is made.
      - The south band's wire count left out the 38 met4 write pins of each row 1 macro, which share the band with the gather.
      - minor
      - Counted in the plan's routing demand.
-     - Congestion map at placement and global route (runs P03, R02, S03): no overflowed edge in the south band, and the routed layout has no DRC marker there (S03, S08, S09, S12).
+     - Congestion map at placement and global route (runs P03, R02, S03): no overflowed edge in the south band, and the routed layout has no DRC marker there (S03, S08, S09, S12, S13).
    * - R11
      - A 16 by 16 multiply in one reciprocal stage meets 12.0 ns at ss only when Booth-recoded.
      - minor
      - Eight reciprocal stages, two per multiply unless Booth-recoded.
-     - Placed, global-routed and routed runs (P03, R02, S03, S08, S09, S12): no reciprocal path among the failing ones; setup met at ss after routing.
+     - Placed, global-routed and routed runs (P03, R02, S03, S08, S09, S12, S13): no reciprocal path among the failing ones; setup met at ss after routing.
    * - R12
      - The locked cell bar of 70,000 lets synthesis reach 1.5 times the planned size or more.
      - declined
@@ -95,12 +95,12 @@ flow stage at which the check is made.
      - SRAMs clocked early lose port 1 read data before it is captured. The macro drops ``dout1`` shortly after the rising edge of ``clk1``, but its Liberty launches ``dout1`` from the falling edge, so static timing sees no hold problem.
      - serious
      - ``clk1`` of every macro is clocked no earlier than the W and RAW registers that capture ``dout1``. ``clk0`` may be up to 0.5 ns early. A script checks hold from the ``clk1`` rising edge to those registers at every corner, with a ``dout1`` hold time of 0 ns assumed.
-     - ``make clock-report`` on the routed, extracted layout at every corner and in both modes: every bank passes, worst +0.027 ns at ff (run S12, after the clock trim of R28; +0.043 ns in S09, +0.044 ns in S03). Its negative test delays one bank's capture registers and fails.
+     - ``make clock-report`` on the routed, extracted layout at every corner and in both modes: every bank passes, worst +0.043 ns at ff (run S13; +0.027 ns in S12, after the clock trim of R28; +0.043 ns in S09, +0.044 ns in S03). Its negative test delays one bank's capture registers and fails.
    * - R16
      - IR judged with ideal supplies at the slice edges passes, although an inner slice of an abutted row is fed through its siblings, and the drop along the row grows with the square of its length (16 times for a row of four).
      - serious
      - The slices stand in two rows of four with their north edges abutting, fed at the met5 strap ends of each row's two ends. IR is judged on a row of four with the siblings' through-current: the higher edge drop of the worst (middle) slice plus its drop with ideal supplies at its strap ends, at sign-off's power per slice. The met5 straps (10 um, one per net every 25 um, 0.105 ohm per slice and net) were sized for a row of eight and are kept.
-     - ``make ir-row`` after the sign-off run, which feeds the slice at its met5 strap ends: 30.2 mV on VDD and 34.9 mV on VSS against 54 mV (16.2 and 15.9 mV along the row, 14.0 and 19.0 mV inside the slice; run S12, passes; 30.1 and 34.8 mV in S08 and S09; 25.1 and 25.3 mV in S03, before the rail vias were thinned for routing). Its self-test narrows the straps to a quarter of their width and fails on both rails, and fails without a sign-off run. A single row of eight would read 78.7 and 82.7 mV (run S12; 72.3 and 72.5 mV at S03's power), which the plan keeps as a note for integration.
+     - ``make ir-row`` after the sign-off run, which feeds the slice at its met5 strap ends: 30.2 mV on VDD and 34.9 mV on VSS against 54 mV (16.1 and 15.8 mV along the row, 14.2 and 19.1 mV inside the slice; run S13, passes; the same to 0.1 mV in S12; 30.1 and 34.8 mV in S08 and S09; 25.1 and 25.3 mV in S03, before the rail vias were thinned for routing). Its self-test narrows the straps to a quarter of their width and fails on both rails, and fails without a sign-off run. A single row of eight would read 78.5 and 82.4 mV (run S13; 78.7 and 82.7 mV in S12; 72.3 and 72.5 mV at S03's power), which the plan keeps as a note for integration.
    * - R17
      - ``hresetn`` clears the held control word while ``clk_rast`` captures it, and the captured decay shift is illegal (1 when only 5 or 0 was ever written).
      - serious
@@ -120,7 +120,7 @@ flow stage at which the check is made.
      - Nothing bounds the duty cycle of ``clk_rast``. The SRAM launches ``dout1`` at the falling edge of ``clk1``, so with 50% assumed, a clock of 55% high phase at the pin takes 0.6 ns from the read path into the W register. In run S03 that path was the worst setup path of the slice, +0.230 ns at ss (bank 1).
      - serious
      - The interface specification states the high-phase range of ``clk_rast`` at the pin, with what binds at each end, and ``func`` is signed off with the falling edge at 6.6 ns.
-     - Whole sign-off runs S04 to S12 with ``func`` timed at the 6.6 ns fall: setup met at every corner, +0.099 ns at ss in S12 (+0.154 ns in S09, before the clock trim), and the pulse-width check with the 5.4 ns low phase passes. Run R07 showed the read path closing at its cause after the 0.6 ns loss (+0.081 ns after routing with the S03 tree), so the range stays at 45% to 55%.
+     - Whole sign-off runs S04 to S13 with ``func`` timed at the 6.6 ns fall: setup met at every corner, +0.181 ns at ss in S13 (+0.099 ns in S12 after the clock trim, +0.154 ns in S09 before it), and the pulse-width check with the 5.4 ns low phase passes. Run R07 showed the read path closing at its cause after the 0.6 ns loss (+0.081 ns after routing with the S03 tree), so the range stays at 45% to 55%.
    * - E1
      - The hand-over from the sweep to deposits was left open. Raising the grant only after the sweep's write-back has landed gives one beat every 21 cycles, about 10,750 cycles a frame. Granting early without stopping the sweep four cycles before the first deposit read loses a deposit, which cannot wait, or lets the decayed write-back overwrite it.
      - serious

@@ -7,7 +7,7 @@ eight times on the chip. It has two clocks, two active-low resets, ten scan
 chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
-it. Figures come from the release runs S12 (base) and S12e (ECO) of release
+it. Figures come from the release runs S13 (base) and S13e (ECO) of release
 1.0, from a clean checkout (Run table), whose layouts the hand-off folders
 hold.
 
@@ -76,8 +76,8 @@ one nearest the mean clock arrival at all three corners. A single number
 could not serve every corner, because the mean arrival moves by 2.1 ns from
 ss to ff. The header of each file gives the mean arrivals. ``make handoff``
 reads both files alone in sta at every corner and requires the same slack at
-every port as the mode's own constraints give. On the layout of run S12 the
-largest difference is 2.0 ps (at tt), from the choice of the reference
+every port as the mode's own constraints give. On the layout of run S13 the
+largest difference is 2.0 ps (at ff), from the choice of the reference
 register.
 
 
@@ -97,17 +97,17 @@ supply reaches the north or south edge. The interface specification
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Static IR drop of the worst slice of a row (run S12, 138.25 mW a slice)
+   * - Static IR drop of the worst slice of a row (run S13, 137.37 mW a slice)
      - VDD
      - VSS
      - Limit
    * - along the row's met5 straps, row ends held ideal
-     - 16.2 mV
-     - 15.9 mV
+     - 16.1 mV
+     - 15.8 mV
      -
    * - inside the slice, fed at its edges
-     - 14.0 mV
-     - 19.0 mV
+     - 14.2 mV
+     - 19.1 mV
      -
    * - total
      - 30.2 mV
@@ -115,7 +115,7 @@ supply reaches the north or south edge. The interface specification
      - 54 mV
 
 The chip grid up to the row ends must therefore drop no more than 19.1 mV.
-In a single row of eight the same slices would drop 78.7 and 82.7 mV.
+In a single row of eight the same slices would drop 78.5 and 82.4 mV.
 
 
 Clocks
@@ -148,18 +148,18 @@ more than 4 ns of margin.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean clock arrival at the registers (run S12)
+   * - Mean clock arrival at the registers (run S13)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_rast``
-     - 3.669 ns
-     - 2.033 ns
-     - 1.357 ns
+     - 3.666 ns
+     - 2.029 ns
+     - 1.354 ns
    * - ``hclk``
-     - 1.395 ns
-     - 0.779 ns
-     - 0.527 ns
+     - 1.399 ns
+     - 0.781 ns
+     - 0.529 ns
 
 SRAM clk1 rule
 --------------
@@ -170,7 +170,7 @@ just after the rising edge of ``clk1``, while its Liberty times ``dout1`` only
 from the falling edge, so no static timing of the slice or of the chip shows
 an early ``clk1``. The slice's clock tree meets the rule at every corner, with
 a ``dout1`` hold of 0 ns assumed because the kit gives none, and the worst
-margin is +0.027 ns at ff (bank 3 in ``shift``, run S12). The chip must therefore keep the
+margin is +0.043 ns at ff (bank 2 in ``func``, run S13). The chip must therefore keep the
 slice's clock tree as delivered, and must not resize, move or re-synthesize
 anything in it.
 
@@ -260,7 +260,7 @@ Scan shifts with ``scan_en`` and ``test_mode`` high and both clocks at
 from ``scan_in[n]`` to ``scan_out[n]``, its flops stitched in order of their
 place after a first placement, and no chain mixes clocks or starts or ends on
 a synchronizer stage. The lengths below are counted along the chains of the
-final netlist (run S12), and they hold all 5,502 flops. The ECO revision's
+final netlist (run S13), and they hold all 5,502 flops. The ECO revision's
 new flop joins chain 4, which then holds 590.
 
 .. list-table::
@@ -304,7 +304,7 @@ Open items
 ==========
 
 Neither revision is signed off. Their whole sign-off runs of release 1.0
-(S12 and S12e) end in SIGNOFF OPEN with these items, which signoff/pending
+(S13 and S13e) end in SIGNOFF OPEN with these items, which signoff/pending
 lists with their figures. None of them changes the ports, the pins or the
 outline.
 

@@ -156,3 +156,9 @@ legalization that moves leaf buffers) are left in place, and the trim on the
 routed database makes up for them. No whole sign-off ran on R25 to R27. The
 spread of registers inside each group (up to 0.17 ns for the output sweep's
 gated trees) is the tree builder's and was not trimmed.
+
+Later runs R29 and R30 (runs/r29_clock_balance.rst) traced that spread to
+the moves of tree cells in the tree stage's repair and to clock-net splits
+that left a sibling net unsplit, not to the builder, and fixed both there:
+the non-raw registers then span 0.122 ns and the register skew is 0.353 ns
+at ss.

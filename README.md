@@ -13,8 +13,8 @@ doc/integration.rst gathers what chip integration needs.
 
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
-The picture is the routed layout of sign-off run S12 (commit `8d878ba`, the
-layout of run R28), drawn by flow/picture.tcl at 1,200 pixels
+The picture is the routed layout of sign-off run S13 (commit `1b34ec4`, the
+layout of run R30), drawn by flow/picture.tcl at 1,200 pixels
 (`make build/flow/6_final.png`).
 
 ## Release 1.0
@@ -24,17 +24,19 @@ the base, and the ECO revision, in which deposits keep flowing during a frame
 readout once 12 or more runs wait. The ECO is a scripted stage on the base's
 routed database (flow/eco_patch.tcl), with its RTL change as a patch
 (eco/rtl.patch) applied to a copy. The layout and flow of both revisions
-are those of commit `8211ff8`, whose routed repair stage trims the clock
-tree's groups (run R28, runs/s11_clock_skew.rst). The release runs S12
-(base) and S12e (ECO), from a clean checkout of commit `8d878ba`, rebuilt
-both revisions from synthesis, found the hand-off folders equal to the
-committed ones and recorded their figures in runs/signoff.csv
-(runs/s12_signoff.rst); the commit that records them carries the tag
+are those of commit `441b29f`: the routed repair stage trims the clock
+tree's groups (run R28, runs/s11_clock_skew.rst), the tree stage keeps the
+tree's cells in place through its repair (R29) and the routed stage splits
+a clock net together with its siblings (R30, runs/r29_clock_balance.rst).
+The release runs S13 (base) and S13e (ECO), from a clean checkout of commit
+`1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
+equal to the committed ones and recorded their figures in runs/signoff.csv
+(runs/s13_signoff.rst); the commit that records them carries the tag
 `release-1.0`. Hand-off views of both revisions stand in handoff/
-(handoff/README.rst). Before the trim, runs S11 and S11e (clean checkout of
-`93790f0`) had repeated the figures of S09 and S09e byte for byte. The first
-cut of this release (runs S08 and S08e, commit `c02bc09`), which left six
-clock-tree pins over the slew limit, carries the tag `release-1.0-s08`.
+(handoff/README.rst). Earlier cuts of this release carry tags of their own:
+`release-1.0-s12` (runs S12 and S12e, commit `8d878ba`, the layouts of R28,
+setup +0.099 ns) and `release-1.0-s08` (runs S08 and S08e, commit
+`c02bc09`, which left six clock-tree pins over the slew limit).
 
 **Neither revision is signed off.** Both runs end in SIGNOFF OPEN: every
 check passes but for the rows that stand in signoff/pending, each with its
@@ -46,21 +48,22 @@ figure and cause:
 | Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
 | Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on this core's rows on every run; the place-and-route tool's check passes and stands in (`make check-place-final`). |
 
-Beyond sign-off, the register skew of `clk_rast` is 0.393 ns at ss (0.566
-ns before the trim): the 0.25 ns lead of the `raw_word` groups, which the
-SRAM `clk1` links need, and the spread of the other groups
-(runs/s11_clock_skew.rst).
+Beyond sign-off, the register skew of `clk_rast` is 0.353 ns at ss (0.566
+ns before the trim of R28, 0.393 ns after it): the 0.25 ns lead of the
+`raw_word` groups, which the SRAM `clk1` links need, 0.07 ns between the
+other groups' centres and the spread inside the widest groups
+(runs/s11_clock_skew.rst, runs/r29_clock_balance.rst).
 
 ## Targets and results
 
-Figures come from the release runs S12 and S12e (clean checkout of commit
-`8d878ba`) unless the row names another run; runs/runs.rst has the table of
+Figures come from the release runs S13 and S13e (clean checkout of commit
+`1b34ec4`) unless the row names another run; runs/runs.rst has the table of
 runs.
 
 | Target (specification) | Required | Base | ECO |
 |---|---|---|---|
-| Setup, `clk_rast` and `hclk`, every mode and corner, 5% OCV, 10% on SRAMs, `clk_rast` falling edge at 6.6 ns | >= 0 | +0.099 ns | +0.099 ns |
-| Hold, every mode and corner | >= 0 | +0.090 ns | +0.090 ns |
+| Setup, `clk_rast` and `hclk`, every mode and corner, 5% OCV, 10% on SRAMs, `clk_rast` falling edge at 6.6 ns | >= 0 | +0.181 ns | +0.181 ns |
+| Hold, every mode and corner | >= 0 | +0.086 ns | +0.086 ns |
 | Deposit rate (bench_deposit_rate_pct) | >= 100 | 100 | 100 |
 | Frame length with the input idle (bench_frame_cycles) | <= 512 | 512 | 512 |
 | Frame length and deposit share with the input FIFO full (ECO figures) | at most 1,664 cycles (interface specification, ECO revision) | n/a | 1,655 cycles, 30.73% |
@@ -75,18 +78,18 @@ runs.
 | Antenna | no violation | pass | pass |
 | Slew, capacitance, fanout | within limits | pass | pass |
 | Clock-pin slew at tt, sign-off (register pins) | <= 150 ps | pass | pass |
-| Clock-pin slew at tt, own check (every tree pin) | <= 150 ps | pass, worst 0.148 ns (bank 4's `clk0` link) | tree frozen |
-| SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.027 ns (ff) | tree frozen |
-| Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow | 0.393 ns at ss (0.249 tt, 0.174 ff; sign-off's figure 0.337 ns): the 0.25 ns `raw_word` lead and the groups' spread (run R28) | tree frozen |
-| Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 19.0 mV | 19.3 mV |
+| Clock-pin slew at tt, own check (every tree pin) | <= 150 ps | pass, worst 0.146 ns (bank 5's `clk0` link) | tree frozen |
+| SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.043 ns (ff) | tree frozen |
+| Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow | 0.353 ns at ss (0.243 tt, 0.160 ff; sign-off's figure 0.358 ns): the 0.25 ns `raw_word` lead and the groups' spread (runs R28 to R30) | tree frozen |
+| Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 19.1 mV | 19.4 mV |
 | Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | n/a |
-| Power (workload run) | recorded | 138.25 mW | 137.17 mW |
+| Power (workload run) | recorded | 137.37 mW | 136.37 mW |
 | RTL coverage (lines, branches) | >= 90% | 100%, 99.8% | 100%, 99.8% |
 | Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% | 96.7%, 95% |
 | Equivalence and RTL match of the final netlist | proved | pass | pass (against the ECO RTL) |
 | Scan shift (all ten chains), four-state reset | pass | pass, routed netlist | pass, ECO netlist |
 | ECO cells moved plus resized | <= 300 | n/a | 0 moved, 0 resized |
-| ECO cells added, removed | reported | n/a | 82 added, 35 removed, one new flop |
+| ECO cells added, removed | reported | n/a | 81 added, 35 removed, one new flop |
 | Frozen macros, pins, pin order, outline, clock tree | unchanged | n/a | pass |
 | Placement legality | legal | own check passes; sign-off's stops in its tool (**open**, `tool:`) | same |
 
@@ -94,7 +97,7 @@ What is closed: the full-size RTL and its testbench and models, constraints
 for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
 floorplan, power grid, scan with a timed `scan_en` tree, placement, clock
 trees derived from the floorplan with every tree pin within 150 ps at tt and
-their groups matched on the routed database (register skew 0.393 ns at ss),
+their groups matched on the routed database (register skew 0.353 ns at ss),
 routing at zero global-route overflow, the routed repair with its antenna
 check, timing in every mode and corner on
 extracted parasitics, DRC and LVS, IR of a row of four, the ECO stage with its
