@@ -1,4 +1,4 @@
-R29 to R31: the tree's balance inside its groups
+R29 to R32: the tree's balance inside its groups
 ================================================
 
 Run R28 (runs/s11_clock_skew.rst) matched the clock tree's groups on the
@@ -110,12 +110,35 @@ ns, entry 4 0.108 ns, non-raw registers 0.139 ns). The register skew came to
 groups no better matched this was not taken: the driver's place is the
 builder's, chosen for its input wire.
 
+R32: the driver keeps the nearer half (not kept)
+------------------------------------------------
+
+A second trial on R30's flow left every driver in place but let it keep the
+half of its loads whose centre lies nearer to it, the clone taking the
+other half; in R30 the lower half along the longer side always stays. One
+signal net, a met4 wire into bank 1's ``din0[6]`` after the routed repair,
+then broke sign-off's antenna rule, and the stage's antenna reroute cleared
+it. On the final layout entry 0's group came to 0.104 ns
+(0.110 in R30), but front quarter 3 south went to 0.129 ns (0.083) and
+entry 4's to 0.096 ns (0.088); the non-raw registers span 0.145 ns (0.122)
+and the register skew is 0.361 ns at ss (0.353), with setup at +0.193 ns
+and hold at +0.086 ns. The spreads moved between groups again, so this was
+not taken either. After R30, what is left inside the groups comes from
+where the split halves and their drivers fall, which these two trials
+moved about without reducing.
+
 What the runs leave
 -------------------
 
 The register skew of ``clk_rast`` at ss is 0.353 ns on R30's layout: the
-0.25 ns lead of the ``raw_word`` groups that the SRAM ``clk1`` links need,
+0.25 ns lead of the ``raw_word`` groups, which lets the SRAM ``clk1``
+links come early for the read paths,
 0.07 ns between the other group centres, which the trim's two rounds leave,
 and the spread inside the widest groups, set by where the builder put the
-drivers of split nets. The whole sign-off of R30's
-layout is run S13 (runs/s13_signoff.rst).
+drivers of split nets. The lead is a choice, not a bound: a smaller lead
+clocks the ``raw_word`` registers later, the ``clk1`` links must follow
+them, and the read paths from ``dout1`` lose about as much setup as the
+lead gives up. At +0.181 ns on bank 1's read path there is room to take
+some of it away; it stays at 0.25 ns, since the skew has no limit of its
+own and the margin serves the read paths. The whole sign-off of R30's layout
+is run S13 (runs/s13_signoff.rst).

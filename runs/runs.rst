@@ -309,7 +309,7 @@ parasitics.
      - 0
      - 0
      - not measured
-     - `R29 to R31: the tree's balance inside its groups`_
+     - `R29 to R32: the tree's balance inside its groups`_
    * - R30
      - ``441b29f``
      - routed, GDS
@@ -319,7 +319,7 @@ parasitics.
      - 0
      - 0
      - not measured
-     - `R29 to R31: the tree's balance inside its groups`_
+     - `R29 to R32: the tree's balance inside its groups`_
    * - R31
      - trial on ``441b29f``, not kept
      - routed, GDS
@@ -329,7 +329,7 @@ parasitics.
      - 0
      - 0
      - not measured
-     - `R29 to R31: the tree's balance inside its groups`_
+     - `R29 to R32: the tree's balance inside its groups`_
    * - S13, S13e
      - ``1b34ec4``, clean checkout (layouts of R30)
      - sign-off, base and ECO
@@ -340,6 +340,16 @@ parasitics.
      - 0
      - 358,096
      - `S13 and S13e: the release runs after the tree's balance`_
+   * - R32
+     - trial on ``441b29f``, not kept
+     - routed, GDS
+     - +0.193 (sign-off's ``slack`` only)
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - not measured
+     - `R29 to R32: the tree's balance inside its groups`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
@@ -353,5 +363,5 @@ parasitics.
 .. _R25 to R28\: the clock skew and what the SRAM links allow: s11_clock_skew.rst
 .. _S11 and S11e\: S09's layouts again from a clean checkout: s11_signoff.rst
 .. _S12 and S12e\: the release runs after the clock trim: s12_signoff.rst
-.. _R29 to R31\: the tree's balance inside its groups: r29_clock_balance.rst
+.. _R29 to R32\: the tree's balance inside its groups: r29_clock_balance.rst
 .. _S13 and S13e\: the release runs after the tree's balance: s13_signoff.rst
