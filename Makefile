@@ -150,7 +150,7 @@ signoff-eco:
 
 CI_CHECKS := lint check-model cases function place equiv-place early check-place check-place-selftest check-floorplan \
   check-floorplan-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest \
-  eco-function eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest
+  eco-function eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest handoff-views handoff-views-selftest
 
 ci:
 	failed=0; passed=0; \

@@ -69,6 +69,24 @@ slice's clock insertion on ``clk_rast`` and ``hclk`` (min and max clock tree
 path), so the chip's clock tree can balance the slice's registers with its
 own.
 
+The models are those of the ``func`` mode. Besides the two clocks, 392 pins
+have arcs, each against the clock of its port budget: setup and hold on an
+input, a launch from the rising edge on an output. The reset pins also carry
+setup and hold arcs into synchronizers of the clock to which they are
+asynchronous: ``rst_rast_n`` into both clocks and ``hresetn`` into
+``clk_rast``. The slice bounds those wires by a 12 ns maximum delay with no
+hold check (Resets below), and the chip should treat them the same way
+rather than time them as synchronous inputs. 29 pins have no arc, as the
+interface specification has it: ``scan_en`` and ``test_mode``, held at 0 in
+``func``; ``hreadyout`` and ``hresp``, tied; ``haddr[1:0]`` and
+``htrans[0]``, which the AHB-Lite port ignores; and ``hwdata[3]``,
+``hwdata[7]`` and ``hwdata[31:12]``, which no register field takes. Scan
+shift has no model of its own; its port budgets are in
+``rast_slice_shift.sdc``. ``make handoff-views`` checks all of this on both
+committed folders, and that the abstract, the models, the netlist and the
+pin order list the same 423 pins with one direction and one shape
+(scripts/handoff_views.py, run in CI with a self-test on damaged copies).
+
 The SDC files hold no ``source`` and need no file of the sign-off
 installation. Each input and output delay keeps its budget as a number and
 counts from the clock at one register of the slice (``-reference_pin``), the

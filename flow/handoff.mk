@@ -199,3 +199,40 @@ handoff-selftest: $(HANDOFF_DEV)/check.log
 	fi
 	grep 'run_valid touches 0 die edges' $(HANDOFF_BAD)/pins.log
 	@echo "handoff-selftest: every bad input was found"
+
+# Consistency of the committed hand-off folders: pins of abstract, models, netlist, pin order
+# and constraints, and the models' arcs against the port budgets (scripts/handoff_views.py)
+HANDOFF_VIEWS_SELFTEST := $(BUILD)/handoff_views_selftest
+
+.PHONY: handoff-views handoff-views-selftest
+
+handoff-views:
+	status=0; for revision in base eco; do $(PYTHON) scripts/handoff_views.py handoff/$$revision || status=1; done; exit $$status
+
+# Each damaged copy of the base folder must fail: a pin left out of one model, an AHB input
+# timed against the wrong clock, a pin moved in the pin order, and a missing model.
+handoff-views-selftest:
+	rm -rf $(HANDOFF_VIEWS_SELFTEST)
+	for case in dropped clock moved missing; do \
+	  mkdir -p $(HANDOFF_VIEWS_SELFTEST)/$$case && cp handoff/base/* $(HANDOFF_VIEWS_SELFTEST)/$$case/; \
+	done
+	$(PYTHON) -c "import re, sys; p = sys.argv[1]; t = open(p).read(); \
+	  i = t.index('pin(\"frame_req\")'); j = t.index('pin(', i + 5); open(p, 'w').write(t[:i] + t[j:])" \
+	  $(HANDOFF_VIEWS_SELFTEST)/dropped/$(TOP)_tt_025C_1v80.lib
+	$(PYTHON) -c "import sys; p = sys.argv[1]; t = open(p).read(); \
+	  i = t.index('pin(\"hsel\")'); j = t.index('pin(', i + 5); \
+	  open(p, 'w').write(t[:i] + t[i:j].replace('related_pin : \"hclk\"', 'related_pin : \"clk_rast\"') + t[j:])" \
+	  $(HANDOFF_VIEWS_SELFTEST)/clock/$(TOP)_ff_n40C_1v95.lib
+	awk -F, -v OFS=, '$$1 == "irq" { $$6 = sprintf("%.3f", $$6 + 1.84) } { print }' handoff/base/$(TOP)_pins.csv \
+	  > $(HANDOFF_VIEWS_SELFTEST)/moved/$(TOP)_pins.csv
+	rm $(HANDOFF_VIEWS_SELFTEST)/missing/$(TOP)_ss_100C_1v60.lib
+	for case in dropped clock moved missing; do \
+	  if $(PYTHON) scripts/handoff_views.py $(HANDOFF_VIEWS_SELFTEST)/$$case > $(HANDOFF_VIEWS_SELFTEST)/$$case.log; then \
+	    cat $(HANDOFF_VIEWS_SELFTEST)/$$case.log; echo "handoff views passed the $$case copy"; exit 1; \
+	  fi; \
+	done
+	grep -q 'frame_req is in the abstract but not in the tt_025C_1v80 model' $(HANDOFF_VIEWS_SELFTEST)/dropped.log
+	grep -q 'ff_n40C_1v95: hsel is timed against' $(HANDOFF_VIEWS_SELFTEST)/clock.log
+	grep -q '^finding: irq: pin order gives' $(HANDOFF_VIEWS_SELFTEST)/moved.log
+	grep -q '^FAIL handoff views: .*ss_100C_1v60.lib' $(HANDOFF_VIEWS_SELFTEST)/missing.log
+	tail -n 1 $(HANDOFF_VIEWS_SELFTEST)/*.log
