@@ -81,8 +81,12 @@ interface specification has it: ``scan_en`` and ``test_mode``, held at 0 in
 ``func``; ``hreadyout`` and ``hresp``, tied; ``haddr[1:0]`` and
 ``htrans[0]``, which the AHB-Lite port ignores; and ``hwdata[3]``,
 ``hwdata[7]`` and ``hwdata[31:12]``, which no register field takes. Scan
-shift has no model of its own; its port budgets are in
-``rast_slice_shift.sdc``. ``make handoff-views`` checks all of this on both
+shift has no model of its own. The arcs that shift uses are in these
+models already: setup and hold of each ``scan_in`` at its chain's first
+flop and the launch of each ``scan_out`` from its last, both against the
+chain's clock, and shift, like ``func``, holds ``scan_en`` and
+``test_mode`` constant. The chip therefore times shift with the same models
+and the port budgets of ``rast_slice_shift.sdc``. ``make handoff-views`` checks all of this on both
 committed folders, and that the abstract, the models, the netlist and the
 pin order list the same 423 pins with one direction and one shape
 (scripts/handoff_views.py, run in CI with a self-test on damaged copies).
