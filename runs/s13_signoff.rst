@@ -120,3 +120,37 @@ stays with the place-and-route tool's check standing in
 (``check-place-final: PASS placement: check_placement finds every cell
 legal``); no row was added to the design for the command's sake. The
 die-area goal and the utilization row stay as before.
+
+Surviving mutants
+-----------------
+
+The ``mutants`` check passed on both revisions (base 30 of 30 and 19 of 20
+control mutants caught, ECO 29 of 30 and 19 of 20), and it names the
+survivors (build/signoff/NAME/mutants/mutants.csv). Both were read against
+the RTL here; neither changes anything at the ports, so no test can catch
+them, and both stay listed:
+
+- Control mutant 106, both revisions: ``rtl/run_decoder.sv:74``, the
+  ``if (issue)`` that loads the decoder's beat register held at 1 for
+  ``out_column``. The register then takes the head's column in cycles
+  without a beat as well. The column travels through the reciprocal
+  pipeline and the bank lane's beat register to ``r_addr_q`` only when the
+  owner is DEP, and from there to the SRAM's port 1 address (read only with
+  ``r_dep_q`` or ``r_swp_q``), to the forward compares (each ANDed with
+  ``r_dep_q``) and on to the W address, which is written only with
+  ``a_dep_q``, ``a_clr_q`` (whose address is the sweep's) or the sweep's
+  raw word (likewise). Each of these is a beat that the decoder issued in
+  the matching cycle, when the mutant loads the same value as the design.
+- Mutant 9 of the ECO revision's draw (the same change is mutant 9 of the
+  base's draw, where sign-off set it aside by its rule and drew another):
+  ``readout_sweep.sv:120``, ``issue_read`` held at 1
+  in ``issue_read && address == 9'd511``, the input of ``last_pipe``.
+  ``last_pipe[3]`` leaves the sweep only as bit 256 of an output-FIFO
+  entry, which is loaded only when ``write_en``, that is ``read_pipe[3]``,
+  is high, and both pipes shift together, so a bit that the mutant sets in
+  a cycle without a read is never stored.
+
+Both are equivalent mutants that sign-off's prover did not settle. The
+report of an earlier whole run left in the working tree shows the same two
+survivors, and the earlier records did not list them. No bench change was
+made for them, and the draws were not changed.

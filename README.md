@@ -85,7 +85,7 @@ runs.
 | Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | n/a |
 | Power (workload run) | recorded | 137.37 mW | 136.37 mW |
 | RTL coverage (lines, branches) | >= 90% | 100%, 99.8% | 100%, 99.8% |
-| Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% | 96.7%, 95% |
+| Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% (one survivor, equivalent at the ports) | 96.7%, 95% (two survivors, both equivalent at the ports; runs/s13_signoff.rst) |
 | Equivalence and RTL match of the final netlist | proved | pass | pass (against the ECO RTL) |
 | Scan shift (all ten chains), four-state reset | pass | pass, routed netlist | pass, ECO netlist |
 | ECO cells moved plus resized | <= 300 | n/a | 0 moved, 0 resized |
