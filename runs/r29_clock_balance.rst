@@ -1,4 +1,4 @@
-R29 to R32: the tree's balance inside its groups
+R29 to R33: the tree's balance inside its groups
 ================================================
 
 Run R28 (runs/s11_clock_skew.rst) matched the clock tree's groups on the
@@ -126,6 +126,23 @@ and hold at +0.086 ns. The spreads moved between groups again, so this was
 not taken either. After R30, what is left inside the groups comes from
 where the split halves and their drivers fall, which these two trials
 moved about without reducing.
+
+R33: R25's tree-stage trim again, on R29's flow (not kept)
+----------------------------------------------------------
+
+R25 (runs/s11_clock_skew.rst) had matched the groups at the tree stage and
+then overflowed global route by one track. With the tree now locked through
+the repair, R25's trim (commit ``5390f02``) was applied again on top of
+R29's flow. The tree stage then matched the group centres to 0.070 ns at ss
+on estimated wires (0.327 ns before the trim), with setup after its repair
+at +0.345 ns, but global route overflowed by one track on the same edge as
+R20 and R25: (910.8, 503.7) um in channel 1-2 over the open slot, capacity
+16, usage 17: two of the reciprocal unit's ``out_weight`` nets and 15 nets
+of buffers (build/flow/reports/5_1_grt_congestion.rpt of the trial). The stage stops
+on any overflow, so the run ended there. That edge, not the trim, is what
+keeps the tree stage's groups apart: any change to the tree stage that moves
+the repair's buffers can tip it. Widening channel 1-2 by a gcell would add
+about 16,300 um2 to a die already over its goal, and was not tried.
 
 What the runs leave
 -------------------

@@ -309,7 +309,7 @@ parasitics.
      - 0
      - 0
      - not measured
-     - `R29 to R32: the tree's balance inside its groups`_
+     - `R29 to R33: the tree's balance inside its groups`_
    * - R30
      - ``441b29f``
      - routed, GDS
@@ -319,7 +319,7 @@ parasitics.
      - 0
      - 0
      - not measured
-     - `R29 to R32: the tree's balance inside its groups`_
+     - `R29 to R33: the tree's balance inside its groups`_
    * - R31
      - trial on ``441b29f``, not kept
      - routed, GDS
@@ -329,7 +329,7 @@ parasitics.
      - 0
      - 0
      - not measured
-     - `R29 to R32: the tree's balance inside its groups`_
+     - `R29 to R33: the tree's balance inside its groups`_
    * - S13, S13e
      - ``1b34ec4``, clean checkout (layouts of R30)
      - sign-off, base and ECO
@@ -349,7 +349,17 @@ parasitics.
      - 0
      - 0
      - not measured
-     - `R29 to R32: the tree's balance inside its groups`_
+     - `R29 to R33: the tree's balance inside its groups`_
+   * - R33
+     - trial on ``a3f5cea`` with the tree-stage trim of ``5390f02``, not kept
+     - global route
+     - +0.345 (tree stage, estimated)
+     - see record
+     - see record
+     - 1
+     - not run
+     - not measured
+     - `R29 to R33: the tree's balance inside its groups`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
@@ -363,5 +373,5 @@ parasitics.
 .. _R25 to R28\: the clock skew and what the SRAM links allow: s11_clock_skew.rst
 .. _S11 and S11e\: S09's layouts again from a clean checkout: s11_signoff.rst
 .. _S12 and S12e\: the release runs after the clock trim: s12_signoff.rst
-.. _R29 to R32\: the tree's balance inside its groups: r29_clock_balance.rst
+.. _R29 to R33\: the tree's balance inside its groups: r29_clock_balance.rst
 .. _S13 and S13e\: the release runs after the tree's balance: s13_signoff.rst
