@@ -46,7 +46,7 @@ figure and cause:
 |---|---|---|
 | Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid: about 3.5 mm2 with the least channels that the lanes need. Three attempts are listed; the smaller one overflowed global routing. |
 | Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
-| Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on this core's rows on every run; the place-and-route tool's check passes and stands in (`make check-place-final`). |
+| Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on every run on a core that leaves whole row heights without rows, as this one does by design (route-only gaps beside the macros); on a scratch copy with an empty row at each such height it ran to its end with every cell legal. The place-and-route tool's check passes and stands in (`make check-place-final`). |
 
 Beyond sign-off, the register skew of `clk_rast` is 0.353 ns at ss (0.566
 ns before the trim of R28, 0.393 ns after it): the 0.25 ns lead of the
@@ -103,6 +103,18 @@ check, timing in every mode and corner on
 extracted parasitics, DRC and LVS, IR of a row of four, the ECO stage with its
 proof of equivalence and frozen checks, and the hand-off views of both
 revisions.
+
+Known weaknesses besides the open rows: the tree stage leaves its group
+centres about 0.33 ns apart at ss on estimated wires (0.47 ns once routed),
+because a trim there tips one global-route edge
+in channel 1-2 over capacity (runs R25 and R33), so the groups are matched on
+the routed database instead; spreads of up to 0.11 ns remain inside the
+largest gated groups (runs R29 to R33, runs/r29_clock_balance.rst); two
+mutants survive, both equivalent at the ports, so that no test can catch
+them (runs/s13_signoff.rst); the timing models carry setup and hold arcs of
+the reset pins into synchronizers of the other clock, which the chip must
+treat as asynchronous entries (doc/integration.rst); and the parasitics are
+built but not committed.
 
 ## RTL freeze
 
