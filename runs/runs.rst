@@ -360,6 +360,16 @@ parasitics.
      - not run
      - not measured
      - `R29 to R33: the tree's balance inside its groups`_
+   * - S14, S14e
+     - ``fbd1dfa``, clean checkout (layouts of R30)
+     - sign-off, base and ECO
+     - +0.181
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 358,096
+     - `S14 and S14e: S13's layouts again at the release commit`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
@@ -375,3 +385,4 @@ parasitics.
 .. _S12 and S12e\: the release runs after the clock trim: s12_signoff.rst
 .. _R29 to R33\: the tree's balance inside its groups: r29_clock_balance.rst
 .. _S13 and S13e\: the release runs after the tree's balance: s13_signoff.rst
+.. _S14 and S14e\: S13's layouts again at the release commit: s14_signoff.rst

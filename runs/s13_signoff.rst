@@ -12,7 +12,7 @@ build folder, as::
 
 which rebuilt both revisions from synthesis to GDS, views and hand-off
 folders, ran sign-off on each with ``--record`` and then the project's own
-checks. It took 48 minutes on eight threads (06:57 to 07:45) and ended with
+checks. It took 46 minutes on eight threads (06:57 to 07:43) and ended with
 ``make exit 0``.
 
 Result

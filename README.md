@@ -31,7 +31,10 @@ a clock net together with its siblings (R30, runs/r29_clock_balance.rst).
 The release runs S13 (base) and S13e (ECO), from a clean checkout of commit
 `1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
 equal to the committed ones and recorded their figures in runs/signoff.csv
-(runs/s13_signoff.rst); the commit that records them carries the tag
+(runs/s13_signoff.rst). Runs S14 and S14e repeated them from a clean
+checkout of commit `fbd1dfa`, after the records and the hand-off view check
+had been added, with the same layouts byte for byte and the same figures
+(runs/s14_signoff.rst); the commit that records S14 carries the tag
 `release-1.0`. Hand-off views of both revisions stand in handoff/
 (handoff/README.rst). Earlier cuts of this release carry tags of their own:
 `release-1.0-s12` (runs S12 and S12e, commit `8d878ba`, the layouts of R28,
@@ -57,7 +60,7 @@ other groups' centres and the spread inside the widest groups
 ## Targets and results
 
 Figures come from the release runs S13 and S13e (clean checkout of commit
-`1b34ec4`) unless the row names another run; runs/runs.rst has the table of
+`1b34ec4`; S14 and S14e at `fbd1dfa` gave the same) unless the row names another run; runs/runs.rst has the table of
 runs.
 
 | Target (specification) | Required | Base | ECO |
