@@ -142,7 +142,7 @@ checks on the placed design, holds the placement to the floorplan and scan
 targets, runs the scan-shift and four-state reset simulations, and checks
 that the committed hand-off folders agree with themselves (pins of abstract,
 models, netlist, pin order and constraints, and the models' arcs against the
-port budgets), each check with its self-test. It takes about seven minutes on four cores (7 min 8 s in a clean clone of commit `093dd37`, beside a layout trial on eight). .ci/run
+port budgets), each check with its self-test. It takes about seven minutes on four cores (6 min 21 s in a clean clone of commit `3328d02`, with nothing else running). .ci/run
 installs what it needs and calls it.
 
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
