@@ -36,4 +36,4 @@ equiv-eco-negative: $(ECO_SYNTH_OUT)/$(TOP).v
 	if (cd "$$(realpath $(ECO_EQ_OUT))" && $(EQ_RUN) --config eco_negative.yaml > eco_negative.log 2>&1); then \
 	  echo "equivalence passed the base netlist against the ECO RTL"; exit 1; \
 	fi
-	grep -h "Verdict" $(ECO_EQ_OUT)/eco_negative.log
+	grep -h "Verdict: NOT-EQUIVALENT" $(ECO_EQ_OUT)/eco_negative.log

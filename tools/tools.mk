@@ -15,7 +15,13 @@ KIT_VIEWS := $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
 SYNTH_OUT := $(BUILD)/synth
 EQ_OUT := $(BUILD)/eq
 
-.PHONY: kit synth synth-units equiv-synth equiv-place FORCE
+.PHONY: tools-present kit synth synth-units equiv-synth equiv-place equiv-place-negative FORCE
+
+# The four tools that the machine must provide
+tools-present:
+	for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
 
 # Run-time kit views
 kit: $(KIT_VIEWS)
@@ -75,7 +81,22 @@ equiv-place: $(BUILD)/flow/3_place.v $(SYNTH_OUT)/$(TOP).v
 	$(call equivalence,place,$<)
 	cd "$$(realpath $(EQ_OUT))" && $(EQ_RUN) --config place.yaml
 
+# A copy of the placed netlist with its first and2 made an or2 must fail.
+EQ_BROKEN := $(EQ_OUT)/place_broken.v
+
+equiv-place-negative: $(BUILD)/flow/3_place.v $(SYNTH_OUT)/$(TOP).v
+	mkdir -p $(EQ_OUT)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  broken = re.sub(r"sky130_fd_sc_hd__and2_(\d)", r"sky130_fd_sc_hd__or2_\1", text, count=1); \
+	  assert broken != text, "no and2 cell to change"; open(sys.argv[2], "w").write(broken)' $< $(EQ_BROKEN)
+	$(call equivalence,place_negative,$(EQ_BROKEN))
+	if (cd "$$(realpath $(EQ_OUT))" && $(EQ_RUN) --config place_negative.yaml > place_negative.log 2>&1); then \
+	  echo "equivalence passed a placed netlist with one gate changed"; exit 1; \
+	fi
+	grep -h "Verdict: NOT-EQUIVALENT" $(EQ_OUT)/place_negative.log
+
 # Simulator options for the own simulations of RTL and netlists
 # $(call sim_top,MODULE) names the testbench top.
 sim_top = --top $(1)
-SIM_GATE_FLAGS := --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -nospecify
+SIM_TIMESCALE := --timescale 1ns/1ps
+SIM_GATE_FLAGS := $(SIM_TIMESCALE) -DFUNCTIONAL -DUNIT_DELAY= -nospecify
