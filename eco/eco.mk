@@ -35,7 +35,7 @@ ECO_ASSERT_OUT := $(BUILD)/eco/assert
 ECO_ASSERT_TESTS := eco workload stalls reset_rast reset_hclk
 ECO_BENCH := tb/rast_ref_pkg.sv tb/rast_slice_tb.sv
 ECO_COPY = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
-ECO_SIM_FLAGS = $(call sim_top,rast_slice_tb) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(SRAM_MODEL) $(CELL_MODELS)
+ECO_SIM_FLAGS = $(call sim_top,rast_slice_tb) $(SIM_TIMESCALE) -DFUNCTIONAL -DUNIT_DELAY= $(SRAM_MODEL) $(CELL_MODELS)
 ECO_PASSED = grep -q '^BENCH PASS' $(1) && ! grep -qE '^(ERROR:|%Error)' $(1)
 
 .PHONY: eco-assert-selftest eco-bench-selftest
