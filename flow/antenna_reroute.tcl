@@ -13,6 +13,7 @@ set reroute(margin) 40.0
 set reroute(pin_clearance) 7.0
 
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] route_check.tcl]
 set dbu [$block getDefUnits]
 
 set names [split [string trim [read [open $::env(ANTENNA_NETS)]]] "\n"]
@@ -93,7 +94,7 @@ foreach net $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+end_incremental_route 5_3_eco_reroute
 detailed_route -output_drc $reports_dir/5_3_eco_reroute_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 set report [open $reports_dir/5_3_eco.rpt a]
 puts $report "antenna reroute of [llength $nets] nets, detailed route violations [detailed_route_num_drvs]"

@@ -22,11 +22,11 @@ $(FLOW_OUT)/4_cts.sha256: $(FLOW_OUT)/3_place.sha256 FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/5_route.sha256: $(FLOW_OUT)/4_cts.sha256 FORCE
-	sha256sum $< flow/route.tcl flow/scenes.tcl > $@.new
+	sha256sum $< flow/route.tcl flow/scenes.tcl flow/route_check.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/5_3_eco.sha256: $(FLOW_OUT)/5_route.sha256 FORCE
-	sha256sum $< flow/eco_route.tcl flow/clock_trim.tcl flow/scenes.tcl flow/antenna_check.tcl flow/antenna_reroute.tcl \
+	sha256sum $< flow/eco_route.tcl flow/clock_trim.tcl flow/scenes.tcl flow/route_check.tcl flow/antenna_check.tcl flow/antenna_reroute.tcl \
 	  $(PNR_HOOKS)/routed_repair.tcl $(PNR_HOOKS)/extract_for_timing.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

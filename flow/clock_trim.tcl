@@ -478,7 +478,7 @@ for {set round 1} {$round <= $trim(rounds)} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  end_incremental_route 5_3_eco_trim
   detailed_route -output_drc $reports_dir/5_3_eco_trim_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
   puts "clock trim round $round: [llength $touched] nets routed again"
 }

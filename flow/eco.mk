@@ -25,7 +25,7 @@ $(ECO_OUT)/patch.sha256: $(ECO_SYNTH_OUT)/$(TOP).v FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_OUT)/layout.sha256: $(ECO_OUT)/patch.tcl FORCE
-	sha256sum $< $(ECO_BASE).odb $(FLOW_SDC) $(SHIFT_SDC) flow/eco_patch.tcl flow/scenes.tcl flow/settings.tcl \
+	sha256sum $< $(ECO_BASE).odb $(FLOW_SDC) $(SHIFT_SDC) flow/eco_patch.tcl flow/scenes.tcl flow/route_check.tcl flow/settings.tcl \
 	  flow/antenna_check.tcl $(PNR_HOOKS)/routed_repair.tcl $(PNR_HOOKS)/final_wiring.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -24,6 +24,7 @@ set eco(fill_cells) {
 
 # Corners and modes, as at the routing stage
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] route_check.tcl]
 set dbu [$block getDefUnits]
 set report [open $reports_dir/eco_patch.rpt w]
 
@@ -431,7 +432,7 @@ foreach name [lsort -unique $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+end_incremental_route eco_route
 detailed_route -output_drc $reports_dir/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 
 # Timing of the patch
@@ -474,10 +475,12 @@ set new_diodes 0
 set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
 for {set round 1} {$round <= $eco(antenna_rounds) && $antenna_count > 0} {incr round} {
   set locked [lock_base]
+  clear_route_markers
   incr new_diodes [llength [repair_antennas $eco(diode) -ratio_margin $eco(antenna_margin)]]
   detailed_placement
   unlock $locked
   global_connect
+  check_route_overflow eco_antenna_$round
   detailed_route -output_drc $reports_dir/eco_antenna_${round}_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
   set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
 }

@@ -20,6 +20,7 @@ set eco(antenna_margin) 30
 
 # Corners and modes, as at the routing stage
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] route_check.tcl]
 
 # Repair rounds
 # The timing repair of the routing stage works on global-route estimates, and
@@ -58,7 +59,7 @@ if {[llength $flipped_nets]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  end_incremental_route 5_3_eco_flip
   detailed_route -output_drc $reports_dir/5_3_eco_flip_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 }
 
@@ -202,7 +203,7 @@ for {set round 1} {$round <= $eco(split_rounds)} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  end_incremental_route 5_3_eco_split
   detailed_route -output_drc $reports_dir/5_3_eco_split_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
   puts "clock split round $round: [llength $splits] nets split, [llength $touched] nets routed again"
 }
@@ -275,7 +276,7 @@ if {$upsized} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  end_incremental_route 5_3_eco_slew
   detailed_route -output_drc $reports_dir/5_3_eco_slew_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
   puts "nets routed again after sizing: [llength $touched]"
 }
@@ -285,9 +286,11 @@ if {$upsized} {
 # it changed. The make step then judges the result with sign-off's own
 # antenna checker (flow/antenna_check.tcl), reroutes what that finds
 # (flow/antenna_reroute.tcl) and fails the stage on anything left.
+clear_route_markers
 repair_antennas $eco(diode) -ratio_margin $eco(antenna_margin)
 detailed_placement
 global_connect
+check_route_overflow 5_3_eco_antenna
 detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 set drc_count [detailed_route_num_drvs]
 set antenna_count [check_antennas -report_file $reports_dir/5_3_eco_antenna.rpt]

@@ -15,6 +15,7 @@ set route(time_limit) [setting_from_env ROUTE_TIME_LIMIT 5400]
 
 # Corners and modes
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] route_check.tcl]
 
 proc report_scenes {stage} {
   set report [open $::reports_dir/5_route.rpt a]
@@ -27,20 +28,6 @@ proc report_scenes {stage} {
   close $report
 }
 file delete $reports_dir/5_route.rpt
-
-# Overflow, summed over the congested gcell edges of the report
-proc route_overflow {file} {
-  set total 0
-  set edges 0
-  if {[file exists $file]} {
-    set text [read [open $file]]
-    foreach {match count} [regexp -all -inline {congestion:([0-9]+)} $text] {
-      incr total $count
-      incr edges
-    }
-  }
-  return [list $total $edges]
-}
 
 # Global route
 set congestion_file $reports_dir/5_1_grt_congestion.rpt
@@ -73,15 +60,17 @@ repair_timing -hold -hold_margin $route(hold_margin)
 repair_design
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $congestion_file
+end_incremental_route 5_1_grt_repair
 estimate_parasitics -global_routing
 report_scenes repair
 
 # Antennas on the global routes
+clear_route_markers
 repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
 detailed_placement
 check_placement
 global_connect
+check_route_overflow 5_1_grt_antenna
 write_db $results_dir/5_1_grt.odb
 
 # Detailed route
