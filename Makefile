@@ -30,7 +30,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 
 
 .PHONY: check-place check-place-selftest signoff signoff-base signoff-eco scan-shift-final xcheck-final check-place-final
-.PHONY: help ci lint check-model cases bench function early signoff signoff-timing
+.PHONY: help ci lint check-model check-model-selftest cases bench function early signoff signoff-timing route-check-selftest
 
 help:
 	@echo "make ci          the continuous-integration test (README, Testing)"
@@ -56,6 +56,28 @@ check-model:
 cases:
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code -- tests/cases
+
+# The model check must fail on copies with a seed off by one, a decay that can
+# leave a cell unchanged, and a golden case that no longer matches the model.
+CHECK_MODEL_BAD := $(BUILD)/check_model_selftest
+
+check-model-selftest:
+	rm -rf $(CHECK_MODEL_BAD)
+	for damage in seed decay case; do \
+	  mkdir -p $(CHECK_MODEL_BAD)/$$damage/tests && cp -r model $(CHECK_MODEL_BAD)/$$damage/ && \
+	  cp -r tests/cases $(CHECK_MODEL_BAD)/$$damage/tests/ || exit 1; \
+	done
+	sed -i 's|return ((1 << 24) + divisor) // (2 \* divisor)|return ((1 << 24) + divisor) // (2 * divisor) + 1|' \
+	  $(CHECK_MODEL_BAD)/seed/model/rast_model.py
+	sed -i 's|return cell - max(1, cell >> shift)|return cell - (cell >> shift)|' $(CHECK_MODEL_BAD)/decay/model/rast_model.py
+	echo 0 >> $(CHECK_MODEL_BAD)/case/tests/cases/case0_map.hex
+	for damage in seed decay case; do \
+	  if diff -rq model $(CHECK_MODEL_BAD)/$$damage/model >/dev/null && diff -rq tests/cases $(CHECK_MODEL_BAD)/$$damage/tests/cases >/dev/null; then \
+	    echo "check-model-selftest: the $$damage copy is unchanged"; exit 1; fi; \
+	  if $(PYTHON) $(CHECK_MODEL_BAD)/$$damage/model/check_model.py > $(CHECK_MODEL_BAD)/$$damage.log 2>&1; then \
+	    echo "check_model passed the $$damage copy"; exit 1; fi; \
+	  grep -m 3 '^FAIL' $(CHECK_MODEL_BAD)/$$damage.log; \
+	done
 
 # Function: design rules, testbench, mutants
 bench:
@@ -94,6 +116,10 @@ check-place-selftest: $(FLOW_OUT)/3_place.def
 	grep -q '^FAIL timing setup: u_rast_reset' $(CHECK_PLACE_BAD)/check.log
 	grep -q '^FAIL macros .* overlap' $(CHECK_PLACE_BAD)/check.log
 	grep -q '^FAIL supply pin .*vccd1 is not connected' $(CHECK_PLACE_BAD)/check.log
+
+# Overflow checks of the routing stages, on written congestion reports
+route-check-selftest:
+	tclsh tests/route/route_check_selftest.tcl $(BUILD)/route_check_selftest
 
 # Whole sign-off of both revisions: the command on each routed layout, then the own checks of
 # what it does not measure. An own check that fails counts as open when
@@ -148,9 +174,10 @@ signoff-eco:
 	done; \
 	exit $$status
 
-CI_CHECKS := lint check-model cases function place equiv-place early check-place check-place-selftest check-floorplan \
+CI_CHECKS := lint check-model check-model-selftest cases function place equiv-place equiv-place-negative early check-place check-place-selftest check-floorplan \
   check-floorplan-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest \
-  eco-function eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest handoff-views handoff-views-selftest
+  eco-function eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest handoff-views handoff-views-selftest \
+  route-check-selftest
 
 ci:
 	failed=0; passed=0; \

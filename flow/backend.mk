@@ -117,7 +117,9 @@ clock-groups: $(VIEWS_OUT)/views.done
 	  || { tail -5 $(FLOW_LOGS)/clock_groups.log; exit 1; }
 	tail -4 $(FLOW_REPORTS)/clock_groups_ss_100C_1v60.rpt
 
-# The report must fail when one bank's capture registers are clocked after its clk1.
+# The report must fail when one bank's capture registers are clocked after its
+# clk1, and at limits that the layout can't meet (tree pins over 0.05 ns, any
+# clk0 ahead of its registers).
 clock-report-negative: $(VIEWS_OUT)/views.done
 	if $(BACKEND_ENV) CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_CORNER=ff_n40C_1v95 CLOCK_LATE_BANK=3 \
 	  CLOCK_SPEF=$(VIEWS_OUT)/rast_slice_ff_n40C_1v95.spef CLOCK_REPORT=$(FLOW_REPORTS)/clock_negative.rpt \
@@ -125,6 +127,14 @@ clock-report-negative: $(VIEWS_OUT)/views.done
 	  echo "clock report passed a late capture clock"; exit 1; \
 	fi
 	grep -q "^FAIL func: clk1 of g_bank\[3\]" $(FLOW_REPORTS)/clock_negative.rpt
+	if $(BACKEND_ENV) CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_CORNER=tt_025C_1v80 CLOCK_SLEW_LIMIT=0.05 \
+	  CLOCK_PORT0_LEAD_LIMIT=0.0 CLOCK_SPEF=$(VIEWS_OUT)/rast_slice_tt_025C_1v80.spef \
+	  CLOCK_REPORT=$(FLOW_REPORTS)/clock_negative_limits.rpt \
+	  $(PNR_RUN) scripts/clock_report.tcl > $(FLOW_LOGS)/clock_negative_limits.log 2>&1; then \
+	  echo "clock report passed tree pins over a 0.05 ns slew limit"; exit 1; \
+	fi
+	grep -q "^FAIL .*clock pins over the 0.050 ns clock-path slew limit" $(FLOW_REPORTS)/clock_negative_limits.rpt
+	grep -q "^FAIL func: .*/clk0 leads the registers by" $(FLOW_REPORTS)/clock_negative_limits.rpt
 
 # The stage's antenna check must fail on a routed layout that breaks the rule,
 # such as run S03's (ANTENNA_BAD_DEF).

@@ -11,8 +11,8 @@ set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 
 # The macro model drives dout1 to X right after the rising edge of clk1.
 set dout_hold 0.0
-set port0_lead_limit 0.5
-set typical_slew_limit 0.150
+set port0_lead_limit [setting_from_env CLOCK_PORT0_LEAD_LIMIT 0.5]
+set typical_slew_limit [setting_from_env CLOCK_SLEW_LIMIT 0.150]
 
 # One corner, both modes
 read_lef $tech_lef
