@@ -50,7 +50,7 @@ flow stage at which the check is made.
      - The synchronizer that carries ``rst_rast_n`` into ``hclk`` sits on a scan chain without a bypass, and a 0 shifting through it clears the handshake flops of the same chain.
      - serious
      - Every reset synchronizer is the ``reset_sync`` wrapper, which takes the raw pin when ``test_mode`` is high.
-     - ``make scan-shift``: 0011 patterns through all ten chains of the placed, scan-inserted netlist (passes; its self-test breaks a chain). On the routed netlist once it exists.
+     - ``make scan-shift``: 0011 patterns through all ten chains of the placed, scan-inserted netlist (passes; its self-test breaks a chain). The same shift passes on the routed netlists of runs S13 and S13e (``make scan-shift-final`` and ``make eco-scan-shift``).
    * - R7
      - A bank lane with its row lanes is 1,900 cells, 27,000 um2 rather than the 13,000 first stated. Channel 1-2 then needs about 140 um, and the horizontal channels need 295 um against the 258 um the grid leaves.
      - serious
@@ -79,13 +79,13 @@ flow stage at which the check is made.
    * - R12
      - The locked cell bar of 70,000 lets synthesis reach 1.5 times the planned size or more.
      - declined
-     - The bar only guards against the spread that synthesis settings cause. The real size is held by the 44% utilization and by the die-area goal added at RTL freeze.
-     - Sign-off size check and die-area goal.
+     - The bar only guards against the spread that synthesis settings cause. The 44% utilization and the die-area goal added at RTL freeze were meant to hold the real size, but both stay open in run S13: utilization is 17.7% after scan replacement, and the die is 3,853,000 um2 against the goal of 2,930,000.
+     - Sign-off size check (passes in S13). The die-area goal and the utilization row stay listed as open items.
    * - R13
      - The ECO's targets are not locked, so only its own configuration would hold the 300-cell bar.
      - declined
-     - A late change sets its targets in its own configuration when it is made, with ``[frozen]`` and a goal on moved plus resized cells, and they are reviewed then.
-     - ECO sign-off run (``rast_slice_eco``).
+     - A late change sets its targets in its own configuration when it is made, with ``[frozen]`` and a goal on moved plus resized cells. The ECO sign-off configuration (signoff/rast_slice_eco.toml) checks both.
+     - ECO sign-off run (``rast_slice_eco``): in run S13e the ``frozen`` check passes and no cell is moved or resized (``eco_cells_changed`` 0, at most 300).
    * - R14
      - The locked limits have no crossing entry for ``rst_rast_n``.
      - declined

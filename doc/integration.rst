@@ -55,11 +55,13 @@ sign-off's rebuilt check compares them with a fresh build.
      - yes
    * - ``rast_slice_CORNER.spef.gz``
      - extracted parasitics at each corner
-     - no, 15 MB each
+     - no, 14 to 15 MB each (run S13)
 
 The parasitics are left out of the repository because the three corners of
-both revisions would take about 90 MB even compressed. Their sums stand in
-``rast_slice.sha256``, so a rebuild that gives other parasitics still shows.
+both revisions would take about 90 MB even compressed. ``make handoff
+REVISION=base`` (or ``eco``) rebuilds them from a checkout into
+build/handoff/, and their sums stand in ``rast_slice.sha256``, so a rebuild
+that gives other parasitics shows.
 The run records are the sign-off records of the runs named in the Run table.
 
 Each Liberty model is written in a session of its own corner, with the
@@ -95,7 +97,7 @@ The SDC files hold no ``source`` and need no file of the sign-off
 installation. Each input and output delay keeps its budget as a number and
 counts from the clock at one register of the slice (``-reference_pin``), the
 one nearest the mean clock arrival at all three corners. A single number
-could not serve every corner, because the mean arrival moves by 2.1 ns from
+could not serve every corner, because the mean arrival moves by 2.3 ns from
 ss to ff. The header of each file gives the mean arrivals. ``make handoff``
 reads both files alone in sta at every corner and requires the same slack at
 every port as the mode's own constraints give. On the layout of run S13 the

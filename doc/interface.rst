@@ -514,11 +514,10 @@ only. No other path of the slice starts or ends at a falling edge.
      - ss_100C_1v60, at 10 ps clock slew
 
 The cells' minimums grow with the slew at the pin, and static timing checks
-them at the slew it finds. With a 50% clock, sign-off finds 4.92 ns of
-pulse-width slack at ss, worst at the low phase of ``clk1`` of bank 1 (run
-S03), so either end of the range keeps about 4.3 ns. No high-phase minimum
-exceeds the low-phase one of the same pin, so the ``func`` run at the 6.6 ns
-edge, which sees a 5.4 ns low phase, also covers the 45% end.
+them at the slew it finds. The ``func`` run at the 6.6 ns falling edge sees
+a 5.4 ns low phase, and sign-off finds 4.35 ns of pulse-width slack there at
+ss, worst at ``clk0`` of bank 1 (run S14). No high-phase minimum exceeds the
+low-phase one of the same pin, so that run also covers the 45% end.
 
 
 Resets
@@ -694,15 +693,15 @@ neighbours.
      - VDD
      - VSS
    * - along the row's met5 straps, row ends held ideal
-     - 15.8 mV
+     - 16.1 mV
      - 15.8 mV
    * - inside the slice, fed at its edges
-     - 9.3 mV
-     - 9.5 mV
+     - 14.2 mV
+     - 19.1 mV
    * - total, against 54 mV (3% of 1.8 V)
-     - 25.1 mV
-     - 25.3 mV
+     - 30.2 mV
+     - 34.9 mV
 
-These figures are at 134.97 mW a slice (run S03), with the two middle slices
+These figures are at 137.37 mW a slice (run S13), with the two middle slices
 the worst. The drop of the chip grid up to the row ends is not included and
-must stay within the remaining 28.7 mV.
+must stay within the remaining 19.1 mV.

@@ -846,10 +846,12 @@ of its two edges. The worst slice therefore stays within
 ``2 I_s R_s + V_edge``, where ``V_edge`` is that edge-fed drop.
 
 Numbers
-  The limit is 3% of 1.8 V, 54 mV per rail. We give 45 mV to the met5 straps
-  along the row and 9 mV to the slice's own drop, which is small because its
-  paths down to the cells (via4, met4, the via stacks and the met1 rails) are
-  short. At planning each slice drew 8 mW for each of its eight SRAMs (the
+  The limit is 3% of 1.8 V, 54 mV per rail, on the sum of the two parts. At
+  planning we gave 45 mV to the met5 straps along the row and 9 mV to the
+  slice's own drop, whose paths down to the cells (via4, met4, the via stacks
+  and the met1 rails) are short. The slice's own drop has since grown to
+  19.1 mV (see the row check below), and the straps along the row keep the
+  sum within the limit. At planning each slice drew 8 mW for each of its eight SRAMs (the
   specification's figure, 64 mW) plus an estimated 30 mW of logic, 94 mW or
   ``I_s = 52`` mA at 1.8 V. The logic figure was an estimate. A clock network
   of about 5,000 flops at about 8 fF each switching every cycle gives 11 mW,
@@ -872,12 +874,12 @@ Strap resistance
   ``1.5 I_s``, which is 0.18 mA/um at the routed slice's power, far below the
   met5 limit of 10.17 mA/um.
 
-The routed slice draws 134.97 mW (run S03), more than planned, mostly because
+The routed slice draws 137.37 mW (run S13), more than planned, mostly because
 sign-off's power check counts each SRAM at its Liberty power plus the 8 mW
 of ``power.macro_mw``, about 12.7 mW each. That is stricter than the
 specification's 8 mW per SRAM, and the row check keeps it. Even at the kit's
 maximum sheet resistance (0.0358 ohm per square) the met5 share would then
-be 19.8 mV, within its 45 mV. The met4 straps were
+be 20.2 mV, within its 45 mV. The met4 straps were
 spread from pairs every 27.6 um to one every 110.4 um because their via stacks
 cut the horizontal routing tracks of the channels (runs/r01_clock_tree.rst).
 
@@ -902,13 +904,15 @@ Row check
   ======  ===================  =================  ========  ======
   Rail    Along the row (mV)   Inside the slice   Sum (mV)  Limit
   ======  ===================  =================  ========  ======
-  VDD     15.75                9.33               25.07     54
-  VSS     15.75                9.53               25.28     54
+  VDD     16.07                14.16              30.24     54
+  VSS     15.83                19.10              34.92     54
   ======  ===================  =================  ========  ======
 
-  These are the figures of run S03, with ``R_s = 0.105`` ohm and
-  ``I_s = 75.0`` mA. The chip grid's own drop up to the row ends is not in the
-  sum and has the remaining 28.7 mV.
+  These are the figures of run S13 at 137.37 mW a slice. The chip grid's own
+  drop up to the row ends is not in the sum and has the remaining 19.1 mV.
+  Inside the slice the drop rose from 9.3 mV (run S05) to 19.0 mV (run S08)
+  when the lane strips' rail stacks were staggered toward the ends of their
+  rows (runs/s04_signoff.rst), above the 9 mV share planned for it.
 
 What the row check leaves out
   The sum adds the two worst drops wherever they lie, and ``R_s`` counts met5
@@ -919,9 +923,9 @@ What the row check leaves out
   the kit's maximum sheet resistance are not included.
 
 Rows of eight
-  A single row of eight fed only at its ends would drop ``8 I_s R_s``, 63.0 mV
-  on met5 alone, and 72.3 mV (VDD) and 72.5 mV (VSS) in all at the power of
-  run S03, over the 54 mV limit. This is a note for chip integration, not a
+  A single row of eight fed only at its ends would drop ``8 I_s R_s``, 64.3 mV
+  on met5 alone, and 78.5 mV (VDD) and 82.4 mV (VSS) in all at the power of
+  run S13, over the 54 mV limit. This is a note for chip integration, not a
   target of the slice. A chip that wants longer rows must feed them between
   the slices. ``scripts/ir_row.py --slices 8`` gives the figure.
 

@@ -39,7 +39,8 @@ WNS (ns)          -1.752     +0.106
 TNS (ns)          -51.52     0.000
 Worst path        read-add   read-add
 Overflow tracks   14,849     10,585
-Die (um)          2,200 x 1,488 (both)
+Die (um)          2,200 x    2,200 x
+                  1,488      1,488
 Utilization       28.44 %    28.24 %
 ================  =========  =========
 

@@ -36,13 +36,13 @@ placement read the shift constraints without the case analysis on
 repaired there. R12 still had ``test_mode``'s own inverter driving seven
 mux selects at 1.435 ns, which that took away.
 
-====================================  ==========  ==========  ==========
-Sign-off electrical                   S03         R10         R12
-====================================  ==========  ==========  ==========
-Pins over 0.75 ns (ss)                145         0           7
-Worst                                 1.724 ns    pass        1.435 ns
-Cause of the worst                    ``scan_en``  none       ``test_mode``
-====================================  ==========  ==========  ==========
+====================================  ============  ==========  =============
+Sign-off electrical                   S03           R10         R12
+====================================  ============  ==========  =============
+Pins over 0.75 ns (ss)                145           0           7
+Worst                                 1.724 ns      pass        1.435 ns
+Cause of the worst                    ``scan_en``   none        ``test_mode``
+====================================  ============  ==========  =============
 
 Antenna
 -------

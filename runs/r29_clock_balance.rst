@@ -7,7 +7,7 @@ the tree builder had balanced to a few picoseconds: up to 0.17 ns at ss
 inside the output FIFO's gated groups on the final layout, against 0.02 to
 0.07 ns on the same groups at the routing stage. These runs find where that
 spread comes from and fix it where it arises. Placement is R28's in all
-three (commit ``65d8f1c`` up to the tree stage), and all figures are at ss on
+five (commit ``65d8f1c`` up to the tree stage), and all figures are at ss on
 extracted parasitics unless a line says otherwise.
 
 Where the spread comes from
@@ -48,15 +48,15 @@ registers aside, LOCKED before the repair and PLACED again after its
 legalization. Nothing else changed. The repair then put its buffers round
 the tree instead of moving it:
 
-==============================================  ==========  ==========
-Stage figure                                    R28         R29
-==============================================  ==========  ==========
+===============================================  ==========  ==========
+Stage figure                                     R28         R29
+===============================================  ==========  ==========
 Setup after the tree stage's repair (estimated)  +0.273 ns   +0.328 ns
-Setup at global route                           -0.200 ns   +0.229 ns
-Global-route overflow                           0           0
-Setup after routing and extraction              +0.082 ns   +0.211 ns
-Setup after the routed repair (stage's own)     +0.033 ns   +0.065 ns
-==============================================  ==========  ==========
+Setup at global route                            -0.200 ns   +0.229 ns
+Global-route overflow                            0           0
+Setup after routing and extraction               +0.082 ns   +0.211 ns
+Setup after the routed repair (stage's own)      +0.033 ns   +0.065 ns
+===============================================  ==========  ==========
 
 The routed stage's clock-net split took 11 nets (10 in R28) and the trim 35
 delay cells (33). With ``signoff run ... --only slack,electrical`` on the

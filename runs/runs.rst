@@ -11,6 +11,10 @@ sign-off's cell area of the final layout. The hold column is the worst over
 ff_n40C_1v95 and both modes; routed figures are sign-off's, on extracted
 parasitics.
 
+Sign-off's figures of runs S13 and S14, which came out identical, are in
+runs/signoff.csv. That file is written by the sign-off command's ``--record``
+option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 14 10 9 9 8 11 7 12 24
@@ -57,6 +61,17 @@ parasitics.
      - 270,149
      - `P03: global-route congestion and the outline`_
 
+   * - R01
+     - ``8eb2ae4``
+     - global route
+     - -0.482
+     - -16.07
+     - -0.028 (ff)
+     - 21
+     - not run
+     - n/a
+     - `R01 and R02: clock tree and global route`_
+
    * - R02
      - ``9136279``
      - global route
@@ -68,9 +83,9 @@ parasitics.
      - 270,149 before repair
      - `R01 and R02: clock tree and global route`_
 
-   * - R03
+   * - R03, S01
      - ``3e22ce3``
-     - routed, GDS
+     - routed, GDS, sign-off
      - +0.307
      - 0.000
      - +0.098

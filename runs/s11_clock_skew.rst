@@ -1,9 +1,9 @@
 R25 to R28: the clock skew and what the SRAM links allow
 =========================================================
 
-The specification's sign-off sets no limit on skew, but the closure asked
-for the register skew of ``clk_rast`` to come down to what the trunk's
-matched SRAM links allow, with that figure and its reason. This record
+The specification's sign-off sets no limit on skew, but we aim to bring the
+register skew of ``clk_rast`` down to what the trunk's matched SRAM links
+allow, and to give that figure with its reason. This record
 takes S09's skew apart by tree group, gives the causes that the tree
 stage leaves behind, and records three trials that took the groups
 together. None of them kept both zero global-route overflow and setup at

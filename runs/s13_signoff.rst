@@ -54,8 +54,8 @@ every corner (worst tree pin 0.146 ns at tt, bank 5's ``clk0`` link;
 (30.24 mV on VDD, 34.92 mV on VSS against 54 mV; 16.07 and 15.83 mV along the
 row, 14.16 and 19.10 mV inside the slice) all passed; scan shift and
 four-state simulation passed on the ECO netlist. The ECO stage moved and
-resized no base cell, added 81 cells (72 of the patch, one of them a flop,
-and eight slew buffers) and removed 35. With ``scripts/ir_row.py --slices
+resized no base cell, added 81 cells (72 patch cells, one flop and eight
+slew buffers) and removed 35. With ``scripts/ir_row.py --slices
 8`` on the same run, a single row of eight would drop 78.46 and 82.40 mV,
 which stays a note for integration, not a target.
 

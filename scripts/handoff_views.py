@@ -28,8 +28,8 @@ CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 CLOCKS = ("clk_rast", "hclk")
 
 # Pins without any timing arc in the func mode, with the reason from the
-# Araguaia-RAST slice interface specification (AHB-Lite port, Register map,
-# Test ports).
+# Araguaia-RAST slice interface specification (Ports, Register port,
+# Register map).
 NO_ARC = {
     "scan_en": "held at 0 in func",
     "test_mode": "held at 0 in func",
