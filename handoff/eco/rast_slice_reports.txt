@@ -1,3 +1,4 @@
+Reports of the final stages, collected by make handoff (flow/handoff.mk)
 == eco_patch.rpt
 new flops, their clock leaf and scan neighbour
   u_bank_arbiter.sharing$_DFFE_PP_         clknet_leaf_4_clk_rast_tap_front_q1_n_out    u_bank_arbiter.drain\[3\]$_DFFE_PP_
