@@ -1033,8 +1033,11 @@ scripts cover what the command does not measure: a scan shift simulation of
 every chain, a four-state simulation in which no control output is unknown
 after reset, the ``clk1`` hold check of every macro, and the IR drop of the
 row with the edge resistance and through-current above. CI runs the lock,
-design and bench checks and the flow through global placement, and
-equivalence on its last netlist. ``make signoff`` rebuilds both revisions to
+design, bench, coverage and mutant checks of both revisions, the flow
+through global placement with equivalence on its last netlist, the early
+checks, the scan and four-state simulations, the ECO's assertions and the
+hand-off view check, each own check with its self-test (the README's Testing
+section lists them). ``make signoff`` rebuilds both revisions to
 GDS and runs everything, and each miss stays in ``signoff/pending`` with its
 figure until it passes.
 
