@@ -14,8 +14,8 @@ doc/integration.rst gathers what chip integration needs.
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
 The picture is the routed layout of sign-off run S13 (commit `1b34ec4`, the
-layout of run R30), drawn by flow/picture.tcl at 1,200 pixels
-(`make build/flow/6_final.png`).
+layout of run R30, which the release run S16 rebuilt byte for byte), drawn
+by flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
 
 ## Release 1.0
 
@@ -31,12 +31,18 @@ a clock net together with its siblings (R30, runs/r29_clock_balance.rst).
 The release runs S13 (base) and S13e (ECO), from a clean checkout of commit
 `1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
 equal to the committed ones and recorded their figures in runs/signoff.csv
-(runs/s13_signoff.rst). Runs S14 and S14e repeated them from a clean
-checkout of commit `fbd1dfa`, after the records and the hand-off view check
-had been added, with the same layouts byte for byte and the same figures
-(runs/s14_signoff.rst); the commit that records S14 carries the tag
-`release-1.0`. Hand-off views of both revisions stand in handoff/
+(runs/s13_signoff.rst). Runs S14, S15 and S16 (with S14e to S16e) repeated
+them from clean checkouts of later commits, each with the same final DEF of
+both revisions and the same figures (runs/s14_signoff.rst,
+runs/s15_signoff.rst). S16 and S16e, at commit `a8b6511`, are the release
+runs: that commit adds the overflow check of every incremental global
+route before a detailed route (run R34), self-tests of the model check, the
+placed netlist's proof and the clock report's limits, and a line in each
+hand-off file that names its generator. Their GDS and DEF equal S15's byte
+for byte, and the commit that records them carries the tag `release-1.0`.
+Hand-off views of both revisions stand in handoff/
 (handoff/README.rst). Earlier cuts of this release carry tags of their own:
+`release-1.0-s14` (runs S14 and S14e, commit `3328d02`, the same layouts),
 `release-1.0-s12` (runs S12 and S12e, commit `8d878ba`, the layouts of R28,
 setup +0.099 ns) and `release-1.0-s08` (runs S08 and S08e, commit
 `c02bc09`, which left six clock-tree pins over the slew limit).
@@ -47,7 +53,7 @@ figure and cause:
 
 | Open item | Figure | Why it stays open |
 |---|---|---|
-| Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid: about 3.5 mm2 with the least channels that the lanes need. Three attempts are listed; the smaller one overflowed global routing. |
+| Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid: about 3.5 mm2 with the least channels that the lanes need. Three attempts are listed. P02 and O3 overflowed global routing, and S03 routed only because detailed routing cleared 3 tracks of overflow. |
 | Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
 | Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on every run on a core that leaves whole row heights without rows, as this one does by design (route-only gaps beside the macros); on a scratch copy with an empty row at each such height it ran to its end with every cell legal. The place-and-route tool's check passes and stands in (`make check-place-final`). |
 
@@ -60,12 +66,14 @@ other groups' centres and the spread inside the widest groups
 ## Targets and results
 
 Figures come from the release runs S13 and S13e (clean checkout of commit
-`1b34ec4`; S14 and S14e at `fbd1dfa` gave the same) unless the row names another run; runs/runs.rst has the table of
-runs.
+`1b34ec4`), which S14 to S16 and S14e to S16e repeated exactly (S16 at
+`a8b6511`), unless the row names another run. The coverage and the ECO's IR
+figure are listed in the S16 record (runs/s15_signoff.rst). runs/runs.rst
+has the table of runs.
 
 | Target (specification) | Required | Base | ECO |
 |---|---|---|---|
-| Setup, `clk_rast` and `hclk`, every mode and corner, 5% OCV, 10% on SRAMs, `clk_rast` falling edge at 6.6 ns | >= 0 | +0.181 ns | +0.181 ns |
+| Setup, `clk_rast` and `hclk`, every mode and corner, 5% OCV, 10% on SRAMs, `clk_rast` falling edge at 6.6 ns | >= 0 | +0.181 ns, an estimate (bank 1's `dout1` path, and the SRAM has typical timing only) | +0.181 ns, an estimate |
 | Hold, every mode and corner | >= 0 | +0.086 ns | +0.086 ns |
 | Deposit rate (bench_deposit_rate_pct) | >= 100 | 100 | 100 |
 | Frame length with the input idle (bench_frame_cycles) | <= 512 | 512 | 512 |
@@ -87,7 +95,7 @@ runs.
 | Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 19.1 mV | 19.4 mV |
 | Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | n/a |
 | Power (workload run) | recorded | 137.37 mW | 136.37 mW |
-| RTL coverage (lines, branches) | >= 90% | 100%, 99.8% | 100%, 99.8% |
+| RTL coverage (lines, branches) | >= 90% | 100%, 99.76% | 100%, 99.76% |
 | Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% (one survivor, equivalent at the ports) | 96.7%, 95% (two survivors, both equivalent at the ports; runs/s13_signoff.rst) |
 | Equivalence and RTL match of the final netlist | proved | pass | pass (against the ECO RTL) |
 | Scan shift (all ten chains), four-state reset | pass | pass, routed netlist | pass, ECO netlist |
@@ -101,23 +109,37 @@ for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
 floorplan, power grid, scan with a timed `scan_en` tree, placement, clock
 trees derived from the floorplan with every tree pin within 150 ps at tt and
 their groups matched on the routed database (register skew 0.353 ns at ss),
-routing at zero global-route overflow, the routed repair with its antenna
+routing at zero global-route overflow with every incremental update of the
+routing and routed stages measured, the routed repair with its antenna
 check, timing in every mode and corner on
 extracted parasitics, DRC and LVS, IR of a row of four, the ECO stage with its
 proof of equivalence and frozen checks, and the hand-off views of both
 revisions.
 
-Known weaknesses besides the open rows: the tree stage leaves its group
-centres about 0.33 ns apart at ss on estimated wires (0.47 ns once routed),
-because a trim there tips one global-route edge
-in channel 1-2 over capacity (runs R25 and R33), so the groups are matched on
-the routed database instead; spreads of up to 0.11 ns remain inside the
-largest gated groups (runs R29 to R33, runs/r29_clock_balance.rst); two
-mutants survive, both equivalent at the ports, so that no test can catch
-them (runs/s13_signoff.rst); the timing models carry setup and hold arcs of
-the reset pins into synchronizers of the other clock, which the chip must
-treat as asynchronous entries (doc/integration.rst); and the parasitics are
-built but not committed.
+Known weaknesses besides the open rows:
+
+- The tree stage leaves its group centres about 0.33 ns apart at ss on
+  estimated wires (0.465 ns once routed, in the trim log of the routed stage
+  of run R30), because a trim there tips one global-route edge in channel
+  1-2 over capacity (runs R25 and R33). The groups are matched on the routed
+  database instead.
+- Spreads of up to 0.11 ns remain inside the largest gated groups (runs R29
+  to R33, runs/r29_clock_balance.rst).
+- The place-and-route tool's routed repair routes its own changes inside one
+  command. In run R34 its global routes ended 1 and 2 tracks over the
+  adjusted capacity of two gcell edges in the base and 9 tracks on seven
+  edges in the ECO, each edge with free tracks, and its detailed routes left
+  no violation. The flow's overflow checks can't reach inside that command
+  (runs/s15_signoff.rst).
+- Two mutants survive, both equivalent at the ports, so that no test can
+  catch them (runs/s13_signoff.rst).
+- The timing models carry setup and hold arcs of the reset pins into
+  synchronizers of the other clock, which the chip must treat as
+  asynchronous entries (doc/integration.rst).
+- The parasitics are built but not committed.
+- Two early commit messages name tools that only tools/ may name (`aee314b`
+  and `31f3ad3`). They are left as they are, because rewriting them would
+  change every later commit that the records cite.
 
 ## RTL freeze
 
@@ -142,17 +164,25 @@ checks on the placed design, holds the placement to the floorplan and scan
 targets, runs the scan-shift and four-state reset simulations, and checks
 that the committed hand-off folders agree with themselves (pins of abstract,
 models, netlist, pin order and constraints, and the models' arcs against the
-port budgets), each check with its self-test. It takes about seven minutes on four cores (6 min 21 s in a clean clone of commit `3328d02`, with nothing else running). .ci/run
-installs what it needs and calls it.
+port budgets). Each of the project's own checks in that list runs beside a
+self-test that must see it fail on a damaged input: the model check, the
+proof of the placed netlist, the placement and floorplan checks, both
+simulations, the ECO's assertions, bench and except list, the hand-off view
+check and the routing stages' overflow check. Lint and the sign-off
+command's checks have none. It took 6 min 39 s on four cores in a clean clone of commit `a8b6511`, beside sign-off run S16 on eight. .ci/run installs what it
+needs and calls it.
 
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
-sign-off of each and then the own checks on the routed designs (scan shift and
-four-state simulation of the routed netlists, floorplan, placement, clock tree
-and row IR checks); it takes about 50 minutes on eight cores, and
-`SIGNOFF_ARGS=--record` renews runs/signoff.csv. `make handoff REVISION=base`
-(or `eco`) builds the hand-off views. Other targets: `make model` runs the
-Murphi models (needs the Debian package rumur), `make place`, `make route`,
-`make eco-final`, `make views`, `make early`, and `make help`.
+sign-off of each and then the own checks on the placed and routed designs
+(scan shift and four-state simulation of the routed netlists, floorplan on
+the placed design, placement, clock tree and row IR checks). It took 38 minutes on eight threads in run S16, and
+`SIGNOFF_ARGS=--record` renews runs/signoff.csv. The self-tests of the
+routed checks (`make clock-report-negative`, `ir-row-selftest`,
+`antenna-check-negative`) run on a built layout outside both. `make handoff
+REVISION=base` (or `eco`) builds the hand-off views. Other targets: `make
+model` runs the Murphi models (needs the Debian package rumur), `make
+place`, `make route`, `make eco-final`, `make views`, `make early`, and `make
+help`.
 
 ## Tools
 
@@ -168,10 +198,11 @@ and is not part of the repository.
 | Folder | Holds |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `rast_slice` |
+| lint/ | lint waivers of the RTL |
 | eco/ | the ECO revision's RTL patch, design file and its assertions |
 | tb/ | self-checking testbench and its reference model |
 | model/ | Python reference model, golden-case generator, Murphi models |
-| tests/ | golden cases, scan-shift and four-state simulations |
+| tests/ | golden cases, scan-shift and four-state simulations, the routing overflow check's self-test |
 | constraints/ | `func.sdc` and `shift.sdc` |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO stage, GDS, view and hand-off scripts |
 | scripts/ | own checks of the layout, the ECO patch computation, pin order and hand-off constraints |
@@ -180,3 +211,7 @@ and is not part of the repository.
 | handoff/ | hand-off views of both revisions |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | table of runs, a record of each run that decided something, and the figures record |
+
+Beside the folders, design.json describes the design for the sign-off
+command (top, RTL files, clocks, resets, bench and macros), and .ci/run is
+the CI entry.
