@@ -7,9 +7,9 @@ eight times on the chip. It has two clocks, two active-low resets, ten scan
 chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
-it. Figures come from the release runs S13 (base) and S13e (ECO) of release
-1.0, from a clean checkout (Run table), whose layouts the hand-off folders
-hold.
+it. Figures come from sign-off runs S13 (base) and S13e (ECO), which the
+release runs S16 and S16e of release 1.0 repeated byte for byte from a
+clean checkout (runs/runs.rst), and whose layouts the hand-off folders hold.
 
 
 Hand-off views
@@ -62,7 +62,6 @@ both revisions would take about 90 MB even compressed. ``make handoff
 REVISION=base`` (or ``eco``) rebuilds them from a checkout into
 build/handoff/, and their sums stand in ``rast_slice.sha256``, so a rebuild
 that gives other parasitics shows.
-The run records are the sign-off records of the runs named in the Run table.
 
 Each Liberty model is written in a session of its own corner, with the
 parasitics of that corner. With several corners in one session the fast
@@ -327,8 +326,8 @@ then ``scan_en``, ``test_mode`` and the scan pins of chains 0 to 9.
 Open items
 ==========
 
-Neither revision is signed off. Their whole sign-off runs of release 1.0
-(S13 and S13e) end in SIGNOFF OPEN with these items, which signoff/pending
+Neither revision is signed off. The release runs S16 and S16e, like S13 and
+S13e before them, end in SIGNOFF OPEN with these items, which signoff/pending
 lists with their figures. None of them changes the ports, the pins or the
 outline.
 

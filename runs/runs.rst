@@ -384,7 +384,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 0
      - 358,096
-     - `S14 and S14e: S13's layouts again at the release commit`_
+     - `S14 and S14e: S13's layouts again from commit fbd1dfa`_
    * - S15, S15e
      - ``6e529d0``, clean checkout (layouts of R30)
      - sign-off, base and ECO
@@ -430,5 +430,5 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 .. _S12 and S12e\: the release runs after the clock trim: s12_signoff.rst
 .. _R29 to R33\: the tree's balance inside its groups: r29_clock_balance.rst
 .. _S13 and S13e\: the release runs after the tree's balance: s13_signoff.rst
-.. _S14 and S14e\: S13's layouts again at the release commit: s14_signoff.rst
+.. _S14 and S14e\: S13's layouts again from commit fbd1dfa: s14_signoff.rst
 .. _S15, R34 and S16\: the routing stages' overflow checks: s15_signoff.rst

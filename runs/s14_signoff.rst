@@ -1,5 +1,5 @@
-S14 and S14e: S13's layouts again at the release commit
-=======================================================
+S14 and S14e: S13's layouts again from commit fbd1dfa
+=====================================================
 
 After S13 the repository gained records, the hand-off view check
 (``make handoff-views``) and integration notes, none of which touches the
@@ -19,7 +19,7 @@ The final DEF of both revisions and the base's GDS are equal byte for byte to
 S13's, runs/signoff.csv came out identical, and of all figures in either
 report.json only ``rtl_simulation_s`` differs. Both ``rebuilt`` checks
 passed, 11 of 11 items each, and every own check passed as in S13. So every
-figure of S13 (runs/s13_signoff.rst) stands for the release commit as well.
+figure of S13 (runs/s13_signoff.rst) stands for commit ``fbd1dfa`` as well.
 
 The ``tool:`` row was tried again: OpenROAD's check_placement stopped on
 both revisions with the message of S13 (``__n (which is 406) >=

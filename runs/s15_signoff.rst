@@ -80,11 +80,12 @@ What the checks can't reach
 S16 and S16e: the release runs with the checks
 ----------------------------------------------
 
-Runs S16 (base) and S16e (ECO revision) ran the whole sign-off from a fresh
-clone of commit ``a8b6511``, which holds the overflow checks, the new
+Runs S16 (base) and S16e (ECO revision), the release runs, ran the whole
+sign-off from a fresh clone of commit ``a8b6511`` with an empty ``HOME``, which holds the overflow checks, the new
 self-tests and the hand-off files with their generator lines. The command
 was S15's, and it took 38 minutes on eight threads (10:00 to 10:37), beside
-a CI run on four::
+a CI run on four (``.ci/run`` on a clean clone of the same commit, 25 of 25
+checks passed in 6 min 39 s)::
 
     SIGNOFF OPEN rast_slice (not signed off): 27 passed; open: placement, goals; not applicable: lock, frozen, levels, faults, record
     SIGNOFF OPEN rast_slice_eco (not signed off): 28 passed; open: placement, goals; not applicable: lock, levels, faults, record
@@ -99,17 +100,23 @@ floorplan, placement, clock report and row IR on the base, scan shift and
 four-state simulation on the ECO revision. The ``tool:`` row stopped with
 the same message on both revisions and stays.
 
-Figures of S16 that the README cites and that no earlier record lists:
+Figures of S16 that the README and the integration notes cite:
 
 ===========================================  ===============  ===============
-Figure (report.json)                         S16 (base)       S16e (ECO)
+Figure                                       S16 (base)       S16e (ECO)
 ===========================================  ===============  ===============
 RTL coverage, lines                          100 % (606)      100 % (628)
 RTL coverage, branches                       99.756 %         99.762 %
                                              (409 of 410)     (420 of 421)
 Static IR drop, fed at the met5 strap ends   19.10 mV         19.36 mV
 Pulse-width slack, func, ss                  4.352 ns         4.352 ns
+Group centres at ss before routed trim       0.465 ns         (frozen tree)
 ===========================================  ===============  ===============
+
+The trim log of the routed stage (5_3_eco.log) read ``clock trim clk_rast round 1,
+before: group centres 3.294 to 3.759 ns (0.465) at ss``. CI on a
+clean clone of the commit that records these runs (``30df9e1``) passed 25 of
+25 checks in 8 min 1 s on four cores, with nothing else running.
 
 In both runs the routed repair command wrote its own routes' congestion
 report under the last name that the flow had given (so the files

@@ -23,33 +23,37 @@ Release 1.0 delivers two revisions from the RTL frozen at commit `1f1e601`:
 the base, and the ECO revision, in which deposits keep flowing during a frame
 readout once 12 or more runs wait. The ECO is a scripted stage on the base's
 routed database (flow/eco_patch.tcl), with its RTL change as a patch
-(eco/rtl.patch) applied to a copy. The layout and flow of both revisions
-are those of commit `441b29f`: the routed repair stage trims the clock
-tree's groups (run R28, runs/s11_clock_skew.rst), the tree stage keeps the
-tree's cells in place through its repair (R29) and the routed stage splits
-a clock net together with its siblings (R30, runs/r29_clock_balance.rst).
-The release runs S13 (base) and S13e (ECO), from a clean checkout of commit
+(eco/rtl.patch) applied to a copy. The layout of both revisions is that of
+commit `441b29f`. There the routed repair stage trims the clock tree's
+groups (run R28, runs/s11_clock_skew.rst), the tree stage keeps the tree's
+cells in place through its repair (R29), and the routed stage splits a
+clock net together with its siblings (R30, runs/r29_clock_balance.rst).
+
+Sign-off runs S13 (base) and S13e (ECO), from a clean checkout of commit
 `1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
 equal to the committed ones and recorded their figures in runs/signoff.csv
 (runs/s13_signoff.rst). Runs S14, S15 and S16 (with S14e to S16e) repeated
 them from clean checkouts of later commits, each with the same final DEF of
 both revisions and the same figures (runs/s14_signoff.rst,
-runs/s15_signoff.rst). S16 and S16e, at commit `a8b6511`, are the release
-runs: that commit adds the overflow check of every incremental global
-route before a detailed route (run R34), self-tests of the model check, the
-placed netlist's proof and the clock report's limits, and a line in each
-hand-off file that names its generator. Their GDS and DEF equal S15's byte
-for byte, and the commit that records them carries the tag `release-1.0`.
-Hand-off views of both revisions stand in handoff/
-(handoff/README.rst). Earlier cuts of this release carry tags of their own:
-`release-1.0-s14` (runs S14 and S14e, commit `3328d02`, the same layouts),
-`release-1.0-s12` (runs S12 and S12e, commit `8d878ba`, the layouts of R28,
-setup +0.099 ns) and `release-1.0-s08` (runs S08 and S08e, commit
-`c02bc09`, which left six clock-tree pins over the slew limit).
+runs/s15_signoff.rst). S16 and S16e, from a clean checkout of commit
+`a8b6511`, are the release runs. The commits between S15 and S16 add an
+overflow check after every incremental global route that the flow opens
+(run R34), self-tests of the model check, the placed netlist's proof and
+the clock report's limits, and a line in each hand-off file that names its
+generator. The layouts of S16 equal S15's byte for byte, GDS and DEF of
+both revisions, and the commit that records S16 carries the tag
+`release-1.0`. Hand-off views of both revisions stand in handoff/
+(handoff/README.rst).
 
-**Neither revision is signed off.** Both runs end in SIGNOFF OPEN: every
-check passes but for the rows that stand in signoff/pending, each with its
-figure and cause:
+Earlier cuts of this release carry tags of their own. `release-1.0-s14`
+marks runs S14 and S14e (from commit `fbd1dfa`, the same layouts),
+`release-1.0-s12` runs S12 and S12e (commit `8d878ba`, the layouts of R28,
+setup +0.099 ns) and `release-1.0-s08` runs S08 and S08e (commit `c02bc09`,
+which left six clock-tree pins over the slew limit).
+
+**Neither revision is signed off.** The release runs S16 and S16e end in
+SIGNOFF OPEN. Every check passes but for the rows that stand in
+signoff/pending, each with its figure and cause.
 
 | Open item | Figure | Why it stays open |
 |---|---|---|
@@ -65,9 +69,9 @@ other groups' centres and the spread inside the widest groups
 
 ## Targets and results
 
-Figures come from the release runs S13 and S13e (clean checkout of commit
-`1b34ec4`), which S14 to S16 and S14e to S16e repeated exactly (S16 at
-`a8b6511`), unless the row names another run. The coverage and the ECO's IR
+Figures come from sign-off runs S13 and S13e (clean checkout of commit
+`1b34ec4`), which S14 to S16 and S14e to S16e repeated exactly (the release
+runs S16 and S16e at `a8b6511`), unless the row names another run. The coverage and the ECO's IR
 figure are listed in the S16 record (runs/s15_signoff.rst). runs/runs.rst
 has the table of runs.
 
@@ -84,7 +88,7 @@ has the table of runs.
 | Starting utilization | 44% | 17.69% after scan (**open**) | n/a |
 | Pins | south edge, required order | pass | pass, frozen |
 | Routing layers | signals met1 to met4, met5 power only | pass | pass |
-| Global route | no overflow | 0 tracks | incremental routes only |
+| Global route | no overflow | 0 tracks, and 0 at every measured update (run R34) | 0 at every measured update (run R34) |
 | DRC, LVS | no marker | pass, pass | pass, pass |
 | Antenna | no violation | pass | pass |
 | Slew, capacitance, fanout | within limits | pass | pass |
@@ -109,8 +113,9 @@ for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
 floorplan, power grid, scan with a timed `scan_en` tree, placement, clock
 trees derived from the floorplan with every tree pin within 150 ps at tt and
 their groups matched on the routed database (register skew 0.353 ns at ss),
-routing at zero global-route overflow with every incremental update of the
-routing and routed stages measured, the routed repair with its antenna
+routing at zero global-route overflow with every incremental update that
+the flow opens measured (not the routes inside the tool's routed repair
+command), the routed repair with its antenna
 check, timing in every mode and corner on
 extracted parasitics, DRC and LVS, IR of a row of four, the ECO stage with its
 proof of equivalence and frozen checks, and the hand-off views of both
@@ -119,17 +124,17 @@ revisions.
 Known weaknesses besides the open rows:
 
 - The tree stage leaves its group centres about 0.33 ns apart at ss on
-  estimated wires (0.465 ns once routed, in the trim log of the routed stage
-  of run R30), because a trim there tips one global-route edge in channel
+  estimated wires (0.327 ns in run R33, and 0.465 ns once routed in the trim
+  log of run S16), because a trim there tips one global-route edge in channel
   1-2 over capacity (runs R25 and R33). The groups are matched on the routed
   database instead.
 - Spreads of up to 0.11 ns remain inside the largest gated groups (runs R29
   to R33, runs/r29_clock_balance.rst).
 - The place-and-route tool's routed repair routes its own changes inside one
-  command. In run R34 its global routes ended 1 and 2 tracks over the
-  adjusted capacity of two gcell edges in the base and 9 tracks on seven
-  edges in the ECO, each edge with free tracks, and its detailed routes left
-  no violation. The flow's overflow checks can't reach inside that command
+  command. In run R34 its global routes ended 1 track over the adjusted
+  capacity on one edge and then 2 tracks over on two edges in the base, and
+  9 tracks over on seven edges in the ECO, each edge with free tracks. Its
+  detailed routes left no violation. The flow's overflow checks can't reach inside that command
   (runs/s15_signoff.rst).
 - Two mutants survive, both equivalent at the ports, so that no test can
   catch them (runs/s13_signoff.rst).
@@ -156,7 +161,7 @@ The test command is
     make ci
 
 which lints the RTL, checks the reference model and that the golden cases are
-current, runs sign-off's design, bench, coverage and mutant checks on both
+current, runs sign-off's lock, design, bench, coverage and mutant checks on both
 revisions and the ECO's owner-select assertions, tests the comparison of the
 ECO configuration's except list with the ECO stage's, synthesizes and places
 the slice, proves the placed netlist equal to the RTL, runs sign-off's early
@@ -164,19 +169,25 @@ checks on the placed design, holds the placement to the floorplan and scan
 targets, runs the scan-shift and four-state reset simulations, and checks
 that the committed hand-off folders agree with themselves (pins of abstract,
 models, netlist, pin order and constraints, and the models' arcs against the
-port budgets). Each of the project's own checks in that list runs beside a
-self-test that must see it fail on a damaged input: the model check, the
-proof of the placed netlist, the placement and floorplan checks, both
-simulations, the ECO's assertions, bench and except list, the hand-off view
-check and the routing stages' overflow check. Lint and the sign-off
-command's checks have none. It took 6 min 39 s on four cores in a clean clone of commit `a8b6511`, beside sign-off run S16 on eight. .ci/run installs what it
-needs and calls it.
+port budgets). The project's own checks in that list run beside
+self-tests that must see them fail on a damaged input. These cover the
+model check (and with it the golden cases), the proof of the placed
+netlist, the placement and floorplan checks, both simulations, the ECO's
+assertions, bench and except list, and the hand-off view check. The
+overflow check of the routing stages runs in the layout flow, and CI runs
+its self-test. Lint and the sign-off command's checks have no self-test.
+CI took 8 min 1 s on four cores in a clean clone of commit `30df9e1`, with
+nothing else running. .ci/run installs make, git, Python and docutils
+where they are missing, stops when Verilator, Yosys, OpenROAD, `signoff`
+or one of the tools of tools/ is missing (`make tools-present`), and calls
+`make ci THREADS=4`.
 
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
 sign-off of each and then the own checks on the placed and routed designs
 (scan shift and four-state simulation of the routed netlists, floorplan on
-the placed design, placement, clock tree and row IR checks). It took 38 minutes on eight threads in run S16, and
-`SIGNOFF_ARGS=--record` renews runs/signoff.csv. The self-tests of the
+the placed design, placement, clock tree and row IR checks). It took 38
+minutes on eight threads in run S16, and `SIGNOFF_ARGS=--record` renews
+runs/signoff.csv. The self-tests of the
 routed checks (`make clock-report-negative`, `ir-row-selftest`,
 `antenna-check-negative`) run on a built layout outside both. `make handoff
 REVISION=base` (or `eco`) builds the hand-off views. Other targets: `make
@@ -206,7 +217,7 @@ and is not part of the repository.
 | constraints/ | `func.sdc` and `shift.sdc` |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO stage, GDS, view and hand-off scripts |
 | scripts/ | own checks of the layout, the ECO patch computation, pin order and hand-off constraints |
-| tools/ | tool-specific make includes, synthesis script, hooks and tool notes |
+| tools/ | tool-specific make includes, synthesis script, equivalence job, hooks and tool notes |
 | signoff/ | sign-off configurations of both revisions, the specification's locked limits, open items |
 | handoff/ | hand-off views of both revisions |
 | doc/ | specification, interface, integration notes, design review |
