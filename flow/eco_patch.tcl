@@ -462,6 +462,7 @@ foreach net [$block getNets] {
   }
 }
 set locked [lock_base]
+name_routed_repair_report eco_routed_repair
 source $::env(PNR_HOOKS)/routed_repair.tcl
 unlock $locked
 foreach object $held {

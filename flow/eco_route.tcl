@@ -211,6 +211,7 @@ puts "clock nets split on extracted wires: $split_count"
 
 source [file join [file dirname [info script]] clock_trim.tcl]
 
+name_routed_repair_report 5_3_eco_routed_repair
 source $::env(PNR_HOOKS)/routed_repair.tcl
 
 # Slew on extracted wires

@@ -32,6 +32,7 @@ file delete $reports_dir/5_route.rpt
 # Global route
 set congestion_file $reports_dir/5_1_grt_congestion.rpt
 file delete $congestion_file
+clear_route_markers
 global_route -allow_congestion -verbose -congestion_report_file $congestion_file
 lassign [route_overflow $congestion_file] overflow overflow_edges
 estimate_parasitics -global_routing

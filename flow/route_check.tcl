@@ -48,3 +48,10 @@ proc check_route_overflow {step} {
   global_route -start_incremental
   end_incremental_route $step
 }
+
+# The routed repair command routes its own changes and writes their report
+# under the last name given, so an empty update names it first.
+proc name_routed_repair_report {step} {
+  clear_route_markers
+  check_route_overflow $step
+}
