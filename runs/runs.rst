@@ -11,7 +11,7 @@ sign-off's cell area of the final layout. The hold column is the worst over
 ff_n40C_1v95 and both modes; routed figures are sign-off's, on extracted
 parasitics.
 
-Sign-off's figures of runs S13 to S16, which came out identical, are in
+Sign-off's figures of runs S13 to S17, which came out identical, are in
 runs/signoff.csv. That file is written by the sign-off command's ``--record``
 option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -394,7 +394,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 0
      - 358,096
-     - `S15, R34 and S16: the routing stages' overflow checks`_
+     - `S15 to S17: the routing stages' overflow checks`_
    * - R34
      - ``f8e89a7``, from R30's tree stage
      - routed, GDS, both revisions
@@ -404,7 +404,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0 at every measured update
      - 0
      - 358,096
-     - `S15, R34 and S16: the routing stages' overflow checks`_
+     - `S15 to S17: the routing stages' overflow checks`_
    * - S16, S16e
      - ``a8b6511``, clean checkout (layouts of R30)
      - sign-off, base and ECO
@@ -414,7 +414,17 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 0
      - 358,096
-     - `S15, R34 and S16: the routing stages' overflow checks`_
+     - `S15 to S17: the routing stages' overflow checks`_
+   * - S17, S17e
+     - ``d6095a7``, clean checkout (layouts of R30)
+     - sign-off, base and ECO
+     - +0.181
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 358,096
+     - `S15 to S17: the routing stages' overflow checks`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
@@ -431,4 +441,4 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 .. _R29 to R33\: the tree's balance inside its groups: r29_clock_balance.rst
 .. _S13 and S13e\: the release runs after the tree's balance: s13_signoff.rst
 .. _S14 and S14e\: S13's layouts again from commit fbd1dfa: s14_signoff.rst
-.. _S15, R34 and S16\: the routing stages' overflow checks: s15_signoff.rst
+.. _S15 to S17\: the routing stages' overflow checks: s15_signoff.rst

@@ -1,5 +1,5 @@
-S15, R34 and S16: the routing stages' overflow checks
-=====================================================
+S15 to S17: the routing stages' overflow checks
+===============================================
 
 S15 and S15e: the release layouts once more
 -------------------------------------------
@@ -77,10 +77,10 @@ What the checks can't reach
   measure between the two routes of that command, so this stays a known
   weakness.
 
-S16 and S16e: the release runs with the checks
-----------------------------------------------
+S16 and S16e: the runs with the checks
+--------------------------------------
 
-Runs S16 (base) and S16e (ECO revision), the release runs, ran the whole
+Runs S16 (base) and S16e (ECO revision) ran the whole
 sign-off from a fresh clone of commit ``a8b6511`` with an empty ``HOME``, which holds the overflow checks, the new
 self-tests and the hand-off files with their generator lines. The command
 was S15's, and it took 38 minutes on eight threads (10:00 to 10:37), beside
@@ -100,7 +100,7 @@ floorplan, placement, clock report and row IR on the base, scan shift and
 four-state simulation on the ECO revision. The ``tool:`` row stopped with
 the same message on both revisions and stays.
 
-Figures of S16 that the README and the integration notes cite:
+Figures of S16 (and S17) that the README and the integration notes cite:
 
 ===========================================  ===============  ===============
 Figure                                       S16 (base)       S16e (ECO)
@@ -123,3 +123,35 @@ report under the last name that the flow had given (so the files
 5_3_eco_trim_congestion.rpt and eco_route_congestion.rpt hold that
 command's markers, 2 and 9 tracks, and not those of the trim or the patch,
 which measured none).
+
+S17 and S17e: markers before the first route
+--------------------------------------------
+
+Two gaps remained after S16. The routing stage's first global route still
+wrote its report without removing earlier markers, so markers that an
+overflowing placement-stage route leaves in the database could have entered
+its count and stopped the stage on a false figure (R30's placement left
+none). And the routed repair command wrote its own routes' report under the
+last name the flow had given, so it appeared as the trim's or the patch's
+report. Commit ``d6095a7`` clears the markers before the first route, and
+ahead of the routed repair command an empty update measures the routes and
+names that command's report (5_3_eco_routed_repair_congestion.rpt, and
+eco_routed_repair_congestion.rpt in the ECO stage).
+
+Runs S17 (base) and S17e (ECO revision), the release runs, ran the whole
+sign-off from a fresh clone of ``d6095a7`` with an empty ``HOME``, as
+before. They took 39 minutes on eight threads (10:56 to 11:35), beside a
+CI run on four for the first ten minutes, and ended as S16 did::
+
+    SIGNOFF OPEN rast_slice (not signed off): 27 passed; open: placement, goals; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF OPEN rast_slice_eco (not signed off): 28 passed; open: placement, goals; not applicable: lock, levels, faults, record
+
+The routed database of the routing stage, and the final DEF and GDS of both
+revisions, are equal byte for byte to S16's. Of all figures in either
+report.json only ``rtl_simulation_s`` differs, and runs/signoff.csv came out
+unchanged. Both ``rebuilt`` checks passed (11 of 11 items each), every own
+check passed, and the ``tool:`` row stopped with the same message on both
+revisions. The only congestion reports of the routed stages are the two
+named ones, with the routed repair command's 2 tracks on two edges (base)
+and 9 on seven (ECO). The Murphi models (``make model``) passed on the same
+commit (bank pipeline 404,802 states, ECO hand-over 2,042,659 states).

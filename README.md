@@ -14,7 +14,7 @@ doc/integration.rst gathers what chip integration needs.
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
 The picture is the routed layout of sign-off run S13 (commit `1b34ec4`, the
-layout of run R30, which the release run S16 rebuilt byte for byte), drawn
+layout of run R30, which the release run S17 rebuilt byte for byte), drawn
 by flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
 
 ## Release 1.0
@@ -32,16 +32,16 @@ clock net together with its siblings (R30, runs/r29_clock_balance.rst).
 Sign-off runs S13 (base) and S13e (ECO), from a clean checkout of commit
 `1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
 equal to the committed ones and recorded their figures in runs/signoff.csv
-(runs/s13_signoff.rst). Runs S14, S15 and S16 (with S14e to S16e) repeated
-them from clean checkouts of later commits, each with the same final DEF of
+(runs/s13_signoff.rst). Runs S14 to S17 (with S14e to S17e) repeated them
+from clean checkouts of later commits, each with the same final DEF of
 both revisions and the same figures (runs/s14_signoff.rst,
-runs/s15_signoff.rst). S16 and S16e, from a clean checkout of commit
-`a8b6511`, are the release runs. The commits between S15 and S16 add an
-overflow check after every incremental global route that the flow opens
-(run R34), self-tests of the model check, the placed netlist's proof and
-the clock report's limits, and a line in each hand-off file that names its
-generator. The layouts of S16 equal S15's byte for byte, GDS and DEF of
-both revisions, and the commit that records S16 carries the tag
+runs/s15_signoff.rst). S17 and S17e, from a clean checkout of commit
+`d6095a7`, are the release runs. The commits since S15 add an overflow
+check after every global route that the flow opens (runs R34 and S17),
+self-tests of the model check, the placed netlist's proof and the clock
+report's limits, and a line in each hand-off file that names its
+generator. The layouts of S17 equal S15's byte for byte, GDS and DEF of
+both revisions, and the commit that records S17 carries the tag
 `release-1.0`. Hand-off views of both revisions stand in handoff/
 (handoff/README.rst).
 
@@ -51,7 +51,7 @@ marks runs S14 and S14e (from commit `fbd1dfa`, the same layouts),
 setup +0.099 ns) and `release-1.0-s08` runs S08 and S08e (commit `c02bc09`,
 which left six clock-tree pins over the slew limit).
 
-**Neither revision is signed off.** The release runs S16 and S16e end in
+**Neither revision is signed off.** The release runs S17 and S17e end in
 SIGNOFF OPEN. Every check passes but for the rows that stand in
 signoff/pending, each with its figure and cause.
 
@@ -70,9 +70,10 @@ other groups' centres and the spread inside the widest groups
 ## Targets and results
 
 Figures come from sign-off runs S13 and S13e (clean checkout of commit
-`1b34ec4`), which S14 to S16 and S14e to S16e repeated exactly (the release
-runs S16 and S16e at `a8b6511`), unless the row names another run. The coverage and the ECO's IR
-figure are listed in the S16 record (runs/s15_signoff.rst). runs/runs.rst
+`1b34ec4`), which S14 to S17 and S14e to S17e repeated exactly (the release
+runs S17 and S17e at `d6095a7`), unless the row names another run. The
+coverage and the ECO's IR figure are listed in the S16 record
+(runs/s15_signoff.rst). runs/runs.rst
 has the table of runs.
 
 | Target (specification) | Required | Base | ECO |
@@ -88,7 +89,7 @@ has the table of runs.
 | Starting utilization | 44% | 17.69% after scan (**open**) | n/a |
 | Pins | south edge, required order | pass | pass, frozen |
 | Routing layers | signals met1 to met4, met5 power only | pass | pass |
-| Global route | no overflow | 0 tracks, and 0 at every measured update (run R34) | 0 at every measured update (run R34) |
+| Global route | no overflow | 0 tracks, and 0 at every measured update (runs R34, S17) | 0 at every measured update (runs R34, S17) |
 | DRC, LVS | no marker | pass, pass | pass, pass |
 | Antenna | no violation | pass | pass |
 | Slew, capacitance, fanout | within limits | pass | pass |
@@ -113,8 +114,8 @@ for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
 floorplan, power grid, scan with a timed `scan_en` tree, placement, clock
 trees derived from the floorplan with every tree pin within 150 ps at tt and
 their groups matched on the routed database (register skew 0.353 ns at ss),
-routing at zero global-route overflow with every incremental update that
-the flow opens measured (not the routes inside the tool's routed repair
+routing at zero global-route overflow with every global route that the
+flow opens measured (not the routes inside the tool's routed repair
 command), the routed repair with its antenna
 check, timing in every mode and corner on
 extracted parasitics, DRC and LVS, IR of a row of four, the ECO stage with its
@@ -186,7 +187,7 @@ or one of the tools of tools/ is missing (`make tools-present`), and calls
 sign-off of each and then the own checks on the placed and routed designs
 (scan shift and four-state simulation of the routed netlists, floorplan on
 the placed design, placement, clock tree and row IR checks). It took 38
-minutes on eight threads in run S16, and `SIGNOFF_ARGS=--record` renews
+minutes on eight threads in run S17, and `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The self-tests of the
 routed checks (`make clock-report-negative`, `ir-row-selftest`,
 `antenna-check-negative`) run on a built layout outside both. `make handoff
