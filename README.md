@@ -177,8 +177,8 @@ netlist, the placement and floorplan checks, both simulations, the ECO's
 assertions, bench and except list, and the hand-off view check. The
 overflow check of the routing stages runs in the layout flow, and CI runs
 its self-test. Lint and the sign-off command's checks have no self-test.
-CI took 8 min 1 s on four cores in a clean clone of commit `30df9e1`, with
-nothing else running. .ci/run installs make, git, Python and docutils
+CI took 9 min 5 s on four cores in a clean clone of commit `b2727c5`, with
+nothing else running (8 min 1 s at `30df9e1`). .ci/run installs make, git, Python and docutils
 where they are missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
 `make ci THREADS=4`.
