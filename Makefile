@@ -30,7 +30,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 
 
 .PHONY: check-place check-place-selftest signoff signoff-base signoff-eco scan-shift-final xcheck-final check-place-final
-.PHONY: help ci lint check-model check-model-selftest cases bench function early signoff signoff-timing route-check-selftest
+.PHONY: help ci lint lint-selftest check-model check-model-selftest cases bench function early signoff signoff-timing route-check-selftest
 
 help:
 	@echo "make ci          the continuous-integration test (README, Testing)"
@@ -41,13 +41,39 @@ help:
 	@echo "make early       sign-off's early checks on the placed design"
 	@echo "make signoff     every sign-off check on the routed design"
 
-# RTL lint
+# RTL lint (LINT_RTL and LINT_WAIVERS are changed only by the self-test)
+LINT_RTL ?= rtl
+LINT_WAIVERS ?= lint/waivers.vlt
+LINT_OUT ?= $(BUILD)/lint
+
 lint:
-	mkdir -p $(BUILD)/lint
+	mkdir -p $(LINT_OUT)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timescale 1ns/1ps \
-	  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(TOP) -Irtl lint/waivers.vlt $(RTL) $(SRAM_MODEL) $(CELL_MODELS) \
-	  -Wno-fatal 2>&1 | tee $(BUILD)/lint/lint.log
-	! grep -E "^%(Error|Warning)" $(BUILD)/lint/lint.log
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(TOP) -I$(LINT_RTL) $(LINT_WAIVERS) \
+	  $(patsubst rtl/%,$(LINT_RTL)/%,$(RTL)) $(SRAM_MODEL) $(CELL_MODELS) \
+	  -Wno-fatal 2>&1 | tee $(LINT_OUT)/lint.log
+	! grep -E "^%(Error|Warning)" $(LINT_OUT)/lint.log
+
+# Lint must fail on a copy of the RTL whose register block assigns an 8-bit
+# constant to a 4-bit signal, and on the waivers without the one that covers
+# the arbiter's FIFO count, which only the ECO revision reads.
+LINT_BAD := $(BUILD)/lint_selftest
+
+lint-selftest:
+	rm -rf $(LINT_BAD)
+	mkdir -p $(LINT_BAD)/width/rtl $(LINT_BAD)/waiver
+	cp rtl/*.sv $(LINT_BAD)/width/rtl/
+	sed -i "0,/^endmodule/s//  logic [3:0] lint_selftest_narrow = 8'hA5;\nendmodule/" $(LINT_BAD)/width/rtl/ahb_regs.sv
+	grep -v 'bank_arbiter.sv.*fifo_count' lint/waivers.vlt > $(LINT_BAD)/waiver/waivers.vlt
+	! cmp -s rtl/ahb_regs.sv $(LINT_BAD)/width/rtl/ahb_regs.sv
+	! cmp -s lint/waivers.vlt $(LINT_BAD)/waiver/waivers.vlt
+	if $(MAKE) --no-print-directory lint LINT_RTL=$(LINT_BAD)/width/rtl LINT_OUT=$(LINT_BAD)/width \
+	  > $(LINT_BAD)/width.out 2>&1; then echo "lint passed the RTL copy with a width fault"; exit 1; fi
+	if $(MAKE) --no-print-directory lint LINT_WAIVERS=$(LINT_BAD)/waiver/waivers.vlt LINT_OUT=$(LINT_BAD)/waiver \
+	  > $(LINT_BAD)/waiver.out 2>&1; then echo "lint passed without the FIFO-count waiver"; exit 1; fi
+	grep -m 1 -E '^%Warning-WIDTH[A-Z]*: $(LINT_BAD)/width/rtl/ahb_regs.sv:' $(LINT_BAD)/width/lint.log
+	grep -m 1 -E '^%Warning-UNUSEDSIGNAL: rtl/bank_arbiter.sv:.*fifo_count' $(LINT_BAD)/waiver/lint.log
+	@echo "lint-selftest: lint fails on both damaged copies"
 
 # Reference model and golden cases
 check-model:
@@ -174,8 +200,8 @@ signoff-eco:
 	done; \
 	exit $$status
 
-CI_CHECKS := lint check-model check-model-selftest cases function place equiv-place equiv-place-negative early check-place check-place-selftest check-floorplan \
-  check-floorplan-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest \
+CI_CHECKS := lint lint-selftest check-model check-model-selftest cases function place equiv-place equiv-place-negative early check-place check-place-selftest check-floorplan \
+  check-floorplan-selftest scan-shift scan-shift-selftest scan-chains-selftest xcheck xcheck-selftest \
   eco-function eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest handoff-views handoff-views-selftest \
   route-check-selftest
 

@@ -6,7 +6,7 @@ SCAN_OUT ?= $(BUILD)/scan
 SCAN_TABLE := $(SCAN_OUT)/chains.txt
 SCAN_SIM_FLAGS = $(call sim_top,scan_shift_tb) $(SIM_GATE_FLAGS)
 
-.PHONY: scan-shift scan-shift-selftest
+.PHONY: scan-shift scan-shift-selftest scan-chains-selftest
 
 # Chain table from the stitching report, checked against the scan flops of the netlist
 $(SCAN_TABLE): $(SCAN_REPORT) $(SCAN_NETLIST) tests/scan/chains.py
@@ -46,3 +46,24 @@ scan-shift-selftest: $(SCAN_TABLE)
 	  test -z "$$(grep -E '^SCAN MISMATCH chain' $$log | grep -v "chain $$chain ")"; \
 	done
 	@echo "scan-shift-selftest: every broken chain was found"
+
+# The chain table must refuse stitching reports whose lengths don't add up to
+# the netlist's scan flops (chain 0 one flop longer), whose chain ends on
+# another chain's output (chain 3 on scan_out[4]), or that list no chain.
+SCAN_BAD_REPORTS := $(SCAN_OUT)/report_selftest
+
+scan-chains-selftest: $(SCAN_REPORT) $(SCAN_NETLIST)
+	rm -rf $(SCAN_BAD_REPORTS)
+	mkdir -p $(SCAN_BAD_REPORTS)
+	awk '/^scan_in\[0\] / && !done { $$4 = $$4 + 1; done = 1 } { print }' $(SCAN_REPORT) > $(SCAN_BAD_REPORTS)/length.rpt
+	sed '/^scan_in\[3\] /s/scan_out\[3\]/scan_out[4]/' $(SCAN_REPORT) > $(SCAN_BAD_REPORTS)/end.rpt
+	grep -v '^scan_in\[' $(SCAN_REPORT) > $(SCAN_BAD_REPORTS)/empty.rpt
+	for case in "length:chains hold" "end:scan_in\[3\] ends on scan_out\[4\]" "empty:no chains"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if cmp -s $(SCAN_REPORT) $(SCAN_BAD_REPORTS)/$$name.rpt; then echo "scan-chains-selftest: the $$name copy is unchanged"; exit 1; fi; \
+	  if $(PYTHON) tests/scan/chains.py lengths $(SCAN_BAD_REPORTS)/$$name.rpt $(SCAN_NETLIST) \
+	    $(SCAN_BAD_REPORTS)/$$name.txt > $(SCAN_BAD_REPORTS)/$$name.log 2>&1; then \
+	    echo "the chain table accepted the $$name report"; exit 1; fi; \
+	  grep -E "$$message" $(SCAN_BAD_REPORTS)/$$name.log; \
+	done
+	@echo "scan-chains-selftest: every damaged report was refused"

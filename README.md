@@ -172,11 +172,15 @@ that the committed hand-off folders agree with themselves (pins of abstract,
 models, netlist, pin order and constraints, and the models' arcs against the
 port budgets). The project's own checks in that list run beside
 self-tests that must see them fail on a damaged input. These cover the
-model check (and with it the golden cases), the proof of the placed
-netlist, the placement and floorplan checks, both simulations, the ECO's
-assertions, bench and except list, and the hand-off view check. The
-overflow check of the routing stages runs in the layout flow, and CI runs
-its self-test. Lint and the sign-off command's checks have no self-test.
+lint (an RTL copy with a width fault, and the waivers without one of
+their lines), the model check (and with it the golden cases), the proof
+of the placed netlist, the placement and floorplan checks, both
+simulations and the scan chain table (a stitching report whose lengths
+don't add up to the netlist's scan flops, or whose chain ends on another
+output), the ECO's assertions, bench and except list, and the hand-off
+view check. The overflow check of the routing stages runs in the layout
+flow, and CI runs its self-test. The sign-off command's checks are the
+command's own and have no self-test here.
 CI took 9 min 5 s on four cores in a clean clone of commit `b2727c5`, with
 nothing else running (8 min 1 s at `30df9e1`). .ci/run installs make, git, Python and docutils
 where they are missing, stops when Verilator, Yosys, OpenROAD, `signoff`
