@@ -8,8 +8,9 @@ chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
 it. Figures come from sign-off runs S13 (base) and S13e (ECO), which the
-release runs S17 and S17e of release 1.0 repeated byte for byte from a
-clean checkout (runs/runs.rst), and whose layouts the hand-off folders hold.
+release runs S17 and S17e of release 1.0 repeated from a clean checkout
+with the same final DEF and GDS of both revisions (runs/runs.rst), and whose
+layouts the hand-off folders hold.
 
 
 Hand-off views
@@ -165,7 +166,7 @@ The SRAMs launch their read data at the falling edge of ``clk_rast``, so
 ``func`` is timed at the latest falling edge of the range (6.6 ns). The
 interface specification (Clocks) states the range and what binds at each
 end: the earliest falling edge binds only minimum pulse widths, which keep
-more than 4 ns of margin.
+more than 4 ns of margin (4.352 ns at ss in run S16).
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +316,8 @@ Pins
 ====
 
 All 423 signal pins are on met2 along the south edge, from x = 804.77 um to
-1,582.63 um at a 1.84 um pitch. From west to east they follow the order of the
+1,582.63 um at a 1.84 um pitch, with three steps of 2.30 um (after
+``hsize[2]``, ``map_data[187]`` and ``map_data[46]``). From west to east they follow the order of the
 specification (Araguaia-RAST slice specification, Pins): the run stream, the
 clock and reset of ``clk_rast``, the AHB-Lite port with ``hclk`` and
 ``hresetn``, the map stream in bit-plane order, ``frame_req`` and ``irq``,
@@ -342,4 +344,4 @@ outline.
    * - Utilization
      - 17.7% after scan replacement against the 44% start, for the same reason.
    * - Placement check
-     - sign-off's placement check stops inside its tool on every run, and the project's own check passes in its place.
+     - sign-off's placement check stops inside its tool on every run, because the core has whole row heights without rows (the route-only gaps beside the macros), on which OpenROAD's check_placement stops. The project's own check passes in its place.

@@ -13,8 +13,8 @@ programmable fraction, so old traces fade away.
 The chip places this layout eight times, in two rows of four, so the slice
 is built flat as ``rast_slice`` in sky130hd and signed off as a single level.
 It runs at 83.3 MHz on ``clk_rast`` (12.0 ns) with an AHB-Lite register port on
-``hclk`` (20.0 ns), and holds about 24,300 standard cells after synthesis
-(the requirements estimated 35,000; see `Outline and utilization`_). The base revision
+``hclk`` (20.0 ns), and holds 24,571 standard cells after synthesis in run
+S13 (the requirements estimated 35,000; see `Outline and utilization`_). The base revision
 is signed off first, and a later ECO (``rast_slice_eco``) lets deposits
 continue while a frame is read out.
 
@@ -491,7 +491,7 @@ Reset scheme
 
 Every flop has a synchronous reset, written as
 ``always_ff @(posedge clk) if (!rst_n) ... else ...``. No flop in the design
-has an asynchronous set or clear pin. We chose this for two reasons. The held
+has an asynchronous set or clear pin, for two reasons. The held
 words of the crossings are loaded from registers that must never change
 between clock edges, and an asynchronous clear could change one at any time
 while the other domain captures it. Scan flops also stay plain sdfxtp cells.
@@ -647,7 +647,7 @@ width for their routes alone (see `Channels`_), so the outline is set by the
 macro grid and its routes, not by the cell area:
 
 =======================  =====================================
-Figure                   Value (runs R13 to R16)
+Figure                   Value (runs R13 to S17)
 =======================  =====================================
 Die                      2,364.86 x 1,629.28 um (aspect 1.451)
 Core                     2,353.82 x 1,618.40 um
@@ -826,8 +826,8 @@ neighbours, and each slice's straps carry its neighbours' current as well as
 its own. Both rows draw the same current and no supply crosses their common
 edge, so each row is judged on its own as a row of four fed at its ends.
 
-We treat each slice as the resistance ``R_s`` of its met5 straps of one net
-in parallel, from its west ends to its east ends, and let it draw its
+The model treats each slice as the resistance ``R_s`` of its met5 straps of one net
+in parallel, from its west ends to its east ends, and lets it draw its
 current ``I_s`` at those two ends. However a slice splits its current between
 its ends, every inner boundary of the row then carries exactly one ``I_s``,
 because it takes the east share of the slice to its west and the west share
@@ -847,7 +847,7 @@ of its two edges. The worst slice therefore stays within
 
 Numbers
   The limit is 3% of 1.8 V, 54 mV per rail, on the sum of the two parts. At
-  planning we gave 45 mV to the met5 straps along the row and 9 mV to the
+  planning 45 mV went to the met5 straps along the row and 9 mV to the
   slice's own drop, whose paths down to the cells (via4, met4, the via stacks
   and the met1 rails) are short. The slice's own drop has since grown to
   19.1 mV (see the row check below), and the straps along the row keep the
@@ -855,16 +855,18 @@ Numbers
   specification's figure, 64 mW) plus an estimated 30 mW of logic, 94 mW or
   ``I_s = 52`` mA at 1.8 V. The logic figure was an estimate. A clock network
   of about 5,000 flops at about 8 fF each switching every cycle gives 11 mW,
-  30,000 other cells at about 5 fF and 15% activity give 6 mW, and we allowed
-  about as much again for internal power, glitches and leakage. The
+  30,000 other cells at about 5 fF and 15% activity give 6 mW, and the estimate
+  allows about as much again for internal power, glitches and leakage. The
   workload run's activity has since replaced it.
 
 Strap resistance
   ``2 I_s R_s <= 45`` mV requires ``R_s <= 0.43`` ohm. The met5 sheet
   resistance is 0.0285 ohm per square (RESISTANCE RPERSQ of met5 in the
   sky130_fd_sc_hd nominal technology LEF, which the sky130hd platform uses).
-  Across a slice width of 2,358 um this needs at least 155 um of met5 width
-  per net, 10% of the 1,608 um height. The grid has 10 um straps, one VDD and
+  Across the slice width of the frozen outline, 2,358 um, this needs at least
+  155 um of met5 width per net, 10% of its 1,608 um height (the outline of
+  runs S08 to S17, 2,365 x 1,629 um, needs the same 155 um, 10% of its
+  height). The grid has 10 um straps, one VDD and
   one VSS in every 25 um, about 64 per net and 640 um, so met5 covers 80% of
   the slice. These straps were sized for a single row of eight and are kept,
   because they cost no routing (signals stay below met5) and leave the chip
@@ -991,7 +993,7 @@ Figures that depend on the SRAM's typical-only Liberty are estimates.
    * - Hold
      - 50 ps uncertainty, checked at ff
    * - IR drop
-     - 54 mV per rail in a row of four, 45 mV on met5 along the row and 9 mV inside the slice
+     - 54 mV per rail in a row of four, planned as 45 mV on met5 along the row and 9 mV inside the slice; run S13 measured 16.1 and 15.8 mV along the row and 14.2 and 19.1 mV inside the worst slice (30.2 mV on VDD, 34.9 mV on VSS)
    * - Deposit throughput
      - one run of up to 16 aligned rows per cycle, FIGURE deposit_rate_pct exactly 100
    * - Frame
@@ -1028,7 +1030,7 @@ transfer, with an access in the first cycle after each reset.
 
 Sign-off is the ``signoff`` command, configured by ``signoff/rast_slice.toml``
 (which includes the locked limits) and ``signoff/rast_slice_eco.toml`` (the
-same limits with a ``[frozen]`` table and the ECO's own goals). Our own
+same limits with a ``[frozen]`` table and the ECO's own goals). The project's own
 scripts cover what the command does not measure: a scan shift simulation of
 every chain, a four-state simulation in which no control output is unknown
 after reset, the ``clk1`` hold check of every macro, and the IR drop of the

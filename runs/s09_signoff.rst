@@ -116,8 +116,8 @@ utilization row stays listed. Own checks of the ECO: scan shift along its
 chains and the four-state simulation of its RTL and netlist pass.
 
 Sign-off's placement check stopped in its tool again on both runs, with the
-same range error as S04 to S08 ("__n (which is 407) >= this->size() (which
-is 290)"), so its ``tool:`` row stays, and the place-and-route tool's check
+same range error as S08 ("__n (which is 407) >= this->size() (which
+is 290)"; S04 had read 420 for the first figure), so its ``tool:`` row stays, and the place-and-route tool's check
 (``make check-place-final``) passed in its place.
 
 S10 and S10e: the release run from a clean checkout

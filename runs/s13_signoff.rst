@@ -151,7 +151,7 @@ them, and both stay listed:
   is high, and both pipes shift together, so a bit that the mutant sets in
   a cycle without a read is never stored.
 
-Both are equivalent mutants that sign-off's prover did not settle. The
-report of an earlier whole run left in the working tree shows the same two
-survivors, and the earlier records did not list them. No bench change was
+Both were argued equivalent here by reading the RTL; sign-off's prover
+did not settle them. The report of an earlier whole run left in the
+working tree shows the same two survivors, and the earlier records did not list them. No bench change was
 made for them, and the draws were not changed.

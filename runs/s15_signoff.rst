@@ -141,7 +141,9 @@ eco_routed_repair_congestion.rpt in the ECO stage).
 Runs S17 (base) and S17e (ECO revision), the release runs, ran the whole
 sign-off from a fresh clone of ``d6095a7`` with an empty ``HOME``, as
 before. They took 39 minutes on eight threads (10:56 to 11:35), beside a
-CI run on four for the first ten minutes, and ended as S16 did::
+CI run on four for the first ten minutes (its result is not recorded; CI on
+a clean clone of the record commit ``b2727c5`` later passed 25 of 25 checks
+in 9 min 5 s), and ended as S16 did::
 
     SIGNOFF OPEN rast_slice (not signed off): 27 passed; open: placement, goals; not applicable: lock, frozen, levels, faults, record
     SIGNOFF OPEN rast_slice_eco (not signed off): 28 passed; open: placement, goals; not applicable: lock, levels, faults, record

@@ -82,7 +82,7 @@ has the table of runs.
 | Hold, every mode and corner | >= 0 | +0.086 ns | +0.086 ns |
 | Deposit rate (bench_deposit_rate_pct) | >= 100 | 100 | 100 |
 | Frame length with the input idle (bench_frame_cycles) | <= 512 | 512 | 512 |
-| Frame length and deposit share with the input FIFO full (ECO figures) | at most 1,664 cycles (interface specification, ECO revision) | n/a | 1,655 cycles, 30.73% |
+| Frame length and deposit share with the input FIFO full (ECO figures) | at most 1,664 cycles (Araguaia-RAST slice interface specification, ECO revision) | n/a | 1,655 cycles, 30.73% |
 | Size | about 35,000 cells | 24,571 cells after synthesis, 5,502 flops | 24,464 cells |
 | Outline | about 1.5 to 1 | 2,364.86 x 1,629.28 um, 1.451 | same, frozen |
 | Die area (goal) | <= 2,930,000 um2 | 3,853,000 um2 (**open**) | same |
@@ -101,7 +101,7 @@ has the table of runs.
 | Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | n/a |
 | Power (workload run) | recorded | 137.37 mW | 136.37 mW |
 | RTL coverage (lines, branches) | >= 90% | 100%, 99.76% | 100%, 99.76% |
-| Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% (one survivor, equivalent at the ports) | 96.7%, 95% (two survivors, both equivalent at the ports; runs/s13_signoff.rst) |
+| Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% (one survivor, argued equivalent at the ports) | 96.7%, 95% (two survivors, both argued equivalent at the ports; runs/s13_signoff.rst) |
 | Equivalence and RTL match of the final netlist | proved | pass | pass (against the ECO RTL) |
 | Scan shift (all ten chains), four-state reset | pass | pass, routed netlist | pass, ECO netlist |
 | ECO cells moved plus resized | <= 300 | n/a | 0 moved, 0 resized |
@@ -129,20 +129,22 @@ Known weaknesses besides the open rows:
   log of run S16), because a trim there tips one global-route edge in channel
   1-2 over capacity (runs R25 and R33). The groups are matched on the routed
   database instead.
-- Spreads of up to 0.11 ns remain inside the largest gated groups (runs R29
-  to R33, runs/r29_clock_balance.rst).
+- Spreads of up to 0.11 ns remain inside the largest gated groups (run R30,
+  the release layout; runs/r29_clock_balance.rst).
 - The place-and-route tool's routed repair routes its own changes inside one
   command. In run R34 its global routes ended 1 track over the adjusted
   capacity on one edge and then 2 tracks over on two edges in the base, and
   9 tracks over on seven edges in the ECO, each edge with free tracks. Its
   detailed routes left no violation. The flow's overflow checks can't reach inside that command
   (runs/s15_signoff.rst).
-- Two mutants survive, both equivalent at the ports, so that no test can
+- Two mutants survive. Both were argued equivalent at the ports by reading
+  the RTL, and sign-off's prover left both undecided, so that no test can
   catch them (runs/s13_signoff.rst).
 - The timing models carry setup and hold arcs of the reset pins into
   synchronizers of the other clock, which the chip must treat as
-  asynchronous entries (doc/integration.rst).
-- The parasitics are built but not committed.
+  asynchronous entries (Araguaia-RAST slice integration notes, Resets).
+- The parasitics are built but not committed: the three corners of both
+  revisions take about 90 MB compressed (14 to 15 MB a corner in run S13).
 - Two early commit messages name tools that only tools/ may name (`aee314b`
   and `31f3ad3`). They are left as they are, because rewriting them would
   change every later commit that the records cite.
@@ -176,8 +178,8 @@ lint (an RTL copy with a width fault, and the waivers without one of
 their lines), the model check (and with it the golden cases), the proof
 of the placed netlist, the placement and floorplan checks, both
 simulations and the scan chain table (a stitching report whose lengths
-don't add up to the netlist's scan flops, or whose chain ends on another
-output), the ECO's assertions, bench and except list, and the hand-off
+don't add up to the netlist's scan flops, whose chain ends on another
+output, or that lists no chain), the ECO's assertions, bench and except list, and the hand-off
 view check. The overflow check of the routing stages runs in the layout
 flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
@@ -190,7 +192,7 @@ or one of the tools of tools/ is missing (`make tools-present`), and calls
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
 sign-off of each and then the own checks on the placed and routed designs
 (scan shift and four-state simulation of the routed netlists, floorplan on
-the placed design, placement, clock tree and row IR checks). It took 38
+the placed design, placement, clock tree and row IR checks). It took 39
 minutes on eight threads in run S17, and `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The self-tests of the
 routed checks (`make clock-report-negative`, `ir-row-selftest`,
