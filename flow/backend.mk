@@ -42,9 +42,10 @@ $(FLOW_OUT)/views.sha256: $(FLOW_OUT)/6_final.sha256 FORCE
 	sha256sum $< flow/views.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Antenna check with sign-off's checker: $(1) DEF, $(2) report
+# Antenna check with sign-off's checker: $(1) DEF, $(2) report, $(3) SRAM LEF
+# (the run-time copy with gate areas when empty)
 define antenna_check
-	ANTENNA_DEF=$(1) ANTENNA_REPORT=$(2) SRAM_LEF=$(KIT)/$(SRAM).lef \
+	ANTENNA_DEF=$(1) ANTENNA_REPORT=$(2) SRAM_LEF=$(or $(3),$(KIT)/$(SRAM).lef) \
 	  openroad -no_splash -threads $(THREADS) -exit flow/antenna_check.tcl > $(2:.rpt=.log) 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) antenna' $(2:.rpt=.log) || tail -5 $(2:.rpt=.log); exit $$status
 endef
@@ -136,12 +137,18 @@ clock-report-negative: $(VIEWS_OUT)/views.done
 	grep -q "^FAIL .*clock pins over the 0.050 ns clock-path slew limit" $(FLOW_REPORTS)/clock_negative_limits.rpt
 	grep -q "^FAIL func: .*/clk0 leads the registers by" $(FLOW_REPORTS)/clock_negative_limits.rpt
 
-# The stage's antenna check must fail on a routed layout that breaks the rule,
-# such as run S03's (ANTENNA_BAD_DEF).
-antenna-check-negative: $(KIT_VIEWS)
-	test -f "$(ANTENNA_BAD_DEF)"
-	mkdir -p $(FLOW_REPORTS)
-	if ( $(call antenna_check,$(ANTENNA_BAD_DEF),$(FLOW_REPORTS)/antenna_negative.rpt) ); then \
+# The stage's antenna check must fail on a routed layout that breaks the rule.
+# By default that is the final layout read with a copy of the SRAM view whose
+# input gate areas are 100 times too small, so that long wires into SRAM
+# inputs break the ratio; ANTENNA_BAD_DEF names a layout that breaks the rule
+# itself (run S03's), read with the real view.
+ANTENNA_BAD_LEF := $(FLOW_OUT)/antenna_negative/$(SRAM).lef
+
+antenna-check-negative: $(KIT_VIEWS) $(if $(ANTENNA_BAD_DEF),,$(FLOW_OUT)/6_final.def)
+	mkdir -p $(FLOW_REPORTS) $(dir $(ANTENNA_BAD_LEF))
+	sed 's/ANTENNAGATEAREA 0.06 ;/ANTENNAGATEAREA 0.0006 ;/' $(KIT)/$(SRAM).lef > $(ANTENNA_BAD_LEF)
+	! cmp -s $(KIT)/$(SRAM).lef $(ANTENNA_BAD_LEF)
+	if ( $(call antenna_check,$(or $(ANTENNA_BAD_DEF),$(FLOW_OUT)/6_final.def),$(FLOW_REPORTS)/antenna_negative.rpt,$(if $(ANTENNA_BAD_DEF),,$(ANTENNA_BAD_LEF))) ); then \
 	  echo "antenna check passed a layout with a violation"; exit 1; \
 	fi
 	grep -q '^FAIL antenna: [1-9]' $(FLOW_REPORTS)/antenna_negative.log
