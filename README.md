@@ -135,8 +135,13 @@ Known weaknesses besides the open rows:
   command. In run R34 its global routes ended 1 track over the adjusted
   capacity on one edge and then 2 tracks over on two edges in the base, and
   9 tracks over on seven edges in the ECO, each edge with free tracks. Its
-  detailed routes left no violation. The flow's overflow checks can't reach inside that command
-  (runs/s15_signoff.rst).
+  detailed routes left no violation, and the flow's overflow checks, which
+  measure the whole grid (run R37), found none after it. The overflow comes
+  from the command's rounds that buffer 66 SRAM input nets against coupling
+  glitches. Without those rounds its routes stay within capacity (run R35),
+  but the nets lose that guard, and a design repair of the flow's own ahead
+  of the command overflowed in a measured update (run R36), so neither was
+  kept (runs/s18_signoff.rst).
 - Two mutants survive. Both were argued equivalent at the ports by reading
   the RTL, and sign-off's prover left both undecided, so that no test can
   catch them (runs/s13_signoff.rst).
@@ -193,10 +198,11 @@ or one of the tools of tools/ is missing (`make tools-present`), and calls
 sign-off of each and then the own checks on the placed and routed designs
 (scan shift and four-state simulation of the routed netlists, floorplan on
 the placed design, placement, clock tree and row IR checks). It took 39
-minutes on eight threads in run S17, and `SIGNOFF_ARGS=--record` renews
+minutes on eight threads in run S18, and `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The self-tests of the
 routed checks (`make clock-report-negative`, `ir-row-selftest`,
-`antenna-check-negative`) run on a built layout outside both. `make handoff
+`antenna-check-negative`) run on a built layout outside both; each saw its
+check fail on the damaged input in run S18's clone (runs/s18_signoff.rst). `make handoff
 REVISION=base` (or `eco`) builds the hand-off views. Other targets: `make
 model` runs the Murphi models (needs the Debian package rumur), `make
 place`, `make route`, `make eco-final`, `make views`, `make early`, and `make
