@@ -8,7 +8,7 @@ chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
 it. Figures come from sign-off runs S13 (base) and S13e (ECO), which the
-release runs S17 and S17e of release 1.0 repeated from a clean checkout
+release runs S19 and S19e of release 1.0 repeated from a clean checkout
 with the same final DEF and GDS of both revisions (runs/runs.rst), and whose
 layouts the hand-off folders hold.
 
@@ -328,7 +328,7 @@ then ``scan_en``, ``test_mode`` and the scan pins of chains 0 to 9.
 Open items
 ==========
 
-Neither revision is signed off. The release runs S17 and S17e, like S13 and
+Neither revision is signed off. The release runs S19 and S19e, like S13 and
 S13e before them, end in SIGNOFF OPEN with these items, which signoff/pending
 lists with their figures. None of them changes the ports, the pins or the
 outline.

@@ -11,7 +11,7 @@ sign-off's cell area of the final layout. The hold column is the worst over
 ff_n40C_1v95 and both modes; routed figures are sign-off's, on extracted
 parasitics.
 
-Sign-off's figures of runs S13 to S18, which came out identical, are in
+Sign-off's figures of runs S13 to S19, which came out identical, are in
 runs/signoff.csv. That file is written by the sign-off command's ``--record``
 option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -434,7 +434,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0 inside the command; 66 SRAM input nets left unguarded (not kept)
      - 0
      - not measured
-     - `R35 to R37 and S18: the routed repair command's own routes`_
+     - `R35 to R37, S18 and S19: the routed repair command's own routes`_
    * - R36
      - ``eaf0a7c`` with a design repair ahead of the routed repair command
      - routed repair stage, base
@@ -444,7 +444,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 2 on 2 edges, stage stopped (not kept)
      - not run
      - not measured
-     - `R35 to R37 and S18: the routed repair command's own routes`_
+     - `R35 to R37, S18 and S19: the routed repair command's own routes`_
    * - R37
      - S18's routed repair database, scratch session
      - probe of the empty update
@@ -454,7 +454,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0 as built; 123,725 seen after a crowded update
      - not run
      - not measured
-     - `R35 to R37 and S18: the routed repair command's own routes`_
+     - `R35 to R37, S18 and S19: the routed repair command's own routes`_
    * - S18, S18e
      - ``eaf0a7c``, clean checkout (layouts of R30)
      - sign-off, base and ECO
@@ -464,7 +464,17 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 0
      - 358,096
-     - `R35 to R37 and S18: the routed repair command's own routes`_
+     - `R35 to R37, S18 and S19: the routed repair command's own routes`_
+   * - S19, S19e
+     - ``f4df214``, clean checkout (layouts of R30), release runs
+     - sign-off, base and ECO
+     - +0.181
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 358,096
+     - `R35 to R37, S18 and S19: the routed repair command's own routes`_
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
@@ -482,4 +492,4 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 .. _S13 and S13e\: the release runs after the tree's balance: s13_signoff.rst
 .. _S14 and S14e\: S13's layouts again from commit fbd1dfa: s14_signoff.rst
 .. _S15 to S17\: the routing stages' overflow checks: s15_signoff.rst
-.. _R35 to R37 and S18\: the routed repair command's own routes: s18_signoff.rst
+.. _R35 to R37, S18 and S19\: the routed repair command's own routes: s18_signoff.rst

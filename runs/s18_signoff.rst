@@ -1,5 +1,5 @@
-R35 to R37 and S18: the routed repair command's own routes
-==========================================================
+R35 to R37, S18 and S19: the routed repair command's own routes
+===============================================================
 
 The place-and-route tool's routed repair command (a hook in tools/) repairs
 timing on extracted wires and routes each round's change, globally and in
@@ -131,3 +131,30 @@ The three self-tests that need a built layout ran on S18's, in its clone:
   read the final layout with a copy of the SRAM view whose input gate areas
   are 100 times too small; on S18's layout the antenna check then failed with
   408 nets over the ratio, and the self-test passed.
+
+S19 and S19e: the release runs
+------------------------------
+
+Runs S19 (base) and S19e (ECO revision), the release runs, ran the whole
+sign-off from a fresh clone of commit ``f4df214`` with an empty ``HOME``, with
+S18's command. They took 41 minutes on eight threads (12:52 to 13:33),
+beside CI on four for the first nine minutes (``.ci/run`` on a clean clone
+of the same commit: 27 of 27 checks passed in 8 min 49 s), and ended as
+S18 did::
+
+    SIGNOFF OPEN rast_slice (not signed off): 27 passed; open: placement, goals; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF OPEN rast_slice_eco (not signed off): 28 passed; open: placement, goals; not applicable: lock, levels, faults, record
+
+The routed database of the routing stage, and the final DEF and GDS of both
+revisions, are equal byte for byte to S17's and S18's. Of all figures in
+either report.json only ``rtl_simulation_s`` differs, and runs/signoff.csv
+came out unchanged. Both ``rebuilt`` checks passed (11 of 11 items each)
+against the committed hand-off folders, and every own check passed: scan
+shift, four-state simulation, floorplan, placement, clock report and row IR
+on the base, scan shift and four-state simulation on the ECO revision. The
+``tool:`` row stopped on both revisions with the message of S13 to S18
+(``__n (which is 406) >= this->size() (which is 290)``).
+
+In S19's clone ``make clock-report-negative``, ``ir-row-selftest`` and
+``antenna-check-negative`` passed again, each seeing its check fail on the
+damaged input (the antenna check with 408 nets over the ratio).

@@ -14,7 +14,7 @@ doc/integration.rst gathers what chip integration needs.
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
 The picture is the routed layout of sign-off run S13 (commit `1b34ec4`, the
-layout of run R30, which the release run S17 rebuilt byte for byte), drawn
+layout of run R30, which the release run S19 rebuilt byte for byte), drawn
 by flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
 
 ## Release 1.0
@@ -32,26 +32,27 @@ clock net together with its siblings (R30, runs/r29_clock_balance.rst).
 Sign-off runs S13 (base) and S13e (ECO), from a clean checkout of commit
 `1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
 equal to the committed ones and recorded their figures in runs/signoff.csv
-(runs/s13_signoff.rst). Runs S14 to S17 (with S14e to S17e) repeated them
-from clean checkouts of later commits, each with the same final DEF of
-both revisions and the same figures (runs/s14_signoff.rst,
-runs/s15_signoff.rst). S17 and S17e, from a clean checkout of commit
-`d6095a7`, are the release runs. The commits since S15 add an overflow
-check after every global route that the flow opens (runs R34 and S17),
-self-tests of the model check, the placed netlist's proof and the clock
-report's limits, and a line in each hand-off file that names its
-generator. The layouts of S17 equal S15's byte for byte, GDS and DEF of
-both revisions, and the commit that records S17 carries the tag
-`release-1.0`. Hand-off views of both revisions stand in handoff/
-(handoff/README.rst).
+(runs/s13_signoff.rst). Runs S14 to S19 (with S14e to S19e) repeated them
+from clean checkouts of later commits, each with the same final DEF and GDS
+of both revisions and the same figures (runs/s14_signoff.rst,
+runs/s15_signoff.rst, runs/s18_signoff.rst). S19 and S19e, from a clean
+checkout of commit `f4df214`, are the release runs. The commits since S15 add
+an overflow check after every global route that the flow opens (runs R34
+and S17), self-tests of lint, the model check, the placed netlist's proof,
+the scan chain table, the clock report's limits and the antenna check, a
+line in each hand-off file that names its generator, and the records of
+runs R35 to R37 on the routed repair command's own routes. The commit that
+records S19 carries the tag `release-1.0`. Hand-off views of both
+revisions stand in handoff/ (handoff/README.rst).
 
-Earlier cuts of this release carry tags of their own. `release-1.0-s14`
-marks runs S14 and S14e (from commit `fbd1dfa`, the same layouts),
-`release-1.0-s12` runs S12 and S12e (commit `8d878ba`, the layouts of R28,
-setup +0.099 ns) and `release-1.0-s08` runs S08 and S08e (commit `c02bc09`,
-which left six clock-tree pins over the slew limit).
+Earlier cuts of this release carry tags of their own. `release-1.0-s17`
+marks runs S17 and S17e (commit `5306d98`, whose runs ran at `d6095a7`, the
+same layouts), `release-1.0-s14` runs S14 and S14e (from commit `fbd1dfa`,
+the same layouts), `release-1.0-s12` runs S12 and S12e (commit `8d878ba`,
+the layouts of R28, setup +0.099 ns) and `release-1.0-s08` runs S08 and
+S08e (commit `c02bc09`, which left six clock-tree pins over the slew limit).
 
-**Neither revision is signed off.** The release runs S17 and S17e end in
+**Neither revision is signed off.** The release runs S19 and S19e end in
 SIGNOFF OPEN. Every check passes but for the rows that stand in
 signoff/pending, each with its figure and cause.
 
@@ -70,8 +71,8 @@ other groups' centres and the spread inside the widest groups
 ## Targets and results
 
 Figures come from sign-off runs S13 and S13e (clean checkout of commit
-`1b34ec4`), which S14 to S17 and S14e to S17e repeated exactly (the release
-runs S17 and S17e at `d6095a7`), unless the row names another run. The
+`1b34ec4`), which S14 to S19 and S14e to S19e repeated exactly (the release
+runs S19 and S19e at `f4df214`), unless the row names another run. The
 coverage and the ECO's IR figure are listed in the S16 record
 (runs/s15_signoff.rst). runs/runs.rst
 has the table of runs.
@@ -89,7 +90,7 @@ has the table of runs.
 | Starting utilization | 44% | 17.69% after scan (**open**) | n/a |
 | Pins | south edge, required order | pass | pass, frozen |
 | Routing layers | signals met1 to met4, met5 power only | pass | pass |
-| Global route | no overflow | 0 tracks, and 0 at every measured update (runs R34, S17) | 0 at every measured update (runs R34, S17) |
+| Global route | no overflow | 0 tracks, and 0 at every measured update (runs R34 to S19) | 0 at every measured update (runs R34 to S19) |
 | DRC, LVS | no marker | pass, pass | pass, pass |
 | Antenna | no violation | pass | pass |
 | Slew, capacitance, fanout | within limits | pass | pass |
@@ -178,7 +179,7 @@ targets, runs the scan-shift and four-state reset simulations, and checks
 that the committed hand-off folders agree with themselves (pins of abstract,
 models, netlist, pin order and constraints, and the models' arcs against the
 port budgets). The project's own checks in that list run beside
-self-tests that must see them fail on a damaged input. These cover the
+self-tests that must see them fail on a damaged input. These cover
 lint (an RTL copy with a width fault, and the waivers without one of
 their lines), the model check (and with it the golden cases), the proof
 of the placed netlist, the placement and floorplan checks, both
@@ -188,8 +189,9 @@ output, or that lists no chain), the ECO's assertions, bench and except list, an
 view check. The overflow check of the routing stages runs in the layout
 flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
-CI took 9 min 5 s on four cores in a clean clone of commit `b2727c5`, with
-nothing else running (8 min 1 s at `30df9e1`). .ci/run installs make, git, Python and docutils
+CI passed 27 of 27 checks in 8 min 49 s on four cores in a clean clone of
+commit `f4df214`, beside the release run S19 on eight (9 min 5 s for the 25
+checks of commit `b2727c5`, with nothing else running). .ci/run installs make, git, Python and docutils
 where they are missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
 `make ci THREADS=4`.
@@ -197,12 +199,13 @@ or one of the tools of tools/ is missing (`make tools-present`), and calls
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
 sign-off of each and then the own checks on the placed and routed designs
 (scan shift and four-state simulation of the routed netlists, floorplan on
-the placed design, placement, clock tree and row IR checks). It took 39
-minutes on eight threads in run S18, and `SIGNOFF_ARGS=--record` renews
+the placed design, placement, clock tree and row IR checks). It took 41
+minutes on eight threads in run S19, and `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The self-tests of the
 routed checks (`make clock-report-negative`, `ir-row-selftest`,
 `antenna-check-negative`) run on a built layout outside both; each saw its
-check fail on the damaged input in run S18's clone (runs/s18_signoff.rst). `make handoff
+check fail on the damaged input in the clones of runs S18 and S19
+(runs/s18_signoff.rst). `make handoff
 REVISION=base` (or `eco`) builds the hand-off views. Other targets: `make
 model` runs the Murphi models (needs the Debian package rumur), `make
 place`, `make route`, `make eco-final`, `make views`, `make early`, and `make
