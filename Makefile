@@ -26,6 +26,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 -include model/model.mk
 -include tests/scan/scan.mk
 -include tests/xcheck/xcheck.mk
+-include tb/seeds.mk
 -include scripts/ir.mk
 
 
