@@ -196,6 +196,11 @@ where they are missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
 `make ci THREADS=4`.
 
+Outside CI, `make bench-seeds` runs the bench's random tests on both
+revisions under 60 more seeds (1,020 runs, all passed in run B01 at commit
+`a33b69f`, tb/README.rst), and `make bench-seeds-selftest` sees it report a
+broken decay.
+
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
 sign-off of each and then the own checks on the placed and routed designs
 (scan shift and four-state simulation of the routed netlists, floorplan on
