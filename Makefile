@@ -37,7 +37,7 @@ help:
 	@echo "make ci          the continuous-integration test (README, Testing)"
 	@echo "make lint        lint the RTL"
 	@echo "make bench       the testbench on the RTL (sign-off's bench check)"
-	@echo "make model       the protocol models (outside CI)"
+	@echo "make model       the protocol models (also in CI)"
 	@echo "make place       synthesis, floorplan, scan and placement"
 	@echo "make early       sign-off's early checks on the placed design"
 	@echo "make signoff     every sign-off check on the routed design"
@@ -206,10 +206,26 @@ CI_CHECKS := lint lint-selftest check-model check-model-selftest cases function 
   eco-function eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest handoff-views handoff-views-selftest \
   route-check-selftest
 
+# The protocol models and their self-test run on their own threads beside the
+# other checks, with their output kept in build/ci/ and shown at the end.
+CI_BESIDE := model model-selftest
+CI_LOGS := $(BUILD)/ci
+
 ci:
+	rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	( for check in $(CI_BESIDE); do \
+	    if $(MAKE) --no-print-directory $$check > $(CI_LOGS)/$$check.log 2>&1; then echo "$$check passed"; \
+	    else echo "$$check FAILED"; fi; \
+	  done > $(CI_LOGS)/beside.txt ) & beside=$$!; \
 	failed=0; passed=0; \
 	for check in $(CI_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$check FAILED"; fi; \
+	done; \
+	wait $$beside; \
+	for check in $(CI_BESIDE); do \
+	  echo "ci: $$check (run beside the others, log $(CI_LOGS)/$$check.log):"; tail -12 $(CI_LOGS)/$$check.log; \
+	  if grep -qx "$$check passed" $(CI_LOGS)/beside.txt; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$check FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

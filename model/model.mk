@@ -1,4 +1,5 @@
-# Murphi models of the bank lane and the bank hand-over, run by hand (outside CI)
+# Murphi models of the bank lane and the bank hand-over (make model), with the
+# hand-over model's self-test; both run in CI beside the other checks
 
 MODEL_DIR     := build/model_murphi
 MODEL_NAMES   := bank_pipeline handover

@@ -178,7 +178,10 @@ checks on the placed design, holds the placement to the floorplan and scan
 targets, runs the scan-shift and four-state reset simulations, and checks
 that the committed hand-off folders agree with themselves (pins of abstract,
 models, netlist, pin order and constraints, and the models' arcs against the
-port budgets). The project's own checks in that list run beside
+port budgets). On four threads of their own beside these, it checks the
+Murphi models of the bank lane and the bank hand-over (`make model`) and runs
+the hand-over model's self-test, which moves each of eight constants by one
+and requires the named property to fail. The project's own checks in that list run beside
 self-tests that must see them fail on a damaged input. These cover
 lint (an RTL copy with a width fault, and the waivers without one of
 their lines), the model check (and with it the golden cases), the proof
@@ -191,7 +194,7 @@ flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
 CI passed 27 of 27 checks in 8 min 49 s on four cores in a clean clone of
 commit `f4df214`, beside the release run S19 on eight (9 min 5 s for the 25
-checks of commit `b2727c5`, with nothing else running). .ci/run installs make, git, Python and docutils
+checks of commit `b2727c5`, with nothing else running). .ci/run installs make, git, Python, docutils, a C compiler and Rumur
 where they are missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
 `make ci THREADS=4`.
@@ -212,7 +215,7 @@ routed checks (`make clock-report-negative`, `ir-row-selftest`,
 check fail on the damaged input in the clones of runs S18 and S19
 (runs/s18_signoff.rst). `make handoff
 REVISION=base` (or `eco`) builds the hand-off views. Other targets: `make
-model` runs the Murphi models (needs the Debian package rumur), `make
+model` runs the Murphi models (the Debian package rumur), `make
 place`, `make route`, `make eco-final`, `make views`, `make early`, and `make
 help`.
 
