@@ -206,9 +206,10 @@ CI_CHECKS := lint lint-selftest check-model check-model-selftest cases function 
   eco-function eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest handoff-views handoff-views-selftest \
   route-check-selftest
 
-# The protocol models and their self-test run on their own threads beside the
-# other checks, with their output kept in build/ci/ and shown at the end.
-CI_BESIDE := model model-selftest
+# The protocol models, their self-test and the bench's split self-test run on
+# their own threads beside the other checks, with their output kept in
+# build/ci/ and shown at the end.
+CI_BESIDE := model model-selftest bench-split-selftest
 CI_LOGS := $(BUILD)/ci
 
 ci:

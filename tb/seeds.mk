@@ -58,3 +58,28 @@ bench-seeds-selftest:
 	cat $(SEED_BAD)/results.txt
 	test "$$(grep -c '^FAIL base decay' $(SEED_BAD)/results.txt)" = 2
 	@echo "bench-seeds-selftest: the regression reported both failing runs"
+
+# The bench must catch a decoder that sees the deposit grant fall one cycle
+# late and so issues a group after a frame's start edge (the failing case of
+# finding R19 of the design review): the deposit test fails on a beat that no
+# cut of the pending groups explains. CI runs this target.
+SPLIT_BAD := $(SEED_OUT)/split_selftest
+SPLIT_TAKE := assign take = head_valid & dep_grant & ctrl_valid;
+
+.PHONY: bench-split-selftest
+
+bench-split-selftest:
+	rm -rf $(SPLIT_BAD)
+	mkdir -p $(SPLIT_BAD)/rtl
+	cp $(RTL) $(SPLIT_BAD)/rtl/
+	test "$$(grep -cF '$(SPLIT_TAKE)' $(SPLIT_BAD)/rtl/run_decoder.sv)" = 1 || \
+	  { echo "bench-split-selftest: the decoder's take is no longer one line of run_decoder.sv"; exit 1; }
+	sed -i 's/assign take = head_valid & dep_grant & ctrl_valid;/logic grant_seen;\n  always_ff @(posedge clk) grant_seen <= dep_grant;\n  assign take = head_valid \& (dep_grant | grant_seen) \& ctrl_valid;/' \
+	  $(SPLIT_BAD)/rtl/run_decoder.sv
+	grep -qF 'assign take = head_valid & (dep_grant | grant_seen) & ctrl_valid;' $(SPLIT_BAD)/rtl/run_decoder.sv
+	$(call seed_build,$(SPLIT_BAD),$(addprefix $(SPLIT_BAD)/rtl/,$(notdir $(RTL))))
+	if $(SPLIT_BAD)/obj/Vrast_slice_tb +test=deposit > $(SPLIT_BAD)/deposit.log 2>&1; then \
+	  echo "bench-split-selftest: the deposit test passed the late grant"; exit 1; fi
+	grep -m 1 'no split of the' $(SPLIT_BAD)/deposit.log || \
+	  { echo "bench-split-selftest: the deposit test failed otherwise"; tail -5 $(SPLIT_BAD)/deposit.log; exit 1; }
+	@echo "bench-split-selftest: the deposit test fails the late grant"
