@@ -57,7 +57,7 @@ release runs S19 and S19e repeated.
      - A bank lane with its row lanes is 1,900 cells, 27,000 um2 rather than the 13,000 first stated. Channel 1-2 then needs about 140 um, and the horizontal channels need 295 um against the 258 um the grid leaves.
      - serious
      - The plan keeps one estimate and an ordered list of remedies, settled from the measured lane area at the first synthesis, before the outline is frozen.
-     - Settled at placement from the measured lane area (about 17,300 um2) and the congestion of sixteen runs (runs/p03_congestion.rst, runs/r01_clock_tree.rst). After the clock trunk, 3 tracks of overflow remained at global route (run S03). Route-only gap feet and write corners, 17 um rings at the read edges, one more gcell on gap B-C and sparser rail vias took them away: no overflow in the kept layouts from run R12 on (trials R15, R18 to R21, R25 and R33 overflowed by one or two tracks and were not kept). The routing stages stop on any overflow that they measure (runs R07 to R13, S08, S09, S12, R34), but not inside the place-and-route tool's routed repair command, whose own global routes ended 2 tracks over in the base and 9 in the ECO before its detailed routes (runs/s15_signoff.rst). The margin is thin: a change of the tree or the repair after it brought one track back at B2's corner or in channel 1-2 (runs R18 to R21), so late fixes go on the routed database, as the clock trim of R28 does (R25 had overflowed by one track in channel 1-2).
+     - Settled at placement from the measured lane area (about 17,300 um2) and the congestion of sixteen runs (runs/p03_congestion.rst, runs/r01_clock_tree.rst). After the clock trunk, 3 tracks of overflow remained at global route (run S03). Route-only gap feet and write corners, 17 um rings at the read edges, one more gcell on gap B-C and sparser rail vias took them away: no overflow in the kept layouts from run R12 on (trials R15, R18 to R21, R25, R33 and R36 overflowed by one or two tracks and were not kept). The routing stages stop on any overflow that they measure (runs R07 to R13, S08, S09, S12, R34), but not inside the place-and-route tool's routed repair command, whose own global routes ended 2 tracks over in the base and 9 in the ECO before its detailed routes (runs/s15_signoff.rst). Without its glitch-guard rounds they stay within capacity, but 66 SRAM input nets then lose their guard (run R35, runs/s18_signoff.rst), so the command stays whole. The margin is thin: a change of the tree or the repair after it brought one track back at B2's corner or in channel 1-2 (runs R18 to R21), so late fixes go on the routed database, as the clock trim of R28 does (R25 had overflowed by one track in channel 1-2).
    * - R8
      - A throughput goal of 98% passes a decoder that loses a cycle after every multi-group run.
      - serious
@@ -117,7 +117,7 @@ release runs S19 and S19e repeated.
      - A frame that starts while a 256-row run is being split holds only the groups that the decoder has issued. With the input idle, a run accepted five cycles before the start edge puts groups 0 to 5 into the frame and groups 6 to 15 into the next. The plan said only that a frame shows a prefix of the groups accepted before its start, the Python model deposited whole runs, and the bench took any prefix up to beat 0, so a decoder that issued a group after the start edge passed.
      - serious
      - The interface specification states which groups a frame holds: a prefix in acceptance and group order that ends with the group issued in the cycle that begins at the start edge, which may cut a run, with the order kept per cell. The Python model keeps accepted groups pending until a frame takes a prefix of them, and the bench bounds the cut from the ports alone.
-     - Bench run ``+test=deposit``: a 256-row run cut before its first group, after groups 0, 1, 7, 13 and 14, and after its last, each cut checked to the group (passes; a copy of the RTL whose decoder sees the grant fall one cycle late fails it). Bench run ``+test=golden``, case 6: the first frame cuts a 256-row run after six groups, against the Python model's files (passes). ``model/check_model.py`` cuts a 256-row run after each of its groups (passes).
+     - Bench run ``+test=deposit``: a 256-row run cut before its first group, after groups 0, 1, 7, 13 and 14, and after its last, each cut checked to the group (passes; a copy of the RTL whose decoder sees the grant fall one cycle late fails it, ``make bench-split-selftest`` in CI). Bench run ``+test=golden``, case 6: the first frame cuts a 256-row run after six groups, against the Python model's files (passes). ``model/check_model.py`` cuts a 256-row run after each of its groups (passes).
    * - R20
      - Nothing bounds the duty cycle of ``clk_rast``. The SRAM launches ``dout1`` at the falling edge of ``clk1``, so with 50% assumed, a clock of 55% high phase at the pin takes 0.6 ns from the read path into the W register. In run S03 that path was the worst setup path of the slice, +0.230 ns at ss (bank 1).
      - serious

@@ -57,8 +57,9 @@ Units
 
 Cell counts in the table are the plan's estimates before scan, clock tree and
 repair. They add up to about 30,000 cells against the 35,000 of the
-requirements (Araguaia-RAST block implementation specification). The first
-synthesis gave 24,268 cells with 16 row lanes, so the planned size is
+requirements (Araguaia-RAST block implementation specification). The
+synthesis on which the floorplan was settled (the RTL of run P03, commit
+``8eb2ae4``) gives 24,274 cells with 16 row lanes, so the planned size is
 corrected to about 24,300.
 
 .. list-table::
@@ -636,8 +637,9 @@ requirements ask for 44% at an outline of about 1.5 to 1 (Araguaia-RAST block
 implementation specification, Targets).
 
 The plan started from 35,000 cells of about 14 um2, 0.49 mm2 of logic, which
-at 44% needs 1.11 mm2 of core outside the eight macros (2.276 mm2). The first
-synthesis gave 24,268 cells and 270,149 um2 after scan replacement, 56% of that
+at 44% needs 1.11 mm2 of core outside the eight macros (2.276 mm2). The
+synthesis of run P03's RTL gives 24,274 cells and 270,149 um2 after scan
+replacement (runs/p03_congestion.rst), 56% of that
 estimate, with ROW_LANES at 16, the largest accepted value. The planned size
 is therefore corrected to about 24,300 cells. At 44% this logic would need a
 core of 2.89 mm2, about 2,085 x 1,390 um, which leaves about 35 um between
@@ -1034,12 +1036,13 @@ same limits with a ``[frozen]`` table and the ECO's own goals). The project's ow
 scripts cover what the command does not measure: a scan shift simulation of
 every chain, a four-state simulation in which no control output is unknown
 after reset, the ``clk1`` hold check of every macro, and the IR drop of the
-row with the edge resistance and through-current above. CI runs the lock,
-design, bench, coverage and mutant checks of both revisions, the flow
-through global placement with equivalence on its last netlist, the early
-checks, the scan and four-state simulations, the ECO's assertions and the
-hand-off view check, each own check with its self-test (the README's Testing
-section lists them). ``make signoff`` rebuilds both revisions to
+row with the edge resistance and through-current above. CI runs lint, the
+reference model and golden-case checks, the Murphi models with the
+hand-over model's self-test, the lock, design, bench, coverage and mutant
+checks of both revisions, the flow through detailed placement with
+equivalence on its netlist, the early checks, the scan and four-state
+simulations, the ECO's assertions and the hand-off view check, each own
+check with its self-test (the README's Testing section lists them). ``make signoff`` rebuilds both revisions to
 GDS and runs everything, and each miss stays in ``signoff/pending`` with its
 figure until it passes.
 
@@ -1052,7 +1055,7 @@ RTL freeze
 The RTL is frozen at commit ``1f1e601``, the last RTL change, after the first
 whole sign-off run (runs/s01_first_signoff.rst) called for no further RTL
 change: timing closed on the routed layout in both modes and at every corner,
-and the bench, coverage (100% of lines, 99.8% of branches), mutants,
+and the bench, coverage (100% of lines, 99.76% of branches), mutants,
 equivalence, gate-level simulation, DRC and LVS passed. Later RTL changes need
 a reason from a report, a review or a failing test.
 
@@ -1061,7 +1064,7 @@ Frozen figure                  Value
 =============================  ========================================
 Die outline                    2,357.96 x 1,607.52 um, 3.790 mm2
 Core                           2,346.92 x 1,596.64 um
-Starting utilization           18.37% after scan replacement
+Starting utilization           18.37% after scan replacement (R02: 18.36%)
 Cells after synthesis          24,274 (5,502 flops)
 =============================  ========================================
 

@@ -47,8 +47,8 @@ Utilization       28.44 %    28.24 %
 What is still open
 ------------------
 
-Utilization is 28% against the 44% of the requirements (see doc/plan.rst,
-Floorplan), and global routing overflows by 10,585 tracks, mostly at the
+Utilization is 28% against the 44% of the requirements (Araguaia-RAST slice
+specification, Floorplan), and global routing overflows by 10,585 tracks, mostly at the
 mouths of the vertical gaps between macro columns where they meet channels
 1-2 and 2-3, and along the west edge where the column A macros sit flush with
 the core. Hold and clock trees were not run at this stage.

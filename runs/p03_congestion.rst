@@ -7,7 +7,9 @@ runs that took the overflow to 7 tracks, and the outline they settled. All
 runs are at ss_100C_1v60 with ideal clocks, and overflow is measured by a
 global route on the placed design with the layer adjustments of the routing
 stage. Runs r0 to r6 used the netlist of P02 (270,283 um2 after scan); from
-r6b on, the netlist after the ``map_last`` change (270,149 um2).
+r6b on, the netlist after the ``map_last`` change (270,149 um2). Synthesized
+again later with the tool versions of the tools notes, the RTL of commit
+``8eb2ae4`` gives 24,274 cells, the count of the RTL freeze.
 
 Where the demand came from
 --------------------------
@@ -67,8 +69,8 @@ r15    B2 strip double depth (reverted)       2344.16 x 1593.92   1.471   19.06 
 r16    room facing B1 left free (reverted)    2344.16 x 1593.92   1.471   19.06    +0.103      53
 =====  =====================================  ==================  ======  =======  ==========  ========
 
-The r0 overflow differs from P02's 10,585 because r0 was measured with the
-netlist that the later RTL change produced. r13 is the committed floorplan
+r0 repeats P02's outline, netlist and slack, yet its overflow (11,364
+tracks) differs from P02's 10,585. The record does not establish why. r13 is the committed floorplan
 (``8eb2ae4``). Utilization is after scan replacement; placed, with the repair
 buffers, it is 22.33%.
 

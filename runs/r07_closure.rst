@@ -34,7 +34,7 @@ net; from R10 on the tree has 27 groups and 243 leaves. The stages after
 placement read the shift constraints without the case analysis on
 ``scan_en`` and ``test_mode``, so both are timed from their port budgets and
 repaired there. R12 still had ``test_mode``'s own inverter driving seven
-mux selects at 1.435 ns, which that took away.
+mux selects at 1.435 ns, which R13's change took away.
 
 ====================================  ============  ==========  =============
 Sign-off electrical                   S03           R10         R12

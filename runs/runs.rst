@@ -148,9 +148,9 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
    * - R12, R13
      - working tree of ``4ae68e0`` to ``14842c9``
      - routed, GDS
-     - +0.032, +0.137
+     - +0.126 (R12, sign-off's setup), R13 not recorded
      - 0.000
-     - +0.097
+     - not recorded
      - 0
      - 0
      - not measured
@@ -314,7 +314,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 0
      - 364,115
-     - `S12 and S12e: the release runs after the clock trim`_
+     - `S12 and S12e: release runs after the clock trim`_
    * - R29
      - ``54ed30d``
      - routed, GDS
@@ -426,7 +426,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 358,096
      - `S15 to S17: the routing stages' overflow checks`_
    * - R35
-     - ``eaf0a7c`` with ``-skip_design`` in the routed repair hook, from S17's routing stage
+     - ``eaf0a7c`` with the routed repair hook's design rounds left out, from S17's routing stage
      - routed repair stage, base
      - +0.068 (stage report)
      - 0.000
@@ -487,7 +487,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 .. _R19 to R24 and S09\: clock-tree pin slew closed on the routed database: s09_signoff.rst
 .. _R25 to R28\: the clock skew and what the SRAM links allow: s11_clock_skew.rst
 .. _S11 and S11e\: S09's layouts again from a clean checkout: s11_signoff.rst
-.. _S12 and S12e\: the release runs after the clock trim: s12_signoff.rst
+.. _S12 and S12e\: release runs after the clock trim: s12_signoff.rst
 .. _R29 to R33\: the tree's balance inside its groups: r29_clock_balance.rst
 .. _S13 and S13e\: the release runs after the tree's balance: s13_signoff.rst
 .. _S14 and S14e\: S13's layouts again from commit fbd1dfa: s14_signoff.rst

@@ -29,7 +29,8 @@ SIGNOFF FAIL, 26 checks passed. The lines of the checks that did not pass::
 
 Passed: lock, design, size, structure, bench, crossings, equiv, rtl,
 parasitics, corners, slack (setup +0.307 ns, hold +0.098 ns over both modes
-and three corners), grid, antenna, coverage, constrained, exceptions, sdc,
+and three corners), grid, antenna, coverage (100% of lines, 99.76% of
+branches in the run's report.json), constrained, exceptions, sdc,
 macros, routing, power (134.7 mW), gatesim, ir, mutants, lvs, drc and goals.
 The ``ir`` check fed both nets over all 192 met5 pin shapes, that is with
 ideal supplies along the whole slice, which is not the case of review

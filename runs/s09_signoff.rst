@@ -120,8 +120,8 @@ same range error as S08 ("__n (which is 407) >= this->size() (which
 is 290)"; S04 had read 420 for the first figure), so its ``tool:`` row stays, and the place-and-route tool's check
 (``make check-place-final``) passed in its place.
 
-S10 and S10e: the release run from a clean checkout
----------------------------------------------------
+S10 and S10e: a whole run from a clean checkout
+-----------------------------------------------
 
 Commit ``fb8c123`` (S09's flow with comment changes and the views written
 from a copy of the constraints without ``set_driving_cell``, whose models

@@ -2,8 +2,9 @@ S11 and S11e: S09's layouts again from a clean checkout
 =======================================================
 
 Runs S11 (base) and S11e (ECO revision) repeated the whole sign-off of
-S09's layouts before the clock trim of run R28; the release runs of release
-1.0 are S12 and S12e on R28's layouts (runs/s12_signoff.rst). S11 and S11e
+S09's layouts before the clock trim of run R28. S12 and S12e, on R28's
+layouts, were then the release runs of release 1.0 (runs/s12_signoff.rst),
+and S19 and S19e are now (runs/s18_signoff.rst). S11 and S11e
 ran from a fresh clone of commit ``93790f0``, with an empty ``HOME`` and a
 fresh build folder, as::
 

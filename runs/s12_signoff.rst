@@ -1,8 +1,9 @@
-S12 and S12e: the release runs after the clock trim
-===================================================
+S12 and S12e: release runs after the clock trim
+================================================
 
-Runs S12 (base) and S12e (ECO revision) are the whole sign-off runs of
-release 1.0 on the layouts of run R28, whose routed repair stage trims the
+Runs S12 (base) and S12e (ECO revision) were the first whole sign-off runs
+of release 1.0 (tag ``release-1.0-s12``), and S19 and S19e are now the
+release runs (runs/s18_signoff.rst). S12 and S12e ran on the layouts of run R28, whose routed repair stage trims the
 clock tree's groups (runs/s11_clock_skew.rst). They ran from a fresh clone
 of commit ``8d878ba``, with an empty ``HOME`` and a fresh build folder, as::
 
@@ -44,8 +45,8 @@ netlist, floorplan (its utilization row listed), placement, clock report at
 every corner (worst tree pin 0.148 ns at tt, ``clk1`` rule +0.027 ns at ff)
 and the row IR check (30.16 mV on VDD, 34.91 mV on VSS against 54 mV) all
 passed; scan shift and four-state simulation passed on the ECO netlist. The
-ECO stage moved and resized no base cell, added 82 cells (72 of the patch,
-one of them a flop) and removed 35.
+ECO stage moved and resized no base cell, added 82 cells (the patch's 72
+cells and its flop, and the repair's slew buffers) and removed 35.
 
 Worst paths
 -----------

@@ -3,7 +3,7 @@ S13 and S13e: the release runs after the tree's balance
 
 Runs S13 (base) and S13e (ECO revision) are the whole sign-off runs that
 first recorded the figures of release 1.0 (the release runs S19 and S19e
-repeated them, runs/s15_signoff.rst), on the layouts of run R30, whose tree stage keeps the clock
+repeated them, runs/s18_signoff.rst), on the layouts of run R30, whose tree stage keeps the clock
 tree's cells in place through its repair and whose routed stage splits a
 clock net together with its siblings (runs/r29_clock_balance.rst). They ran
 from a fresh clone of commit ``1b34ec4``, with an empty ``HOME`` and a fresh

@@ -18,7 +18,10 @@ It took 37 minutes on eight threads (08:09 to 08:46) and ended with
 The final DEF of both revisions and the base's GDS are equal byte for byte to
 S13's, runs/signoff.csv came out identical, and of all figures in either
 report.json only ``rtl_simulation_s`` differs. Both ``rebuilt`` checks
-passed, 11 of 11 items each, and every own check passed as in S13. So every
+passed, 11 of 11 items each, and every own check passed as in S13. The ECO
+revision's GDS was not compared directly, but its compressed copy equalled
+the committed hand-off file, which has not changed since S13e passed the
+same check. So every
 figure of S13 (runs/s13_signoff.rst) stands for commit ``fbd1dfa`` as well.
 
 The ``tool:`` row was tried again: OpenROAD's check_placement stopped on

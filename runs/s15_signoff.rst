@@ -138,7 +138,7 @@ ahead of the routed repair command an empty update measures the routes and
 names that command's report (5_3_eco_routed_repair_congestion.rpt, and
 eco_routed_repair_congestion.rpt in the ECO stage).
 
-Runs S17 (base) and S17e (ECO revision), the release runs, ran the whole
+Runs S17 (base) and S17e (ECO revision), then the release runs, ran the whole
 sign-off from a fresh clone of ``d6095a7`` with an empty ``HOME``, as
 before. They took 39 minutes on eight threads (10:56 to 11:35), beside a
 CI run on four for the first ten minutes (its result is not recorded; CI on

@@ -16,14 +16,11 @@ Where the overflow comes from
 
 S17's stage log (5_3_eco.log) shows three rounds. Round 1 is the hold
 repair (35 cells resized, 916 hold buffers), and its global route ended with
-no edge over. Round 2 began with::
-
-    [INFO RCX-0932] Switching neighbours could flip 66 net(s) into blocks. 62 pins get a buffer close by, and the nets of other such pins are repaired.
-
-and put 57 buffers on 44 nets next to SRAM input pins, resized 33 cells and
-placed its 12 new repeaters where their wires went round (``RSZ-9970``: 56 nets into blocks or set and reset pins
-that coupling from switching neighbours could flip). Its incremental route of
-22 nets ended 1 track over. Round 3 did the same for 2 more nets (4 buffers)
+no edge over. Round 2 found 66 nets whose switching neighbours could flip
+an SRAM input by coupling. It put 57 buffers on 44 nets next to SRAM input
+pins, resized 33 cells and placed its 12 new repeaters where their wires
+went round (the tools notes, Hooks, quote the command's messages). Its
+incremental route of 22 nets ended 1 track over. Round 3 did the same for 2 more nets (4 buffers)
 and ended 2 tracks over on two edges. Neither round changed the slack (setup
 0.067 ns, hold 0.101 ns in the command's own view); both were kept for the
 nets they guard. The over-capacity edges lie near y = 1,060 um at x = 740 and
@@ -32,14 +29,13 @@ nets they guard. The over-capacity edges lie near y = 1,060 um at x = 740 and
 R35: the command without its design rounds
 ------------------------------------------
 
-In a scratch worktree of commit ``eaf0a7c`` the hook got ``-skip_design``, and
-the routed repair stage ran again from S17's routing-stage database (equal
-byte for byte) on eight threads. Only round 1 ran, its route ended with no
+In a scratch worktree of commit ``eaf0a7c`` the hook ran the command
+without its design rounds, and the routed repair stage ran again from S17's
+routing-stage database (equal byte for byte) on eight threads. Only round 1 ran, its route ended with no
 edge over, and the stage's report equalled S17's (setup +0.068 ns at ss,
 hold +0.093 ns at ff, no detailed-route violation, one net rerouted for an
-antenna). The command then warned::
-
-    [WARNING RCX-0931] Switching neighbours could flip 66 net(s) into pins of blocks, such as net2713. Buffers close to the pins (which need slack, room and time here) or space for the wires cure it.
+antenna). The command then warned that 66 nets into SRAM pins could be
+flipped by their switching neighbours.
 
 Not kept. No limit of sign-off measures coupling glitches, but the buffers
 guard 66 nets into SRAM inputs against them, and leaving them out to keep a
@@ -70,9 +66,9 @@ The routed stages measure what antenna repair leaves by an empty update
 routed-repair database tested whether such an update sees overflow that is
 already in memory, or only what its own reroutes add. On the database as
 built, the empty update wrote no report. After 3,000 cells were moved onto
-a small area of the open slot in one update, which the router stopped with
-``GRT-0232`` at 126,653 tracks on 16,153 edges, two empty updates in a row
-each stopped with::
+a small area of the open slot in one update, which the router stopped at
+126,653 tracks on 16,153 edges, two empty updates in a row each stopped
+with::
 
     probe3: global route overflows by 123725 tracks on 15832 gcell edges
 
@@ -82,9 +78,8 @@ grid, and the zero after the routed repair stage's antenna repair stands
 for the routes that detailed routing then completed.
 
 One reading stays unexplained. At the start of its first round the command
-warns that the global routes in memory overflow by 24 tracks
-(``GRT-1276``), in S17 and in R35 alike, while the empty update just before
-it measured none. The command's own view of the routes can't be read from
+warns that the global routes in memory overflow by 24 tracks, in S17 and
+in R35 alike, while the empty update just before it measured none. The command's own view of the routes can't be read from
 outside.
 
 The routed repair stage therefore stays as in S17, and the README lists
@@ -158,3 +153,16 @@ on the base, scan shift and four-state simulation on the ECO revision. The
 In S19's clone ``make clock-report-negative``, ``ir-row-selftest`` and
 ``antenna-check-negative`` passed again, each seeing its check fail on the
 damaged input (the antenna check with 408 nets over the ratio).
+
+Two figures that the interface and integration notes quote, read from
+S19's reports of the base:
+
+============================================  ==============================
+Report                                        Reading
+============================================  ==============================
+Minimum pulse width, func, ss                 4.352 ns, worst at ``clk0``
+                                              (low) of bank 1's macro
+Hand-off constraints against the mode's own   843 slacks (func), 844
+(build/handoff_dev/base/check_*.log)          (shift), largest difference
+                                              2.0 ps at ff, 1.7 ps at ss
+============================================  ==============================

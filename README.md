@@ -34,7 +34,8 @@ Sign-off runs S13 (base) and S13e (ECO), from a clean checkout of commit
 equal to the committed ones and recorded their figures in runs/signoff.csv
 (runs/s13_signoff.rst). Runs S14 to S19 (with S14e to S19e) repeated them
 from clean checkouts of later commits, each with the same final DEF and GDS
-of both revisions and the same figures (runs/s14_signoff.rst,
+of both revisions (the ECO GDS of S14 by sign-off's comparison of the
+hand-off folders) and the same figures (runs/s14_signoff.rst,
 runs/s15_signoff.rst, runs/s18_signoff.rst). S19 and S19e, from a clean
 checkout of commit `f4df214`, are the release runs. The commits since S15 add
 an overflow check after every global route that the flow opens (runs R34
@@ -45,12 +46,14 @@ runs R35 to R37 on the routed repair command's own routes. The commit that
 records S19 carries the tag `release-1.0`. Hand-off views of both
 revisions stand in handoff/ (handoff/README.rst).
 
-Earlier cuts of this release carry tags of their own. `release-1.0-s17`
-marks runs S17 and S17e (commit `5306d98`, whose runs ran at `d6095a7`, the
-same layouts), `release-1.0-s14` runs S14 and S14e (from commit `fbd1dfa`,
-the same layouts), `release-1.0-s12` runs S12 and S12e (commit `8d878ba`,
-the layouts of R28, setup +0.099 ns) and `release-1.0-s08` runs S08 and
-S08e (commit `c02bc09`, which left six clock-tree pins over the slew limit).
+Earlier cuts of this release carry tags of their own, each on the commit
+that records its runs. `release-1.0-s17` marks runs S17 and S17e (commit
+`5306d98`, whose runs ran at `d6095a7`, the same layouts), `release-1.0-s14`
+runs S14 and S14e (commit `3328d02`, runs at `fbd1dfa`, the same layouts),
+`release-1.0-s12` runs S12 and S12e (commit `fc550c7`, runs at `8d878ba`, the
+layouts of R28, setup +0.099 ns) and `release-1.0-s08` runs S08 and S08e
+(commit `567ffbe`, runs at `c02bc09`, which left six clock-tree pins over
+the slew limit).
 
 **Neither revision is signed off.** The release runs S19 and S19e end in
 SIGNOFF OPEN. Every check passes but for the rows that stand in
@@ -144,8 +147,8 @@ Known weaknesses besides the open rows:
   of the command overflowed in a measured update (run R36), so neither was
   kept (runs/s18_signoff.rst).
 - Two mutants survive. Both were argued equivalent at the ports by reading
-  the RTL, and sign-off's prover left both undecided, so that no test can
-  catch them (runs/s13_signoff.rst).
+  the RTL. Sign-off's prover left both undecided, so that argument is all
+  that stands behind them (runs/s13_signoff.rst).
 - The timing models carry setup and hold arcs of the reset pins into
   synchronizers of the other clock, which the chip must treat as
   asynchronous entries (Araguaia-RAST slice integration notes, Resets).
@@ -180,8 +183,11 @@ that the committed hand-off folders agree with themselves (pins of abstract,
 models, netlist, pin order and constraints, and the models' arcs against the
 port budgets). On four threads of their own beside these, it checks the
 Murphi models of the bank lane and the bank hand-over (`make model`) and runs
-the hand-over model's self-test, which moves each of eight constants by one
-and requires the named property to fail. The project's own checks in that list run beside
+the hand-over model's self-test, which moves each of eight constants in a
+copy of the model (seven by one, the deposit drain past its three spare
+cycles) and requires the named property to fail, and it sees the bench's deposit
+test fail on an RTL copy whose decoder issues a group after a frame's start
+edge (`make bench-split-selftest`). The project's own checks in that list run beside
 self-tests that must see them fail on a damaged input. These cover
 lint (an RTL copy with a width fault, and the waivers without one of
 their lines), the model check (and with it the golden cases), the proof
@@ -192,9 +198,10 @@ output, or that lists no chain), the ECO's assertions, bench and except list, an
 view check. The overflow check of the routing stages runs in the layout
 flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
-CI passed 27 of 27 checks in 8 min 49 s on four cores in a clean clone of
-commit `f4df214`, beside the release run S19 on eight (9 min 5 s for the 25
-checks of commit `b2727c5`, with nothing else running). .ci/run installs make, git, Python, docutils, a C compiler and Rumur
+CI passed 29 of 29 checks in 7 min 31 s in a clean clone of commit
+`39dde10`, with nothing else running (four threads for the serial checks,
+four for the models). The release commit `f4df214`, before the models
+joined CI, passed 27 of 27 in 8 min 49 s beside the release run S19. .ci/run installs make, git, patch, Python, docutils, a C compiler and Rumur
 where they are missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
 `make ci THREADS=4`.
@@ -212,8 +219,9 @@ minutes on eight threads in run S19, and `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The self-tests of the
 routed checks (`make clock-report-negative`, `ir-row-selftest`,
 `antenna-check-negative`) run on a built layout outside both; each saw its
-check fail on the damaged input in the clones of runs S18 and S19
-(runs/s18_signoff.rst). `make handoff
+check fail on the damaged input in the clones of runs S18 and S19, the
+antenna self-test in S18's clone only once commit `2ccb920` had given it a
+damaged SRAM view in place of run S03's layout (runs/s18_signoff.rst). `make handoff
 REVISION=base` (or `eco`) builds the hand-off views. Other targets: `make
 model` runs the Murphi models (the Debian package rumur), `make
 place`, `make route`, `make eco-final`, `make views`, `make early`, and `make
