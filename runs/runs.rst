@@ -476,6 +476,23 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 358,096
      - `R35 to R37, S18 and S19: the routed repair command's own routes`_
 
+Release tags
+------------
+
+Each tag of release 1.0 stands on the commit that records its runs.
+
+=====================  ============  ============  ==========================================
+Tag                    Commit        Runs at       Runs and layouts
+=====================  ============  ============  ==========================================
+``release-1.0``        ``143c9d1``   ``f4df214``   S19 and S19e, the layouts of R30
+``release-1.0-s17``    ``5306d98``   ``d6095a7``   S17 and S17e, the same layouts
+``release-1.0-s14``    ``3328d02``   ``fbd1dfa``   S14 and S14e, the same layouts
+``release-1.0-s12``    ``fc550c7``   ``8d878ba``   S12 and S12e, the layouts of R28 (setup
+                                                   +0.099 ns)
+``release-1.0-s08``    ``567ffbe``   ``c02bc09``   S08 and S08e, six clock-tree pins over
+                                                   the slew limit
+=====================  ============  ============  ==========================================
+
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
 .. _R01 and R02\: clock tree and global route: r01_clock_tree.rst

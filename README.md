@@ -17,60 +17,6 @@ The picture is the routed layout of sign-off run S13 (commit `1b34ec4`, the
 layout of run R30, which the release run S19 rebuilt byte for byte), drawn
 by flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
 
-## Release 1.0
-
-Release 1.0 delivers two revisions from the RTL frozen at commit `1f1e601`:
-the base, and the ECO revision, in which deposits keep flowing during a frame
-readout once 12 or more runs wait. The ECO is a scripted stage on the base's
-routed database (flow/eco_patch.tcl), with its RTL change as a patch
-(eco/rtl.patch) applied to a copy. The layout of both revisions is that of
-commit `441b29f`. There the routed repair stage trims the clock tree's
-groups (run R28, runs/s11_clock_skew.rst), the tree stage keeps the tree's
-cells in place through its repair (R29), and the routed stage splits a
-clock net together with its siblings (R30, runs/r29_clock_balance.rst).
-
-Sign-off runs S13 (base) and S13e (ECO), from a clean checkout of commit
-`1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
-equal to the committed ones and recorded their figures in runs/signoff.csv
-(runs/s13_signoff.rst). Runs S14 to S19 (with S14e to S19e) repeated them
-from clean checkouts of later commits, each with the same final DEF and GDS
-of both revisions (the ECO GDS of S14 by sign-off's comparison of the
-hand-off folders) and the same figures (runs/s14_signoff.rst,
-runs/s15_signoff.rst, runs/s18_signoff.rst). S19 and S19e, from a clean
-checkout of commit `f4df214`, are the release runs. The commits since S15 add
-an overflow check after every global route that the flow opens (runs R34
-and S17), self-tests of lint, the model check, the placed netlist's proof,
-the scan chain table, the clock report's limits and the antenna check, a
-line in each hand-off file that names its generator, and the records of
-runs R35 to R37 on the routed repair command's own routes. The commit that
-records S19 carries the tag `release-1.0`. Hand-off views of both
-revisions stand in handoff/ (handoff/README.rst).
-
-Earlier cuts of this release carry tags of their own, each on the commit
-that records its runs. `release-1.0-s17` marks runs S17 and S17e (commit
-`5306d98`, whose runs ran at `d6095a7`, the same layouts), `release-1.0-s14`
-runs S14 and S14e (commit `3328d02`, runs at `fbd1dfa`, the same layouts),
-`release-1.0-s12` runs S12 and S12e (commit `fc550c7`, runs at `8d878ba`, the
-layouts of R28, setup +0.099 ns) and `release-1.0-s08` runs S08 and S08e
-(commit `567ffbe`, runs at `c02bc09`, which left six clock-tree pins over
-the slew limit).
-
-**Neither revision is signed off.** The release runs S19 and S19e end in
-SIGNOFF OPEN. Every check passes but for the rows that stand in
-signoff/pending, each with its figure and cause.
-
-| Open item | Figure | Why it stays open |
-|---|---|---|
-| Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid: about 3.5 mm2 with the least channels that the lanes need. Three attempts are listed. P02 and O3 overflowed global routing, and S03 routed only because detailed routing cleared 3 tracks of overflow. |
-| Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
-| Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on every run on a core that leaves whole row heights without rows, as this one does by design (route-only gaps beside the macros); on a scratch copy with an empty row at each such height it ran to its end with every cell legal. The place-and-route tool's check passes and stands in (`make check-place-final`). |
-
-Beyond sign-off, the register skew of `clk_rast` is 0.353 ns at ss (0.566
-ns before the trim of R28, 0.393 ns after it): the 0.25 ns lead of the
-`raw_word` groups, which the SRAM `clk1` links need, 0.07 ns between the
-other groups' centres and the spread inside the widest groups
-(runs/s11_clock_skew.rst, runs/r29_clock_balance.rst).
-
 ## Targets and results
 
 Figures come from sign-off runs S13 and S13e (clean checkout of commit
@@ -112,6 +58,52 @@ has the table of runs.
 | ECO cells added, removed | reported | n/a | 81 added, 35 removed, one new flop |
 | Frozen macros, pins, pin order, outline, clock tree | unchanged | n/a | pass |
 | Placement legality | legal | own check passes; sign-off's stops in its tool (**open**, `tool:`) | same |
+
+## Release 1.0
+
+Release 1.0 delivers two revisions from the RTL frozen at commit `1f1e601`:
+the base, and the ECO revision, in which deposits keep flowing during a frame
+readout once 12 or more runs wait. The ECO is a scripted stage on the base's
+routed database (flow/eco_patch.tcl), with its RTL change as a patch
+(eco/rtl.patch) applied to a copy. The layout of both revisions is that of
+commit `441b29f`. There the routed repair stage trims the clock tree's
+groups (run R28, runs/s11_clock_skew.rst), the tree stage keeps the tree's
+cells in place through its repair (R29), and the routed stage splits a
+clock net together with its siblings (R30, runs/r29_clock_balance.rst).
+
+Sign-off runs S13 (base) and S13e (ECO), from a clean checkout of commit
+`1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
+equal to the committed ones and recorded their figures in runs/signoff.csv
+(runs/s13_signoff.rst). Runs S14 to S19 (with S14e to S19e) repeated them
+from clean checkouts of later commits, each with the same final DEF and GDS
+of both revisions (the ECO GDS of S14 by sign-off's comparison of the
+hand-off folders) and the same figures (runs/s14_signoff.rst,
+runs/s15_signoff.rst, runs/s18_signoff.rst). S19 and S19e, from a clean
+checkout of commit `f4df214`, are the release runs. The commits since S15 add
+an overflow check after every global route that the flow opens (runs R34
+and S17), self-tests of lint, the model check, the placed netlist's proof,
+the scan chain table, the clock report's limits and the antenna check, a
+line in each hand-off file that names its generator, and the records of
+runs R35 to R37 on the routed repair command's own routes. The commit that
+records S19 carries the tag `release-1.0`, and earlier cuts carry tags of
+their own (runs/runs.rst, Release tags). Hand-off views of both revisions
+stand in handoff/ (handoff/README.rst).
+
+**Neither revision is signed off.** The release runs S19 and S19e end in
+SIGNOFF OPEN. Every check passes but for the rows that stand in
+signoff/pending, each with its figure and cause.
+
+| Open item | Figure | Why it stays open |
+|---|---|---|
+| Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid: about 3.5 mm2 with the least channels that the lanes need. Three attempts are listed. P02 and O3 overflowed global routing, and S03 routed only because detailed routing cleared 3 tracks of overflow. |
+| Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
+| Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on every run on a core that leaves whole row heights without rows, as this one does by design (route-only gaps beside the macros); on a scratch copy with an empty row at each such height it ran to its end with every cell legal. The place-and-route tool's check passes and stands in (`make check-place-final`). |
+
+Beyond sign-off, the register skew of `clk_rast` is 0.353 ns at ss (0.566
+ns before the trim of R28, 0.393 ns after it): the 0.25 ns lead of the
+`raw_word` groups, which the SRAM `clk1` links need, 0.07 ns between the
+other groups' centres and the spread inside the widest groups
+(runs/s11_clock_skew.rst, runs/r29_clock_balance.rst).
 
 What is closed: the full-size RTL and its testbench and models, constraints
 for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
@@ -198,9 +190,9 @@ output, or that lists no chain), the ECO's assertions, bench and except list, an
 view check. The overflow check of the routing stages runs in the layout
 flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
-CI passed 29 of 29 checks in 7 min 31 s in a clean clone of commit
-`39dde10`, with nothing else running (four threads for the serial checks,
-four for the models). The release commit `f4df214`, before the models
+CI passed 30 of 30 checks in 7 min 59 s in a clean clone of commit
+`19ba285`, with nothing else running (four threads for the serial checks,
+four for those beside them). The release commit `f4df214`, before the models
 joined CI, passed 27 of 27 in 8 min 49 s beside the release run S19. .ci/run installs make, git, patch, Python, docutils, a C compiler and Rumur
 where they are missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
