@@ -12,7 +12,7 @@ ECO policy (Araguaia-RAST slice specification, ECO policy) before its RTL was
 written. Bench runs are named by what they do, and "routed run" names the
 flow stage at which the check is made. A bench result marked "passes" is
 that of sign-off's bench and mutant checks in runs S13 and S13e, which the
-release runs S19 and S19e repeated.
+release runs S20 and S20e repeated.
 
 .. list-table::
    :header-rows: 1

@@ -8,8 +8,8 @@ chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
 it. Figures come from sign-off runs S13 (base) and S13e (ECO), which the
-release runs S19 and S19e of release 1.0 repeated from a clean checkout
-with the same final DEF and GDS of both revisions (runs/s18_signoff.rst), and whose
+release runs S20 and S20e of release 1.0 repeated from a clean checkout
+with the same final DEF and GDS of both revisions (runs/s20_signoff.rst), and whose
 layouts the hand-off folders hold.
 
 
@@ -100,9 +100,9 @@ one nearest the mean clock arrival at all three corners. A single number
 could not serve every corner, because the mean arrival moves by 2.3 ns from
 ss to ff. The header of each file gives the mean arrivals. ``make handoff``
 reads both files alone in sta at every corner and requires the same slack at
-every port as the mode's own constraints give. In the release run S19 (the
+every port as the mode's own constraints give. In runs S19 and S20 (the
 layout of S13) the largest difference is 2.0 ps (at ff), from the choice of
-the reference register (runs/s18_signoff.rst).
+the reference register (runs/s18_signoff.rst, runs/s20_signoff.rst).
 
 
 Placement and power
@@ -328,7 +328,7 @@ then ``scan_en``, ``test_mode`` and the scan pins of chains 0 to 9.
 Open items
 ==========
 
-Neither revision is signed off. The release runs S19 and S19e, like S13 and
+Neither revision is signed off. The release runs S20 and S20e, like S13 and
 S13e before them, end in SIGNOFF OPEN with these items, which signoff/pending
 lists with their figures. None of them changes the ports, the pins or the
 outline.

@@ -649,7 +649,7 @@ width for their routes alone (see `Channels`_), so the outline is set by the
 macro grid and its routes, not by the cell area:
 
 =======================  =====================================
-Figure                   Value (runs R13 to S19)
+Figure                   Value (runs R13 to S20)
 =======================  =====================================
 Die                      2,364.86 x 1,629.28 um (aspect 1.451)
 Core                     2,353.82 x 1,618.40 um
@@ -867,7 +867,7 @@ Strap resistance
   sky130_fd_sc_hd nominal technology LEF, which the sky130hd platform uses).
   Across the slice width of the frozen outline, 2,358 um, this needs at least
   155 um of met5 width per net, 10% of its 1,608 um height (the outline of
-  runs S08 to S19, 2,365 x 1,629 um, needs the same 155 um, 10% of its
+  runs S08 to S20, 2,365 x 1,629 um, needs the same 155 um, 10% of its
   height). The grid has 10 um straps, one VDD and
   one VSS in every 25 um, about 64 per net and 640 um, so met5 covers 80% of
   the slice. These straps were sized for a single row of eight and are kept,

@@ -11,7 +11,7 @@ sign-off's cell area of the final layout. The hold column is the worst over
 ff_n40C_1v95 and both modes; routed figures are sign-off's, on extracted
 parasitics.
 
-Sign-off's figures of runs S13 to S19, which came out identical, are in
+Sign-off's figures of runs S13 to S20, which came out identical, are in
 runs/signoff.csv. That file is written by the sign-off command's ``--record``
 option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -466,7 +466,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 358,096
      - `R35 to R37, S18 and S19: the routed repair command's own routes`_
    * - S19, S19e
-     - ``f4df214``, clean checkout (layouts of R30), release runs
+     - ``f4df214``, clean checkout (layouts of R30)
      - sign-off, base and ECO
      - +0.181
      - 0.000
@@ -475,23 +475,34 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 358,096
      - `R35 to R37, S18 and S19: the routed repair command's own routes`_
+   * - S20, S20e
+     - ``1953f5b``, clean checkout (layouts of R30), release runs
+     - sign-off, base and ECO
+     - +0.181
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 358,096
+     - `S20 and S20e: the release runs with the protocol models in CI`_
 
 Release tags
 ------------
 
 Each tag of release 1.0 stands on the commit that records its runs.
 
-=====================  ============  ============  ==========================================
-Tag                    Commit        Runs at       Runs and layouts
-=====================  ============  ============  ==========================================
-``release-1.0``        ``143c9d1``   ``f4df214``   S19 and S19e, the layouts of R30
-``release-1.0-s17``    ``5306d98``   ``d6095a7``   S17 and S17e, the same layouts
-``release-1.0-s14``    ``3328d02``   ``fbd1dfa``   S14 and S14e, the same layouts
-``release-1.0-s12``    ``fc550c7``   ``8d878ba``   S12 and S12e, the layouts of R28 (setup
-                                                   +0.099 ns)
-``release-1.0-s08``    ``567ffbe``   ``c02bc09``   S08 and S08e, six clock-tree pins over
-                                                   the slew limit
-=====================  ============  ============  ==========================================
+=====================  ===============  ============  ==========================================
+Tag                    Commit           Runs at       Runs and layouts
+=====================  ===============  ============  ==========================================
+``release-1.0``        the S20 record   ``1953f5b``   S20 and S20e, the layouts of R30
+``release-1.0-s19``    ``143c9d1``      ``f4df214``   S19 and S19e, the same layouts
+``release-1.0-s17``    ``5306d98``      ``d6095a7``   S17 and S17e, the same layouts
+``release-1.0-s14``    ``3328d02``      ``fbd1dfa``   S14 and S14e, the same layouts
+``release-1.0-s12``    ``fc550c7``      ``8d878ba``   S12 and S12e, the layouts of R28 (setup
+                                                      +0.099 ns)
+``release-1.0-s08``    ``567ffbe``      ``c02bc09``   S08 and S08e, six clock-tree pins over
+                                                      the slew limit
+=====================  ===============  ============  ==========================================
 
 .. _P01 and P02\: first placement and the read-add path: p01_first_placement.rst
 .. _P03\: global-route congestion and the outline: p03_congestion.rst
@@ -510,3 +521,4 @@ Tag                    Commit        Runs at       Runs and layouts
 .. _S14 and S14e\: S13's layouts again from commit fbd1dfa: s14_signoff.rst
 .. _S15 to S17\: the routing stages' overflow checks: s15_signoff.rst
 .. _R35 to R37, S18 and S19\: the routed repair command's own routes: s18_signoff.rst
+.. _S20 and S20e\: the release runs with the protocol models in CI: s20_signoff.rst

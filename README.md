@@ -14,14 +14,14 @@ doc/integration.rst gathers what chip integration needs.
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
 The picture is the routed layout of sign-off run S13 (commit `1b34ec4`, the
-layout of run R30, which the release run S19 rebuilt byte for byte), drawn
+layout of run R30, which the release run S20 rebuilt byte for byte), drawn
 by flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
 
 ## Targets and results
 
 Figures come from sign-off runs S13 and S13e (clean checkout of commit
-`1b34ec4`), which S14 to S19 and S14e to S19e repeated exactly (the release
-runs S19 and S19e at `f4df214`), unless the row names another run. The
+`1b34ec4`), which S14 to S20 and S14e to S20e repeated exactly (the release
+runs S20 and S20e at `1953f5b`), unless the row names another run. The
 coverage and the ECO's IR figure are listed in the S16 record
 (runs/s15_signoff.rst). runs/runs.rst
 has the table of runs.
@@ -39,7 +39,7 @@ has the table of runs.
 | Starting utilization | 44% | 17.69% after scan (**open**) | n/a |
 | Pins | south edge, required order | pass | pass, frozen |
 | Routing layers | signals met1 to met4, met5 power only | pass | pass |
-| Global route | no overflow | 0 tracks, and 0 at every measured update (runs R34 to S19) | 0 at every measured update (runs R34 to S19) |
+| Global route | no overflow | 0 tracks, and 0 at every measured update (runs R34 to S20) | 0 at every measured update (runs R34 to S20) |
 | DRC, LVS | no marker | pass, pass | pass, pass |
 | Antenna | no violation | pass | pass |
 | Slew, capacitance, fanout | within limits | pass | pass |
@@ -74,22 +74,23 @@ clock net together with its siblings (R30, runs/r29_clock_balance.rst).
 Sign-off runs S13 (base) and S13e (ECO), from a clean checkout of commit
 `1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
 equal to the committed ones and recorded their figures in runs/signoff.csv
-(runs/s13_signoff.rst). Runs S14 to S19 (with S14e to S19e) repeated them
+(runs/s13_signoff.rst). Runs S14 to S20 (with S14e to S20e) repeated them
 from clean checkouts of later commits, each with the same final DEF and GDS
 of both revisions (the ECO GDS of S14 by sign-off's comparison of the
 hand-off folders) and the same figures (runs/s14_signoff.rst,
-runs/s15_signoff.rst, runs/s18_signoff.rst). S19 and S19e, from a clean
-checkout of commit `f4df214`, are the release runs. The commits since S15 add
-an overflow check after every global route that the flow opens (runs R34
-and S17), self-tests of lint, the model check, the placed netlist's proof,
-the scan chain table, the clock report's limits and the antenna check, a
-line in each hand-off file that names its generator, and the records of
-runs R35 to R37 on the routed repair command's own routes. The commit that
-records S19 carries the tag `release-1.0`, and earlier cuts carry tags of
-their own (runs/runs.rst, Release tags). Hand-off views of both revisions
+runs/s15_signoff.rst, runs/s18_signoff.rst, runs/s20_signoff.rst). S20 and
+S20e, from a clean checkout of commit `1953f5b`, are the release runs. The
+commits since S15 add an overflow check after every global route that the
+flow opens (runs R34 and S17), self-tests of lint, the model check, the
+placed netlist's proof, the scan chain table, the clock report's limits, the
+antenna check and the bench's frame split, the Murphi models in CI, a line
+in each hand-off file that names its generator, and the records of runs R35
+to R37 on the routed repair command's own routes. The commit that records
+S20 carries the tag `release-1.0`, and earlier cuts carry tags of their own
+(runs/runs.rst, Release tags). Hand-off views of both revisions
 stand in handoff/ (handoff/README.rst).
 
-**Neither revision is signed off.** The release runs S19 and S19e end in
+**Neither revision is signed off.** The release runs S20 and S20e end in
 SIGNOFF OPEN. Every check passes but for the rows that stand in
 signoff/pending, each with its figure and cause.
 
@@ -192,9 +193,10 @@ flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
 CI passed 30 of 30 checks in 7 min 59 s in a clean clone of commit
 `19ba285`, with nothing else running (four threads for the serial checks,
-four for those beside them). The release commit `f4df214`, before the models
-joined CI, passed 27 of 27 in 8 min 49 s beside the release run S19. .ci/run installs make, git, patch, Python, docutils, a C compiler and Rumur
-where they are missing, stops when Verilator, Yosys, OpenROAD, `signoff`
+four for those beside them). Commit `f4df214` of run S19, before the models
+joined CI, passed 27 of 27 in 8 min 49 s beside that run. .ci/run installs
+make, git, patch, Python, docutils, a C compiler and Rumur where they are
+missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
 `make ci THREADS=4`.
 
@@ -206,12 +208,12 @@ broken decay.
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
 sign-off of each and then the own checks on the placed and routed designs
 (scan shift and four-state simulation of the routed netlists, floorplan on
-the placed design, placement, clock tree and row IR checks). It took 41
-minutes on eight threads in run S19, and `SIGNOFF_ARGS=--record` renews
+the placed design, placement, clock tree and row IR checks). It took 42
+minutes on eight threads in run S20, and `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The self-tests of the
 routed checks (`make clock-report-negative`, `ir-row-selftest`,
 `antenna-check-negative`) run on a built layout outside both; each saw its
-check fail on the damaged input in the clones of runs S18 and S19, the
+check fail on the damaged input in the clones of runs S18 to S20, the
 antenna self-test in S18's clone only once commit `2ccb920` had given it a
 damaged SRAM view in place of run S03's layout (runs/s18_signoff.rst). `make handoff
 REVISION=base` (or `eco`) builds the hand-off views. Other targets: `make
