@@ -52,12 +52,12 @@ release runs S20 and S20e repeated.
      - The synchronizer that carries ``rst_rast_n`` into ``hclk`` sits on a scan chain without a bypass, and a 0 shifting through it clears the handshake flops of the same chain.
      - serious
      - Every reset synchronizer is the ``reset_sync`` wrapper, which takes the raw pin when ``test_mode`` is high.
-     - ``make scan-shift``: 0011 patterns through all ten chains of the placed, scan-inserted netlist (passes; its self-test breaks two chains). The same shift passes on the routed netlists of runs S13 and S13e (``make scan-shift-final`` and ``make eco-scan-shift``). This guards against an asynchronous clear on a chain; no test exercises the ``test_mode`` bypass itself, which acts in capture (tests/README.rst).
+     - ``make scan-shift``: 0011 patterns through all ten chains of the placed, scan-inserted netlist (passes; its self-test breaks two chains). The same shift passes on the routed netlists of runs S13 and S13e (``make scan-shift-final`` and ``make eco-scan-shift``). This guards against an asynchronous clear on a chain; no test exercises the ``test_mode`` bypass itself, which acts in capture (*Scan shift and reset checks*, the notes in tests/).
    * - R7
      - A bank lane with its row lanes is 1,900 cells, 27,000 um2 rather than the 13,000 first stated. Channel 1-2 then needs about 140 um, and the horizontal channels need 295 um against the 258 um the grid leaves.
      - serious
      - The plan keeps one estimate and an ordered list of remedies, settled from the measured lane area at the first synthesis, before the outline is frozen.
-     - Settled at placement from the measured lane area (about 17,300 um2) and the congestion of sixteen runs (runs/p03_congestion.rst, runs/r01_clock_tree.rst). After the clock trunk, 3 tracks of overflow remained at global route (run S03). Route-only gap feet and write corners, 17 um rings at the read edges, one more gcell on gap B-C and sparser rail vias took them away: no overflow in the kept layouts from run R12 on (trials R15, R18 to R21, R25, R33 and R36 overflowed by one or two tracks and were not kept). The routing stages stop on any overflow that they measure (runs R07 to R13, S08, S09, S12, R34), but not inside the place-and-route tool's routed repair command, whose own global routes ended 2 tracks over in the base and 9 in the ECO before its detailed routes (runs/s15_signoff.rst). Without its glitch-guard rounds they stay within capacity, but 66 SRAM input nets then lose their guard (run R35, runs/s18_signoff.rst), so the command stays whole. The margin is thin: a change of the tree or the repair after it brought one track back at B2's corner or in channel 1-2 (runs R18 to R21), so late fixes go on the routed database, as the clock trim of R28 does (R25 had overflowed by one track in channel 1-2).
+     - Settled at placement from the measured lane area (about 17,300 um2) and the congestion of sixteen runs (run records *P03: global-route congestion and the outline* and *R01 and R02: clock tree and global route*). After the clock trunk, 3 tracks of overflow remained at global route (run S03). Route-only gap feet and write corners, 17 um rings at the read edges, one more gcell on gap B-C and sparser rail vias took them away: no overflow in the kept layouts from run R12 on (trials R15, R18 to R21, R25, R33 and R36 overflowed by one or two tracks and were not kept). The routing stages stop on any overflow that they measure (runs R07 to R13, S08, S09, S12, R34), but not inside the place-and-route tool's routed repair command, whose own global routes ended 2 tracks over in the base and 9 in the ECO before its detailed routes (run record *S15 to S17: the routing stages' overflow checks*). Without its glitch-guard rounds they stay within capacity, but 66 SRAM input nets then lose their guard (run R35, run record *R35 to R37, S18 and S19: the routed repair command's own routes*), so the command stays whole. The margin is thin: a change of the tree or the repair after it brought one track back at B2's corner or in channel 1-2 (runs R18 to R21), so late fixes go on the routed database, as the clock trim of R28 does (R25 had overflowed by one track in channel 1-2).
    * - R8
      - A throughput goal of 98% passes a decoder that loses a cycle after every multi-group run.
      - serious

@@ -9,7 +9,8 @@ ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
 it. Figures come from sign-off runs S13 (base) and S13e (ECO), which the
 release runs S20 and S20e of release 1.0 repeated from a clean checkout
-with the same final DEF and GDS of both revisions (runs/s20_signoff.rst), and whose
+with the same final DEF and GDS of both revisions (run record *S20 and S20e:
+the release runs with the protocol models in CI*), and whose
 layouts the hand-off folders hold.
 
 
@@ -102,7 +103,9 @@ ss to ff. The header of each file gives the mean arrivals. ``make handoff``
 reads both files alone in sta at every corner and requires the same slack at
 every port as the mode's own constraints give. In runs S19 and S20 (the
 layout of S13) the largest difference is 2.0 ps (at ff), from the choice of
-the reference register (runs/s18_signoff.rst, runs/s20_signoff.rst).
+the reference register (run records *R35 to R37, S18 and S19: the routed
+repair command's own routes* and *S20 and S20e: the release runs with the
+protocol models in CI*).
 
 
 Placement and power

@@ -639,14 +639,14 @@ implementation specification, Targets).
 The plan started from 35,000 cells of about 14 um2, 0.49 mm2 of logic, which
 at 44% needs 1.11 mm2 of core outside the eight macros (2.276 mm2). The
 synthesis of run P03's RTL gives 24,274 cells and 270,149 um2 after scan
-replacement (runs/p03_congestion.rst), 56% of that
-estimate, with ROW_LANES at 16, the largest accepted value. The planned size
-is therefore corrected to about 24,300 cells. At 44% this logic would need a
-core of 2.89 mm2, about 2,085 x 1,390 um, which leaves about 35 um between
-the three macro columns and about 140 um for all the channels between macro
-rows. The channels need about 270 um of height and the gaps about 170 um of
-width for their routes alone (see `Channels`_), so the outline is set by the
-macro grid and its routes, not by the cell area:
+replacement (run record *P03: global-route congestion and the outline*), 56%
+of that estimate, with ROW_LANES at 16, the largest accepted value. The
+planned size is therefore corrected to about 24,300 cells. At 44% this logic
+would need a core of 2.89 mm2, about 2,085 x 1,390 um, which leaves about 35
+um between the three macro columns and about 140 um for all the channels
+between macro rows. The channels need about 270 um of height and the gaps
+about 170 um of width for their routes alone (see `Channels`_), so the
+outline is set by the macro grid and its routes, not by the cell area:
 
 =======================  =====================================
 Figure                   Value (runs R13 to S20)
@@ -659,11 +659,12 @@ Utilization              17.69% after scan replacement
 
 The outline of run R02 (2,357.96 x 1,607.52 um) grew by one gcell on gap
 B-C and by a 17 um ring at each read edge, which global routing needed to run
-without overflow (runs/r07_closure.rst). A third attempt at a smaller outline
-(run O3) cut the north channel and the south band to what their density
-allows and overflowed in lane B2's strip, so the larger outline stays. The
-miss against 44%, and against the specification's die-area goal of
-2,930,000 um2, are listed in signoff/pending.
+without overflow (run record *R07 to R13: closure of the routed slice*). A
+third attempt at a smaller outline (run O3) cut the north channel and the
+south band to what their density allows and overflowed in lane B2's strip,
+so the larger outline stays. The miss against 44%, and against the
+specification's die-area goal of 2,930,000 um2, are listed in
+signoff/pending.
 
 Macro grid
 ----------
@@ -745,12 +746,13 @@ Gap B-C        port 1 addresses, broadcast, gather            69.0
 =============  =============================================  ============
 
 These heights came from the global-route congestion of sixteen placement runs
-(runs/p03_congestion.rst), which settles review finding R7 from measured
-areas. The first floorplan, at the plan's heights with the outer macros flush
-with the core, overflowed by 10,585 tracks; this one overflows by 7 at
-placement. Two more gcells on gap A-B and 14 um more of route space in
-channel 1-2 came from the clock-tree runs (runs/r01_clock_tree.rst), where the
-gap beside row 2 was full along its whole height.
+(run record *P03: global-route congestion and the outline*), which settles
+review finding R7 from measured areas. The first floorplan, at the plan's
+heights with the outer macros flush with the core, overflowed by 10,585
+tracks; this one overflows by 7 at placement. Two more gcells on gap A-B and
+14 um more of route space in channel 1-2 came from the clock-tree runs (run
+record *R01 and R02: clock tree and global route*), where the gap beside row
+2 was full along its whole height.
 
 Routing demand
 --------------
@@ -885,7 +887,8 @@ specification's 8 mW per SRAM, and the row check keeps it. Even at the kit's
 maximum sheet resistance (0.0358 ohm per square) the met5 share would then
 be 20.2 mV, within its 45 mV. The met4 straps were
 spread from pairs every 27.6 um to one every 110.4 um because their via stacks
-cut the horizontal routing tracks of the channels (runs/r01_clock_tree.rst).
+cut the horizontal routing tracks of the channels (run record *R01 and R02:
+clock tree and global route*).
 
 Row check
   Sign-off's ir check feeds a net over its block pins, and the grid generator
@@ -916,7 +919,8 @@ Row check
   drop up to the row ends is not in the sum and has the remaining 19.1 mV.
   Inside the slice the drop rose from 9.3 mV (run S05) to 19.0 mV (run S08)
   when the lane strips' rail stacks were staggered toward the ends of their
-  rows (runs/s04_signoff.rst), above the 9 mV share planned for it.
+  rows (run record *S04 to S08: whole sign-off runs of the closure and of
+  both revisions*), above the 9 mV share planned for it.
 
 What the row check leaves out
   The sum adds the two worst drops wherever they lie, and ``R_s`` counts met5
@@ -1053,11 +1057,12 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``1f1e601``, the last RTL change, after the first
-whole sign-off run (runs/s01_first_signoff.rst) called for no further RTL
-change: timing closed on the routed layout in both modes and at every corner,
-and the bench, coverage (100% of lines, 99.76% of branches), mutants,
-equivalence, gate-level simulation, DRC and LVS passed. Later RTL changes need
-a reason from a report, a review or a failing test.
+whole sign-off run (run record *S01: first routed layout and whole sign-off
+run*) called for no further RTL change: timing closed on the routed layout
+in both modes and at every corner, and the bench, coverage (100% of lines,
+99.76% of branches), mutants, equivalence, gate-level simulation, DRC and
+LVS passed. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 =============================  ========================================
 Frozen figure                  Value

@@ -12,7 +12,7 @@
 # placement that followed overflowed global route by one track on a known
 # edge in channel 1-2 (run R25), so the trim works here, on extracted wires,
 # where it changes only delay cells, the links' first nets and their routes
-# (runs/s11_clock_skew.rst).
+# (run record "R25 to R28: the clock skew and what the SRAM links allow").
 #
 # Each SRAM clock link started on its lane tap's net and so moved with any
 # change to the tap's delay cells; raising a tap moved bank 4's clk1 0.185 ns

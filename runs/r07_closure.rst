@@ -51,11 +51,12 @@ The stage's own check passed S03's layout while sign-off found net3103 at
 a ratio of 7,162 against 400. Both read the same run-time SRAM LEF with its
 gate areas, so the LEF was not the cause: on that DEF OpenROAD's
 ``check_antennas`` finds the net and the place-and-route tool's does not
-(tools/README.rst, Hooks). The tool counts the driver's diffusion through the
-lower layers for a macro pin on met4; OpenROAD, which sign-off runs, counts
-all met4 attached to the pin against its gate alone. The nets were write-bus
-nets run a long way on met4 in a side channel straight into the pin (R07:
-``din0[25]`` of bank 1, 343 um, ratio 11,183).
+(the tool notes in tools/, *Tools*, section Hooks). The tool counts the
+driver's diffusion through the lower layers for a macro pin on met4;
+OpenROAD, which sign-off runs, counts all met4 attached to the pin against
+its gate alone. The nets were write-bus nets run a long way on met4 in a
+side channel straight into the pin (R07: ``din0[25]`` of bank 1, 343 um,
+ratio 11,183).
 
 The repair stage now ends with antenna repair and a detailed route, then
 runs OpenROAD's check on its DEF (``flow/antenna_check.tcl``). Each net that
@@ -151,7 +152,8 @@ drives a slow net (F4, F6) put the clones on long trunk nets, 0.39 ns at tt,
 and the skew at ss went to 0.99 ns. Setting every tree buffer of up to 12
 loads to clkbuf_8 (R16) gave 0.159 ns at tt and 0.703 ns of skew at ss.
 The six pins were closed later by splitting such nets on the routed
-database (run R24, runs/s09_signoff.rst).
+database (run R24, run record *R19 to R24 and S09: clock-tree pin slew
+closed on the routed database*).
 
 =====================================  ==========  ==========  ==========
 Clock figure (own check, extracted)    S05         R15, R17    R16

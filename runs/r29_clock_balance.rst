@@ -1,14 +1,15 @@
 R29 to R33: the tree's balance inside its groups
 ================================================
 
-Run R28 (runs/s11_clock_skew.rst) matched the clock tree's groups on the
-routed database, but left the spread of registers inside each group, which
-the tree builder had balanced to a few picoseconds: up to 0.17 ns at ss
-inside the output FIFO's gated groups on the final layout, against 0.02 to
-0.07 ns on the same groups at the routing stage. These runs find where that
-spread comes from and fix it where it arises. Placement is R28's in all
-five (commit ``65d8f1c`` up to the tree stage), and all figures are at ss on
-extracted parasitics unless a line says otherwise.
+Run R28 (run record *R25 to R28: the clock skew and what the SRAM links
+allow*) matched the clock tree's groups on the routed database, but left the
+spread of registers inside each group, which the tree builder had balanced
+to a few picoseconds: up to 0.17 ns at ss inside the output FIFO's gated
+groups on the final layout, against 0.02 to 0.07 ns on the same groups at
+the routing stage. These runs find where that spread comes from and fix it
+where it arises. Placement is R28's in all five (commit ``65d8f1c`` up to
+the tree stage), and all figures are at ss on extracted parasitics unless a
+line says otherwise.
 
 Where the spread comes from
 ---------------------------
@@ -130,15 +131,16 @@ moved about without reducing.
 R33: R25's tree-stage trim again, on R29's flow (not kept)
 ----------------------------------------------------------
 
-R25 (runs/s11_clock_skew.rst) had matched the groups at the tree stage and
-then overflowed global route by one track. With the tree now locked through
-the repair, R25's trim (commit ``5390f02``) was applied again on top of
-R29's flow. The tree stage then matched the group centres to 0.070 ns at ss
-on estimated wires (0.327 ns before the trim), with setup after its repair
-at +0.345 ns, but global route overflowed by one track on the same edge as
-R20 and R25: (910.8, 503.7) um in channel 1-2 over the open slot, capacity
-16, usage 17: two of the reciprocal unit's ``out_weight`` nets and 15 nets
-of buffers (build/flow/reports/5_1_grt_congestion.rpt of the trial). The stage stops
+R25 (run record *R25 to R28: the clock skew and what the SRAM links allow*)
+had matched the groups at the tree stage and then overflowed global route by
+one track. With the tree now locked through the repair, R25's trim (commit
+``5390f02``) was applied again on top of R29's flow. The tree stage then
+matched the group centres to 0.070 ns at ss on estimated wires (0.327 ns
+before the trim), with setup after its repair at +0.345 ns, but global route
+overflowed by one track on the same edge as R20 and R25: (910.8, 503.7) um
+in channel 1-2 over the open slot, capacity 16, usage 17: two of the
+reciprocal unit's ``out_weight`` nets and 15 nets of buffers
+(build/flow/reports/5_1_grt_congestion.rpt of the trial). The stage stops
 on any overflow, so the run ended there. That edge, not the trim, is what
 keeps the tree stage's groups apart: any change to the tree stage that moves
 the repair's buffers can tip it. Widening channel 1-2 by a gcell would add
@@ -158,4 +160,5 @@ them, and the read paths from ``dout1`` lose about as much setup as the
 lead gives up. At +0.181 ns on bank 1's read path there is room to take
 some of it away; it stays at 0.25 ns, since the skew has no limit of its
 own and the margin serves the read paths. The whole sign-off of R30's layout
-is run S13 (runs/s13_signoff.rst).
+is run S13 (run record *S13 and S13e: the release runs after the tree's
+balance*).

@@ -57,7 +57,8 @@ it as a constant, while the check still holds its pins to the limit. The
 repair on the routed database also added one repeater into bank 5's
 ``din0[10]`` whose met4 wire breaks the antenna rule, which the stage's own
 antenna check did not report. Both were then open in signoff/pending, and
-runs R07 to R13 closed them (runs/r07_closure.rst).
+runs R07 to R13 closed them (run record *R07 to R13: closure of the routed
+slice*).
 
 The row IR check fails by design, not by layout: the met5 straps along a row
 of eight carry 63 mV at the measured 134.97 mW a slice, against 54 mV for the

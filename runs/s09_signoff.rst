@@ -45,8 +45,8 @@ edge stayed one track over after two rounds: the overflow is through
 traffic, not pin access. The global router ends its rounds once every edge
 over its adjusted capacity still has free tracks; neither 100 rounds nor
 routing without timing weights changed the result (the router's message and
-options are in tools/README.rst, Hooks). R19 to R21 were dropped, and placement, tree and global route went
-back to S08's.
+options are in the tool notes in tools/, *Tools*, section Hooks). R19 to R21
+were dropped, and placement, tree and global route went back to S08's.
 
 R22 moved the split to the routed repair stage (flow/eco_route.tcl), on
 extracted wires, before the routed timing repair, with a threshold of 0.235
@@ -55,7 +55,7 @@ stage ran it went to SPEF only, and the timer still had no wire on the clock
 nets (0.000 pF on the slow net). The same was true of the stage's sizing of
 buffers on extracted slew since run S07, which had read the routed repair's
 last parasitics. Both steps now source an extraction hook that hands the
-result to the timer (tools/README.rst, Hooks).
+result to the timer (the tool notes in tools/, *Tools*, section Hooks).
 
 R23 split nine nets in one round, and the first-level net of output-FIFO
 entry 1's tree, which fed two of them and took their new buffers as loads,
@@ -183,8 +183,9 @@ Neither run reached SIGNOFF PASS. What stays open is the die-area goal, the
 utilization row and the ``tool:`` row of the placement check, each in
 signoff/pending with its figure. The skew was not brought below S03's: the
 split makes no branch later, and the lanes' spread comes from the
-``raw_word`` lead and the SRAM links (runs/r07_closure.rst). Runs R25 to R28
-(runs/s11_clock_skew.rst) take it apart by group; R28 brings it to 0.393 ns
-at ss on the routed database. The split
-threshold rests on the tt-to-ss ratio measured on S08's clock nets; no
-clock net was measured at tt inside the stage, which times only ss and ff.
+``raw_word`` lead and the SRAM links (run record *R07 to R13: closure of the
+routed slice*). Runs R25 to R28 (run record *R25 to R28: the clock skew and
+what the SRAM links allow*) take it apart by group; R28 brings it to 0.393
+ns at ss on the routed database. The split threshold rests on the tt-to-ss
+ratio measured on S08's clock nets; no clock net was measured at tt inside
+the stage, which times only ss and ff.

@@ -127,10 +127,11 @@ Sign-off hold (``slack``)              +0.090 ns   +0.090 ns
 =====================================  ==========  ==========
 
 The sign-off figures are from ``signoff run ... --only slack,electrical``
-on R28's layout; the whole runs S12 and S12e follow (runs/s12_signoff.rst).
-Setup gave back 0.055 ns on bank 4's read path, whose ``raw_word`` lead fell
-from 0.43 to 0.25 ns, so its ``clk1`` comes later, and the ``clk1`` rule
-kept less of its margin, both still met.
+on R28's layout; the whole runs S12 and S12e follow (run record *S12 and
+S12e: release runs after the clock trim*). Setup gave back 0.055 ns on bank
+4's read path, whose ``raw_word`` lead fell from 0.43 to 0.25 ns, so its
+``clk1`` comes later, and the ``clk1`` rule kept less of its margin, both
+still met.
 
 The figure: what the links allow
 --------------------------------
@@ -157,8 +158,8 @@ routed database makes up for them. No whole sign-off ran on R25 to R27. The
 spread of registers inside each group (up to 0.17 ns for the output sweep's
 gated trees) is the tree builder's and was not trimmed.
 
-Later runs R29 and R30 (runs/r29_clock_balance.rst) traced that spread to
-the moves of tree cells in the tree stage's repair and to clock-net splits
-that left a sibling net unsplit, not to the builder, and fixed both there:
-the non-raw registers then span 0.122 ns and the register skew is 0.353 ns
-at ss.
+Later runs R29 and R30 (run record *R29 to R33: the tree's balance inside
+its groups*) traced that spread to the moves of tree cells in the tree
+stage's repair and to clock-net splits that left a sibling net unsplit, not
+to the builder, and fixed both there: the non-raw registers then span 0.122
+ns and the register skew is 0.353 ns at ss.

@@ -3,10 +3,11 @@ S11 and S11e: S09's layouts again from a clean checkout
 
 Runs S11 (base) and S11e (ECO revision) repeated the whole sign-off of
 S09's layouts before the clock trim of run R28. S12 and S12e, on R28's
-layouts, were then the release runs of release 1.0 (runs/s12_signoff.rst),
-and S19 and S19e are now (runs/s18_signoff.rst). S11 and S11e
-ran from a fresh clone of commit ``93790f0``, with an empty ``HOME`` and a
-fresh build folder, as::
+layouts, were then the release runs of release 1.0 (run record *S12 and
+S12e: release runs after the clock trim*), and S19 and S19e are now (run
+record *R35 to R37, S18 and S19: the routed repair command's own routes*).
+S11 and S11e ran from a fresh clone of commit ``93790f0``, with an empty
+``HOME`` and a fresh build folder, as::
 
     make signoff SIGNOFF_ARGS=--record THREADS=8
 
@@ -60,4 +61,5 @@ Not run
 -------
 
 No layout change was made for this run, so no route or timing figure is new;
-the clock skew stays at S09's (runs/s11_clock_skew.rst).
+the clock skew stays at S09's (run record *R25 to R28: the clock skew and
+what the SRAM links allow*).

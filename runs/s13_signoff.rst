@@ -3,11 +3,12 @@ S13 and S13e: the release runs after the tree's balance
 
 Runs S13 (base) and S13e (ECO revision) are the whole sign-off runs that
 first recorded the figures of release 1.0 (the release runs S19 and S19e
-repeated them, runs/s18_signoff.rst), on the layouts of run R30, whose tree stage keeps the clock
-tree's cells in place through its repair and whose routed stage splits a
-clock net together with its siblings (runs/r29_clock_balance.rst). They ran
-from a fresh clone of commit ``1b34ec4``, with an empty ``HOME`` and a fresh
-build folder, as::
+repeated them, run record *R35 to R37, S18 and S19: the routed repair
+command's own routes*), on the layouts of run R30, whose tree stage keeps
+the clock tree's cells in place through its repair and whose routed stage
+splits a clock net together with its siblings (run record *R29 to R33: the
+tree's balance inside its groups*). They ran from a fresh clone of commit
+``1b34ec4``, with an empty ``HOME`` and a fresh build folder, as::
 
     make signoff SIGNOFF_ARGS=--record THREADS=8
 
@@ -116,8 +117,8 @@ then ran to its end and found no illegal cell (``RESULT 0``). The command
 thus fails on a core with whole row heights empty, which this floorplan has
 by design: the vertical channels carry routes only, since with rows there
 the rail vias under the met4 straps took a third of met2 in those gcells
-(runs/p03_congestion.rst, r8). The row
-stays with the place-and-route tool's check standing in
+(run r8 in the run record *P03: global-route congestion and the outline*).
+The row stays with the place-and-route tool's check standing in
 (``check-place-final: PASS placement: check_placement finds every cell
 legal``); no row was added to the design for the command's sake. The
 die-area goal and the utilization row stay as before.

@@ -22,7 +22,8 @@ passed, 11 of 11 items each, and every own check passed as in S13. The ECO
 revision's GDS was not compared directly, but its compressed copy equalled
 the committed hand-off file, which has not changed since S13e passed the
 same check. So every
-figure of S13 (runs/s13_signoff.rst) stands for commit ``fbd1dfa`` as well.
+figure of S13 (run record *S13 and S13e: the release runs after the tree's
+balance*) stands for commit ``fbd1dfa`` as well.
 
 The ``tool:`` row was tried again: OpenROAD's check_placement stopped on
 both revisions with the message of S13 (``__n (which is 406) >=

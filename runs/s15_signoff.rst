@@ -92,13 +92,14 @@ checks passed in 6 min 39 s)::
 
 The final DEF and GDS of both revisions are again equal byte for byte to
 S15's, and of all figures in either report.json only ``rtl_simulation_s``
-differs, so every figure of S13 (runs/s13_signoff.rst) stands for this
-commit. runs/signoff.csv came out unchanged. Both ``rebuilt`` checks passed
-(11 of 11 items each) against the hand-off folders with their new header
-lines, and every own check passed: scan shift, four-state simulation,
-floorplan, placement, clock report and row IR on the base, scan shift and
-four-state simulation on the ECO revision. The ``tool:`` row stopped with
-the same message on both revisions and stays.
+differs, so every figure of S13 (run record *S13 and S13e: the release runs
+after the tree's balance*) stands for this commit. runs/signoff.csv came out
+unchanged. Both ``rebuilt`` checks passed (11 of 11 items each) against the
+hand-off folders with their new header lines, and every own check passed:
+scan shift, four-state simulation, floorplan, placement, clock report and
+row IR on the base, scan shift and four-state simulation on the ECO
+revision. The ``tool:`` row stopped with the same message on both revisions
+and stays.
 
 Figures of S16 (and S17) that the README and the integration notes cite:
 

@@ -6,10 +6,11 @@ timing on extracted wires and routes each round's change, globally and in
 detail, inside the command. In S17 its global routes ended 1 track over the
 adjusted capacity on one edge after its second round and 2 tracks over on
 two edges after its third, each edge with free tracks, before its own
-detailed routes, which left no violation (runs/s15_signoff.rst). The flow's
-overflow checks can't stop between the two routes of that command. Runs R35
-and R36 tried to keep its detailed routes from starting over capacity; R37
-tested what the flow's own measure sees.
+detailed routes, which left no violation (run record *S15 to S17: the
+routing stages' overflow checks*). The flow's overflow checks can't stop
+between the two routes of that command. Runs R35 and R36 tried to keep its
+detailed routes from starting over capacity; R37 tested what the flow's own
+measure sees.
 
 Where the overflow comes from
 -----------------------------

@@ -50,7 +50,8 @@ CI (``.ci/run``) passed 30 of 30 checks in 7 min 59 s on a clean clone of
 commit ``19ba285``, whose tree differs from ``1953f5b`` only in the README and
 the run table, before this run started.
 
-Every figure of S13 (runs/s13_signoff.rst) therefore stands for commit
-``1953f5b`` as well, and S20 and S20e are the release runs of release 1.0.
-Nothing was left unchecked that S19 checked. The placement check's ``tool:``
-row and the die-area goal stay open, with the utilization row.
+Every figure of S13 (run record *S13 and S13e: the release runs after the
+tree's balance*) therefore stands for commit ``1953f5b`` as well, and S20
+and S20e are the release runs of release 1.0. Nothing was left unchecked
+that S19 checked. The placement check's ``tool:`` row and the die-area goal
+stay open, with the utilization row.

@@ -1,7 +1,7 @@
 # Register clock arrivals by tree group: each tap or clock gate of the clock
 # trunk with the registers below it, at one corner on extracted parasitics.
-# A report for the record of the tree (runs/s11_clock_skew.rst); it judges
-# nothing.
+# A report for the record of the tree (run record "R25 to R28: the clock
+# skew and what the SRAM links allow"); it judges nothing.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set corner [setting_from_env CLOCK_CORNER ss_100C_1v60]

@@ -7,9 +7,10 @@ the cells it covers (weighted by the run's height, so steep edges glow
 faintly), and on a frame request streams the map out 16 cells a beat while
 writing every cell back less a programmable decay. It runs at 83.3 MHz
 (`clk_rast`, 12.0 ns) in sky130hd with an AHB-Lite register port on `hclk`,
-and is placed eight times on the chip. doc/plan.rst is the specification,
-doc/interface.rst states everything seen at the ports and registers, and
-doc/integration.rst gathers what chip integration needs.
+and is placed eight times on the chip. Its specification (*Araguaia-RAST
+slice specification*) stands in doc/ beside the interface specification,
+which states everything seen at the ports and registers, and the integration
+notes, which gather what chip integration needs.
 
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
@@ -22,9 +23,9 @@ by flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
 Figures come from sign-off runs S13 and S13e (clean checkout of commit
 `1b34ec4`), which S14 to S20 and S14e to S20e repeated exactly (the release
 runs S20 and S20e at `1953f5b`), unless the row names another run. The
-coverage and the ECO's IR figure are listed in the S16 record
-(runs/s15_signoff.rst). runs/runs.rst
-has the table of runs.
+coverage and the ECO's IR figure are listed in the record of run S16 (*S15
+to S17: the routing stages' overflow checks*). The table of runs is the *Run
+table* in runs/.
 
 | Target (specification) | Required | Base | ECO |
 |---|---|---|---|
@@ -51,7 +52,7 @@ has the table of runs.
 | Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | n/a |
 | Power (workload run) | recorded | 137.37 mW | 136.37 mW |
 | RTL coverage (lines, branches) | >= 90% | 100%, 99.76% | 100%, 99.76% |
-| Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% (one survivor, argued equivalent at the ports) | 96.7%, 95% (two survivors, both argued equivalent at the ports; runs/s13_signoff.rst) |
+| Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% (one survivor, argued equivalent at the ports) | 96.7%, 95% (two survivors, both argued equivalent at the ports; run record *S13 and S13e: the release runs after the tree's balance*) |
 | Equivalence and RTL match of the final netlist | proved | pass | pass (against the ECO RTL) |
 | Scan shift (all ten chains), four-state reset | pass | pass, routed netlist | pass, ECO netlist |
 | ECO cells moved plus resized | <= 300 | n/a | 0 moved, 0 resized |
@@ -67,28 +68,33 @@ readout once 12 or more runs wait. The ECO is a scripted stage on the base's
 routed database (flow/eco_patch.tcl), with its RTL change as a patch
 (eco/rtl.patch) applied to a copy. The layout of both revisions is that of
 commit `441b29f`. There the routed repair stage trims the clock tree's
-groups (run R28, runs/s11_clock_skew.rst), the tree stage keeps the tree's
-cells in place through its repair (R29), and the routed stage splits a
-clock net together with its siblings (R30, runs/r29_clock_balance.rst).
+groups (run R28, run record *R25 to R28: the clock skew and what the SRAM
+links allow*), the tree stage keeps the tree's cells in place through its
+repair (R29), and the routed stage splits a clock net together with its
+siblings (R30, run record *R29 to R33: the tree's balance inside its
+groups*).
 
 Sign-off runs S13 (base) and S13e (ECO), from a clean checkout of commit
 `1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
 equal to the committed ones and recorded their figures in runs/signoff.csv
-(runs/s13_signoff.rst). Runs S14 to S20 (with S14e to S20e) repeated them
-from clean checkouts of later commits, each with the same final DEF and GDS
-of both revisions (the ECO GDS of S14 by sign-off's comparison of the
-hand-off folders) and the same figures (runs/s14_signoff.rst,
-runs/s15_signoff.rst, runs/s18_signoff.rst, runs/s20_signoff.rst). S20 and
-S20e, from a clean checkout of commit `1953f5b`, are the release runs. The
-commits since S15 add an overflow check after every global route that the
-flow opens (runs R34 and S17), self-tests of lint, the model check, the
-placed netlist's proof, the scan chain table, the clock report's limits, the
-antenna check and the bench's frame split, the Murphi models in CI, a line
-in each hand-off file that names its generator, and the records of runs R35
-to R37 on the routed repair command's own routes. The commit that records
-S20 carries the tag `release-1.0`, and earlier cuts carry tags of their own
-(runs/runs.rst, Release tags). Hand-off views of both revisions
-stand in handoff/ (handoff/README.rst).
+(run record *S13 and S13e: the release runs after the tree's balance*). Runs
+S14 to S20 (with S14e to S20e) repeated them from clean checkouts of later
+commits, each with the same final DEF and GDS of both revisions (the ECO GDS
+of S14 by sign-off's comparison of the hand-off folders) and the same
+figures (run records *S14 and S14e: S13's layouts again from commit
+fbd1dfa*, *S15 to S17: the routing stages' overflow checks*, *R35 to R37,
+S18 and S19: the routed repair command's own routes* and *S20 and S20e: the
+release runs with the protocol models in CI*). S20 and S20e, from a clean
+checkout of commit `1953f5b`, are the release runs. The commits since S15
+add an overflow check after every global route that the flow opens (runs R34
+and S17), self-tests of lint, the model check, the placed netlist's proof,
+the scan chain table, the clock report's limits, the antenna check and the
+bench's frame split, the Murphi models in CI, a line in each hand-off file
+that names its generator, and the records of runs R35 to R37 on the routed
+repair command's own routes. The commit that records S20 carries the tag
+`release-1.0`, and earlier cuts carry tags of their own (*Run table*,
+section Release tags). Hand-off views of both revisions stand in handoff/
+with their notes (*Hand-off views*).
 
 **Neither revision is signed off.** The release runs S20 and S20e end in
 SIGNOFF OPEN. Every check passes but for the rows that stand in
@@ -104,7 +110,8 @@ Beyond sign-off, the register skew of `clk_rast` is 0.353 ns at ss (0.566
 ns before the trim of R28, 0.393 ns after it): the 0.25 ns lead of the
 `raw_word` groups, which the SRAM `clk1` links need, 0.07 ns between the
 other groups' centres and the spread inside the widest groups
-(runs/s11_clock_skew.rst, runs/r29_clock_balance.rst).
+(run records *R25 to R28: the clock skew and what the SRAM links allow* and
+*R29 to R33: the tree's balance inside its groups*).
 
 What is closed: the full-size RTL and its testbench and models, constraints
 for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
@@ -127,7 +134,8 @@ Known weaknesses besides the open rows:
   1-2 over capacity (runs R25 and R33). The groups are matched on the routed
   database instead.
 - Spreads of up to 0.11 ns remain inside the largest gated groups (run R30,
-  the release layout; runs/r29_clock_balance.rst).
+  the release layout; run record *R29 to R33: the tree's balance inside its
+  groups*).
 - The place-and-route tool's routed repair routes its own changes inside one
   command. In run R34 its global routes ended 1 track over the adjusted
   capacity on one edge and then 2 tracks over on two edges in the base, and
@@ -138,10 +146,12 @@ Known weaknesses besides the open rows:
   glitches. Without those rounds its routes stay within capacity (run R35),
   but the nets lose that guard, and a design repair of the flow's own ahead
   of the command overflowed in a measured update (run R36), so neither was
-  kept (runs/s18_signoff.rst).
+  kept (run record *R35 to R37, S18 and S19: the routed repair command's own
+  routes*).
 - Two mutants survive. Both were argued equivalent at the ports by reading
   the RTL. Sign-off's prover left both undecided, so that argument is all
-  that stands behind them (runs/s13_signoff.rst).
+  that stands behind them (run record *S13 and S13e: the release runs after
+  the tree's balance*).
 - The timing models carry setup and hold arcs of the reset pins into
   synchronizers of the other clock, which the chip must treat as
   asynchronous entries (Araguaia-RAST slice integration notes, Resets).
@@ -202,8 +212,8 @@ or one of the tools of tools/ is missing (`make tools-present`), and calls
 
 Outside CI, `make bench-seeds` runs the bench's random tests on both
 revisions under 60 more seeds (1,020 runs, all passed in run B01 at commit
-`a33b69f`, tb/README.rst), and `make bench-seeds-selftest` sees it report a
-broken decay.
+`a33b69f`, *Testbench*, section Seed regression), and
+`make bench-seeds-selftest` sees it report a broken decay.
 
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
 sign-off of each and then the own checks on the placed and routed designs
@@ -215,20 +225,21 @@ routed checks (`make clock-report-negative`, `ir-row-selftest`,
 `antenna-check-negative`) run on a built layout outside both; each saw its
 check fail on the damaged input in the clones of runs S18 to S20, the
 antenna self-test in S18's clone only once commit `2ccb920` had given it a
-damaged SRAM view in place of run S03's layout (runs/s18_signoff.rst). `make handoff
-REVISION=base` (or `eco`) builds the hand-off views. Other targets: `make
-model` runs the Murphi models (the Debian package rumur), `make
-place`, `make route`, `make eco-final`, `make views`, `make early`, and `make
-help`.
+damaged SRAM view in place of run S03's layout (run record *R35 to R37, S18
+and S19: the routed repair command's own routes*).
+`make handoff REVISION=base` (or `eco`) builds the hand-off views. Other
+targets: `make model` runs the Murphi models (the Debian package rumur),
+`make place`, `make route`, `make eco-final`, `make views`, `make early`,
+and `make help`.
 
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools listed with
-their versions and steps in tools/README.rst. Verilator, Yosys, OpenROAD,
-KLayout and the sky130A PDK (`$PDK_ROOT`) with OpenROAD-flow-scripts'
-sky130hd platform (`$FLOW_HOME`) are also used. `build/` is made by the build
-and is not part of the repository.
+their versions and steps in the tool notes in tools/ (*Tools*). Verilator,
+Yosys, OpenROAD, KLayout and the sky130A PDK (`$PDK_ROOT`) with
+OpenROAD-flow-scripts' sky130hd platform (`$FLOW_HOME`) are also used.
+`build/` is made by the build and is not part of the repository.
 
 ## Layout of the repository
 
