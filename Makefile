@@ -206,14 +206,16 @@ CI_CHECKS := lint lint-selftest check-model check-model-selftest cases function 
   eco-function eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest handoff-views handoff-views-selftest \
   route-check-selftest
 
-# The protocol models, their self-test and the bench's split self-test run on
-# their own threads beside the other checks, with their output kept in
-# build/ci/ and shown at the end.
-CI_BESIDE := model model-selftest bench-split-selftest
+# The protocol models, their self-test, the bench's split self-test and a
+# seed regression with its self-test run on their own threads beside the
+# other checks, with their output kept in build/ci/ and shown at the end.
+CI_BESIDE := model model-selftest bench-split-selftest bench-seeds-ci bench-seeds-selftest
 CI_LOGS := $(BUILD)/ci
 
+# The ECO copy of the RTL is made once, ahead of both lines of checks.
 ci:
 	rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	$(MAKE) --no-print-directory eco-rtl > $(CI_LOGS)/eco-rtl.log 2>&1 || { cat $(CI_LOGS)/eco-rtl.log; exit 1; }; \
 	( for check in $(CI_BESIDE); do \
 	    if $(MAKE) --no-print-directory $$check > $(CI_LOGS)/$$check.log 2>&1; then echo "$$check passed"; \
 	    else echo "$$check FAILED"; fi; \

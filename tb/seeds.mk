@@ -1,13 +1,13 @@
-# Seed regression of the bench, outside CI and sign-off: the tests that draw
-# random values, under more seeds than the sign-off bench runs, on both
-# revisions (make bench-seeds; SEEDS and THREADS may be given).
+# Seed regression of the bench: the tests that draw random values, under more
+# seeds than the sign-off bench runs, on both revisions (make bench-seeds;
+# SEEDS and THREADS may be given).
 
 SEEDS ?= $(shell seq 3 62)
 SEED_TESTS := deposit decay stalls workload reset_rast reset_hclk reset_sweep golden
 SEED_OUT := $(BUILD)/bench_seeds
 SEED_BENCH := tb/rast_ref_pkg.sv tb/rast_slice_tb.sv
 
-.PHONY: bench-seeds bench-seeds-selftest
+.PHONY: bench-seeds bench-seeds-ci bench-seeds-selftest
 
 # $(1): folder of the build, $(2): RTL files
 define seed_build
@@ -39,6 +39,13 @@ bench-seeds: eco-rtl
 	echo "bench-seeds: $$(grep -c '^ok' $(SEED_OUT)/results.txt) of $$(wc -l < $(SEED_OUT)/runs.txt) runs passed, seeds $(firstword $(SEEDS)) to $(lastword $(SEEDS))"
 	! grep '^FAIL' $(SEED_OUT)/results.txt
 	test "$$(grep -c '^ok' $(SEED_OUT)/results.txt)" -eq "$$(wc -l < $(SEED_OUT)/runs.txt)"
+
+# CI runs the first 20 of those seeds on its own threads, beside its other
+# checks (make bench-seeds-ci).
+CI_SEEDS := $(shell seq 3 22)
+
+bench-seeds-ci:
+	$(MAKE) --no-print-directory bench-seeds SEEDS="$(CI_SEEDS)"
 
 # The regression must report a failing run: a copy of the base RTL whose
 # decay leaves a cell below 2^s unchanged (the failing case of finding R2 of

@@ -190,7 +190,10 @@ the hand-over model's self-test, which moves each of eight constants in a
 copy of the model (seven by one, the deposit drain past its three spare
 cycles) and requires the named property to fail, and it sees the bench's deposit
 test fail on an RTL copy whose decoder issues a group after a frame's start
-edge (`make bench-split-selftest`). The project's own checks in that list run beside
+edge (`make bench-split-selftest`). There it also runs the bench's random
+tests on both revisions under 20 more seeds (`make bench-seeds-ci`, 340
+runs) and sees that regression report a broken decay (`make
+bench-seeds-selftest`). The project's own checks in that list run beside
 self-tests that must see them fail on a damaged input. These cover
 lint (an RTL copy with a width fault, and the waivers without one of
 their lines), the model check (and with it the golden cases), the proof
@@ -210,10 +213,9 @@ missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
 `make ci THREADS=4`.
 
-Outside CI, `make bench-seeds` runs the bench's random tests on both
-revisions under 60 more seeds (1,020 runs, all passed in run B01 at commit
-`a33b69f`, *Testbench*, section Seed regression), and
-`make bench-seeds-selftest` sees it report a broken decay.
+Outside CI, `make bench-seeds` runs the same regression under 60 seeds
+(1,020 runs, all passed in run B01 at commit `a33b69f`, *Testbench*, section
+Seed regression).
 
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
 sign-off of each and then the own checks on the placed and routed designs
