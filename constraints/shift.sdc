@@ -128,7 +128,9 @@ set_false_path -hold -from $toggle_to_ahb -to $sync_in_ahb
 # Reset pins across the clocks
 # Through the test_mode bypass each reset pin also reaches flops of the other clock, to which it is
 # asynchronous in the design. Setup of those paths stays timed within the 50 ns period, and each pin
-# keeps its hold check at the flops of its own clock.
+# keeps its hold check at the flops of its own clock. Every reset acts through D, which no scan flop
+# takes while scan_en is high, so the pins reach no bit that a shift captures. make scan-shift shows
+# it: with both pins drawn at random at every edge of both clocks, all ten chains shift intact.
 set rast_flops [all_registers -cells -edge_triggered -clock clk_rast]
 set ahb_flops [all_registers -cells -edge_triggered -clock hclk]
 # hresetn into clk_rast flops: asynchronous, no hold relation.

@@ -111,6 +111,9 @@ def broken(args):
     if args.mode == "tie":
         source = "1'b0"
         note = "scan data input tied low"
+    elif args.mode == "reset":
+        source = f"({pins['SCD']} & hresetn)"
+        note = "scan data input gated by hresetn"
     else:
         source = cells[order[middle - 4]][1]["SCD"]
         note = "four flops before it bypassed"
@@ -138,7 +141,7 @@ def main():
     copy = commands.add_parser("break")
     copy.add_argument("netlist")
     copy.add_argument("chain", type=int)
-    copy.add_argument("mode", choices=["tie", "skip"])
+    copy.add_argument("mode", choices=["tie", "skip", "reset"])
     copy.add_argument("output")
     copy.set_defaults(run=broken)
 

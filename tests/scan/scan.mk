@@ -18,18 +18,24 @@ $(SCAN_TABLE): $(SCAN_REPORT) $(SCAN_NETLIST) tests/scan/chains.py
 # console gets the chain lines only.
 define scan_sim
 	$(SIM_RUN) $(SCAN_SIM_FLAGS) tests/scan/scan_shift_tb.sv $(1) $(CELL_MODELS) $(SRAM_MODEL) \
-	  +chains=$(SCAN_TABLE) > $(2) 2>&1
+	  +chains=$(SCAN_TABLE) $(3) > $(2) 2>&1
 endef
 
+# The second shift changes both reset pins at every clock edge.
 scan-shift: $(SCAN_TABLE)
 	$(call scan_sim,$(SCAN_NETLIST),$(SCAN_OUT)/shift.log) || { grep -E '^(chain|SCAN)' $(SCAN_OUT)/shift.log; exit 1; }
 	grep -E '^(chain|SCAN)' $(SCAN_OUT)/shift.log
 	grep -q '^SCAN PASS' $(SCAN_OUT)/shift.log
+	$(call scan_sim,$(SCAN_NETLIST),$(SCAN_OUT)/shift_resets.log,+toggle_resets) \
+	  || { grep -E '^(chain|SCAN)' $(SCAN_OUT)/shift_resets.log; exit 1; }
+	grep -E '^SCAN' $(SCAN_OUT)/shift_resets.log
+	grep -q '^SCAN PASS' $(SCAN_OUT)/shift_resets.log
 
 # The shift must fail on copies of the netlist with a chain tied low in its
-# middle (clk_rast) and with four flops bypassed (hclk). The bypass is the
-# case that a check of the repeating pattern alone would miss.
-SCAN_BROKEN_CASES := 4:tie 9:skip
+# middle (clk_rast), with four flops bypassed (hclk), and with a scan input
+# gated by hresetn (clk_rast), which only the changing resets show. The bypass
+# is the case that a check of the repeating pattern alone would miss.
+SCAN_BROKEN_CASES := 4:tie 9:skip 2:reset
 
 scan-shift-selftest: $(SCAN_TABLE)
 	mkdir -p $(SCAN_OUT)/selftest
@@ -38,7 +44,7 @@ scan-shift-selftest: $(SCAN_TABLE)
 	  netlist=$(SCAN_OUT)/selftest/chain$${chain}_$${mode}.v; \
 	  log=$(SCAN_OUT)/selftest/chain$${chain}_$${mode}.log; \
 	  $(PYTHON) tests/scan/chains.py break $(SCAN_NETLIST) $$chain $$mode $$netlist; \
-	  if $(call scan_sim,$$netlist,$$log); then \
+	  if $(call scan_sim,$$netlist,$$log,+toggle_resets); then \
 	    echo "scan shift passed a netlist whose chain $$chain is broken"; exit 1; \
 	  fi; \
 	  grep -E '^SCAN (MISMATCH|FAIL)' $$log | head -4; \

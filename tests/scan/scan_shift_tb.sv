@@ -35,15 +35,33 @@ module scan_shift_tb;
   wire                irq;
 
   // Both raw resets stay released, so that only data shifted through the
-  // synchronizer flops could clear anything.
+  // synchronizer flops could clear anything. With +toggle_resets they take a
+  // random value at every edge of both clocks instead, and every chain must
+  // still shift intact. That run stands behind the hold paths that the shift
+  // constraints cut from the reset pins.
+  logic rst_rast_n = 1'b1;
+  logic hresetn = 1'b1;
+  int   reset_changes = 0;
+
+  initial begin
+    if ($test$plusargs("toggle_resets")) begin
+      forever begin
+        @(clk_rast or hclk);
+        rst_rast_n = $urandom_range(1);
+        hresetn = $urandom_range(1);
+        reset_changes++;
+      end
+    end
+  end
+
   rast_slice dut (
     .clk_rast   (clk_rast),
-    .rst_rast_n (1'b1),
+    .rst_rast_n (rst_rast_n),
     .run_valid  (1'b0),
     .run_ready  (run_ready),
     .run_data   (48'd0),
     .hclk       (hclk),
-    .hresetn    (1'b1),
+    .hresetn    (hresetn),
     .hsel       (1'b0),
     .haddr      (12'd0),
     .htrans     (2'd0),
@@ -207,6 +225,12 @@ module scan_shift_tb;
       $display("chain %0d  %s  %0d flops  %0d shift cycles checked  %0d mismatches",
                k, chain_clock[k], chain_length[k], 2 * chain_length[k], chain_errors[k]);
       if (chain_errors[k] != 0 || !chain_done[k]) begin
+        failed++;
+      end
+    end
+    if ($test$plusargs("toggle_resets")) begin
+      $display("SCAN resets drawn at %0d clock edges", reset_changes);
+      if (reset_changes == 0) begin
         failed++;
       end
     end
