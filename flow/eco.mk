@@ -13,7 +13,7 @@ ECO_ENV = $(BACKEND_ENV) PNR_HOOKS=$(PNR_HOOKS) RESULTS_DIR=$(ECO_OUT) REPORTS_D
 # Synthesis and equivalence of the ECO revision
 include tools/eco.mk
 
-.PHONY: eco-patch eco-layout eco-gds eco-views eco-final eco-scan-shift eco-xcheck eco-antenna-selftest
+.PHONY: eco-patch eco-layout eco-gds eco-views eco-final eco-scan-shift eco-xcheck
 
 # Content stamps
 $(ECO_OUT)/patch.sha256: $(ECO_SYNTH_OUT)/$(TOP).v FORCE
@@ -45,53 +45,16 @@ $(ECO_OUT)/patch.tcl: $(ECO_OUT)/patch.sha256
 	  || { tail -20 $(ECO_LOGS)/eco_cone.log; exit 1; }
 	grep -E "^(endpoints to patch|registers|gates added|pins)" $(ECO_REPORTS)/eco_cone.rpt
 
-# Antenna violations of the ECO against the base's: $(1) and $(2) the .nets
-# lists of the two checks. The ECO may carry the base's own violations,
-# which the base's sign-off judges, and must add none.
-define eco_antenna_added
-	test -f $(1) && test -f $(2) || { echo "FAIL antenna: no list of violating nets"; exit 1; }; \
-	added=$$(comm -23 <(sort -u $(1)) <(sort -u $(2)) | tr '\n' ' '); \
-	if [ -n "$$added" ]; then echo "FAIL antenna: the ECO adds violations on $$added"; exit 1; fi; \
-	echo "antenna: the ECO adds no violation, and carries the base's on $$(sort -u $(1) | tr '\n' ' ')"
-endef
-
 # Patch, placement, clock, scan and routing on the base database, then the
-# antenna check of sign-off's checker. The base's DEF is kept beside it as
-# the start of sign-off's frozen check.
+# antenna check of sign-off's checker, which fails the stage on any violation.
+# The base's DEF is kept beside it as the start of sign-off's frozen check.
 $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v &: $(ECO_OUT)/layout.sha256
 	cp $(ECO_BASE).def $(ECO_OUT)/base.def
 	$(ECO_ENV) INPUT_DB=$(ECO_BASE).odb ECO_PATCH=$(ECO_OUT)/patch.tcl $(PNR_RUN) flow/eco_patch.tcl \
 	  > $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_patch.log; exit 1; }
-	if ! ( $(call antenna_check,$(ECO_OUT)/6_final.def,$(ECO_REPORTS)/eco_antenna_openroad.rpt) ); then \
-	  grep -qE '^FAIL antenna: [0-9]+ nets over the ratio' $(ECO_REPORTS)/eco_antenna_openroad.log \
-	    || { mv $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final_failed.def; rm -f $(ECO_OUT)/6_final.odb; exit 1; }; \
-	  ( $(call antenna_check,$(ECO_OUT)/base.def,$(ECO_REPORTS)/base_antenna_openroad.rpt) ) || true; \
-	  ( $(call eco_antenna_added,$(ECO_REPORTS)/eco_antenna_openroad.nets,$(ECO_REPORTS)/base_antenna_openroad.nets) ) \
-	    || { mv $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final_failed.def; rm -f $(ECO_OUT)/6_final.odb; exit 1; }; \
-	fi
+	( $(call antenna_check,$(ECO_OUT)/6_final.def,$(ECO_REPORTS)/eco_antenna_openroad.rpt) ) \
+	  || { mv $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final_failed.def; rm -f $(ECO_OUT)/6_final.odb; exit 1; }
 	grep -E "^(patch|cells added|base cells|nets|detailed|eco )" $(ECO_REPORTS)/eco_patch.rpt
-
-# The comparison must fail on a violation that the base lacks, and pass one
-# that the base has.
-ECO_ANTENNA_TEST := $(ECO_OUT)/antenna_selftest
-
-eco-antenna-selftest:
-	mkdir -p $(ECO_ANTENNA_TEST)
-	printf 'net_a\nnet_b\n' > $(ECO_ANTENNA_TEST)/eco.nets
-	printf 'net_b\n' > $(ECO_ANTENNA_TEST)/base.nets
-	if ( $(call eco_antenna_added,$(ECO_ANTENNA_TEST)/eco.nets,$(ECO_ANTENNA_TEST)/base.nets) ) \
-	  > $(ECO_ANTENNA_TEST)/added.log; then \
-	  echo "the antenna comparison passed a violation that the base lacks"; exit 1; \
-	fi
-	grep -q '^FAIL antenna: the ECO adds violations on net_a $$' $(ECO_ANTENNA_TEST)/added.log
-	printf 'net_a\nnet_b\n' > $(ECO_ANTENNA_TEST)/base.nets
-	( $(call eco_antenna_added,$(ECO_ANTENNA_TEST)/eco.nets,$(ECO_ANTENNA_TEST)/base.nets) )
-	rm $(ECO_ANTENNA_TEST)/base.nets
-	if ( $(call eco_antenna_added,$(ECO_ANTENNA_TEST)/eco.nets,$(ECO_ANTENNA_TEST)/base.nets) ) \
-	  > $(ECO_ANTENNA_TEST)/missing.log; then \
-	  echo "the antenna comparison passed without the base's list"; exit 1; \
-	fi
-	grep -q '^FAIL antenna: no list' $(ECO_ANTENNA_TEST)/missing.log
 
 # GDS from the kit's cell layouts
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/gds.sha256 | $(ECO_OUT)/6_final.def
