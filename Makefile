@@ -185,7 +185,7 @@ signoff-base: $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/views.done
 
 # The ECO revision: its stage on the routed base, then its own sign-off and
 # the scan-shift and four-state simulations of its netlist
-ECO_OWN_SIGNOFF := eco-scan-shift eco-xcheck
+ECO_OWN_SIGNOFF := eco-scan-shift eco-xcheck eco-ir-row
 
 signoff-eco:
 	$(MAKE) --no-print-directory eco-final

@@ -6,7 +6,7 @@ IR_TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 IR_SELFTEST ?= $(BUILD)/ir_row_selftest
 IR_ROW = $(PYTHON) scripts/ir_row.py --tlef $(IR_TECH_LEF)
 
-.PHONY: power-sources ir-row ir-row-selftest
+.PHONY: power-sources ir-row eco-ir-row ir-row-selftest
 
 # Edge feed points for sign-off's ir check
 power-sources:
@@ -15,6 +15,10 @@ power-sources:
 # Reads the output of a sign-off run whose configuration includes the edge feed points
 ir-row:
 	$(IR_ROW) --def $(IR_DEF) --signoff $(IR_SIGNOFF)
+
+# The same row of four with the ECO revision's slices
+eco-ir-row:
+	$(MAKE) --no-print-directory ir-row IR_DEF=$(BUILD)/eco_flow/6_final.def IR_SIGNOFF=$(BUILD)/signoff/$(TOP)_eco
 
 # Straps cut to a quarter of their width must fail, with four times the
 # resistance of the real ones. The copy keeps the sign-off run of the real
