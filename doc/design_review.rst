@@ -6,10 +6,11 @@ The slice plan was reviewed against the requirements before design work
 began, by working concrete cases through it and recomputing its budgets.
 Every finding below has a failing case, and the plan in the Araguaia-RAST
 slice specification now carries the fix. R12 to R14 were judged not to need
-a change, and the table gives the reason. R15 and the rows after it came
-from a second review of the same plan. E1 to E6 came from a review of the
-ECO policy (Araguaia-RAST slice specification, ECO policy) before its RTL was
-written. Bench runs are named by what they do, and "routed run" names the
+a change, and the table gives the reason. R15 to R20 came from a second
+review of the plan, and some of them were judged on run results, which the
+table names. E1 to E6 came from a review of the planned ECO policy
+(Araguaia-RAST slice specification, ECO policy) against the requirements.
+Bench runs are named by what they do, and "routed run" names the
 flow stage at which the check is made. A bench result marked "passes" is
 that of sign-off's bench and mutant checks in runs S13 and S13e, which the
 release runs S20 and S20e repeated.
@@ -37,7 +38,7 @@ release runs S20 and S20e repeated.
      - The decayed word computed inside the read-data window misses timing. About 5.1 ns remain after the falling edge and the read, while shift, subtract and select need about 6.7 ns at ss.
      - serious
      - The decay is computed from the captured raw word one cycle later and written three cycles after the read, inside the four-cycle window.
-     - Murphi model ``model/bank_pipeline.m`` (passes). Setup at ss from RAW to the port 0 register met at placement, global route and on the routed, extracted layout (runs P03, R02, S03, S08, S09, S12, S13). The worst routed setup path of S13, at +0.181 ns, lies elsewhere.
+     - Murphi model ``model/bank_pipeline.m`` (passes). Setup at ss from RAW to the port 0 register met at placement, global route and on the routed, extracted layout (runs P03, R02, S03, S08, S09, S12, S13). The worst routed setup path of S13, at +0.181 ns (an estimate, because the SRAM has typical timing only), lies elsewhere.
    * - R4
      - CTRL written while ``clk_rast`` is in reset, or ``rst_rast_n`` pulsed alone after a transfer, leaves the ``clk_rast`` copy at its defaults while CTRL reads back the written value, so every run is dropped.
      - serious
@@ -122,7 +123,7 @@ release runs S20 and S20e repeated.
      - Nothing bounds the duty cycle of ``clk_rast``. The SRAM launches ``dout1`` at the falling edge of ``clk1``, so with 50% assumed, a clock of 55% high phase at the pin takes 0.6 ns from the read path into the W register. In run S03 that path was the worst setup path of the slice, +0.230 ns at ss (bank 1).
      - serious
      - The interface specification states the high-phase range of ``clk_rast`` at the pin, with what binds at each end, and ``func`` is signed off with the falling edge at 6.6 ns.
-     - Whole sign-off runs S04 to S13 with ``func`` timed at the 6.6 ns fall: setup met at every corner, +0.181 ns at ss in S13 (+0.099 ns in S12 after the clock trim, +0.154 ns in S09 before it), and the pulse-width check with the 5.4 ns low phase passes. Run R07 showed the read path closing at its cause after the 0.6 ns loss (+0.081 ns after routing with the S03 tree), so the range stays at 45% to 55%.
+     - Whole sign-off runs S04 to S13 with ``func`` timed at the 6.6 ns fall: setup met at every corner, +0.181 ns at ss in S13, an estimate because the SRAM has typical timing only (+0.099 ns in S12 after the clock trim, +0.154 ns in S09 before it), and the pulse-width check with the 5.4 ns low phase passes. Run R07 showed the read path closing at its cause after the 0.6 ns loss (+0.081 ns after routing with the S03 tree), so the range stays at 45% to 55%.
    * - E1
      - The hand-over from the sweep to deposits was left open. Raising the grant only after the sweep's write-back has landed gives one beat every 21 cycles, about 10,750 cycles a frame. Granting early without stopping the sweep four cycles before the first deposit read loses a deposit, which cannot wait, or lets the decayed write-back overwrite it.
      - serious

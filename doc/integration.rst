@@ -142,7 +142,9 @@ supply reaches the north or south edge. The interface specification
      - 54 mV
 
 The chip grid up to the row ends must therefore drop no more than 19.1 mV.
-In a single row of eight the same slices would drop 78.5 and 82.4 mV.
+The target is the row of four above, in two rows of four whose north edges
+abut. As a note for integration only, and not a target, the same slices in
+a single row of eight would drop 78.5 and 82.4 mV (run S13).
 
 
 Clocks
@@ -169,7 +171,8 @@ The SRAMs launch their read data at the falling edge of ``clk_rast``, so
 ``func`` is timed at the latest falling edge of the range (6.6 ns). The
 interface specification (Clocks) states the range and what binds at each
 end: the earliest falling edge binds only minimum pulse widths, which keep
-more than 4 ns of margin (4.352 ns at ss in run S16).
+more than 4 ns of margin (4.352 ns at ss in run S16, an estimate because
+the SRAM has typical timing only).
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +230,13 @@ With ``test_mode`` high every synchronizer passes its reset pin straight
 through, so in scan shift both pins are timed as inputs of both clocks. The
 interface specification (Resets) gives what each reset clears and what
 survives.
+
+The single stage of ``u_hclk_reset`` re-times the assertion of
+``hresetn``, which is asynchronous, while the release comes in step with
+``hclk``. Sign-off's reset scheme asks for two stages, so this crossing has
+an entry of its own, with its reason, in both sign-off configurations.
+Sign-off lists such an entry but does not verify it (run S20), and this
+crossing therefore stays an open point.
 
 
 Port budgets

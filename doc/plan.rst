@@ -439,6 +439,14 @@ existing clock leaf and scan chain, and at most 300 existing cells may be moved
 or resized. The interface specification gives the frame length, the beat
 gaps and the deposit share that follow.
 
+An earlier version of this section put the change at about four flops and
+60 to 100 gates, for a compare, a burst counter and a state bit. The ECO
+stage of the release runs (S13e, repeated up to S20e) added 81 cells, which
+are 72 patch gates, eight slew buffers and the one new flop ``sharing``, and
+it removed 35. The logic is within that estimate, and one flop was enough
+because the patch (``eco/rtl.patch``) counts each turn down in the existing
+``drain`` register instead of a burst counter of its own.
+
 Both revisions build from the repository. The base revision is ``rtl/`` as
 frozen, listed in ``design.json``. ``make eco-rtl`` copies the frozen RTL to
 ``build/eco/rtl`` and applies ``eco/rtl.patch``, which touches only
@@ -1046,7 +1054,11 @@ hand-over model's self-test, the lock, design, bench, coverage and mutant
 checks of both revisions, the flow through detailed placement with
 equivalence on its netlist, the early checks, the scan and four-state
 simulations, the ECO's assertions and the hand-off view check, each own
-check with its self-test (the README's Testing section lists them). ``make signoff`` rebuilds both revisions to
+check with its self-test (the README's Testing section lists them). In a
+clean checkout such as CI's, the lock check runs but finds no locked copy
+outside the repository to compare, and it passes as not applicable, so the
+copies of the locked limits in ``signoff/`` are then held only by the commit
+history. ``make signoff`` rebuilds both revisions to
 GDS and runs everything, and each miss stays in ``signoff/pending`` with its
 figure until it passes.
 

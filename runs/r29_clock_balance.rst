@@ -157,8 +157,9 @@ and the spread inside the widest groups, set by where the builder put the
 drivers of split nets. The lead is a choice, not a bound: a smaller lead
 clocks the ``raw_word`` registers later, the ``clk1`` links must follow
 them, and the read paths from ``dout1`` lose about as much setup as the
-lead gives up. At +0.181 ns on bank 1's read path there is room to take
-some of it away; it stays at 0.25 ns, since the skew has no limit of its
-own and the margin serves the read paths. The whole sign-off of R30's layout
+lead gives up. At +0.181 ns on bank 1's read path (an estimate, because
+the SRAM has typical timing only) there is room to take some of it away;
+it stays at 0.25 ns, since the skew has no limit of its own and the margin
+serves the read paths. The whole sign-off of R30's layout
 is run S13 (run record *S13 and S13e: the release runs after the tree's
 balance*).

@@ -486,6 +486,35 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 358,096
      - `S20 and S20e: the release runs with the protocol models in CI`_
 
+Other runs
+----------
+
+Two runs checked the bench and the scan shift outside the layout flow. The
+notes named in the table describe them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 46 30
+
+   * - Run
+     - Commit
+     - What it ran
+     - Result
+   * - B01
+     - ``a33b69f``, clean clone
+     - ``make bench-seeds THREADS=8``, the bench's random tests on both
+       revisions under seeds 3 to 62 in 1,020 runs (*Testbench*, section
+       Seed regression)
+     - 1,020 of 1,020 passed in 3 min 27 s
+   * - T01
+     - ``10760cf``
+     - the scan shift of the routed base netlist (the layout of runs S19 and
+       S20) in two copies of the test, one with ``test_mode`` low and
+       ``rst_rast_n`` held low, one with ``hresetn`` held low as well
+       (*Scan shift and reset checks*, section Reset synchronizers on the
+       chains)
+     - every chain matched in both, no mismatch
+
 Release tags
 ------------
 

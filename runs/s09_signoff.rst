@@ -42,9 +42,10 @@ R21 tried a local remedy in the routing stage: the cells of each overflowing
 gcell and of the gcells round it moved out under a placement blockage, and
 the nets were routed again. Both on R19's and on R20's placement the same
 edge stayed one track over after two rounds: the overflow is through
-traffic, not pin access. The global router ends its rounds once every edge
-over its adjusted capacity still has free tracks; neither 100 rounds nor
-routing without timing weights changed the result (the router's message and
+traffic, not pin access. The global router stops its rounds as soon as
+each edge left over its derated capacity still has unused tracks by its own
+count. Neither 100 rounds nor routing without timing weights changed the
+result (the router's message and
 options are in the tool notes in tools/, *Tools*, section Hooks). R19 to R21
 were dropped, and placement, tree and global route went back to S08's.
 

@@ -141,12 +141,18 @@ Each ``clk1`` link is padded until the dout1 rule holds against its bank's
 lets ``clk1`` come early enough for the read path from ``dout1`` to the W
 register. At 0.25 ns that path keeps +0.099 ns at ss and the rule +0.027 ns
 at ff (R28); R26, with the links riding their taps, showed that the lead
-cannot fall much further without the read path failing. The register skew
+could not then fall much further without the read path failing. The register skew
 that the links allow is therefore that lead plus the matching of the other
 groups and the spread inside each: 0.393 ns at ss in R28, of which 0.25 ns is
 the lead, 0.08 ns the spread of the group centres and the rest the spread of
 registers inside a group (the non-raw registers span 0.169 ns). That is
 below S03's 0.398 ns, which had no lead, and 0.17 ns below S09's.
+
+The later runs R29 and R30 (run record *R29 to R33: the tree's balance
+inside its groups*) left the read paths more slack, +0.181 ns at ss on bank
+1's (an estimate, because the SRAM has typical timing only), so the lead is
+no longer a bound. It stays at 0.25 ns by choice, and the least skew that
+the links allow lies below R30's 0.353 ns by up to about that slack.
 
 Not done
 --------

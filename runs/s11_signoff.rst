@@ -4,10 +4,10 @@ S11 and S11e: S09's layouts again from a clean checkout
 Runs S11 (base) and S11e (ECO revision) repeated the whole sign-off of
 S09's layouts before the clock trim of run R28. S12 and S12e, on R28's
 layouts, were then the release runs of release 1.0 (run record *S12 and
-S12e: release runs after the clock trim*), and S19 and S19e are now (run
-record *R35 to R37, S18 and S19: the routed repair command's own routes*).
-S11 and S11e ran from a fresh clone of commit ``93790f0``, with an empty
-``HOME`` and a fresh build folder, as::
+S12e: release runs after the clock trim*). The current release runs are
+given in the *Run table*, section Release tags. S11 and S11e ran from a
+fresh clone of commit ``93790f0``, with an empty ``HOME`` and a fresh build
+folder, as::
 
     make signoff SIGNOFF_ARGS=--record THREADS=8
 

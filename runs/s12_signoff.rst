@@ -2,12 +2,12 @@ S12 and S12e: release runs after the clock trim
 ================================================
 
 Runs S12 (base) and S12e (ECO revision) were the first whole sign-off runs
-of release 1.0 (tag ``release-1.0-s12``), and S19 and S19e are now the
-release runs (run record *R35 to R37, S18 and S19: the routed repair
-command's own routes*). S12 and S12e ran on the layouts of run R28, whose
-routed repair stage trims the clock tree's groups (run record *R25 to R28:
-the clock skew and what the SRAM links allow*). They ran from a fresh clone
-of commit ``8d878ba``, with an empty ``HOME`` and a fresh build folder, as::
+of release 1.0 (tag ``release-1.0-s12``) and its release runs at the time.
+Later runs took their place, and the *Run table* (section Release tags)
+gives the current release runs. S12 and S12e ran on the layouts of run
+R28, whose routed repair stage trims the clock tree's groups (run record
+*R25 to R28: the clock skew and what the SRAM links allow*). They ran from
+a fresh clone of commit ``8d878ba``, with an empty ``HOME`` and a fresh build folder, as::
 
     make signoff SIGNOFF_ARGS=--record THREADS=8
 

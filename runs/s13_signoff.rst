@@ -2,13 +2,14 @@ S13 and S13e: the release runs after the tree's balance
 =======================================================
 
 Runs S13 (base) and S13e (ECO revision) are the whole sign-off runs that
-first recorded the figures of release 1.0 (the release runs S19 and S19e
-repeated them, run record *R35 to R37, S18 and S19: the routed repair
-command's own routes*), on the layouts of run R30, whose tree stage keeps
-the clock tree's cells in place through its repair and whose routed stage
-splits a clock net together with its siblings (run record *R29 to R33: the
-tree's balance inside its groups*). They ran from a fresh clone of commit
-``1b34ec4``, with an empty ``HOME`` and a fresh build folder, as::
+first recorded the figures of release 1.0, and were its release runs at the
+time. Later runs repeated them, and the *Run table* (section Release tags)
+gives the current release runs. S13 and S13e ran on the layouts of run R30,
+whose tree stage keeps the clock tree's cells in place through its repair
+and whose routed stage splits a clock net together with its siblings (run
+record *R29 to R33: the tree's balance inside its groups*), from a fresh
+clone of commit ``1b34ec4``, with an empty ``HOME`` and a fresh build
+folder, as::
 
     make signoff SIGNOFF_ARGS=--record THREADS=8
 

@@ -29,8 +29,9 @@ when the repair after it or the antenna repair left overflow. The first
 route runs with ``-allow_congestion``, so that it writes its congestion
 report and the stage can stop with its own message, and the router then
 accepts overflow in every later update of the session too. Without that
-option it accepts overflow wherever the edges over their adjusted capacity
-still have free tracks: run O3's tree-stage database, routed without it,
+option it still accepts overflow as long as each edge over its derated
+capacity has unused tracks by its own count. Run O3's tree-stage database,
+routed without it,
 ended with 10 tracks over on 9 edges and no error from the router. So
 detailed routing could have started from guides that overflow.
 
@@ -71,9 +72,9 @@ What the checks can't reach
   routes the change globally and in detail, and keeps a round only if it
   gains. In R34 its global routes ended 1 track over on one edge and then
   2 tracks over on two edges in the base, and 9 tracks over on 7 edges in
-  the ECO, each time over the adjusted capacity with free tracks on every
-  edge. Its detailed routes followed inside the same command and left no
-  violation, and the stages' final checks found none. The flow can't
+  the ECO, each time over the derated capacity on edges that still had
+  unused tracks by the router's count. Its detailed routes followed inside
+  the same command and left no violation, and the stages' final checks found none. The flow can't
   measure between the two routes of that command, so this stays a known
   weakness.
 

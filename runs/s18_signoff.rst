@@ -4,10 +4,10 @@ R35 to R37, S18 and S19: the routed repair command's own routes
 The place-and-route tool's routed repair command (a hook in tools/) repairs
 timing on extracted wires and routes each round's change, globally and in
 detail, inside the command. In S17 its global routes ended 1 track over the
-adjusted capacity on one edge after its second round and 2 tracks over on
-two edges after its third, each edge with free tracks, before its own
-detailed routes, which left no violation (run record *S15 to S17: the
-routing stages' overflow checks*). The flow's overflow checks can't stop
+derated capacity on one edge after its second round and 2 tracks over on
+two edges after its third, on edges that still had unused tracks by the
+router's count, before its own detailed routes, which left no violation
+(run record *S15 to S17: the routing stages' overflow checks*). The flow's overflow checks can't stop
 between the two routes of that command. Runs R35 and R36 tried to keep its
 detailed routes from starting over capacity; R37 tested what the flow's own
 measure sees.
@@ -17,9 +17,9 @@ Where the overflow comes from
 
 S17's stage log (5_3_eco.log) shows three rounds. Round 1 is the hold
 repair (35 cells resized, 916 hold buffers), and its global route ended with
-no edge over. Round 2 found 66 nets whose switching neighbours could flip
-an SRAM input by coupling. It put 57 buffers on 44 nets next to SRAM input
-pins, resized 33 cells and placed its 12 new repeaters where their wires
+no edge over. Round 2 judged 66 nets into SRAM inputs to be at risk of a
+coupling glitch from the nets that run beside them. It put 57 buffers on
+44 nets next to SRAM input pins, resized 33 cells and placed its 12 new repeaters where their wires
 went round (the tools notes, Hooks, quote the command's messages). Its
 incremental route of 22 nets ended 1 track over. Round 3 did the same for 2 more nets (4 buffers)
 and ended 2 tracks over on two edges. Neither round changed the slack (setup
@@ -35,8 +35,8 @@ without its design rounds, and the routed repair stage ran again from S17's
 routing-stage database (equal byte for byte) on eight threads. Only round 1 ran, its route ended with no
 edge over, and the stage's report equalled S17's (setup +0.068 ns at ss,
 hold +0.093 ns at ff, no detailed-route violation, one net rerouted for an
-antenna). The command then warned that 66 nets into SRAM pins could be
-flipped by their switching neighbours.
+antenna). The command then reported the same 66 SRAM input nets as exposed
+to coupling glitches, now with no guard.
 
 Not kept. No limit of sign-off measures coupling glitches, but the buffers
 guard 66 nets into SRAM inputs against them, and leaving them out to keep a
@@ -73,14 +73,15 @@ with::
 
     probe3: global route overflows by 123725 tracks on 15832 gcell edges
 
-(the second after the router's own warning that the routes in memory
-overflowed by 123,725 tracks). The empty update therefore measures the whole
+(before the second, the router had itself counted the routes it held at
+123,725 tracks over). The empty update therefore measures the whole
 grid, and the zero after the routed repair stage's antenna repair stands
 for the routes that detailed routing then completed.
 
-One reading stays unexplained. At the start of its first round the command
-warns that the global routes in memory overflow by 24 tracks, in S17 and
-in R35 alike, while the empty update just before it measured none. The command's own view of the routes can't be read from
+One reading stays unexplained. At the start of its first round the
+command's own reading of the routes it started from put them 24 tracks over
+capacity, in S17 and in R35 alike, while the empty update just before it
+measured none. The command's own view of the routes can't be read from
 outside.
 
 The routed repair stage therefore stays as in S17, and the README lists
@@ -128,11 +129,12 @@ The three self-tests that need a built layout ran on S18's, in its clone:
   are 100 times too small; on S18's layout the antenna check then failed with
   408 nets over the ratio, and the self-test passed.
 
-S19 and S19e: the release runs
-------------------------------
+S19 and S19e: the release runs of that time
+-------------------------------------------
 
-Runs S19 (base) and S19e (ECO revision), the release runs, ran the whole
-sign-off from a fresh clone of commit ``f4df214`` with an empty ``HOME``, with
+Runs S19 (base) and S19e (ECO revision), the release runs when this record
+was written (the *Run table*, section Release tags, gives the current
+ones), ran the whole sign-off from a fresh clone of commit ``f4df214`` with an empty ``HOME``, with
 S18's command. They took 41 minutes on eight threads (12:52 to 13:33),
 beside CI on four for the first nine minutes (``.ci/run`` on a clean clone
 of the same commit: 27 of 27 checks passed in 8 min 49 s), and ended as

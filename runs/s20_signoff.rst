@@ -26,6 +26,11 @@ as S13 to S19 did::
     SIGNOFF OPEN rast_slice (not signed off): 27 passed; open: placement, goals; not applicable: lock, frozen, levels, faults, record
     SIGNOFF OPEN rast_slice_eco (not signed off): 28 passed; open: placement, goals; not applicable: lock, levels, faults, record
 
+The ``lock`` check ran, and in this clean clone, as in CI's, it found no
+locked copy outside the repository to compare and passed as not applicable.
+The copies of the locked limits in signoff/ are then held only by the commit
+history.
+
 ============================================  ==============================
 Comparison with S19 and S19e                  Result
 ============================================  ==============================

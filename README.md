@@ -40,14 +40,14 @@ table* in runs/.
 | Starting utilization | 44% | 17.69% after scan (**open**) | n/a |
 | Pins | south edge, required order | pass | pass, frozen |
 | Routing layers | signals met1 to met4, met5 power only | pass | pass |
-| Global route | no overflow | 0 tracks, and 0 at every measured update (runs R34 to S20) | 0 at every measured update (runs R34 to S20) |
+| Global route | no overflow | 0 tracks at every global route that the flow opens and measures (runs R34 to S20), except the routed repair command's own inner route, which ended 1 track over on each of two edges before its own detailed route, which left no violation (run S20, **open**, see the known weaknesses) | 0 at every global route that the flow opens and measures (runs R34 to S20), except the same inner route, 9 tracks over on seven edges (run S20e, **open**, see the known weaknesses) |
 | DRC, LVS | no marker | pass, pass | pass, pass |
 | Antenna | no violation | pass | pass |
 | Slew, capacitance, fanout | within limits | pass | pass |
 | Clock-pin slew at tt, sign-off (register pins) | <= 150 ps | pass | pass |
 | Clock-pin slew at tt, own check (every tree pin) | <= 150 ps | pass, worst 0.146 ns (bank 5's `clk0` link) | tree frozen |
 | SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.043 ns (ff) | tree frozen |
-| Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow | 0.353 ns at ss (0.243 tt, 0.160 ff; sign-off's figure 0.358 ns): the 0.25 ns `raw_word` lead and the groups' spread (runs R28 to R30) | tree frozen |
+| Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow | 0.353 ns at ss (0.243 tt, 0.160 ff; sign-off's figure 0.358 ns): the 0.25 ns `raw_word` lead, kept by choice, and the groups' spread (runs R28 to R30). This is not the least that the links allow, which could be lower by up to about the read path's +0.181 ns slack, an estimate, so the target stays **open** (see the known weaknesses) | tree frozen |
 | Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 19.1 mV | 19.4 mV |
 | Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | n/a |
 | Power (workload run) | recorded | 137.37 mW | 136.37 mW |
@@ -89,8 +89,9 @@ checkout of commit `1953f5b`, are the release runs. The commits since S15
 add an overflow check after every global route that the flow opens (runs R34
 and S17), self-tests of lint, the model check, the placed netlist's proof,
 the scan chain table, the clock report's limits, the antenna check and the
-bench's frame split, the Murphi models in CI, a line in each hand-off file
-that names its generator, and the records of runs R35 to R37 on the routed
+bench's frame split, the Murphi models in CI, a line in each hand-off text
+file but the pin list and the checksum list that names its generator
+(*Hand-off views*), and the records of runs R35 to R37 on the routed
 repair command's own routes. The commit that records S20 carries the tag
 `release-1.0`, and earlier cuts carry tags of their own (*Run table*,
 section Release tags). Hand-off views of both revisions stand in handoff/
@@ -102,25 +103,27 @@ signoff/pending, each with its figure and cause.
 
 | Open item | Figure | Why it stays open |
 |---|---|---|
-| Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid: about 3.5 mm2 with the least channels that the lanes need. Three attempts are listed. P02 and O3 overflowed global routing, and S03 routed only because detailed routing cleared 3 tracks of overflow. |
+| Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid: about 3.5 mm2 with the least channels that the lanes need. Three attempts are listed. P02 and O3 overflowed global routing, and S03 routed only because detailed routing cleared 3 tracks of overflow. Their setup figures were taken at different stages (P02 at placement). At global route, before repair, O3 had -0.839 ns against S03's -0.222 ns, 0.617 ns worse, so it lost setup as well. |
 | Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
 | Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on every run on a core that leaves whole row heights without rows, as this one does by design (route-only gaps beside the macros); on a scratch copy with an empty row at each such height it ran to its end with every cell legal. The place-and-route tool's check passes and stands in (`make check-place-final`). |
 
 Beyond sign-off, the register skew of `clk_rast` is 0.353 ns at ss (0.566
 ns before the trim of R28, 0.393 ns after it): the 0.25 ns lead of the
-`raw_word` groups, which the SRAM `clk1` links need, 0.07 ns between the
-other groups' centres and the spread inside the widest groups
-(run records *R25 to R28: the clock skew and what the SRAM links allow* and
-*R29 to R33: the tree's balance inside its groups*).
+`raw_word` groups, 0.07 ns between the other groups' centres and the spread
+inside the widest groups (run records *R25 to R28: the clock skew and what
+the SRAM links allow* and *R29 to R33: the tree's balance inside its
+groups*). The lead is kept by choice, not because the SRAM `clk1` links
+need all of it, so the skew is not the least that the links allow and stays
+an open point of closure (see the known weaknesses).
 
 What is closed: the full-size RTL and its testbench and models, constraints
 for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
 floorplan, power grid, scan with a timed `scan_en` tree, placement, clock
 trees derived from the floorplan with every tree pin within 150 ps at tt and
 their groups matched on the routed database (register skew 0.353 ns at ss),
-routing at zero global-route overflow with every global route that the
-flow opens measured (not the routes inside the tool's routed repair
-command), the routed repair with its antenna
+routing at zero overflow at every global route that the flow opens and
+measures (the routed repair command's own inner route is the exception and
+stays a known weakness), the routed repair with its antenna
 check, timing in every mode and corner on
 extracted parasitics, DRC and LVS, IR of a row of four, the ECO stage with its
 proof of equivalence and frozen checks, and the hand-off views of both
@@ -137,17 +140,29 @@ Known weaknesses besides the open rows:
   the release layout; run record *R29 to R33: the tree's balance inside its
   groups*).
 - The place-and-route tool's routed repair routes its own changes inside one
-  command. In run R34 its global routes ended 1 track over the adjusted
-  capacity on one edge and then 2 tracks over on two edges in the base, and
-  9 tracks over on seven edges in the ECO, each edge with free tracks. Its
-  detailed routes left no violation, and the flow's overflow checks, which
-  measure the whole grid (run R37), found none after it. The overflow comes
+  command. In run R34 its global routes ended 1 track over the derated
+  capacity on one edge and then 1 track over on each of two edges in the
+  base, and 9 tracks over on seven edges in the ECO, as again in the release
+  runs S20 and S20e. The router still counted unused tracks on each of those
+  edges. Its detailed routes left no violation, and the flow's overflow
+  checks, which measure the whole grid (run R37), found none after it, but
+  the flow can't measure between the command's two routes, so this inner
+  overflow stays open. The overflow comes
   from the command's rounds that buffer 66 SRAM input nets against coupling
   glitches. Without those rounds its routes stay within capacity (run R35),
   but the nets lose that guard, and a design repair of the flow's own ahead
   of the command overflowed in a measured update (run R36), so neither was
   kept (run record *R35 to R37, S18 and S19: the routed repair command's own
   routes*).
+- The register skew of `clk_rast` (0.353 ns at ss, run R30) is not the
+  least that the SRAM links allow. The 0.25 ns lead of the `raw_word`
+  groups is kept by choice. A smaller lead moves the `clk1` links with those
+  registers, and the read paths from `dout1` then lose about as much setup
+  as the lead gives up. Their worst slack, +0.181 ns on bank 1's read path,
+  is an estimate on the SRAM's typical-only timing model, so the skew that
+  the links allow could be lower by up to roughly that much. The skew has no
+  limit of its own, and the margin is left to the read paths (run record
+  *R29 to R33: the tree's balance inside its groups*).
 - Two mutants survive. Both were argued equivalent at the ports by reading
   the RTL. Sign-off's prover left both undecided, so that argument is all
   that stands behind them (run record *S13 and S13e: the release runs after
@@ -155,6 +170,10 @@ Known weaknesses besides the open rows:
 - The timing models carry setup and hold arcs of the reset pins into
   synchronizers of the other clock, which the chip must treat as
   asynchronous entries (Araguaia-RAST slice integration notes, Resets).
+- The single stage of `u_hclk_reset` re-times the assertion of `hresetn`
+  for the `hclk` domain. Sign-off's reset scheme asks for two stages, so
+  this crossing stands in both sign-off configurations as an entry of its
+  own with a reason, which sign-off lists but does not verify (run S20).
 - The parasitics are built but not committed: the three corners of both
   revisions take about 90 MB compressed (14 to 15 MB a corner in run S13).
 - Two early commit messages name tools that only tools/ may name (`aee314b`
@@ -181,10 +200,15 @@ revisions and the ECO's owner-select assertions, tests the comparison of the
 ECO configuration's except list with the ECO stage's, synthesizes and places
 the slice, proves the placed netlist equal to the RTL, runs sign-off's early
 checks on the placed design, holds the placement to the floorplan and scan
-targets, runs the scan-shift and four-state reset simulations, and checks
+targets, runs the scan-shift simulation (twice, the second time with both
+reset pins drawn at random at every edge of both clocks) and the four-state
+reset simulation, and checks
 that the committed hand-off folders agree with themselves (pins of abstract,
 models, netlist, pin order and constraints, and the models' arcs against the
-port budgets). On four threads of their own beside these, it checks the
+port budgets). In a clean checkout such as CI's, sign-off's lock check runs but
+finds no locked copy outside the repository to compare, and it passes as
+not applicable. The copies of the locked limits in signoff/ are then held
+only by the commit history. On four threads of their own beside these, it checks the
 Murphi models of the bank lane and the bank hand-over (`make model`) and runs
 the hand-over model's self-test, which moves each of eight constants in a
 copy of the model (seven by one, the deposit drain past its three spare
