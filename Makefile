@@ -203,7 +203,7 @@ signoff-eco:
 
 CI_CHECKS := lint lint-selftest check-model check-model-selftest cases function place equiv-place equiv-place-negative early check-place check-place-selftest check-floorplan \
   check-floorplan-selftest scan-shift scan-shift-selftest scan-chains-selftest xcheck xcheck-selftest \
-  eco-function eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest handoff-views handoff-views-selftest \
+  eco-function eco-mutants eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest handoff-views handoff-views-selftest \
   route-check-selftest
 
 # The protocol models, their self-test, the bench's split self-test and a

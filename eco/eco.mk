@@ -5,7 +5,7 @@ ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO_DESIGN := eco/design_eco.json
 ECO_RTL_INPUTS = $(RTL) eco/rtl.patch
 
-.PHONY: eco-rtl eco-bench eco-function eco-assert eco-force
+.PHONY: eco-rtl eco-bench eco-function eco-mutants eco-assert eco-force
 
 # The copy is made again when the content of its inputs changes, not their dates.
 $(ECO_DIR)/inputs.sha256: eco-force
@@ -28,6 +28,10 @@ eco-bench: eco-rtl
 
 eco-function: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_eco_function
+
+# Sign-off's mutant draw over the changed module and the top's own lines
+eco-mutants: eco-rtl
+	signoff run signoff/$(TOP)_eco_arbiter.toml --only lock,design,mutants -j $(THREADS) --out $(BUILD)/signoff_eco_arbiter
 
 # Hand-over assertions bound inside the RTL. The bench itself stays on the ports,
 # so these run beside sign-off's bench, on the ECO copy only.

@@ -229,6 +229,10 @@ module rast_slice_tb;
   longint head_start = -1;
   localparam int CLEAR_SETTLED = CLEAR_EDGES + 40;
 
+  // First edge after the clk_rast reset with run_ready high. The clear is done by
+  // then, so a frame requested earlier has started at this edge or before it.
+  longint ready_edge = -1;
+
   // Frame being received
   bit frame_open = 1'b0;
   int beat_no = 0;
@@ -271,6 +275,7 @@ module rast_slice_tb;
   // Reset windows on clk_rast edges
   longint rst_fall_edge = 0;
   longint first_reset_edge = -1;
+  longint hresetn_fall_edge = 0;
   longint rst_rise_edge = 64'h3FFF_FFFF_FFFF_FFFF;
   bit rast_xcheck = 1'b0;
   bit hclk_xcheck = 1'b0;
@@ -403,6 +408,7 @@ module rast_slice_tb;
     pend_edge_q.delete();
     decode_free = 0;
     head_start = -1;
+    ready_edge = -1;
     run_cycles_q.delete();
     model_clear_map();
     ref_drops = 0;
@@ -483,9 +489,12 @@ module rast_slice_tb;
       low = groups_base;
     cur_req.low = 64'(low);
 
-    // Start edge, or the first beat where the clear may have held the frame back
+    // Start edge, or an edge after it. A request raised before the clear ended has started
+    // by the first edge with run_ready high, and the first beat stands in while that is unknown.
     if (head_start >= 0 && head_start > rst_rise_edge + CLEAR_SETTLED)
       cur_start = head_start;
+    else if (head_start >= 0 && ready_edge >= 0)
+      cur_start = (head_start > ready_edge) ? head_start : ready_edge;
     else
       cur_start = edge_no;
     head_start = -1;
@@ -523,8 +532,10 @@ module rast_slice_tb;
     while (groups_base < longint'(cur_req.low) && pend_q.size() > 0)
       diff = model_apply_front(1'b0);
 
+    // A tight frame has at most one run queued, and the ECO revision then cuts it as
+    // the base revision does
     diff = 0;
-    if (!interleaved) begin
+    if (!interleaved || cur_req.tight) begin
       // Earliest later split that explains the whole frame
       for (int i = 0; i < CELLS; i++)
         if (ref_map[i] != obs_map[i])
@@ -649,6 +660,13 @@ module rast_slice_tb;
         fail($sformatf("map_valid %b during the clk_rast reset or the clear", map_valid));
     end
 
+    // hresetn sends the clk_rast copy of CTRL back to its default, and no control
+    // word lands while it is low
+    if (hresetn === 1'b0 && edge_no >= hresetn_fall_edge + ASSERT_EDGES + 1 && run_ready !== 1'b0)
+      fail($sformatf("run_ready %b during hresetn", run_ready));
+    if (ready_edge < 0 && rst_rast_n === 1'b1 && edge_no > rst_rise_edge && run_ready === 1'b1)
+      ready_edge = edge_no;
+
     // Runs
     run_take = (run_valid === 1'b1 && run_ready === 1'b1);
     src_taken = run_take;
@@ -732,6 +750,9 @@ module rast_slice_tb;
       meter_push = run_take;
     end
   endfunction
+
+  always @(negedge hresetn)
+    hresetn_fall_edge = rast_edges;
 
   always @(negedge clk_rast) begin
     // Outputs mean nothing until the first reset has acted
@@ -2024,6 +2045,20 @@ module rast_slice_tb;
       frame();
     end
 
+    // Turns that run until the last read, and the next frame requested 0 to 12 cycles
+    // after the last beat
+    for (int k = 0; k < ECO_TURN; k++) begin
+      request_frame(1'b0);
+      wait_beat(BEATS - 32);
+      eco_fill(3'd0);
+      wait_frames_done();
+      eco_stop();
+      rast_wait(k);
+      request_frame(1'b0);
+      wait_frames_done();
+    end
+    frame();
+
     // rst_rast_n in each cycle of a turn
     for (int j = 0; j < ECO_TURN; j++) begin
       request_frame(1'b0);
@@ -2191,6 +2226,15 @@ module rast_slice_tb;
     frame();
     check_counters("frame_req during reset and clear");
 
+    // A 256-row run offered and a frame requested during the clear, so that both wait for
+    // the first edge with run_ready high: the frame holds exactly group 0
+    rast_reset();
+    req_q.push_back('{exact: 1'b1, tight: 1'b1, decay_known: 1'b1, decay: m_decay, low: 64'(groups_total)});
+    send(make_run(8'hA9, 12'd0, 12'd4095, 16'd50000));
+    wait_frames_done();
+    frame();
+    check_counters("256-row run offered during the clear");
+
     // Reset longer than the minimum, with AHB reads throughout
     start_rast_reset(5000.0);
     hclk_wait(10);
@@ -2308,6 +2352,22 @@ module rast_slice_tb;
     frame();
     check_counters("frames after hresetn");
     reg_expect(CTRL, CTRL_DEFAULT, "CTRL after hresetn in mid-traffic");
+
+    // A frame that starts during hresetn decays by 0, whatever DECAY was before
+    ctrl_set(1'b1, 3'd0, 4'd5);
+    for (int i = 0; i < 60; i++)
+      send(random_run(3'd0, 32, 30000), 0);
+    drain();
+    hclk_wait(1);
+    hresetn = 1'b0;
+    model_hclk_reset();
+    rast_wait(6);
+    request_frame(1'b1);
+    hclk_wait(12);
+    hresetn = 1'b1;
+    wait_frames_done();
+    frame();
+    check_counters("frame started during hresetn");
   endtask
 
   // ------------------------------------------------------------------
