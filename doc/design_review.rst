@@ -13,7 +13,7 @@ table names. E1 to E6 came from a review of the planned ECO policy
 Bench runs are named by what they do, and "routed run" names the
 flow stage at which the check is made. A bench result marked "passes" is
 that of sign-off's bench and mutant checks in runs S13 and S13e, which the
-release runs S20 and S20e repeated.
+release runs S21 and S21e repeated.
 
 .. list-table::
    :header-rows: 1

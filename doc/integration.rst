@@ -8,9 +8,10 @@ chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
 it. Figures come from sign-off runs S13 (base) and S13e (ECO), which the
-release runs S20 and S20e of release 1.0 repeated from a clean checkout
-with the same final DEF and GDS of both revisions (run record *S20 and S20e:
-the release runs with the protocol models in CI*), and whose
+release runs S21 and S21e of release 1.0 repeated from a clean checkout
+with the same final DEF and GDS of both revisions (run record *S21 and S21e:
+the release runs with the reset evidence of the shift and the ECO module's
+mutants*), and whose
 layouts the hand-off folders hold.
 
 
@@ -101,11 +102,12 @@ one nearest the mean clock arrival at all three corners. A single number
 could not serve every corner, because the mean arrival moves by 2.3 ns from
 ss to ff. The header of each file gives the mean arrivals. ``make handoff``
 reads both files alone in sta at every corner and requires the same slack at
-every port as the mode's own constraints give. In runs S19 and S20 (the
+every port as the mode's own constraints give. In runs S19 to S21 (the
 layout of S13) the largest difference is 2.0 ps (at ff), from the choice of
 the reference register (run records *R35 to R37, S18 and S19: the routed
-repair command's own routes* and *S20 and S20e: the release runs with the
-protocol models in CI*).
+repair command's own routes*, *S20 and S20e: the release runs with the
+protocol models in CI* and *S21 and S21e: the release runs with the reset
+evidence of the shift and the ECO module's mutants*).
 
 
 Placement and power
@@ -235,7 +237,7 @@ The single stage of ``u_hclk_reset`` re-times the assertion of
 ``hresetn``, which is asynchronous, while the release comes in step with
 ``hclk``. Sign-off's reset scheme asks for two stages, so this crossing has
 an entry of its own, with its reason, in both sign-off configurations.
-Sign-off lists such an entry but does not verify it (run S20), and this
+Sign-off lists such an entry but does not verify it (runs S20 and S21), and this
 crossing therefore stays an open point.
 
 
@@ -341,7 +343,7 @@ then ``scan_en``, ``test_mode`` and the scan pins of chains 0 to 9.
 Open items
 ==========
 
-Neither revision is signed off. The release runs S20 and S20e, like S13 and
+Neither revision is signed off. The release runs S21 and S21e, like S13 and
 S13e before them, end in SIGNOFF OPEN with these items, which signoff/pending
 lists with their figures. None of them changes the ports, the pins or the
 outline.

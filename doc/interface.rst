@@ -517,7 +517,7 @@ The cells' minimums grow with the slew at the pin, and static timing checks
 them at the slew it finds. The ``func`` run at the 6.6 ns falling edge sees
 a 5.4 ns low phase, and sign-off finds 4.35 ns of pulse-width slack there at
 ss, worst at ``clk0`` of bank 1, an estimate because the SRAM has typical
-timing only (runs S16 to S20, run records *S15 to S17:
+timing only (runs S16 to S21, run records *S15 to S17:
 the routing stages' overflow checks* and *R35 to R37, S18 and S19: the
 routed repair command's own routes*). No high-phase minimum exceeds the
 low-phase one of the same pin, so that run also covers the 45% end.

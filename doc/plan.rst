@@ -441,7 +441,7 @@ gaps and the deposit share that follow.
 
 An earlier version of this section put the change at about four flops and
 60 to 100 gates, for a compare, a burst counter and a state bit. The ECO
-stage of the release runs (S13e, repeated up to S20e) added 81 cells, which
+stage of the release runs (S13e, repeated up to S21e) added 81 cells, which
 are 72 patch gates, eight slew buffers and the one new flop ``sharing``, and
 it removed 35. The logic is within that estimate, and one flop was enough
 because the patch (``eco/rtl.patch``) counts each turn down in the existing
@@ -657,7 +657,7 @@ about 170 um of width for their routes alone (see `Channels`_), so the
 outline is set by the macro grid and its routes, not by the cell area:
 
 =======================  =====================================
-Figure                   Value (runs R13 to S20)
+Figure                   Value (runs R13 to S21)
 =======================  =====================================
 Die                      2,364.86 x 1,629.28 um (aspect 1.451)
 Core                     2,353.82 x 1,618.40 um
@@ -877,7 +877,7 @@ Strap resistance
   sky130_fd_sc_hd nominal technology LEF, which the sky130hd platform uses).
   Across the slice width of the frozen outline, 2,358 um, this needs at least
   155 um of met5 width per net, 10% of its 1,608 um height (the outline of
-  runs S08 to S20, 2,365 x 1,629 um, needs the same 155 um, 10% of its
+  runs S08 to S21, 2,365 x 1,629 um, needs the same 155 um, 10% of its
   height). The grid has 10 um straps, one VDD and
   one VSS in every 25 um, about 64 per net and 640 um, so met5 covers 80% of
   the slice. These straps were sized for a single row of eight and are kept,

@@ -11,7 +11,7 @@ sign-off's cell area of the final layout. The hold column is the worst over
 ff_n40C_1v95 and both modes; routed figures are sign-off's, on extracted
 parasitics.
 
-Sign-off's figures of runs S13 to S20, which came out identical, are in
+Sign-off's figures of runs S13 to S21, which came out identical, are in
 runs/signoff.csv. That file is written by the sign-off command's ``--record``
 option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -485,11 +485,21 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 358,096
      - `S20 and S20e: the release runs with the protocol models in CI`_
+   * - S21, S21e
+     - ``ba598b8``, clean checkout (layouts of R30), release runs
+     - sign-off, base and ECO
+     - +0.181
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 358,096
+     - `S21 and S21e: the release runs with the reset evidence of the shift and the ECO module's mutants`_
 
 Other runs
 ----------
 
-Two runs checked the bench and the scan shift outside the layout flow. The
+Three runs checked the bench and the scan shift outside the layout flow. The
 notes named in the table describe them.
 
 .. list-table::
@@ -514,6 +524,14 @@ notes named in the table describe them.
        (*Scan shift and reset checks*, section Reset synchronizers on the
        chains)
      - every chain matched in both, no mismatch
+   * - M01
+     - ``ba598b8``, the clone of run S21
+     - ``make eco-mutants``, sign-off's mutant draw over the ECO's changed
+       module and the top's own lines (*Testbench*, section Not covered;
+       run record *S21 and S21e: the release runs with the reset evidence
+       of the shift and the ECO module's mutants*)
+     - 25 of 30 (83.3%, open) and 20 of 20 in control logic, after 23 of
+       30 and 19 of 20 on the bench of ``879ae13``
 
 Release tags
 ------------
@@ -523,7 +541,8 @@ Each tag of release 1.0 stands on the commit that records its runs.
 =====================  ===============  ============  ==========================================
 Tag                    Commit           Runs at       Runs and layouts
 =====================  ===============  ============  ==========================================
-``release-1.0``        the S20 record   ``1953f5b``   S20 and S20e, the layouts of R30
+``release-1.0``        the S21 record   ``ba598b8``   S21 and S21e, the layouts of R30
+``release-1.0-s20``    ``60217df``      ``1953f5b``   S20 and S20e, the same layouts
 ``release-1.0-s19``    ``143c9d1``      ``f4df214``   S19 and S19e, the same layouts
 ``release-1.0-s17``    ``5306d98``      ``d6095a7``   S17 and S17e, the same layouts
 ``release-1.0-s14``    ``3328d02``      ``fbd1dfa``   S14 and S14e, the same layouts
@@ -551,3 +570,4 @@ Tag                    Commit           Runs at       Runs and layouts
 .. _S15 to S17\: the routing stages' overflow checks: s15_signoff.rst
 .. _R35 to R37, S18 and S19\: the routed repair command's own routes: s18_signoff.rst
 .. _S20 and S20e\: the release runs with the protocol models in CI: s20_signoff.rst
+.. _S21 and S21e\: the release runs with the reset evidence of the shift and the ECO module's mutants: s21_signoff.rst

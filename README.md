@@ -15,14 +15,14 @@ notes, which gather what chip integration needs.
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
 The picture is the routed layout of sign-off run S13 (commit `1b34ec4`, the
-layout of run R30, which the release run S20 rebuilt byte for byte), drawn
+layout of run R30, which the release run S21 rebuilt byte for byte), drawn
 by flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
 
 ## Targets and results
 
 Figures come from sign-off runs S13 and S13e (clean checkout of commit
-`1b34ec4`), which S14 to S20 and S14e to S20e repeated exactly (the release
-runs S20 and S20e at `1953f5b`), unless the row names another run. The
+`1b34ec4`), which S14 to S21 and S14e to S21e repeated exactly (the release
+runs S21 and S21e at `ba598b8`), unless the row names another run. The
 coverage and the ECO's IR figure are listed in the record of run S16 (*S15
 to S17: the routing stages' overflow checks*). The table of runs is the *Run
 table* in runs/.
@@ -40,7 +40,7 @@ table* in runs/.
 | Starting utilization | 44% | 17.69% after scan (**open**) | n/a |
 | Pins | south edge, required order | pass | pass, frozen |
 | Routing layers | signals met1 to met4, met5 power only | pass | pass |
-| Global route | no overflow | 0 tracks at every global route that the flow opens and measures (runs R34 to S20), except the routed repair command's own inner route, which ended 1 track over on each of two edges before its own detailed route, which left no violation (run S20, **open**, see the known weaknesses) | 0 at every global route that the flow opens and measures (runs R34 to S20), except the same inner route, 9 tracks over on seven edges (run S20e, **open**, see the known weaknesses) |
+| Global route | no overflow | 0 tracks at every global route that the flow opens and measures (runs R34 to S21), except the routed repair command's own inner route, which ended 1 track over on each of two edges before its own detailed route, which left no violation (runs S20 and S21, **open**, see the known weaknesses) | 0 at every global route that the flow opens and measures (runs R34 to S21), except the same inner route, 9 tracks over on seven edges (runs S20e and S21e, **open**, see the known weaknesses) |
 | DRC, LVS | no marker | pass, pass | pass, pass |
 | Antenna | no violation | pass | pass |
 | Slew, capacitance, fanout | within limits | pass | pass |
@@ -49,7 +49,7 @@ table* in runs/.
 | SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.043 ns (ff) | tree frozen |
 | Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow | 0.353 ns at ss (0.243 tt, 0.160 ff; sign-off's figure 0.358 ns): the 0.25 ns `raw_word` lead, kept by choice, and the groups' spread (runs R28 to R30). This is not the least that the links allow, which could be lower by up to about the read path's +0.181 ns slack, an estimate, so the target stays **open** (see the known weaknesses) | tree frozen |
 | Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 19.1 mV | 19.4 mV |
-| Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | n/a |
+| Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | 30.6 mV (VDD), 35.1 mV (VSS), run S21e |
 | Power (workload run) | recorded | 137.37 mW | 136.37 mW |
 | RTL coverage (lines, branches) | >= 90% | 100%, 99.76% | 100%, 99.76% |
 | Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% (one survivor, argued equivalent at the ports) | 96.7%, 95% (two survivors, both argued equivalent at the ports; run record *S13 and S13e: the release runs after the tree's balance*) |
@@ -79,26 +79,31 @@ Sign-off runs S13 (base) and S13e (ECO), from a clean checkout of commit
 `1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
 equal to the committed ones and recorded their figures in runs/signoff.csv
 (run record *S13 and S13e: the release runs after the tree's balance*). Runs
-S14 to S20 (with S14e to S20e) repeated them from clean checkouts of later
+S14 to S21 (with S14e to S21e) repeated them from clean checkouts of later
 commits, each with the same final DEF and GDS of both revisions (the ECO GDS
 of S14 by sign-off's comparison of the hand-off folders) and the same
 figures (run records *S14 and S14e: S13's layouts again from commit
 fbd1dfa*, *S15 to S17: the routing stages' overflow checks*, *R35 to R37,
-S18 and S19: the routed repair command's own routes* and *S20 and S20e: the
-release runs with the protocol models in CI*). S20 and S20e, from a clean
-checkout of commit `1953f5b`, are the release runs. The commits since S15
+S18 and S19: the routed repair command's own routes*, *S20 and S20e: the
+release runs with the protocol models in CI* and *S21 and S21e: the release
+runs with the reset evidence of the shift and the ECO module's mutants*).
+S21 and S21e, from a clean checkout of commit `ba598b8`, are the release
+runs. The commits since S15
 add an overflow check after every global route that the flow opens (runs R34
 and S17), self-tests of lint, the model check, the placed netlist's proof,
 the scan chain table, the clock report's limits, the antenna check and the
 bench's frame split, the Murphi models in CI, a line in each hand-off text
 file but the pin list and the checksum list that names its generator
-(*Hand-off views*), and the records of runs R35 to R37 on the routed
-repair command's own routes. The commit that records S20 carries the tag
+(*Hand-off views*), the records of runs R35 to R37 on the routed repair
+command's own routes, a second scan shift with the reset pins drawn at every
+clock edge, the row IR check of the ECO revision, and sign-off's mutant draw
+over the ECO's changed module with the bench checks that it called for
+(run M01). The commit that records S21 carries the tag
 `release-1.0`, and earlier cuts carry tags of their own (*Run table*,
 section Release tags). Hand-off views of both revisions stand in handoff/
 with their notes (*Hand-off views*).
 
-**Neither revision is signed off.** The release runs S20 and S20e end in
+**Neither revision is signed off.** The release runs S21 and S21e end in
 SIGNOFF OPEN. Every check passes but for the rows that stand in
 signoff/pending, each with its figure and cause.
 
@@ -145,7 +150,7 @@ Known weaknesses besides the open rows:
   command. In run R34 its global routes ended 1 track over the derated
   capacity on one edge and then 1 track over on each of two edges in the
   base, and 9 tracks over on seven edges in the ECO, as again in the release
-  runs S20 and S20e. The router still counted unused tracks on each of those
+  runs S20, S20e, S21 and S21e. The router still counted unused tracks on each of those
   edges. Its detailed routes left no violation, and the flow's overflow
   checks, which measure the whole grid (run R37), found none after it, but
   the flow can't measure between the command's two routes, so this inner
@@ -181,7 +186,7 @@ Known weaknesses besides the open rows:
 - The single stage of `u_hclk_reset` re-times the assertion of `hresetn`
   for the `hclk` domain. Sign-off's reset scheme asks for two stages, so
   this crossing stands in both sign-off configurations as an entry of its
-  own with a reason, which sign-off lists but does not verify (run S20).
+  own with a reason, which sign-off lists but does not verify (runs S20 and S21).
 - The parasitics are built but not committed: the three corners of both
   revisions take about 90 MB compressed (14 to 15 MB a corner in run S13).
 - Two early commit messages name tools that only tools/ may name (`aee314b`
@@ -237,10 +242,9 @@ output, or that lists no chain), the ECO's assertions, bench and except list, an
 view check. The overflow check of the routing stages runs in the layout
 flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
-CI passed 30 of 30 checks in 7 min 59 s in a clean clone of commit
-`19ba285`, with nothing else running (four threads for the serial checks,
-four for those beside them). Commit `f4df214` of run S19, before the models
-joined CI, passed 27 of 27 in 8 min 49 s beside that run. .ci/run installs
+CI passed 33 of 33 checks in 9 min 14 s in a clean clone of commit
+`ba598b8`, the commit of run S21, with nothing else running (four threads
+for the serial checks, four for those beside them). .ci/run installs
 make, git, patch, Python, docutils, a C compiler and Rumur where they are
 missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
@@ -253,12 +257,12 @@ Seed regression).
 `make signoff` rebuilds both revisions to GDS and views, runs the whole
 sign-off of each and then the own checks on the placed and routed designs
 (scan shift and four-state simulation of the routed netlists, floorplan on
-the placed design, placement, clock tree and row IR checks). It took 42
-minutes on eight threads in run S20, and `SIGNOFF_ARGS=--record` renews
+the placed design, placement, clock tree and row IR checks, and the row IR
+check of the ECO revision). It took 44 minutes on eight threads in run S21, and `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The self-tests of the
 routed checks (`make clock-report-negative`, `ir-row-selftest`,
 `antenna-check-negative`) run on a built layout outside both; each saw its
-check fail on the damaged input in the clones of runs S18 to S20, the
+check fail on the damaged input in the clones of runs S18 to S21, the
 antenna self-test in S18's clone only once commit `2ccb920` had given it a
 damaged SRAM view in place of run S03's layout (run record *R35 to R37, S18
 and S19: the routed repair command's own routes*).
