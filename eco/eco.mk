@@ -7,11 +7,13 @@ ECO_RTL_INPUTS = $(RTL) eco/rtl.patch
 
 .PHONY: eco-rtl eco-bench eco-function eco-mutants eco-assert eco-force
 
-# The copy is made again when the content of its inputs changes, not their dates.
+# The copy is made again when the content of its inputs changes, not their
+# dates. CI's two lines of checks both ask for it, so each writes its sum to a
+# file of its own.
 $(ECO_DIR)/inputs.sha256: eco-force
 	mkdir -p $(@D)
-	sha256sum $(ECO_RTL_INPUTS) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	new=$$(mktemp $@.XXXXXX); sha256sum $(ECO_RTL_INPUTS) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_DIR)/rtl/done: $(ECO_DIR)/inputs.sha256
 	rm -rf $(ECO_DIR)/rtl
