@@ -183,8 +183,8 @@ signoff-base: $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/views.done
 	done; \
 	exit $$status
 
-# The ECO revision: its stage on the routed base, then its own sign-off and
-# the scan-shift and four-state simulations of its netlist
+# The ECO revision: its stage on the routed base, then its own sign-off, the
+# scan-shift and four-state simulations of its netlist and the row IR check
 ECO_OWN_SIGNOFF := eco-scan-shift eco-xcheck eco-ir-row
 
 signoff-eco:

@@ -53,7 +53,7 @@ release runs S21 and S21e repeated.
      - The synchronizer that carries ``rst_rast_n`` into ``hclk`` sits on a scan chain without a bypass, and a 0 shifting through it clears the handshake flops of the same chain.
      - serious
      - Every reset synchronizer is the ``reset_sync`` wrapper, which takes the raw pin when ``test_mode`` is high.
-     - ``make scan-shift``: 0011 patterns through all ten chains of the placed, scan-inserted netlist (passes; its self-test breaks two chains). The same shift passes on the routed netlists of runs S13 and S13e (``make scan-shift-final`` and ``make eco-scan-shift``). This guards against an asynchronous clear on a chain; no test exercises the ``test_mode`` bypass itself, which acts in capture (*Scan shift and reset checks*, the notes in tests/).
+     - ``make scan-shift``: 0011 patterns through all ten chains of the placed, scan-inserted netlist (passes; a second shift draws both reset pins at every clock edge, and its self-test breaks three chains). The same shift passes on the routed netlists of runs S13 and S13e (``make scan-shift-final`` and ``make eco-scan-shift``). This guards against an asynchronous clear on a chain; no test exercises the ``test_mode`` bypass itself, which acts in capture (*Scan shift and reset checks*, the notes in tests/).
    * - R7
      - A bank lane with its row lanes is 1,900 cells, 27,000 um2 rather than the 13,000 first stated. Channel 1-2 then needs about 140 um, and the horizontal channels need 295 um against the 258 um the grid leaves.
      - serious

@@ -143,7 +143,9 @@ supply reaches the north or south edge. The interface specification
      - 34.9 mV
      - 54 mV
 
-The chip grid up to the row ends must therefore drop no more than 19.1 mV.
+The chip grid up to the row ends must therefore drop no more than 19.1 mV
+with base slices. The ECO revision's slices draw a little more (30.6 and
+35.1 mV in the same row, run S21e), which leaves 18.9 mV.
 The target is the row of four above, in two rows of four whose north edges
 abut. As a note for integration only, and not a target, the same slices in
 a single row of eight would drop 78.5 and 82.4 mV (run S13).
@@ -238,7 +240,11 @@ The single stage of ``u_hclk_reset`` re-times the assertion of
 ``hclk``. Sign-off's reset scheme asks for two stages, so this crossing has
 an entry of its own, with its reason, in both sign-off configurations.
 Sign-off lists such an entry but does not verify it (runs S20 and S21), and this
-crossing therefore stays an open point.
+crossing therefore stays an open point. The same holds for the shift-mode
+entry of both reset pins, under which sign-off found no crossing, because it
+does not search the shift mode. The second scan shift, with both pins drawn
+at every clock edge, stands behind that entry (*Scan shift and reset
+checks*, section Reset synchronizers on the chains).
 
 
 Port budgets
@@ -346,7 +352,8 @@ Open items
 Neither revision is signed off. The release runs S21 and S21e, like S13 and
 S13e before them, end in SIGNOFF OPEN with these items, which signoff/pending
 lists with their figures. None of them changes the ports, the pins or the
-outline.
+outline. A further row, from the mutant draw over the ECO's changed module
+(a configuration of its own, run M01), concerns the testbench only.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +367,5 @@ outline.
      - 17.7% after scan replacement against the 44% start, for the same reason.
    * - Placement check
      - sign-off's placement check stops inside its tool on every run, because the core has whole row heights without rows (the route-only gaps beside the macros), on which OpenROAD's check_placement stops. The project's own check passes in its place.
+   * - Mutants of the ECO's changed module
+     - 25 of 30 caught (83.3%) against 85%, 20 of 20 in control logic (run M01). The five survivors change port values only in timing that the specification leaves open, or not at all.

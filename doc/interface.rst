@@ -707,4 +707,5 @@ neighbours.
 
 These figures are at 137.37 mW a slice (run S13), with the two middle slices
 the worst. The drop of the chip grid up to the row ends is not included and
-must stay within the remaining 19.1 mV.
+must stay within the remaining 19.1 mV, or 18.9 mV with the ECO revision's
+slices (35.1 mV on VSS in run S21e).

@@ -1054,7 +1054,7 @@ hand-over model's self-test, the lock, design, bench, coverage and mutant
 checks of both revisions, the flow through detailed placement with
 equivalence on its netlist, the early checks, the scan and four-state
 simulations, the ECO's assertions and the hand-off view check, each own
-check with its self-test (the README's Testing section lists them). In a
+check with its self-test (*Araguaia-RAST persistence rasterizer slice*, section Testing, lists them). In a
 clean checkout such as CI's, the lock check runs but finds no locked copy
 outside the repository to compare, and it passes as not applicable, so the
 copies of the locked limits in ``signoff/`` are then held only by the commit

@@ -57,6 +57,7 @@ the run table, before this run started.
 
 Every figure of S13 (run record *S13 and S13e: the release runs after the
 tree's balance*) therefore stands for commit ``1953f5b`` as well, and S20
-and S20e are the release runs of release 1.0. Nothing was left unchecked
+and S20e were the release runs of release 1.0 until S21 and S21e (*Run
+table*, section Release tags). Nothing was left unchecked
 that S19 checked. The placement check's ``tool:`` row and the die-area goal
 stay open, with the utilization row.

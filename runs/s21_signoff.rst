@@ -23,9 +23,11 @@ gained these changes:
 - Documents are cited by title, and the notes and records were corrected
   (open points stated as open, estimates marked, stale release lines).
 
-Only the comment of the shift constraints changed among the layout flow's
-inputs. In the working copy both layouts rebuilt from the tree stage on
-with it, and their final DEFs were equal byte for byte to S20's.
+Among the layout flow's inputs, only comments changed (those of the shift
+constraints and of the routed stage's clock trim), and the ECO stage's
+recipe now ends with the stricter antenna check. In the working copy both
+layouts rebuilt from the tree stage on with these, and their final DEFs
+were equal byte for byte to S20's.
 
 Before the whole run, sign-off's placement check was tried alone on the
 build of the working copy (``signoff run signoff/rast_slice.toml --only
@@ -59,6 +61,11 @@ report.json figures, both revisions           equal but ``rtl_simulation_s``
 runs/signoff.csv after ``--record``           unchanged
 ``rebuilt``, both revisions                   11 of 11 items each
 ``tool:`` row, both revisions                 the same message
+Pulse width, func, ss (base)                  4.352 ns at bank 1's ``clk0``
+Hand-off constraints (base)                   2.0 ps at ff, largest
+Routed repair command's inner global route    1 track over on two edges
+                                              (base), 9 over on seven (ECO)
+Sign-off's antenna check before the reroute   1 net (``din0[6]`` of bank 1)
 ============================================  ==============================
 
 Own checks
@@ -125,7 +132,8 @@ The draw of ``signoff/rast_slice_eco_arbiter.toml`` keeps every module but
 ``bank_arbiter`` and the top as written. On the bench of commit ``879ae13`` it
 caught 23 of 30 (76.7%) and 19 of 20 in control logic. Port traces of the
 mutated and unmutated design in the eleven ECO runs showed that three of the
-eight survivors change port values: the sweep grant kept high when the next
+eight survivors change port values beyond what the specification leaves
+open: the sweep grant kept high when the next
 frame starts in the cycle that sharing ends, deposits granted four cycles
 early out of the clear, and ``hresetn`` no longer clearing the ``clk_rast``
 halves of the crossing loops. The bench's new checks at commit ``ba598b8``
@@ -137,8 +145,9 @@ catch all three. In this run's clone ``make eco-mutants`` then gave::
 
 and 20 of 20 in control logic (two more proved equivalent).
 
-The five survivors change no value at the ports, only timing that the
-specification does not bound, or a counter bit that no short run reaches
+The five survivors change port values only in timing that the
+specification does not bound, or not at all (a counter bit that no short
+run reaches, and an owner move that no deposit op can see)
 (*Testbench*, section Not covered). The miss stands in signoff/pending. The
 whole-design draws of both revisions stayed at 100% and 95% (base) and
 96.7% and 95% (ECO).

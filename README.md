@@ -53,7 +53,7 @@ table* in runs/.
 | Power (workload run) | recorded | 137.37 mW | 136.37 mW |
 | RTL coverage (lines, branches) | >= 90% | 100%, 99.76% | 100%, 99.76% |
 | Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% (one survivor, argued equivalent at the ports) | 96.7%, 95% (two survivors, both argued equivalent at the ports; run record *S13 and S13e: the release runs after the tree's balance*) |
-| Mutants of the ECO's changed module (sign-off's draw over `bank_arbiter` and the top's lines, `make eco-mutants`) | >= 85%, >= 70% | n/a | 83.3%, 100% (**open**, five survivors with no port difference that the specification lets a test judge; *Testbench*, section Not covered) |
+| Mutants of the ECO's changed module (sign-off's draw over `bank_arbiter` and the top's lines, `make eco-mutants`) | >= 85%, >= 70% | n/a | 83.3%, 100% (run M01, **open**, five survivors whose port differences, if any, are timing that the specification leaves open; *Testbench*, section Not covered) |
 | Equivalence and RTL match of the final netlist | proved | pass | pass (against the ECO RTL) |
 | Scan shift (all ten chains), four-state reset | pass | pass, routed netlist | pass, ECO netlist |
 | ECO cells moved plus resized | <= 300 | n/a | 0 moved, 0 resized |
@@ -111,7 +111,7 @@ signoff/pending, each with its figure and cause.
 |---|---|---|
 | Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid: about 3.5 mm2 with the least channels that the lanes need. Three attempts are listed. P02 and O3 overflowed global routing, and S03 routed only because detailed routing cleared 3 tracks of overflow. Their setup figures were taken at different stages (P02 at placement). At global route, before repair, O3 had -0.839 ns against S03's -0.222 ns, 0.617 ns worse, so it lost setup as well. |
 | Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
-| Mutants of the ECO's changed module (a configuration of its own, run in CI) | 83.3% against 85% | Five survivors change no value at the ports, only a cycle or two of timing that the specification does not bound, or a counter bit that no short run reaches. |
+| Mutants of the ECO's changed module (a configuration of its own, run in CI) | 83.3% against 85% (run M01) | Five survivors change port values only by a cycle or two of timing that the specification does not bound, or not at all (a counter bit that no short run reaches, an owner move that no deposit op can see). |
 | Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on every run on a core that leaves whole row heights without rows, as this one does by design (route-only gaps beside the macros); on a scratch copy with an empty row at each such height it ran to its end with every cell legal. The place-and-route tool's check passes and stands in (`make check-place-final`). |
 
 Beyond sign-off, the register skew of `clk_rast` is 0.353 ns at ss (0.566
@@ -171,11 +171,11 @@ Known weaknesses besides the open rows:
   limit of its own, and the margin is left to the read paths (run record
   *R29 to R33: the tree's balance inside its groups*).
 - Sign-off's mutant draw over the ECO's changed module catches 25 of 30
-  (83.3%, against the 85% bar) and stands in signoff/pending. New checks of
+  (83.3%, against the 85% bar, run M01) and stands in signoff/pending. New checks of
   the bench caught three of its first eight survivors. Port traces of the
   other five show only cycle shifts that the specification does not bound,
-  or a counter bit that no short run reaches (*Testbench*, section Not
-  covered).
+  or no change at all (a counter bit that no short run reaches, an owner
+  move that no deposit op can see; *Testbench*, section Not covered).
 - Two mutants survive. Both were argued equivalent at the ports by reading
   the RTL. Sign-off's prover left both undecided, so that argument is all
   that stands behind them (run record *S13 and S13e: the release runs after
@@ -187,6 +187,8 @@ Known weaknesses besides the open rows:
   for the `hclk` domain. Sign-off's reset scheme asks for two stages, so
   this crossing stands in both sign-off configurations as an entry of its
   own with a reason, which sign-off lists but does not verify (runs S20 and S21).
+  So does the shift-mode entry of both reset pins, under which sign-off
+  found no crossing, since it does not search the shift mode.
 - The parasitics are built but not committed: the three corners of both
   revisions take about 90 MB compressed (14 to 15 MB a corner in run S13).
 - Two early commit messages name tools that only tools/ may name (`aee314b`
@@ -294,7 +296,7 @@ OpenROAD-flow-scripts' sky130hd platform (`$FLOW_HOME`) are also used.
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO stage, GDS, view and hand-off scripts |
 | scripts/ | own checks of the layout, the ECO patch computation, pin order and hand-off constraints |
 | tools/ | tool-specific make includes, synthesis script, equivalence job, hooks and tool notes |
-| signoff/ | sign-off configurations of both revisions, the specification's locked limits, open items |
+| signoff/ | sign-off configurations of both revisions and of the mutant draw over the ECO's changed module, the specification's locked limits, open items |
 | handoff/ | hand-off views of both revisions |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | table of runs, a record of each run that decided something, and the figures record |
