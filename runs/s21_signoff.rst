@@ -155,6 +155,11 @@ whole-design draws of both revisions stayed at 100% and 95% (base) and
 CI
 --
 
+The commits after ``ba598b8`` change notes and records, and the recipe that
+stamps the ECO copy of the RTL, which CI's two lines of checks could run at
+the same time (commit ``4fd994b``). None of them changes what ``make
+signoff`` builds or judges.
+
 CI (``.ci/run``) passed 33 of 33 checks in 9 min 14 s on a clean clone of
 commit ``ba598b8`` before this run started, with nothing else running.
 

@@ -88,7 +88,9 @@ S18 and S19: the routed repair command's own routes*, *S20 and S20e: the
 release runs with the protocol models in CI* and *S21 and S21e: the release
 runs with the reset evidence of the shift and the ECO module's mutants*).
 S21 and S21e, from a clean checkout of commit `ba598b8`, are the release
-runs. The commits since S15
+runs. The commits after it change notes and records and the recipe that
+stamps the ECO copy of the RTL (commit `4fd994b`), none of which changes what
+`make signoff` builds or judges. The commits since S15
 add an overflow check after every global route that the flow opens (runs R34
 and S17), self-tests of lint, the model check, the placed netlist's proof,
 the scan chain table, the clock report's limits, the antenna check and the
