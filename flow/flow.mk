@@ -1,5 +1,9 @@
 # Layout stages: floorplan, scan and placement
 
+# Outline: r10 (release 1.0) or r11, sizes in flow/outline_r11.tcl
+OUTLINE ?= r10
+export FLOORPLAN_OUTLINE := $(OUTLINE)
+
 FLOW_OUT := $(BUILD)/flow
 FLOW_REPORTS := $(FLOW_OUT)/reports
 FLOW_LOGS := $(FLOW_OUT)/logs
@@ -21,8 +25,8 @@ endef
 # Each stamp holds the sums of the stage's own files and of the stamp before it.
 $(FLOW_OUT)/1_floorplan.sha256: $(FLOW_NETLIST) $(KIT_VIEWS) FORCE
 	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	sha256sum $(FLOW_NETLIST) $(KIT_VIEWS) flow/settings.tcl flow/floorplan.tcl \
-	  flow/pins.tcl flow/pdn.tcl > $@.new
+	{ sha256sum $(FLOW_NETLIST) $(KIT_VIEWS) flow/settings.tcl flow/outline_r11.tcl flow/floorplan.tcl \
+	  flow/pins.tcl flow/pdn.tcl; echo "outline $(OUTLINE)"; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/2_scan.sha256: $(FLOW_OUT)/1_floorplan.sha256 FORCE

@@ -267,3 +267,17 @@ proc scan_twin_master {master} {
   }
   error "no scan twin for [$master getName]"
 }
+
+# Outline
+# Release 1.0 keeps the outline above (r10). The smaller outline of release
+# 1.1 (r11) changes only the sizes in flow/outline_r11.tcl.
+set floorplan(outline) [setting_from_env FLOORPLAN_OUTLINE r10]
+switch -- $floorplan(outline) {
+  r10 {}
+  r11 {
+    source [file join [file dirname [info script]] outline_r11.tcl]
+  }
+  default {
+    error "unknown outline $floorplan(outline), expected r10 or r11"
+  }
+}
