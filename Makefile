@@ -164,23 +164,37 @@ check-place-final: $(FLOW_OUT)/6_final.def
 	  > $(FLOW_LOGS)/check_place_final.log 2>&1 || { grep -E '^(FAIL|Error)' $(FLOW_LOGS)/check_place_final.log; exit 1; }
 	grep -E '^(PASS|FAIL|check_place)' $(FLOW_LOGS)/check_place_final.log
 
+# Own checks of a revision: $(1) revision, $(2) checks. A check that fails, or
+# that passes with an item open, is OPEN (listed) when signoff/pending lists
+# the item, and the open ones are written to own_open_$(1).txt.
+define own_checks
+	mkdir -p $(BUILD)/signoff; \
+	for check in $(2); do \
+	  key=$$(echo $$check | tr - _); log=$(BUILD)/signoff/own_$$check.log; \
+	  if $(MAKE) --no-print-directory $$check 2>&1 | tee $$log; then \
+	    if grep -q '^OPEN (listed)' $$log; then echo "own check $$check: OPEN (listed)"; open="$$open $$check"; \
+	    else echo "own check $$check: PASS"; fi; \
+	  elif grep -q "^$$key " signoff/pending 2>/dev/null; then echo "own check $$check: OPEN (listed)"; open="$$open $$check"; \
+	  else echo "own check $$check: FAIL"; status=1; fi; \
+	done; \
+	echo "$(1):$${open:- none}" > $(BUILD)/signoff/own_open_$(1).txt
+endef
+
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	status=0; \
+	rm -f $(BUILD)/signoff/own_open_base.txt $(BUILD)/signoff/own_open_eco.txt; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	echo "own checks open and listed in signoff/pending, by revision:"; \
+	cat $(BUILD)/signoff/own_open_base.txt $(BUILD)/signoff/own_open_eco.txt || status=1; \
 	exit $$status
 
 signoff-base: $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/views.done
 	$(MAKE) --no-print-directory handoff REVISION=base
-	status=0; \
+	status=0; open=""; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	for check in $(OWN_SIGNOFF); do \
-	  key=$$(echo $$check | tr - _); \
-	  if $(MAKE) --no-print-directory $$check; then echo "own check $$check: PASS"; \
-	  elif grep -q "^$$key " signoff/pending 2>/dev/null; then echo "own check $$check: OPEN (listed)"; \
-	  else echo "own check $$check: FAIL"; status=1; fi; \
-	done; \
+	$(call own_checks,base,$(OWN_SIGNOFF)); \
 	exit $$status
 
 # The ECO revision: its stage on the routed base, then its own sign-off, the
@@ -191,14 +205,9 @@ signoff-eco:
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory handoff REVISION=eco
 	$(MAKE) --no-print-directory eco-except-check
-	status=0; \
+	status=0; open=""; \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_eco || status=1; \
-	for check in $(ECO_OWN_SIGNOFF); do \
-	  key=$$(echo $$check | tr - _); \
-	  if $(MAKE) --no-print-directory $$check; then echo "own check $$check: PASS"; \
-	  elif grep -q "^$$key " signoff/pending 2>/dev/null; then echo "own check $$check: OPEN (listed)"; \
-	  else echo "own check $$check: FAIL"; status=1; fi; \
-	done; \
+	$(call own_checks,eco,$(ECO_OWN_SIGNOFF)); \
 	exit $$status
 
 CI_CHECKS := lint lint-selftest check-model check-model-selftest cases function place equiv-place equiv-place-negative early check-place check-place-selftest check-floorplan \
