@@ -23,11 +23,12 @@ HANDOFF_INPUTS = $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.def $(HANDO
 HANDOFF_SCRIPTS := flow/handoff.mk scripts/handoff_sdc.tcl scripts/pin_order.py \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/$(mode).sdc)
 
-# Committed files, and the parasitics, which are built only
-HANDOFF_KEPT := $(TOP).gds.gz $(TOP).v.gz $(TOP).lef $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib) \
+# Committed text views, then the layout, netlist and parasitics, which are built only
+HANDOFF_KEPT := $(TOP).lef $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) $(TOP)_pins.csv $(TOP)_reports.txt $(TOP).sha256
+HANDOFF_LAYOUT := $(TOP).gds.gz $(TOP).v.gz
 HANDOFF_PARASITICS := $(foreach corner,$(CORNERS),$(TOP)_$(corner).spef.gz)
-HANDOFF_FILES := $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_KEPT) $(HANDOFF_PARASITICS))
+HANDOFF_FILES := $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_KEPT) $(HANDOFF_LAYOUT) $(HANDOFF_PARASITICS))
 
 HANDOFF_ENV = SRAM_LEF=$(KIT)/$(SRAM).lef SRAM_LIB=$(KIT)/$(SRAM)_TT_1p8V_25C.lib \
   HANDOFF_SPEF_DIR=$(HANDOFF_VIEWS) HANDOFF_DB=$(HANDOFF_FLOW)/6_final.odb \
@@ -160,13 +161,15 @@ $(HANDOFF_DEV)/check.log: $(HANDOFF_FILES) \
 	mv $@.new $@
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_DEV)/check.log
+	$(MAKE) --no-print-directory handoff-views-built REVISION=$(REVISION)
 	@echo "handoff $(REVISION): $(HANDOFF_OUT)"
 	@cd $(HANDOFF_OUT) && du -ch $(HANDOFF_KEPT) | tail -1 | sed 's/total/committed files/'
+	@cd $(HANDOFF_OUT) && du -ch $(HANDOFF_LAYOUT) | tail -1 | sed 's/total/layout and netlist, built only/'
 	@cd $(HANDOFF_OUT) && du -ch $(HANDOFF_PARASITICS) | tail -1 | sed 's/total/parasitics, built only/'
 
 handoff-check: $(HANDOFF_DEV)/check.log
 
-# Committed copy of the revision's hand-off, compared with a fresh build by sign-off's rebuilt check
+# Committed text views of the revision, compared with a fresh build by sign-off's rebuilt check
 handoff-folder: handoff
 	mkdir -p $(HANDOFF_COMMITTED)
 	cp $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_KEPT)) $(HANDOFF_COMMITTED)/
@@ -202,17 +205,22 @@ handoff-selftest: $(HANDOFF_DEV)/check.log
 	grep 'run_valid touches 0 die edges' $(HANDOFF_BAD)/pins.log
 	@echo "handoff-selftest: every bad input was found"
 
-# Consistency of the committed hand-off folders: pins of abstract, models, netlist, pin order
-# and constraints, and the models' arcs against the port budgets (scripts/handoff_views.py)
+# Consistency of the committed hand-off folders: pins of abstract, models, pin order and
+# constraints, and the models' arcs against the port budgets (scripts/handoff_views.py)
 HANDOFF_VIEWS_SELFTEST := $(BUILD)/handoff_views_selftest
 
-.PHONY: handoff-views handoff-views-selftest
+.PHONY: handoff-views handoff-views-selftest handoff-views-built handoff-views-built-selftest
 
 handoff-views:
 	status=0; for revision in base eco; do $(PYTHON) scripts/handoff_views.py handoff/$$revision || status=1; done; exit $$status
 
+# The same check with the netlist's ports, on the folder that make handoff builds
+handoff-views-built:
+	$(PYTHON) scripts/handoff_views.py --netlist $(HANDOFF_OUT)
+
 # Each damaged copy of the base folder must fail: a pin left out of one model, an AHB input
-# timed against the wrong clock, a pin moved in the pin order, and a missing model.
+# timed against the wrong clock, a pin moved in the pin order, and a missing model. The
+# committed folder itself must fail the netlist part, having no netlist.
 handoff-views-selftest:
 	rm -rf $(HANDOFF_VIEWS_SELFTEST)
 	for case in dropped clock moved missing; do \
@@ -233,8 +241,29 @@ handoff-views-selftest:
 	    cat $(HANDOFF_VIEWS_SELFTEST)/$$case.log; echo "handoff views passed the $$case copy"; exit 1; \
 	  fi; \
 	done
+	if $(PYTHON) scripts/handoff_views.py --netlist handoff/base > $(HANDOFF_VIEWS_SELFTEST)/netlist.log; then \
+	  cat $(HANDOFF_VIEWS_SELFTEST)/netlist.log; echo "handoff views passed a folder without netlist"; exit 1; \
+	fi
 	grep -q 'frame_req is in the abstract but not in the tt_025C_1v80 model' $(HANDOFF_VIEWS_SELFTEST)/dropped.log
 	grep -q 'ff_n40C_1v95: hsel is timed against' $(HANDOFF_VIEWS_SELFTEST)/clock.log
 	grep -q '^finding: irq: pin order gives' $(HANDOFF_VIEWS_SELFTEST)/moved.log
 	grep -q '^FAIL handoff views: .*ss_100C_1v60.lib' $(HANDOFF_VIEWS_SELFTEST)/missing.log
+	grep -q '^FAIL handoff views: .*handoff/base/$(TOP).v.gz' $(HANDOFF_VIEWS_SELFTEST)/netlist.log
 	tail -n 1 $(HANDOFF_VIEWS_SELFTEST)/*.log
+
+# A copy of the built folder whose netlist has lost the irq port must fail.
+HANDOFF_VIEWS_BUILT_BAD := $(HANDOFF_DEV)/views_selftest
+
+handoff-views-built-selftest:
+	rm -rf $(HANDOFF_VIEWS_BUILT_BAD)
+	mkdir -p $(HANDOFF_VIEWS_BUILT_BAD)
+	cp $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_KEPT)) $(HANDOFF_VIEWS_BUILT_BAD)/
+	gzip -dc $(HANDOFF_OUT)/$(TOP).v.gz | sed '/^ *output irq;$$/d' | gzip -n > $(HANDOFF_VIEWS_BUILT_BAD)/$(TOP).v.gz
+	if gzip -dc $(HANDOFF_VIEWS_BUILT_BAD)/$(TOP).v.gz | grep -q '^ *output irq;'; then \
+	  echo "the netlist copy still declares irq"; exit 1; \
+	fi
+	if $(PYTHON) scripts/handoff_views.py --netlist $(HANDOFF_VIEWS_BUILT_BAD) > $(HANDOFF_VIEWS_BUILT_BAD).log; then \
+	  cat $(HANDOFF_VIEWS_BUILT_BAD).log; echo "handoff views passed a netlist without irq"; exit 1; \
+	fi
+	grep -q '^finding: irq is in the abstract but not in the netlist' $(HANDOFF_VIEWS_BUILT_BAD).log
+	tail -n 1 $(HANDOFF_VIEWS_BUILT_BAD).log

@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
 """Consistency of a hand-off folder: the pins of its LEF, Liberty models,
-netlist, pin order and constraints, and the timing arcs of its models.
+pin order and constraints, the timing arcs of its models and, with
+--netlist, the port list of its netlist.
 
-Every signal pin must appear in the abstract, in each corner's model, in the
-netlist's port list and in the pin order, with one direction, and the pin
-order must give the abstract's pin shape. In each model the two clock pins
-are clocks with their insertion (min and max clock tree path); every other
-input is checked against the one clock that its port budget in the mode's
+Every signal pin must appear in the abstract, in each corner's model and in
+the pin order (and the netlist), with one direction, and the pin order must
+give the abstract's pin shape. In each model the two clock pins are clocks
+with their insertion (min and max clock tree path); every other input is
+checked against the one clock that its port budget in the mode's
 constraints names (setup and hold), and every output is launched by that
 clock, besides the reset pins' arcs into synchronizers of the other clock
 (ASYNC_ENTRIES). The pins with no arc are exactly those that the interface
 specification leaves untimed in the func mode (NO_ARC). The models of all
 corners carry the same arcs.
+
+The netlist is built only, so --netlist belongs on the folder that make
+handoff writes. Asked for and missing, it fails the check.
 
 Prints one line a finding and PASS or FAIL at the end; exits 1 on any
 finding or on a file that can't be read.
@@ -167,15 +171,17 @@ def read_sdc_clocks(path):
     return clocks
 
 
-def check(folder, top, findings):
+def check(folder, top, findings, with_netlist):
     lef = read_lef(folder / f"{top}.lef", top)
     libs = {corner: read_liberty(folder / f"{top}_{corner}.lib") for corner in CORNERS}
-    netlist = read_netlist(folder / f"{top}.v.gz", top)
+    netlist = read_netlist(folder / f"{top}.v.gz", top) if with_netlist else {}
     order = read_pins_csv(folder / f"{top}_pins.csv")
     budgets = read_sdc_clocks(folder / f"{top}_func.sdc")
 
     names = set(lef)
-    views = {"netlist": set(netlist), "pin order": set(order)}
+    views = {"pin order": set(order)}
+    if with_netlist:
+        views["netlist"] = set(netlist)
     views.update({f"{corner} model": set(pins) for corner, pins in libs.items()})
     for view, pins in views.items():
         for name in sorted(names - pins):
@@ -242,17 +248,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folder", type=Path)
     parser.add_argument("--top", default="rast_slice")
+    parser.add_argument("--netlist", action="store_true", help="check the netlist's ports too")
     args = parser.parse_args()
     findings = Findings()
     try:
-        count, timed = check(args.folder, args.top, findings)
+        count, timed = check(args.folder, args.top, findings, args.netlist)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL handoff views: {error}")
         return 1
     if findings.count:
         print(f"FAIL handoff views: {findings.count} findings in {args.folder}")
         return 1
-    print(f"PASS handoff views: {args.folder}, {count} signal pins in abstract, models, netlist and pin order, "
+    views = "abstract, models, netlist and pin order" if args.netlist else "abstract, models and pin order"
+    print(f"PASS handoff views: {args.folder}, {count} signal pins in {views}, "
           f"{len(CLOCKS)} clocks with their insertion, {timed} pins timed against their budget's clock at "
           f"{len(CORNERS)} corners ({len(ASYNC_ENTRIES)} resets also into synchronizers), {len(NO_ARC)} untimed as specified")
     return 0

@@ -87,10 +87,16 @@ mode = "func"
 workload = "test=workload"
 
 # Hand-off views of the base revision (make handoff, then make handoff-folder), each
-# against its fresh build. The parasitics are built only; rast_slice.sha256 holds their sums.
+# against its fresh build. The GDS, netlist and parasitics are built only, and
+# rast_slice.sha256 holds their sums. The check fails a pattern that finds a built file
+# with no committed copy, so the abstract and the sums are named one by one.
 [[rebuilt]]
-committed = "handoff/base/rast_slice.*"
-built = "build/handoff/base/rast_slice.*"
+committed = "handoff/base/rast_slice.lef"
+built = "build/handoff/base/rast_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/base/rast_slice.sha256"
+built = "build/handoff/base/rast_slice.sha256"
 
 [[rebuilt]]
 committed = "handoff/base/*.lib"

@@ -110,10 +110,16 @@ figure = "eco_cells_changed"
 value = "cells_moved + cells_resized"
 max = 300
 
-# Hand-off files of the ECO revision, against a fresh make handoff REVISION=eco
+# Hand-off files of the ECO revision, against a fresh make handoff REVISION=eco. The GDS,
+# netlist and parasitics are built only, and the check fails a pattern that finds a built
+# file with no committed copy, so the abstract and the sums are named one by one.
 [[rebuilt]]
-committed = "handoff/eco/rast_slice.*"
-built = "build/handoff/eco/rast_slice.*"
+committed = "handoff/eco/rast_slice.lef"
+built = "build/handoff/eco/rast_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/eco/rast_slice.sha256"
+built = "build/handoff/eco/rast_slice.sha256"
 
 [[rebuilt]]
 committed = "handoff/eco/*.lib"
