@@ -11,8 +11,8 @@ it. Figures come from sign-off runs S13 (base) and S13e (ECO), which the
 release runs S21 and S21e of release 1.0 repeated from a clean checkout
 with the same final DEF and GDS of both revisions (run record *S21 and S21e:
 the release runs with the reset evidence of the shift and the ECO module's
-mutants*), and whose
-layouts the hand-off folders hold.
+mutants*), and from whose
+layouts the hand-off views are built.
 
 
 Hand-off views
@@ -23,7 +23,8 @@ Hand-off views
 ``REVISION=eco`` builds the ECO revision's from ``build/eco_flow/``. The
 target never runs the layout flow itself. ``make handoff-folder`` copies the
 files that are kept in the repository into ``handoff/REVISION/``, where
-sign-off's rebuilt check compares them with a fresh build.
+sign-off's rebuilt check compares them with a fresh build. The GDS, the
+netlist and the parasitics stay in the build folder.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +35,10 @@ sign-off's rebuilt check compares them with a fresh build.
      - In the repository
    * - ``rast_slice.gds.gz``
      - layout with the kit's cell and SRAM layouts, dates zeroed
-     - yes
+     - no
    * - ``rast_slice.v.gz``
      - final netlist, scan inserted, without fill and tap cells
-     - yes
+     - no
    * - ``rast_slice.lef``
      - abstract, pins and obstructions
      - yes
@@ -60,11 +61,30 @@ sign-off's rebuilt check compares them with a fresh build.
      - extracted parasitics at each corner
      - no, 14 to 15 MB each (run S13)
 
-The parasitics are left out of the repository because the three corners of
-both revisions would take about 90 MB even compressed. ``make handoff
-REVISION=base`` (or ``eco``) rebuilds them from a checkout into
-build/handoff/, and their sums stand in ``rast_slice.sha256``, so a rebuild
-that gives other parasitics shows.
+The repository holds no layout, netlist or parasitics, so the integrator
+builds them from a checkout of the release. The base revision needs the
+layout flow first, and the ECO revision its own stage on the routed base:
+
+.. code-block:: sh
+
+   make final gds views
+   make handoff REVISION=base
+   make eco-final
+   make handoff REVISION=eco
+
+Each ``make handoff`` writes ``build/handoff/REVISION/``, with the netlist's
+ports checked against the abstract, the models and the pin order. Its
+``rast_slice.sha256`` holds the sum of every file's uncompressed content, the
+GDS, the netlist and the parasitics included. When it equals the committed
+list byte for byte, the rebuild is the released hand-off:
+
+.. code-block:: sh
+
+   cmp handoff/base/rast_slice.sha256 build/handoff/base/rast_slice.sha256
+
+A single file can be checked by its line, for example the GDS with
+``gzip -dc rast_slice.gds.gz | sha256sum`` in the build folder. Sign-off's
+rebuilt check makes the same comparison of the checksum lists.
 
 Each Liberty model is written in a session of its own corner, with the
 parasitics of that corner. With several corners in one session the fast
@@ -91,9 +111,10 @@ flop and the launch of each ``scan_out`` from its last, both against the
 chain's clock, and shift, like ``func``, holds ``scan_en`` and
 ``test_mode`` constant. The chip therefore times shift with the same models
 and the port budgets of ``rast_slice_shift.sdc``. ``make handoff-views`` checks all of this on both
-committed folders, and that the abstract, the models, the netlist and the
-pin order list the same 423 pins with one direction and one shape
-(scripts/handoff_views.py, run in CI with a self-test on damaged copies).
+committed folders, and that the abstract, the models and the pin order list
+the same 423 pins with one direction and one shape (scripts/handoff_views.py,
+run in CI with a self-test on damaged copies). ``make handoff`` adds the
+netlist's ports on the folder that it builds.
 
 The SDC files hold no ``source`` and need no file of the sign-off
 installation. Each input and output delay keeps its budget as a number and

@@ -102,8 +102,9 @@ clock edge, the row IR check of the ECO revision, and sign-off's mutant draw
 over the ECO's changed module with the bench checks that it called for
 (run M01). The commit that records S21 carries the tag
 `release-1.0`, and earlier cuts carry tags of their own (*Run table*,
-section Release tags). Hand-off views of both revisions stand in handoff/
-with their notes (*Hand-off views*).
+section Release tags). The text views of both revisions' hand-off stand in
+handoff/ with their notes, and `make handoff` builds the GDS, netlist and
+parasitics, whose sums the committed checksum lists hold (*Hand-off views*).
 
 **Neither revision is signed off.** The release runs S21 and S21e end in
 SIGNOFF OPEN. Every check passes but for the rows that stand in
@@ -222,8 +223,8 @@ targets, runs the scan-shift simulation (twice, the second time with both
 reset pins drawn at random at every edge of both clocks) and the four-state
 reset simulation, and checks
 that the committed hand-off folders agree with themselves (pins of abstract,
-models, netlist, pin order and constraints, and the models' arcs against the
-port budgets). In a clean checkout such as CI's, sign-off's lock check runs but
+models, pin order and constraints, and the models' arcs against the port
+budgets). In a clean checkout such as CI's, sign-off's lock check runs but
 finds no locked copy outside the repository to compare, and it passes as
 not applicable. The copies of the locked limits in signoff/ are then held
 only by the commit history. On four threads of their own beside these, it checks the
@@ -270,7 +271,11 @@ check fail on the damaged input in the clones of runs S18 to S21, the
 antenna self-test in S18's clone only once commit `2ccb920` had given it a
 damaged SRAM view in place of run S03's layout (run record *R35 to R37, S18
 and S19: the routed repair command's own routes*).
-`make handoff REVISION=base` (or `eco`) builds the hand-off views. Other
+`make handoff REVISION=base` (or `eco`) builds the hand-off views, GDS and
+netlist into build/handoff/REVISION/ and checks the netlist's ports there
+against the other views (`make handoff-views-built`). `make
+handoff-views-built-selftest` sees that check fail on a copy of the built
+netlist without `irq`. Other
 targets: `make model` runs the Murphi models (the Debian package rumur),
 `make place`, `make route`, `make eco-final`, `make views`, `make early`,
 and `make help`.
@@ -299,7 +304,7 @@ OpenROAD-flow-scripts' sky130hd platform (`$FLOW_HOME`) are also used.
 | scripts/ | own checks of the layout, the ECO patch computation, pin order and hand-off constraints |
 | tools/ | tool-specific make includes, synthesis script, equivalence job, hooks and tool notes |
 | signoff/ | sign-off configurations of both revisions and of the mutant draw over the ECO's changed module, the specification's locked limits, open items |
-| handoff/ | hand-off views of both revisions |
+| handoff/ | hand-off text views and checksum lists of both revisions |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | table of runs, a record of each run that decided something, and the figures record |
 
