@@ -30,7 +30,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 -include scripts/ir.mk
 
 
-.PHONY: check-place check-place-selftest signoff signoff-base signoff-eco scan-shift-final xcheck-final check-place-final
+.PHONY: place-other check-place check-place-selftest signoff signoff-base signoff-eco scan-shift-final xcheck-final check-place-final
 .PHONY: help ci lint lint-selftest check-model check-model-selftest cases bench function early signoff signoff-timing route-check-selftest
 
 help:
@@ -210,8 +210,16 @@ signoff-eco:
 	$(call own_checks,eco,$(ECO_OWN_SIGNOFF)); \
 	exit $$status
 
+# The outline that is not the default, through placement and its checks, in a
+# folder of its own
+OUTLINE_OTHER := $(if $(filter r10,$(OUTLINE)),r11,r10)
+
+place-other:
+	$(MAKE) --no-print-directory place check-place check-floorplan OUTLINE=$(OUTLINE_OTHER) \
+	  FLOW_OUT=$(BUILD)/flow_$(OUTLINE_OTHER)
+
 CI_CHECKS := lint lint-selftest check-model check-model-selftest cases function place equiv-place equiv-place-negative early check-place check-place-selftest check-floorplan \
-  check-floorplan-selftest scan-shift scan-shift-selftest scan-chains-selftest xcheck xcheck-selftest \
+  place-other check-floorplan-selftest scan-shift scan-shift-selftest scan-chains-selftest xcheck xcheck-selftest \
   eco-function eco-mutants eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest handoff-views handoff-views-selftest \
   route-check-selftest
 
