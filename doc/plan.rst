@@ -652,27 +652,127 @@ of that estimate, with ROW_LANES at 16, the largest accepted value. The
 planned size is therefore corrected to about 24,300 cells. At 44% this logic
 would need a core of 2.89 mm2, about 2,085 x 1,390 um, which leaves about 35
 um between the three macro columns and about 140 um for all the channels
-between macro rows. The channels need about 270 um of height and the gaps
-about 170 um of width for their routes alone (see `Channels`_), so the
-outline is set by the macro grid and its routes, not by the cell area:
+between macro rows. The channels need far more than that for their routes
+(see `Track demand`_), so the outline is set by the macro grid and its
+routes, not by the cell area.
 
-=======================  =====================================
-Figure                   Value (runs R13 to S21)
-=======================  =====================================
-Die                      2,364.86 x 1,629.28 um (aspect 1.451)
-Core                     2,353.82 x 1,618.40 um
-Macros                   2.276 mm2, 59% of the die
-Utilization              17.69% after scan replacement
-=======================  =====================================
+Two outlines are kept, and ``make OUTLINE=r10`` or ``OUTLINE=r11`` picks
+one. They differ only in the sizes that flow/outline_r11.tcl sets.
+
+=======================  ==================================  ==================================
+Figure                   r10 (release 1.0, runs R13 to S21)  r11 (run N14)
+=======================  ==================================  ==================================
+Die                      2,364.86 x 1,629.28 um              2,307.36 x 1,580.32 um
+Die area                 3.853 mm2                           3.646 mm2
+Aspect                   1.451                               1.460
+Core                     2,353.82 x 1,618.40 um              2,296.32 x 1,569.44 um
+Macros                   59% of the die                      62% of the die
+Utilization              17.69% after scan replacement       20.43% after scan replacement
+Lane strips              54.40 um deep, 50% full             40.80 um deep, 65% full
+=======================  ==================================  ==================================
 
 The outline of run R02 (2,357.96 x 1,607.52 um) grew by one gcell on gap
 B-C and by a 17 um ring at each read edge, which global routing needed to run
 without overflow (run record *R07 to R13: closure of the routed slice*). A
 third attempt at a smaller outline (run O3) cut the north channel and the
 south band to what their density allows and overflowed in lane B2's strip,
-so the larger outline stays. The miss against 44%, and against the
+so r10 kept the larger outline. The fourth attempt, r11, starts from the
+measured track demand below. The miss against 44%, and against the
 specification's die-area goal of 2,930,000 um2, are listed in
 signoff/pending.
+
+Track demand
+------------
+
+We measured the routed demand of every channel on run S21's layout with
+``scripts/channel_demand.py``. It cuts each horizontal channel across at
+every gcell line along it and counts the met1 and met3 wires that cross the
+cut, and it cuts each gap and side channel at every gcell line beside rows 2
+and 3 and counts the met2 and met4 wires. The global router offers 2.94
+horizontal tracks per micron (met1 at a 0.34 um pitch with 45% held back,
+met3 at 0.68 um with 10%) and 2.39 vertical tracks per micron (met2 at 0.46
+um with 35%, met4 at 0.92 um with 10%). The table gives each channel's worst
+cut and the size at which that cut would fill 80% of the tracks. Gap B-C
+routes at 83%, so 80% is about as full as a channel can be taken.
+
+=============  =========  =====  ====  =========  ==============================================
+Channel        S21 (um)   Worst  Fill  80% (um)   Worst cut by kind of net
+=============  =========  =====  ====  =========  ==============================================
+South band     39.7       51     44%   21.7       front end and pins 49, clock 1, scan 1
+Channel 1-2    183.8      349    65%   148.3      lanes 76, broadcast 78, gather 22, clock 12, other 159
+Channel 2-3    121.7      254    71%   108.0      lanes 82, broadcast 74, gather 34, write bus 16, clock 7
+North channel  34.6       41     40%   17.4       write bus 26, other 10
+West side      62.1       68     46%   35.5       write bus 12, broadcast 18, gather 12, other 25
+Gap A-B        117.3      183    65%   95.7       broadcast 47, gather 32, write bus 10, other 91
+Gap B-C        75.9       150    83%   78.4       broadcast 52, gather 27, port 1 address 6, other 64
+East side      60.3       64     44%   33.5       write bus 12, broadcast 15, gather 17, other 19
+=============  =========  =====  ====  =========  ==============================================
+
+Sizes include the 5.4 um margin between core and die where a channel meets
+the edge. The script sorts a net by its driver and the lanes of its cells:
+the write bus is any net on an SRAM's port 0 pins, a lane's own net stays
+in its lane, the gather leaves a lane and the broadcast enters one. Buffered
+nets that run between two repeaters outside the lanes count as other, so
+most of that column is the broadcast and gather in repeater chains, and the
+front end's own nets near the open slot. The write bus of a macro is 41
+wires, the broadcast about 68 and the gather 32 a lane, and only a part of
+each crosses any one cut. The clock and scan take a few tracks.
+
+Adding the 80% sizes to the macros gives a die of about 2,292 x 1,545 um,
+3.54 mm2. This is the bound that the demand gives for the grid as it
+stands. Denser lane strips lower it: with the strips at 65% (run N14),
+channel 2-3's worst cut falls from 254 to 189 wires, and the same rule gives
+about 3.44 mm2.
+
+The lane strips decide how far that bound can be used. A lane measured
+17,210 to 17,708 um2 (lanes 2 and 3). At 65% a strip is 40.8 um deep (15 rows)
+instead of 54.4 um at 50%, and the read-to-sum and sum-to-port-0 wires get
+shorter, so the placed slack at ideal clocks went from -0.455 ns (r10) to
+about 0 ns. At 70% (run N3) global route overflowed by 18 tracks in the
+strips of rows 1 and 2. The binding place is channel 1-2 at the strips of
+row 2, at the east end of A2's and B2's port 0 register bands and at B2's
+write corner. There the sum bits of the far half of a lane run along the
+strip to its band, in the same gcells as the broadcast and gather between
+the front end and the gaps. Run O3 overflowed in B2's strip. Of the 21 r11
+trials (run record *N1 to N21: the r11 outline*), 20 went on to global
+route and 18 of those overflowed, either at the first global route or at the
+one after the timing repair, which adds about 650 hold buffers, most of them
+in the strips. In 16 of the 18 the overflow included the strips of row 2,
+B2's in 10 of them.
+Channel 1-2 keeps 62 um of route space besides its strips and rings (163.1
+um in all), above the 142 um that its cut demand needs, and even at that
+height three trials that cut other channels (N17, N19 and N21) overflowed
+in these strips. r11 routes with little to spare there. The side channels
+are bound by the write buses of A2 and C2, which climb them from channel
+1-2. At 29 um the west side overflowed by four and five tracks beside the
+foot of row 2 (runs N19 and N20), and 35.9 um routes. Gap B-C keeps its 75.9
+um, as its 83% fill allows no cut, while gap A-B gives up the 20.7 um that
+its fill allowed.
+
+Pins at the narrowed edges stay reachable. The port 0 control pins of
+columns A and C (met3, on the outer edges) face side channels of 35.9 and
+38.6 um, whose met3 tracks the vertical buses leave free. The write pins of
+row 1 (met4, south edges) face a south band of 27.3 um, and those of row 3
+face a north channel of 21.6 um, where the worst cuts of run N14 were 38 and
+35 wires, about 40% of their tracks.
+
+The rest of the layout follows the outline by query, so r11 changes no
+script. The clock trunk's nodes are placed from the macros' edges and the
+channel middles (flow/cts.tcl), the scan chains are stitched by location,
+the met4 straps start from the core edge at their 110.4 um pitch, and the
+423 pins keep their order at a 1.38 um pitch under the open slot, which is
+683.1 um wide in both outlines and needs 584 um. The met5 straps run the
+width of the slice, one VDD and one VSS in every 25 um of height, so a net's
+strap resistance scales with width over height, 1.451 in r10 and 1.460 in
+r11. That raises ``R_s`` by 0.6% to about 0.104 ohm, and the drop along a
+row of four by about 0.1 mV at the same power (see `IR drop in a row of
+slices`_).
+
+The bound that the trials reached is therefore above the 3.50 mm2 that the
+least channels promised. The smallest outline that routed with no overflow
+at every global route is r11 at 3.646 mm2. The ones from 3.547 to 3.615
+mm2 (runs N16 to N21) overflowed in the strips of B2 and B3 or in the west
+side channel.
 
 Macro grid
 ----------
@@ -734,27 +834,29 @@ Each bank lane with its two row lanes is fenced in a strip along its macro's
 read edge, so the read-to-sum path stays short and the sum travels to the
 write port as registered data with a full cycle. A lane measured about
 17,300 um2 at placement (the plan estimated 27,000 um2), so at the placer's
-density of 50% a strip is 54.4 um deep. The 42 flops of the port 0 register
+density of 50% a strip is 54.4 um deep in r10, and at 65% it is 40.8 um in
+r11. The 42 flops of the port 0 register
 keep to a band of four rows on the write-pin half of the strip, which shortens
 the write bus. The vertical gaps and the side channels hold routes only, with
 a soft blockage and no rows. With rows there, the rail vias under the met4
 straps took a third of met2 in those gcells, and the placer drifted lanes into
 the gaps.
 
-=============  =============================================  ============
-Channel        Holds                                          Height (um)
-=============  =============================================  ============
-South band     gather to the output FIFO, row 1 write pins    34.2
-Channel 1-2    five lane strips (rows 1 and 2), 54 um routes  170.0
-Channel 2-3    three lane strips (row 3), row 2 write pins    114.8
-North channel  row 3 write pins                               28.3
-Side channels  write buses of columns A and C, port 0 pins    56.6, 54.7
-Gap A-B        column B's write bus, broadcast, gather        117.3
-Gap B-C        port 1 addresses, broadcast, gather            69.0
-=============  =============================================  ============
+=============  =============================================  ==========  ==========
+Channel        Holds                                          r10 (um)    r11 (um)
+=============  =============================================  ==========  ==========
+South band     gather to the output FIFO, row 1 write pins    34.2        27.3
+Channel 1-2    five lane strips (rows 1 and 2), routes        183.8       163.1
+Channel 2-3    three lane strips (row 3), row 2 write pins    121.7       107.9
+North channel  row 3 write pins                               29.1        21.6
+Side channels  write buses of columns A and C, port 0 pins    56.6, 54.7  35.9, 38.6
+Gap A-B        column B's write bus, broadcast, gather        117.3       96.6
+Gap B-C        port 1 addresses, broadcast, gather            75.9        75.9
+=============  =============================================  ==========  ==========
 
-These heights came from the global-route congestion of sixteen placement runs
-(run record *P03: global-route congestion and the outline*), which settles
+Heights and widths are those of the core, without the 5.4 um margin to the
+die edge. The r10 sizes came from the global-route congestion of sixteen
+placement runs (run record *P03: global-route congestion and the outline*), which settles
 review finding R7 from measured areas. The first floorplan, at the plan's
 heights with the outer macros flush with the core, overflowed by 10,585
 tracks; this one overflows by 7 at placement. Two more gcells on gap A-B and

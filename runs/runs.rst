@@ -495,6 +495,217 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 358,096
      - `S21 and S21e: the release runs with the reset evidence of the shift and the ECO module's mutants`_
+   * - N1
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.352
+     - -0.878
+     - +0.051 (ff)
+     - 1
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N2
+     - ``0e83bcf``, trial sizes
+     - placement
+     - -0.067
+     - -0.067
+     - not run
+     - 2 (placement)
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N3
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.463
+     - -1.066
+     - +0.033 (ff)
+     - 18
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N4
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.013
+     - -0.013
+     - +0.008 (ff)
+     - 0, 1 after repair
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N5
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.597
+     - -9.902
+     - +0.001 (ff)
+     - 1
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N6
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.194
+     - -0.503
+     - -0.008 (ff)
+     - 2
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N7
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.382
+     - -1.657
+     - -0.060 (ff)
+     - 0, 598 after repair
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N8
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.058
+     - -0.058
+     - +0.007 (ff)
+     - 0, 1 after repair
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N9
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.545
+     - -17.773
+     - -0.037 (ff)
+     - 1
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N10
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.743
+     - -29.631
+     - +0.052 (ff)
+     - 0, 2 after repair
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N11
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.043
+     - -0.043
+     - -0.002 (ff)
+     - 3
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N12
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.180
+     - -0.255
+     - +0.022 (ff)
+     - 0, 6 after repair
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N13
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.113
+     - -0.113
+     - +0.014 (ff)
+     - 1
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N14
+     - ``0e83bcf``, trial sizes
+     - routed
+     - +0.205
+     - 0.000
+     - +0.080 (ff)
+     - 0, 0 after repair
+     - 0
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N15
+     - ``0e83bcf``, trial sizes
+     - routed
+     - +0.238
+     - 0.000
+     - +0.099 (ff)
+     - 0, 0 after repair
+     - 0
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N16
+     - ``0e83bcf``, trial sizes
+     - global route
+     - +0.035
+     - 0.000
+     - +0.040 (ff)
+     - 6
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N17
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.085
+     - -0.127
+     - +0.022 (ff)
+     - 5
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N18
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.191
+     - -0.358
+     - +0.010 (ff)
+     - 1
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N19
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.264
+     - -0.458
+     - +0.033 (ff)
+     - 10
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N20
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.295
+     - -0.626
+     - +0.033 (ff)
+     - 5
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+   * - N21
+     - ``0e83bcf``, trial sizes
+     - global route
+     - -0.215
+     - -0.313
+     - +0.013 (ff)
+     - 0, 1 after repair
+     - not run
+     - not measured
+     - `N1 to N21: the r11 outline`_
+
 
 Other runs
 ----------
@@ -571,3 +782,4 @@ Tag                    Commit           Runs at       Runs and layouts
 .. _R35 to R37, S18 and S19\: the routed repair command's own routes: s18_signoff.rst
 .. _S20 and S20e\: the release runs with the protocol models in CI: s20_signoff.rst
 .. _S21 and S21e\: the release runs with the reset evidence of the shift and the ECO module's mutants: s21_signoff.rst
+.. _N1 to N21\: the r11 outline: n01_outline.rst
