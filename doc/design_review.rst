@@ -10,6 +10,10 @@ a change, and the table gives the reason. R15 to R20 came from a second
 review of the plan, and some of them were judged on run results, which the
 table names. E1 to E6 came from a review of the planned ECO policy
 (Araguaia-RAST slice specification, ECO policy) against the requirements.
+FP1 to FP11 came from a review of the r11 outline, given only the
+requirements and the plan's Floorplan section. The section was written
+after the trials N1 to N21 had run to global route and before the release
+runs of r11, so the trials themselves were not reviewed beforehand.
 Bench runs are named by what they do, and "routed run" names the
 flow stage at which the check is made. A bench result marked "passes" is
 that of sign-off's bench and mutant checks in runs S13 and S13e, which the
@@ -154,3 +158,58 @@ release runs S21 and S21e repeated.
      - minor
      - A turn counts its grants, so the sweep never waits on the decoder. A turn of dropped runs still costs the sweep its nine cycles, because keeping the banks with the sweep would need the decoder's beat valid in the arbiter, outside the ``owner_q`` cone. Such a frame stays within the 1,664 cycles.
      - Bench run ``+test=eco +eco``: ``hresetn`` in each cycle of a turn with the input FIFO full, every frame completes, and a frame with DEP_EN = 0 and the FIFO full takes 1,655 cycles (passes).
+   * - FP1
+     - The plan keeps two outlines selectable and does not say which one carries the signed-off base and the ECO, while the requirements freeze macros, pins and clock tree for the ECO. r11 moves every macro, and the pin slot's west edge by 41.4 um.
+     - serious
+     - The Floorplan section states that release 1.1 signs off its base on r11 and runs the ECO on that routed base, and that r10 stays buildable only to rebuild release 1.0.
+     - Release runs S22 and S22e, both on r11 (``make signoff`` with r11 as the default).
+   * - FP2
+     - The lower bound of 3.44 mm2 did not follow from the section's figures, which gave N14's cut only for channel 2-3 (189 wires, 80.3 um at 80%, 3.48 mm2 with S21's other cuts).
+     - minor
+     - The demand table gives every channel's worst cut for both S21 and N14, and the 3.44 mm2 bound adds N14's 80% sizes.
+     - ``scripts/channel_demand.py`` on the routed DEFs of S21 and N14.
+   * - FP3
+     - Channel 1-2's 142 um of cut demand matched no figure of the table (148.3 um for S21), and "62 um of route space besides its strips and rings" does not follow from 163.1 um less two 40.8 um strips and two 17 um rings (47.5 um).
+     - minor
+     - The section gives N14's 141.9 um and the 47.5 um between the rings.
+     - The demand table, run N14.
+   * - FP4
+     - The utilization figures (17.69% and 20.43%) need 271,220 um2 of cells, while the section gave only P03's 270,149 um2, and 270,149 is 55% of the 490,000 um2 estimate, not 56%.
+     - minor
+     - The section names the frozen RTL's 271,220 um2 as the base of the utilization and says 55%.
+     - Floorplan reports of runs S21 and N14 (cell area after scan replacement 271,220 um2).
+   * - FP5
+     - The worst cuts' breakdowns by kind of net did not add up to the worst cut (channel 2-3 lacked 41 wires), and no vertical channel listed a clock wire although the clock reaches channel 2-3.
+     - minor
+     - The breakdowns are given complete, with the clock in every channel that carries it.
+     - ``scripts/channel_demand.py --kinds`` on run S21's DEF.
+   * - FP6
+     - "Only a part of each write bus crosses any one cut" is false for rows 2 and 3, whose whole bus climbs a side channel or gap, yet the west side lists 12 write-bus wires at its worst cut.
+     - minor
+     - The section says that a write-bus wire between the port 0 register and a repeater counts as gather, so the write-bus column holds only the wires on the SRAM pins.
+     - ``scripts/channel_demand.py`` (its sorting of nets).
+   * - FP7
+     - "About 40% of their tracks" at the write pins of rows 1 and 3 holds only with the margin to the die edge counted: 47% and 55% of the channels themselves.
+     - minor
+     - Both figures are given.
+     - Run N14's demand.
+   * - FP8
+     - Mirroring column C leaves its write data pins on the south or north edge, so only its port 0 control pins face the east side channel.
+     - minor
+     - The Macro grid text says that the control pins face the east side channel and the write bus climbs it.
+     - No test; the text only.
+   * - FP9
+     - The write bus was given as 41 wires a macro, but port 0 has 47 pins on nets (32 data, 9 address, 4 mask bits, select and write enable).
+     - minor
+     - The section gives 47.
+     - Run S21's DEF: 47 nets on bank 0's port 0 pins.
+   * - FP10
+     - "``map_data[255]`` is bit 15 of cell 15" also holds for cell-major packing, in which the pin order would not be bit-plane order.
+     - minor
+     - The Pins text gives bit ``p`` of cell ``i`` as ``map_data[16 p + i]``, as the interface specification does.
+     - The interface specification's map stream section; bench runs check the beats against the Python model (passes in S21).
+   * - FP11
+     - The requirements set no die-area target, so the goal of 2,930,000 um2 is a derived figure.
+     - minor
+     - No change. The goal stands in the sign-off limits as the specification's, and signoff/pending lists its miss together with the utilization's.
+     - signoff/pending, rows for the die area and the utilization.

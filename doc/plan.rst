@@ -647,7 +647,7 @@ implementation specification, Targets).
 The plan started from 35,000 cells of about 14 um2, 0.49 mm2 of logic, which
 at 44% needs 1.11 mm2 of core outside the eight macros (2.276 mm2). The
 synthesis of run P03's RTL gives 24,274 cells and 270,149 um2 after scan
-replacement (run record *P03: global-route congestion and the outline*), 56%
+replacement (run record *P03: global-route congestion and the outline*), 55%
 of that estimate, with ROW_LANES at 16, the largest accepted value. The
 planned size is therefore corrected to about 24,300 cells. At 44% this logic
 would need a core of 2.89 mm2, about 2,085 x 1,390 um, which leaves about 35
@@ -657,7 +657,12 @@ between macro rows. The channels need far more than that for their routes
 routes, not by the cell area.
 
 Two outlines are kept, and ``make OUTLINE=r10`` or ``OUTLINE=r11`` picks
-one. They differ only in the sizes that flow/outline_r11.tcl sets.
+one. They differ only in the sizes that flow/outline_r11.tcl sets. Release
+1.1 signs off its base on r11 and runs the ECO on that routed base, so both
+revisions of release 1.1 share r11's macros, pins and clock tree, as both
+revisions of release 1.0 share r10's. r10 stays buildable only to rebuild
+release 1.0. The utilization below is that of the frozen RTL's synthesis,
+271,220 um2 after scan replacement.
 
 =======================  ==================================  ==================================
 Figure                   r10 (release 1.0, runs R13 to S21)  r11 (run N14)
@@ -692,37 +697,52 @@ and 3 and counts the met2 and met4 wires. The global router offers 2.94
 horizontal tracks per micron (met1 at a 0.34 um pitch with 45% held back,
 met3 at 0.68 um with 10%) and 2.39 vertical tracks per micron (met2 at 0.46
 um with 35%, met4 at 0.92 um with 10%). The table gives each channel's worst
-cut and the size at which that cut would fill 80% of the tracks. Gap B-C
-routes at 83%, so 80% is about as full as a channel can be taken.
+cut and the size at which that cut would fill 80% of the tracks, for run
+S21 (r10) and run N14 (r11). Gap B-C routes at 83%, so 80% is about as full
+as a channel can be taken.
 
-=============  =========  =====  ====  =========  ==============================================
-Channel        S21 (um)   Worst  Fill  80% (um)   Worst cut by kind of net
-=============  =========  =====  ====  =========  ==============================================
-South band     39.7       51     44%   21.7       front end and pins 49, clock 1, scan 1
-Channel 1-2    183.8      349    65%   148.3      lanes 76, broadcast 78, gather 22, clock 12, other 159
-Channel 2-3    121.7      254    71%   108.0      lanes 82, broadcast 74, gather 34, write bus 16, clock 7
-North channel  34.6       41     40%   17.4       write bus 26, other 10
-West side      62.1       68     46%   35.5       write bus 12, broadcast 18, gather 12, other 25
-Gap A-B        117.3      183    65%   95.7       broadcast 47, gather 32, write bus 10, other 91
-Gap B-C        75.9       150    83%   78.4       broadcast 52, gather 27, port 1 address 6, other 64
-East side      60.3       64     44%   33.5       write bus 12, broadcast 15, gather 17, other 19
-=============  =========  =====  ====  =========  ==============================================
+=============  =========  =====  ====  ========  =========  =====  ====  ========
+Channel        S21 (um)   Worst  Fill  80% (um)  N14 (um)   Worst  Fill  80% (um)
+=============  =========  =====  ====  ========  =========  =====  ====  ========
+South band     39.7       51     44%   21.7      32.8       38     39%   16.1
+Channel 1-2    183.8      349    65%   148.3     163.1      334    70%   141.9
+Channel 2-3    121.7      254    71%   108.0     107.9      189    60%   80.3
+North channel  34.6       41     40%   17.4      27.0       35     44%   14.9
+West side      62.1       68     46%   35.5      41.4       65     66%   34.0
+Gap A-B        117.3      183    65%   95.7      96.6       175    76%   91.5
+Gap B-C        75.9       150    83%   78.4      75.9       154    85%   80.5
+East side      60.3       64     44%   33.5      44.2       62     59%   32.4
+=============  =========  =====  ====  ========  =========  =====  ====  ========
 
-Sizes include the 5.4 um margin between core and die where a channel meets
-the edge. The script sorts a net by its driver and the lanes of its cells:
-the write bus is any net on an SRAM's port 0 pins, a lane's own net stays
-in its lane, the gather leaves a lane and the broadcast enters one. Buffered
-nets that run between two repeaters outside the lanes count as other, so
-most of that column is the broadcast and gather in repeater chains, and the
-front end's own nets near the open slot. The write bus of a macro is 41
-wires, the broadcast about 68 and the gather 32 a lane, and only a part of
-each crosses any one cut. The clock and scan take a few tracks.
+Sizes here include the 5.4 um margin between core and die where a channel
+meets the die edge, so they are 5.4 um above the core sizes of the channel
+table below for the south band, the north channel and the side channels.
+The script sorts each wire by its net: the write bus is a net on an SRAM's
+port 0 pins, a lane's own net stays in its lane, the gather leaves a lane
+and the broadcast enters one. A net between two repeaters outside the lanes
+counts as other, and so does the front end's own logic. The write bus of a
+macro has 47 pins (32 data, 9 address, 4 mask bits, select and write
+enable), and where a repeater drives it, the wire from the lane's port 0
+register to that repeater counts as gather. S21's worst cuts were made up
+as follows.
 
-Adding the 80% sizes to the macros gives a die of about 2,292 x 1,545 um,
-3.54 mm2. This is the bound that the demand gives for the grid as it
-stands. Denser lane strips lower it: with the strips at 65% (run N14),
-channel 2-3's worst cut falls from 254 to 189 wires, and the same rule gives
-about 3.44 mm2.
+=============  ==============================================================================
+Channel        Wires at S21's worst cut, by kind
+=============  ==============================================================================
+South band     other 49, clock 1, scan 1
+Channel 1-2    other 159, broadcast 78, lane 76, gather 22, clock 12, write bus 1, read port 1
+Channel 2-3    lane 82, broadcast 74, other 40, gather 34, write bus 16, clock 7, scan 1
+North channel  write bus 26, other 10, broadcast 2, gather 2, read port 1
+West side      other 25, broadcast 18, gather 12, write bus 12, clock 1
+Gap A-B        other 91, broadcast 47, gather 32, write bus 10, clock 2, read port 1
+Gap B-C        other 64, broadcast 52, gather 27, read port 6, clock 1
+East side      other 19, gather 17, broadcast 15, write bus 12, clock 1
+=============  ==============================================================================
+
+Adding S21's 80% sizes to the macros gives a die of about 2,292 x 1,545 um,
+3.54 mm2. This is the bound that r10's demand gives for the grid. Denser
+lane strips lower the demand, and N14's 80% sizes add up to about 2,288 x
+1,503 um, 3.44 mm2.
 
 The lane strips decide how far that bound can be used. A lane measured
 17,210 to 17,708 um2 (lanes 2 and 3). At 65% a strip is 40.8 um deep (15 rows)
@@ -739,9 +759,9 @@ route and 18 of those overflowed, either at the first global route or at the
 one after the timing repair, which adds about 650 hold buffers, most of them
 in the strips. In 16 of the 18 the overflow included the strips of row 2,
 B2's in 10 of them.
-Channel 1-2 keeps 62 um of route space besides its strips and rings (163.1
-um in all), above the 142 um that its cut demand needs, and even at that
-height three trials that cut other channels (N17, N19 and N21) overflowed
+Channel 1-2 is 163.1 um high, with 47.5 um between the 17 um rings of its
+two rows of strips, above the 141.9 um that N14's worst cut needs, and even
+at that height three trials that cut other channels (N17, N19 and N21) overflowed
 in these strips. r11 routes with little to spare there. The side channels
 are bound by the write buses of A2 and C2, which climb them from channel
 1-2. At 29 um the west side overflowed by four and five tracks beside the
@@ -753,8 +773,9 @@ Pins at the narrowed edges stay reachable. The port 0 control pins of
 columns A and C (met3, on the outer edges) face side channels of 35.9 and
 38.6 um, whose met3 tracks the vertical buses leave free. The write pins of
 row 1 (met4, south edges) face a south band of 27.3 um, and those of row 3
-face a north channel of 21.6 um, where the worst cuts of run N14 were 38 and
-35 wires, about 40% of their tracks.
+face a north channel of 21.6 um. N14's worst cuts there were 38 and 35
+wires, 47% and 55% of the tracks of the channel itself and 39% and 44% with
+the margin to the die edge.
 
 The rest of the layout follows the outline by query, so r11 changes no
 script. The clock trunk's nodes are placed from the macros' edges and the
@@ -764,12 +785,13 @@ the met4 straps start from the core edge at their 110.4 um pitch, and the
 683.1 um wide in both outlines and needs 584 um. The met5 straps run the
 width of the slice, one VDD and one VSS in every 25 um of height, so a net's
 strap resistance scales with width over height, 1.451 in r10 and 1.460 in
-r11. That raises ``R_s`` by 0.6% to about 0.104 ohm, and the drop along a
+r11. With 10 um straps of met5 at 0.0285 ohm per square (see `Power grid`_),
+that raises ``R_s`` by 0.6% to about 0.104 ohm, and the drop along a
 row of four by about 0.1 mV at the same power (see `IR drop in a row of
 slices`_).
 
-The bound that the trials reached is therefore above the 3.50 mm2 that the
-least channels promised. The smallest outline that routed with no overflow
+The outline that the trials reached is therefore above the 3.50 mm2 that
+was aimed at. The smallest outline that routed with no overflow
 at every global route is r11 at 3.646 mm2. The ones from 3.547 to 3.615
 mm2 (runs N16 to N21) overflowed in the strips of B2 and B3 or in the west
 side channel.
@@ -819,8 +841,9 @@ B3 and C3 in that order.
      - write port, into the south band
      - read port, into channel 1-2
 
-Column C is mirrored about its vertical axis, so its write data and port 0
-control pins face the east side channel as column A's face the west one.
+Column C is mirrored about its vertical axis, so its port 0 control pins
+face the east side channel, and its write bus climbs that channel, as
+column A's do on the west.
 The gap between columns B and C then carries only port 1 addresses, and gap
 A-B carries column B's write bus. Macro edges sit on the router's 6.9 um
 gcell lines, with the top edges 0.8 um above a multiple of 6.9 um, at which
@@ -867,7 +890,7 @@ record *R01 and R02: clock tree and global route*), where the gap beside row
 Routing demand
 --------------
 
-Row 2's write bus (41 wires a macro) and row 3's climb from their lanes
+Row 2's write bus (47 wires a macro) and row 3's climb from their lanes
 through the gaps and side channels to their write edges. The broadcast from
 the reciprocal (about 68 wires) reaches every lane, and the 256-bit gather
 returns from all lanes to the output FIFO in the open slot. The scan chains
@@ -879,9 +902,9 @@ Pins
 
 Every signal pin is on the south edge. The other edges abut sibling slices.
 From west to east the pins are in the order below, with every vector from its
-highest bit to its lowest. ``map_data[255]`` is bit 15 of cell 15, so the map
-pins give bit 15 of all 16 cells first, which is the compositor's bit-plane
-order. The pins are on met2. All 423 pins sit under the
+highest bit to its lowest. Bit ``p`` of cell ``i`` is ``map_data[16 p + i]``,
+so the map pins give bit 15 of all 16 cells first, which is the compositor's
+bit-plane order. The pins are on met2. All 423 pins sit under the
 front-end slot.
 
 .. list-table::
