@@ -12,8 +12,8 @@ table names. E1 to E6 came from a review of the planned ECO policy
 (Araguaia-RAST slice specification, ECO policy) against the requirements.
 FP1 to FP11 came from a review of the r11 outline, given only the
 requirements and the plan's Floorplan section. The section was written
-after the trials N1 to N21 had run to global route and before the release
-runs of r11, so the trials themselves were not reviewed beforehand.
+after the trials N1 to N21 had run to global route and before the sign-off
+trial of r11, so the trials themselves were not reviewed beforehand.
 Bench runs are named by what they do, and "routed run" names the
 flow stage at which the check is made. A bench result marked "passes" is
 that of sign-off's bench and mutant checks in runs S13 and S13e, which the
@@ -161,8 +161,8 @@ release runs S21 and S21e repeated.
    * - FP1
      - The plan keeps two outlines selectable and does not say which one carries the signed-off base and the ECO, while the requirements freeze macros, pins and clock tree for the ECO. r11 moves every macro, and the pin slot's west edge by 41.4 um.
      - serious
-     - The Floorplan section states that release 1.1 signs off its base on r11 and runs the ECO on that routed base, and that r10 stays buildable only to rebuild release 1.0.
-     - Release runs S22 and S22e, both on r11 (``make signoff`` with r11 as the default).
+     - The Floorplan section states that r10 is the default and carries both revisions of release 1.0, and that a release on r11 would sign off its base there and run the ECO on that routed base.
+     - r11 was not released, as its sign-off trial missed the clock-pin slew limit at one pin (run N22). Runs S22 and S22e sign off both revisions on r10 as before.
    * - FP2
      - The lower bound of 3.44 mm2 did not follow from the section's figures, which gave N14's cut only for channel 2-3 (189 wires, 80.3 um at 80%, 3.48 mm2 with S21's other cuts).
      - minor

@@ -441,7 +441,7 @@ gaps and the deposit share that follow.
 
 An earlier version of this section put the change at about four flops and
 60 to 100 gates, for a compare, a burst counter and a state bit. The ECO
-stage of the release runs (S13e, repeated up to S21e) added 81 cells, which
+stage of the release runs (S13e, repeated up to S22e) added 81 cells, which
 are 72 patch gates, eight slew buffers and the one new flop ``sharing``, and
 it removed 35. The logic is within that estimate, and one flop was enough
 because the patch (``eco/rtl.patch``) counts each turn down in the existing
@@ -657,15 +657,16 @@ between macro rows. The channels need far more than that for their routes
 routes, not by the cell area.
 
 Two outlines are kept, and ``make OUTLINE=r10`` or ``OUTLINE=r11`` picks
-one. They differ only in the sizes that flow/outline_r11.tcl sets. Release
-1.1 signs off its base on r11 and runs the ECO on that routed base, so both
-revisions of release 1.1 share r11's macros, pins and clock tree, as both
-revisions of release 1.0 share r10's. r10 stays buildable only to rebuild
-release 1.0. The utilization below is that of the frozen RTL's synthesis,
-271,220 um2 after scan replacement.
+one. They differ only in the sizes that flow/outline_r11.tcl sets. r10 is
+the default and the outline of release 1.0, whose base and ECO revisions
+share its macros, pins and clock tree. r11 routes with no overflow, but one
+SRAM clock pin of its layout misses the clock-pin slew limit (see `Track
+demand`_), so it is not released. A release on r11 would sign off its base
+there and run the ECO on that routed base. The utilization below is that of
+the frozen RTL's synthesis, 271,220 um2 after scan replacement.
 
 =======================  ==================================  ==================================
-Figure                   r10 (release 1.0, runs R13 to S21)  r11 (run N14)
+Figure                   r10 (release 1.0, runs R13 to S22)  r11 (run N14)
 =======================  ==================================  ==================================
 Die                      2,364.86 x 1,629.28 um              2,307.36 x 1,580.32 um
 Die area                 3.853 mm2                           3.646 mm2
@@ -754,7 +755,7 @@ row 2, at the east end of A2's and B2's port 0 register bands and at B2's
 write corner. There the sum bits of the far half of a lane run along the
 strip to its band, in the same gcells as the broadcast and gather between
 the front end and the gaps. Run O3 overflowed in B2's strip. Of the 21 r11
-trials (run record *N1 to N21: the r11 outline*), 20 went on to global
+trials (run record *N1 to N34: the r11 outline*), 20 went on to global
 route and 18 of those overflowed, either at the first global route or at the
 one after the timing repair, which adds about 650 hold buffers, most of them
 in the strips. In 16 of the 18 the overflow included the strips of row 2,
@@ -791,10 +792,19 @@ row of four by about 0.1 mV at the same power (see `IR drop in a row of
 slices`_).
 
 The outline that the trials reached is therefore above the 3.50 mm2 that
-was aimed at. The smallest outline that routed with no overflow
-at every global route is r11 at 3.646 mm2. The ones from 3.547 to 3.615
-mm2 (runs N16 to N21) overflowed in the strips of B2 and B3 or in the west
-side channel.
+was aimed at. The smallest outline that routed with no overflow at every
+global route is r11 at 3.646 mm2. The ones from 3.547 to 3.615 mm2 (runs N16
+to N21) overflowed in the strips of B2 and B3 or in the west side channel.
+
+r11 did not close. A sign-off trial of r11 (run N22) passed timing (setup
++0.283 ns, an estimate on the typical-only SRAM, and hold +0.050 ns), DRC,
+LVS, antenna and the simulations, but bank 3's ``clk0`` read 0.151 ns at tt
+against the 150 ps limit. Its link ends in one net that climbs 455 um up gap
+A-B to the top of B2's port 0 edge, the slowest kind of clock net in both
+outlines (0.146 ns at bank 5 in r10). Taking the link from the nearer strips
+of row 3 brings it to 0.140 ns, but each such change to the trees moved the
+placement enough for the strips of row 2 to overflow again or for the
+``clk1`` rule to fail by up to 0.011 ns (runs N23 to N34).
 
 Macro grid
 ----------
@@ -1002,7 +1012,7 @@ Strap resistance
   sky130_fd_sc_hd nominal technology LEF, which the sky130hd platform uses).
   Across the slice width of the frozen outline, 2,358 um, this needs at least
   155 um of met5 width per net, 10% of its 1,608 um height (the outline of
-  runs S08 to S21, 2,365 x 1,629 um, needs the same 155 um, 10% of its
+  runs S08 to S22, 2,365 x 1,629 um, needs the same 155 um, 10% of its
   height). The grid has 10 um straps, one VDD and
   one VSS in every 25 um, about 64 per net and 640 um, so met5 covers 80% of
   the slice. These straps were sized for a single row of eight and are kept,

@@ -1,4 +1,4 @@
-N1 to N21: the r11 outline
+N1 to N34: the r11 outline
 ==========================
 
 Release 1.0's outline (r10) is 2,364.86 x 1,629.28 um, 3.853 mm2, and the
@@ -94,11 +94,123 @@ strips into the north channel and save at most that channel's 16 um of
 least route space, about 0.04 mm2, while the clock trunk's anchors in
 channel 2-3 would need a new layout. It was not tried.
 
+Sign-off trial of N14 (N22)
+---------------------------
+
+N22 ran ``make signoff OUTLINE=r11`` on N14's layout, in the worktree of
+``a6b9058`` with N14's sizes (layout at four threads as above, the ECO stage
+at six). Sign-off's own checks of the base passed but for three that the
+trial could not pass as set up, and the two open rows of release 1.0:
+
+==========================  ==========================================================
+Check                       N22 (base)
+==========================  ==========================================================
+Sign-off                    SIGNOFF FAIL, 25 passed; open placement (``tool:``), goals
+ir                          error: the feed points were still r10's (a strap end at
+                            x = 2,364.86 um "lies on no wire of VDD")
+rebuilt                     fail: the committed hand-off views were r10's
+record                      fail: runs/signoff.csv held r10's figures (die, core,
+                            cell area, wire length)
+Setup, hold (sign-off)      +0.283 ns (an estimate, typical-only SRAM), +0.050 ns
+Power (workload run)        136.46 mW
+Cell area, wire length      348,520 um2, 2.08 m (r10 358,096 um2, 2.23 m)
+Scan shift, four-state      pass, pass
+Floorplan, placement        OPEN (listed) utilization 20.43%, pass
+Clock report                **fail**: bank 3's ``clk0`` at 0.151 ns at tt (limit
+                            0.150), every other tree pin and the ``clk1`` rule pass
+Row IR                      fail: no ir figures, as the ir check did not run
+ECO stage                   ran; its except list, which follows the base layout,
+                            differed by 7 and 3 cells, so the ECO sign-off did not run
+==========================  ==========================================================
+
+The first three follow from r10's committed files and would be regenerated
+for a release. The clock report is a real miss. Bank 3's ``clk0`` link ends
+in one net from a ``clkbuf_16`` in B2's strip up gap A-B to the pin at the
+top of B2's port 0 edge, 501 um of wire with two antenna load gates on it.
+In r10 the same net was 507 um and read 0.142 ns, with bank 5's link the
+worst at 0.146 ns.
+
+The SRAM clock links
+--------------------
+
+The trials below tried to bring that net under the limit. Every change
+before routing moved the placement or the trees, and the strips of row 2
+then overflowed again, or another clock rule tipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 43 43
+
+   * - Run
+     - mm2
+     - Change
+     - Result
+   * - N23
+     - 3.646
+     - N14, antenna load gates taken off every clock net, diodes instead
+     - two pins over, 0.160 ns at bank 5's ``clk0``
+   * - N24
+     - 3.646
+     - N14, twice the spacing on the last net of every link
+     - 0.158 ns at bank 3's ``clk0``, its climb now on met2
+   * - N25
+     - 3.646
+     - N14, a row 2 ``clk0`` pin takes the nearest lane tap (row 3's)
+     - after repair 3 tracks over (A2, B2 and B3 strips)
+   * - N26
+     - 3.659
+     - N25 with channel 1-2 at 169.96 um
+     - routed, but setup -1.252 ns after a repair that lost 0.47 ns
+   * - N27
+     - 3.684
+     - N15's sizes (strips at 55%) with N25's taps
+     - routed, +0.206 ns; slew passes (0.140 ns), but the ``clk1`` rule fails at ff for banks 2 and 7 (-0.010 and -0.011 ns)
+   * - N28
+     - 3.665
+     - strips at 60% with N25's taps
+     - first global route 2 over
+   * - N29
+     - 3.684
+     - N27 with the tree stage's ``clk1`` margin at 0.10 ns
+     - first global route 1 over
+   * - N30
+     - 3.646
+     - N25 with the same margin
+     - first global route 1 over
+   * - N31
+     - 3.697
+     - N29 with channel 1-2 at 176.86 um
+     - routed, +0.193 ns, ``clk1`` rule passes (+0.077 ns), five pins over, 0.153 ns at a link's delay cell
+   * - N32
+     - 3.659
+     - N30 with channel 1-2 at 169.96 um
+     - after repair 5 tracks over
+   * - N33
+     - 3.665
+     - N30 with strips at 60%
+     - first global route 1 over
+   * - N34
+     - 3.646
+     - N14, the routed stage takes the load gates off link nets over 0.240 ns at ss and gives them diodes
+     - 0.156 ns at bank 3's ``clk0``
+
+N15's own layout, with no change to the trees, read 0.151 ns at the same
+pin, and its ``clk1`` rule held by 0.000 ns at bank 2. The links that climb
+a gap or side channel to the far end of a macro's port 0 edge are the
+slowest clock nets in both outlines, and r10 passes with 4 ps to spare. In
+r11 their slew depends on how the router lays the climb (met2 or met4) more
+than on the loads on it, so only a shorter climb fixes it, as N27 and N31
+show. A shorter climb, with the ``clk1`` margins that it moves, needs trees
+and outline to be closed together, which did not fit this attempt.
+
 Not done
 --------
 
-No outline below 3.58 mm2 got past the first global route, and none below
-3.646 mm2 past the repair's. The trials changed one or two sizes at a time
+r11 is not released. N14 passed every check that the trial could judge
+but the clock report's slew at one pin, and no change that brought that
+pin under the limit kept the rest. Release 1.0's outline stays the default,
+and ``make OUTLINE=r11`` builds N14's layout. No outline below 3.58 mm2 got
+past the first global route, and none below 3.646 mm2 past the repair's. The trials changed one or two sizes at a time
 from a layout whose overflow moved with each placement, so a result one
 gcell apart tells little about the next, and r11 routes with little to
 spare in B2's strip (N21 overflowed by one track there with only the edge
