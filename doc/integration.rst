@@ -8,10 +8,9 @@ chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
 it. Figures come from sign-off runs S13 (base) and S13e (ECO), which the
-release runs S21 and S21e of release 1.0 repeated from a clean checkout
-with the same final DEF and GDS of both revisions (run record *S21 and S21e:
-the release runs with the reset evidence of the shift and the ECO module's
-mutants*), and from whose
+release runs S22 and S22e of release 1.0 repeated from a clean checkout
+with the same final DEF and GDS of both revisions (run record *S22 and S22e:
+release 1.0 with hand-off text views only*), and from whose
 layouts the hand-off views are built.
 
 
@@ -370,7 +369,7 @@ then ``scan_en``, ``test_mode`` and the scan pins of chains 0 to 9.
 Open items
 ==========
 
-Neither revision is signed off. The release runs S21 and S21e, like S13 and
+Neither revision is signed off. The release runs S22 and S22e, like S13 and
 S13e before them, end in SIGNOFF OPEN with these items, which signoff/pending
 lists with their figures. None of them changes the ports, the pins or the
 outline. A further row, from the mutant draw over the ECO's changed module

@@ -11,7 +11,7 @@ sign-off's cell area of the final layout. The hold column is the worst over
 ff_n40C_1v95 and both modes; routed figures are sign-off's, on extracted
 parasitics.
 
-Sign-off's figures of runs S13 to S21, which came out identical, are in
+Sign-off's figures of runs S13 to S22, which came out identical, are in
 runs/signoff.csv. That file is written by the sign-off command's ``--record``
 option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -495,6 +495,16 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 358,096
      - `S21 and S21e: the release runs with the reset evidence of the shift and the ECO module's mutants`_
+   * - S22, S22e
+     - ``9d67e51``, clean checkout (layouts of R30), release runs
+     - sign-off, base and ECO
+     - +0.181
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 358,096
+     - `S22 and S22e: release 1.0 with hand-off text views only`_
    * - N1
      - ``0e83bcf``, trial sizes
      - global route
@@ -504,7 +514,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 1
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N2
      - ``0e83bcf``, trial sizes
      - placement
@@ -514,7 +524,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 2 (placement)
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N3
      - ``0e83bcf``, trial sizes
      - global route
@@ -524,7 +534,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 18
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N4
      - ``0e83bcf``, trial sizes
      - global route
@@ -534,7 +544,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0, 1 after repair
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N5
      - ``0e83bcf``, trial sizes
      - global route
@@ -544,7 +554,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 1
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N6
      - ``0e83bcf``, trial sizes
      - global route
@@ -554,7 +564,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 2
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N7
      - ``0e83bcf``, trial sizes
      - global route
@@ -564,7 +574,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0, 598 after repair
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N8
      - ``0e83bcf``, trial sizes
      - global route
@@ -574,7 +584,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0, 1 after repair
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N9
      - ``0e83bcf``, trial sizes
      - global route
@@ -584,7 +594,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 1
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N10
      - ``0e83bcf``, trial sizes
      - global route
@@ -594,7 +604,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0, 2 after repair
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N11
      - ``0e83bcf``, trial sizes
      - global route
@@ -604,7 +614,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 3
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N12
      - ``0e83bcf``, trial sizes
      - global route
@@ -614,7 +624,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0, 6 after repair
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N13
      - ``0e83bcf``, trial sizes
      - global route
@@ -624,7 +634,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 1
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N14
      - ``0e83bcf``, trial sizes
      - routed
@@ -634,7 +644,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0, 0 after repair
      - 0
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N15
      - ``0e83bcf``, trial sizes
      - routed
@@ -644,7 +654,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0, 0 after repair
      - 0
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N16
      - ``0e83bcf``, trial sizes
      - global route
@@ -654,7 +664,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 6
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N17
      - ``0e83bcf``, trial sizes
      - global route
@@ -664,7 +674,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 5
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N18
      - ``0e83bcf``, trial sizes
      - global route
@@ -674,7 +684,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 1
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N19
      - ``0e83bcf``, trial sizes
      - global route
@@ -684,7 +694,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 10
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N20
      - ``0e83bcf``, trial sizes
      - global route
@@ -694,7 +704,7 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 5
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
+     - `N1 to N34: the r11 outline`_
    * - N21
      - ``0e83bcf``, trial sizes
      - global route
@@ -704,8 +714,137 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0, 1 after repair
      - not run
      - not measured
-     - `N1 to N21: the r11 outline`_
-
+     - `N1 to N34: the r11 outline`_
+   * - N22
+     - ``a6b9058`` with N14's sizes
+     - sign-off trial, base
+     - +0.283
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 348,520
+     - `N1 to N34: the r11 outline`_
+   * - N23
+     - ``9d67e51`` with N14's sizes, trial change
+     - routed, clock report
+     - +0.205
+     - 0.000
+     - +0.080 (ff)
+     - 0
+     - 0
+     - not measured
+     - `N1 to N34: the r11 outline`_
+   * - N24
+     - ``9d67e51`` with N14's sizes, trial change
+     - routed, clock report
+     - +0.212
+     - 0.000
+     - +0.080 (ff)
+     - 0
+     - 0
+     - not measured
+     - `N1 to N34: the r11 outline`_
+   * - N25
+     - ``9d67e51`` with N14's sizes, trial change
+     - global route
+     - -0.240
+     - -1.462
+     - +0.040 (ff)
+     - 0, 3 after repair
+     - not run
+     - not measured
+     - `N1 to N34: the r11 outline`_
+   * - N26
+     - ``9d67e51``, trial sizes and change
+     - routed
+     - -1.252
+     - -46.978
+     - +0.098 (ff)
+     - 0
+     - 0
+     - not measured
+     - `N1 to N34: the r11 outline`_
+   * - N27
+     - ``9d67e51``, trial sizes and change
+     - routed, clock report
+     - +0.206
+     - 0.000
+     - +0.099 (ff)
+     - 0
+     - 0
+     - not measured
+     - `N1 to N34: the r11 outline`_
+   * - N28
+     - ``9d67e51``, trial sizes and change
+     - global route
+     - -0.198
+     - -0.292
+     - +0.018 (ff)
+     - 2
+     - not run
+     - not measured
+     - `N1 to N34: the r11 outline`_
+   * - N29
+     - ``9d67e51``, trial sizes and change
+     - global route
+     - -0.187
+     - -0.187
+     - +0.014 (ff)
+     - 1
+     - not run
+     - not measured
+     - `N1 to N34: the r11 outline`_
+   * - N30
+     - ``9d67e51``, trial sizes and change
+     - global route
+     - -0.085
+     - -0.085
+     - +0.031 (ff)
+     - 1
+     - not run
+     - not measured
+     - `N1 to N34: the r11 outline`_
+   * - N31
+     - ``9d67e51``, trial sizes and change
+     - routed, clock report
+     - +0.193
+     - 0.000
+     - +0.096 (ff)
+     - 0
+     - 0
+     - not measured
+     - `N1 to N34: the r11 outline`_
+   * - N32
+     - ``9d67e51``, trial sizes and change
+     - global route
+     - -0.059
+     - -0.100
+     - +0.014 (ff)
+     - 0, 5 after repair
+     - not run
+     - not measured
+     - `N1 to N34: the r11 outline`_
+   * - N33
+     - ``9d67e51``, trial sizes and change
+     - global route
+     - +0.101
+     - 0.000
+     - +0.001 (ff)
+     - 1
+     - not run
+     - not measured
+     - `N1 to N34: the r11 outline`_
+   * - N34
+     - ``9d67e51`` with N14's sizes, trial change
+     - routed, clock report
+     - +0.205
+     - 0.000
+     - +0.080 (ff)
+     - 0
+     - 0
+     - not measured
+     - `N1 to N34: the r11 outline`_
 
 Other runs
 ----------
@@ -752,7 +891,9 @@ Each tag of release 1.0 stands on the commit that records its runs.
 =====================  ===============  ============  ==========================================
 Tag                    Commit           Runs at       Runs and layouts
 =====================  ===============  ============  ==========================================
-``release-1.0``        the S21 record   ``ba598b8``   S21 and S21e, the layouts of R30
+``release-1.0``        the S22 record   ``9d67e51``   S22 and S22e, the layouts of R30, hand-off
+                                                      text views only
+``release-1.0-s21``    ``3c7441a``      ``ba598b8``   S21 and S21e, the same layouts
 ``release-1.0-s20``    ``60217df``      ``1953f5b``   S20 and S20e, the same layouts
 ``release-1.0-s19``    ``143c9d1``      ``f4df214``   S19 and S19e, the same layouts
 ``release-1.0-s17``    ``5306d98``      ``d6095a7``   S17 and S17e, the same layouts
@@ -782,4 +923,5 @@ Tag                    Commit           Runs at       Runs and layouts
 .. _R35 to R37, S18 and S19\: the routed repair command's own routes: s18_signoff.rst
 .. _S20 and S20e\: the release runs with the protocol models in CI: s20_signoff.rst
 .. _S21 and S21e\: the release runs with the reset evidence of the shift and the ECO module's mutants: s21_signoff.rst
-.. _N1 to N21\: the r11 outline: n01_outline.rst
+.. _N1 to N34\: the r11 outline: n01_outline.rst
+.. _S22 and S22e\: release 1.0 with hand-off text views only: s22_signoff.rst

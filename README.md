@@ -15,14 +15,14 @@ notes, which gather what chip integration needs.
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
 The picture is the routed layout of sign-off run S13 (commit `1b34ec4`, the
-layout of run R30, which the release run S21 rebuilt byte for byte), drawn
+layout of run R30, which the release run S22 rebuilt byte for byte), drawn
 by flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
 
 ## Targets and results
 
 Figures come from sign-off runs S13 and S13e (clean checkout of commit
-`1b34ec4`), which S14 to S21 and S14e to S21e repeated exactly (the release
-runs S21 and S21e at `ba598b8`), unless the row names another run. The
+`1b34ec4`), which S14 to S22 and S14e to S22e repeated exactly (the release
+runs S22 and S22e at `9d67e51`), unless the row names another run. The
 coverage and the ECO's IR figure are listed in the record of run S16 (*S15
 to S17: the routing stages' overflow checks*). The table of runs is the *Run
 table* in runs/.
@@ -36,11 +36,11 @@ table* in runs/.
 | Frame length and deposit share with the input FIFO full (ECO figures) | at most 1,664 cycles (Araguaia-RAST slice interface specification, ECO revision) | n/a | 1,655 cycles, 30.73% |
 | Size | about 35,000 cells | 24,571 cells after synthesis, 5,502 flops | 24,464 cells |
 | Outline | about 1.5 to 1 | 2,364.86 x 1,629.28 um, 1.451 | same, frozen |
-| Die area (goal) | <= 2,930,000 um2 | 3,853,000 um2 (**open**) | same |
-| Starting utilization | 44% | 17.69% after scan (**open**) | n/a |
+| Die area (goal) | <= 2,930,000 um2 | 3,853,000 um2 (**open**; the smaller outline r11, 3,646,000 um2, did not close, see below) | same |
+| Starting utilization | 44% | 17.69% after scan (**open**; 20.43% in r11) | n/a |
 | Pins | south edge, required order | pass | pass, frozen |
 | Routing layers | signals met1 to met4, met5 power only | pass | pass |
-| Global route | no overflow | 0 tracks at every global route that the flow opens and measures (runs R34 to S21), except the routed repair command's own inner route, which ended 1 track over on each of two edges before its own detailed route, which left no violation (runs S20 and S21, **open**, see the known weaknesses) | 0 at every global route that the flow opens and measures (runs R34 to S21), except the same inner route, 9 tracks over on seven edges (runs S20e and S21e, **open**, see the known weaknesses) |
+| Global route | no overflow | 0 tracks at every global route that the flow opens and measures (runs R34 to S22), except the routed repair command's own inner route, which ended 1 track over on each of two edges before its own detailed route, which left no violation (runs S20 to S22, **open**, see the known weaknesses) | 0 at every global route that the flow opens and measures (runs R34 to S22), except the same inner route, 9 tracks over on seven edges (runs S20e to S22e, **open**, see the known weaknesses) |
 | DRC, LVS | no marker | pass, pass | pass, pass |
 | Antenna | no violation | pass | pass |
 | Slew, capacitance, fanout | within limits | pass | pass |
@@ -49,7 +49,7 @@ table* in runs/.
 | SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.043 ns (ff) | tree frozen |
 | Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow | 0.353 ns at ss (0.243 tt, 0.160 ff; sign-off's figure 0.358 ns): the 0.25 ns `raw_word` lead, kept by choice, and the groups' spread (runs R28 to R30). This is not the least that the links allow, which could be lower by up to about the read path's +0.181 ns slack, an estimate, so the target stays **open** (see the known weaknesses) | tree frozen |
 | Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 19.1 mV | 19.4 mV |
-| Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | 30.6 mV (VDD), 35.1 mV (VSS), run S21e |
+| Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | 30.6 mV (VDD), 35.1 mV (VSS), runs S21e and S22e |
 | Power (workload run) | recorded | 137.37 mW | 136.37 mW |
 | RTL coverage (lines, branches) | >= 90% | 100%, 99.76% | 100%, 99.76% |
 | Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% (one survivor, argued equivalent at the ports) | 96.7%, 95% (two survivors, both argued equivalent at the ports; run record *S13 and S13e: the release runs after the tree's balance*) |
@@ -79,18 +79,23 @@ Sign-off runs S13 (base) and S13e (ECO), from a clean checkout of commit
 `1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
 equal to the committed ones and recorded their figures in runs/signoff.csv
 (run record *S13 and S13e: the release runs after the tree's balance*). Runs
-S14 to S21 (with S14e to S21e) repeated them from clean checkouts of later
+S14 to S22 (with S14e to S22e) repeated them from clean checkouts of later
 commits, each with the same final DEF and GDS of both revisions (the ECO GDS
 of S14 by sign-off's comparison of the hand-off folders) and the same
 figures (run records *S14 and S14e: S13's layouts again from commit
 fbd1dfa*, *S15 to S17: the routing stages' overflow checks*, *R35 to R37,
 S18 and S19: the routed repair command's own routes*, *S20 and S20e: the
-release runs with the protocol models in CI* and *S21 and S21e: the release
-runs with the reset evidence of the shift and the ECO module's mutants*).
-S21 and S21e, from a clean checkout of commit `ba598b8`, are the release
-runs. The commits after it change notes and records and the recipe that
-stamps the ECO copy of the RTL (commit `4fd994b`), none of which changes what
-`make signoff` builds or judges. The commits since S15
+release runs with the protocol models in CI*, *S21 and S21e: the release
+runs with the reset evidence of the shift and the ECO module's mutants* and
+*S22 and S22e: release 1.0 with hand-off text views only*).
+S22 and S22e, from a clean checkout of commit `9d67e51`, are the release
+runs. Since S21 at commit `ba598b8`, the hand-off folders keep only the text views
+and checksum lists, and `make handoff` builds the GDS and netlist and checks
+the netlist's ports there. `make signoff` prints an own check that passes
+with a listed item open as OPEN (listed) and ends with the open own checks
+of each revision. The outline is chosen by `OUTLINE` (r10, release 1.0's, by
+default), and CI places both outlines. S22 rebuilt both layouts equal to
+S21's, so the figures did not move. The commits since S15
 add an overflow check after every global route that the flow opens (runs R34
 and S17), self-tests of lint, the model check, the placed netlist's proof,
 the scan chain table, the clock report's limits, the antenna check and the
@@ -100,20 +105,20 @@ file but the pin list and the checksum list that names its generator
 command's own routes, a second scan shift with the reset pins drawn at every
 clock edge, the row IR check of the ECO revision, and sign-off's mutant draw
 over the ECO's changed module with the bench checks that it called for
-(run M01). The commit that records S21 carries the tag
+(run M01). The commit that records S22 carries the tag
 `release-1.0`, and earlier cuts carry tags of their own (*Run table*,
 section Release tags). The text views of both revisions' hand-off stand in
 handoff/ with their notes, and `make handoff` builds the GDS, netlist and
 parasitics, whose sums the committed checksum lists hold (*Hand-off views*).
 
-**Neither revision is signed off.** The release runs S21 and S21e end in
+**Neither revision is signed off.** The release runs S22 and S22e end in
 SIGNOFF OPEN. Every check passes but for the rows that stand in
 signoff/pending, each with its figure and cause.
 
 | Open item | Figure | Why it stays open |
 |---|---|---|
-| Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid: about 3.5 mm2 with the least channels that the lanes need. Three attempts are listed. P02 and O3 overflowed global routing, and S03 routed only because detailed routing cleared 3 tracks of overflow. Their setup figures were taken at different stages (P02 at placement). At global route, before repair, O3 had -0.839 ns against S03's -0.222 ns, 0.617 ns worse, so it lost setup as well. |
-| Starting utilization (own check) | 17.7% against 44% | The logic is 56% of the planned estimate, and the macro grid sets the outline. |
+| Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid. The measured track demand of the channels bounds the die at about 3.54 mm2 (3.44 mm2 with denser lane strips). Four attempts are listed. P02 and O3 overflowed global routing, and S03 routed only because detailed routing cleared 3 tracks of overflow. The fourth, outline r11 at 3,646,000 um2, routed with no overflow and met timing in a sign-off trial, but one SRAM clock pin read 0.151 ns against the 150 ps slew limit, and the tree changes that fixed it broke the routing or the `clk1` rule (see below). |
+| Starting utilization (own check) | 17.7% against 44% | The logic is 55% of the planned estimate, and the macro grid sets the outline (20.4% in r11). |
 | Mutants of the ECO's changed module (a configuration of its own, run in CI) | 83.3% against 85% (run M01) | Five survivors change port values only by a cycle or two of timing that the specification does not bound, or not at all (a counter bit that no short run reaches, an owner move that no deposit op can see). |
 | Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on every run on a core that leaves whole row heights without rows, as this one does by design (route-only gaps beside the macros); on a scratch copy with an empty row at each such height it ran to its end with every cell legal. The place-and-route tool's check passes and stands in (`make check-place-final`). |
 
@@ -153,7 +158,7 @@ Known weaknesses besides the open rows:
   command. In run R34 its global routes ended 1 track over the derated
   capacity on one edge and then 1 track over on each of two edges in the
   base, and 9 tracks over on seven edges in the ECO, as again in the release
-  runs S20, S20e, S21 and S21e. The router still counted unused tracks on each of those
+  runs S20 to S22 and S20e to S22e. The router still counted unused tracks on each of those
   edges. Its detailed routes left no violation, and the flow's overflow
   checks, which measure the whole grid (run R37), found none after it, but
   the flow can't measure between the command's two routes, so this inner
@@ -189,14 +194,54 @@ Known weaknesses besides the open rows:
 - The single stage of `u_hclk_reset` re-times the assertion of `hresetn`
   for the `hclk` domain. Sign-off's reset scheme asks for two stages, so
   this crossing stands in both sign-off configurations as an entry of its
-  own with a reason, which sign-off lists but does not verify (runs S20 and S21).
+  own with a reason, which sign-off lists but does not verify (runs S20 to S22).
   So does the shift-mode entry of both reset pins, under which sign-off
   found no crossing, since it does not search the shift mode.
 - The parasitics are built but not committed: the three corners of both
   revisions take about 90 MB compressed (14 to 15 MB a corner in run S13).
+- The link of each SRAM `clk0` pin ends in one net that climbs a gap or
+  side channel to the far end of its macro's port 0 edge. These are the
+  slowest clock nets of the slice, and bank 5's reads 0.146 ns at tt against
+  the 150 ps limit. In the r11 outline bank 3's read 0.151 ns, so a change to
+  the floorplan or the trees can tip them (run record *N1 to N34: the r11
+  outline*).
+- The GDS and netlists that handoff/ held up to release 1.0's S21 record
+  are still in the history, about 18 MB. `make handoff-views-built-selftest`
+  runs outside both CI and `make signoff`.
 - Two early commit messages name tools that only tools/ may name (`aee314b`
   and `31f3ad3`). They are left as they are, because rewriting them would
   change every later commit that the records cite.
+
+## Smaller outline (r11), not released
+
+`make OUTLINE=r11` builds a smaller outline whose channels come from the
+routed track demand measured on run S21's layout
+(`scripts/channel_demand.py`; *Araguaia-RAST slice specification*, section
+Track demand). Its best layout, run N14, routes with no overflow at every
+global route. A sign-off trial of it (run N22) passed timing, DRC, LVS,
+antenna, the simulations and the placement checks, but bank 3's `clk0` link,
+one net that climbs 455 um up gap A-B to the top of its macro's port 0 edge,
+read 0.151 ns against the 150 ps clock-pin slew limit at tt. The changes to
+the clock links that brought it under the limit moved the placement, and
+the strips of row 2 then overflowed global routing again by 1 to 5 tracks,
+or the `clk1` rule failed by up to 0.011 ns (runs N23 to N34, run record *N1
+to N34: the r11 outline*). So release 1.0 keeps its outline, and r11 is the
+fourth attempt of the die-area row. CI places both outlines and runs the
+placement and floorplan checks on each (`make place` and `make place-other`).
+
+| Figure | r10, release 1.0 (runs S21 and S22, commits `ba598b8` and `9d67e51`) | r11 trial (runs N14 and N22, working tree of `a6b9058` with N14's sizes) |
+|---|---|---|
+| Die, aspect | 2,364.86 x 1,629.28 um, 1.451 | 2,307.36 x 1,580.32 um, 1.460 |
+| Die area | 3,853,000 um2 | 3,646,000 um2 (-5.4%) |
+| Utilization after scan | 17.69% | 20.43% |
+| Setup (sign-off, estimate) | +0.181 ns | +0.283 ns |
+| Hold (sign-off) | +0.086 ns | +0.050 ns |
+| Register skew of `clk_rast` at ss (own report) | 0.353 ns | 0.356 ns |
+| Clock insertion of `clk_rast` at ss, mean | 3.666 ns | 3.462 ns |
+| Worst clock-tree pin slew at tt | 0.146 ns | 0.151 ns (**fail**) |
+| Power (workload run) | 137.37 mW | 136.46 mW |
+| IR of the worst slice in a row of four | 30.2 mV, 34.9 mV | not measured (the trial's feed points were r10's) |
+| ECO cells moved plus resized | 0 | not reached (the ECO stage ran, its sign-off did not) |
 
 ## RTL freeze
 
@@ -219,7 +264,8 @@ eco-mutants`) and the ECO's owner-select assertions, tests the comparison of the
 ECO configuration's except list with the ECO stage's, synthesizes and places
 the slice, proves the placed netlist equal to the RTL, runs sign-off's early
 checks on the placed design, holds the placement to the floorplan and scan
-targets, runs the scan-shift simulation (twice, the second time with both
+targets, places the other outline (r11) in a folder of its own and runs the
+placement and floorplan checks on it (`make place-other`), runs the scan-shift simulation (twice, the second time with both
 reset pins drawn at random at every edge of both clocks) and the four-state
 reset simulation, and checks
 that the committed hand-off folders agree with themselves (pins of abstract,
@@ -263,7 +309,8 @@ Seed regression).
 sign-off of each and then the own checks on the placed and routed designs
 (scan shift and four-state simulation of the routed netlists, floorplan on
 the placed design, placement, clock tree and row IR checks, and the row IR
-check of the ECO revision). It took 44 minutes on eight threads in run S21, and `SIGNOFF_ARGS=--record` renews
+check of the ECO revision), and ends with the open own checks of each
+revision. It took 43 minutes on eight threads in run S22, and `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The self-tests of the
 routed checks (`make clock-report-negative`, `ir-row-selftest`,
 `antenna-check-negative`) run on a built layout outside both; each saw its
@@ -301,7 +348,7 @@ OpenROAD-flow-scripts' sky130hd platform (`$FLOW_HOME`) are also used.
 | tests/ | golden cases, scan-shift and four-state simulations, the routing overflow check's self-test |
 | constraints/ | `func.sdc` and `shift.sdc` |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO stage, GDS, view and hand-off scripts |
-| scripts/ | own checks of the layout, the ECO patch computation, pin order and hand-off constraints |
+| scripts/ | own checks of the layout, the ECO patch computation, pin order, hand-off constraints and the channels' track demand |
 | tools/ | tool-specific make includes, synthesis script, equivalence job, hooks and tool notes |
 | signoff/ | sign-off configurations of both revisions and of the mutant draw over the ECO's changed module, the specification's locked limits, open items |
 | handoff/ | hand-off text views and checksum lists of both revisions |
