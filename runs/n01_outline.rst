@@ -139,60 +139,89 @@ then overflowed again, or another clock rule tipped.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 7 43 43
+   :widths: 6 6 6 8 37 37
 
    * - Run
      - mm2
+     - Aspect
+     - WNS at GR (ns)
      - Change
      - Result
    * - N23
      - 3.646
+     - 1.460
+     - +0.061
      - N14, antenna load gates taken off every clock net, diodes instead
      - two pins over, 0.160 ns at bank 5's ``clk0``
    * - N24
      - 3.646
+     - 1.460
+     - -0.032
      - N14, twice the spacing on the last net of every link
      - 0.158 ns at bank 3's ``clk0``, its climb now on met2
    * - N25
      - 3.646
+     - 1.460
+     - -0.240
      - N14, a row 2 ``clk0`` pin takes the nearest lane tap (row 3's)
      - after repair 3 tracks over (A2, B2 and B3 strips)
    * - N26
      - 3.659
+     - 1.455
+     - -0.827
      - N25 with channel 1-2 at 169.96 um
      - routed, but setup -1.252 ns after a repair that lost 0.47 ns
    * - N27
      - 3.684
+     - 1.445
+     - +0.101
      - N15's sizes (strips at 55%) with N25's taps
      - routed, +0.206 ns; slew passes (0.140 ns), but the ``clk1`` rule fails at ff for banks 2 and 7 (-0.010 and -0.011 ns)
    * - N28
      - 3.665
+     - 1.453
+     - -0.198
      - strips at 60% with N25's taps
      - first global route 2 over
    * - N29
      - 3.684
+     - 1.445
+     - -0.187
      - N27 with the tree stage's ``clk1`` margin at 0.10 ns
      - first global route 1 over
    * - N30
      - 3.646
+     - 1.460
+     - -0.085
      - N25 with the same margin
      - first global route 1 over
    * - N31
      - 3.697
+     - 1.440
+     - -0.116
      - N29 with channel 1-2 at 176.86 um
      - routed, +0.193 ns, ``clk1`` rule passes (+0.077 ns), five pins over, 0.153 ns at a link's delay cell
    * - N32
      - 3.659
+     - 1.455
+     - -0.059
      - N30 with channel 1-2 at 169.96 um
      - after repair 5 tracks over
    * - N33
      - 3.665
+     - 1.453
+     - +0.101
      - N30 with strips at 60%
      - first global route 1 over
    * - N34
      - 3.646
+     - 1.460
+     - +0.061
      - N14, the routed stage takes the load gates off link nets over 0.240 ns at ss and gives them diodes
      - 0.156 ns at bank 3's ``clk0``
+
+WNS at GR is the slow corner's setup on global routes before their repair.
+N23 and N34 change only stages after it, so theirs is N14's.
 
 N15's own layout, with no change to the trees, read 0.151 ns at the same
 pin, and its ``clk1`` rule held by 0.000 ns at bank 2. The links that climb
