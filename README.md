@@ -293,8 +293,8 @@ output, or that lists no chain), the ECO's assertions, bench and except list, an
 view check. The overflow check of the routing stages runs in the layout
 flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
-CI passed 33 of 33 checks in 9 min 14 s in a clean clone of commit
-`ba598b8`, the commit of run S21, with nothing else running (four threads
+CI passed 34 of 34 checks in 10 min 6 s in a clean clone of commit
+`0223507`, the commit that records runs S22 and S22e, with nothing else running (four threads
 for the serial checks, four for those beside them). .ci/run installs
 make, git, patch, Python, docutils, a C compiler and Rumur where they are
 missing, stops when Verilator, Yosys, OpenROAD, `signoff`
