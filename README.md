@@ -219,13 +219,15 @@ routed track demand measured on run S21's layout
 (`scripts/channel_demand.py`; *Araguaia-RAST slice specification*, section
 Track demand). Its best layout, run N14, routes with no overflow at every
 global route. A sign-off trial of it (run N22) passed timing, DRC, LVS,
-antenna, the simulations and the placement checks, but bank 3's `clk0` link,
-one net that climbs 455 um up gap A-B to the top of its macro's port 0 edge,
-read 0.151 ns against the 150 ps clock-pin slew limit at tt. The changes to
-the clock links that brought it under the limit moved the placement, and
-the strips of row 2 then overflowed global routing again by 1 to 5 tracks,
-or the `clk1` rule failed by up to 0.011 ns (runs N23 to N34, run record *N1
-to N34: the r11 outline*). So release 1.0 keeps its outline, and r11 is the
+antenna, the simulations and the own placement and floorplan checks (with
+sign-off's placement check stopped in its tool, as in r10), but bank 3's
+`clk0` link, one net that climbs 455 um up gap A-B to the top of its
+macro's port 0 edge, read 0.151 ns against the 150 ps clock-pin slew limit
+at tt. Changes to the clock links either left that pin over the limit or,
+where they brought it under, moved the placement, and then the strips of
+row 2 overflowed global routing again by 1 to 5 tracks, or the `clk1` rule
+failed by up to 0.011 ns (runs N23 to N34, run record *N1 to N34: the r11
+outline*). So release 1.0 keeps its outline, and r11 is the
 fourth attempt of the die-area row. CI places both outlines and runs the
 placement and floorplan checks on each (`make place` and `make place-other`).
 
