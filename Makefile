@@ -108,14 +108,14 @@ check-model-selftest:
 
 # Function: design rules, testbench, mutants
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run $(CONFIG) $(SIGNOFF_VARS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function
+	signoff run $(CONFIG) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function
 
 # Constraints and taps on the placed design
 early: $(FLOW_OUT)/3_place.def
-	signoff run $(CONFIG) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff_early
+	signoff run $(CONFIG) $(SIGNOFF_VARS) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff_early
 
 # Placed design: constrained endpoints, legal macros, connected supplies
 CHECK_PLACE_ENV = SRAM_LEF=$(KIT)/$(SRAM).lef SRAM_LIB=$(KIT)/$(SRAM)_TT_1p8V_25C.lib
@@ -191,9 +191,10 @@ signoff:
 	exit $$status
 
 signoff-base: $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/views.done
+	$(MAKE) --no-print-directory power-sources-check POWER_DEF=$(FLOW_OUT)/6_final.def
 	$(MAKE) --no-print-directory handoff REVISION=base
 	status=0; open=""; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(call own_checks,base,$(OWN_SIGNOFF)); \
 	exit $$status
 
@@ -206,20 +207,20 @@ signoff-eco:
 	$(MAKE) --no-print-directory handoff REVISION=eco
 	$(MAKE) --no-print-directory eco-except-check
 	status=0; open=""; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_eco || status=1; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_eco || status=1; \
 	$(call own_checks,eco,$(ECO_OWN_SIGNOFF)); \
 	exit $$status
 
-# The outline that is not the default, through placement and its checks, in a
-# folder of its own
+# The outline that is not the default, through placement and its checks (its
+# feed points among them), in a folder of its own
 OUTLINE_OTHER := $(if $(filter r10,$(OUTLINE)),r11,r10)
 
 place-other:
-	$(MAKE) --no-print-directory place check-place check-floorplan OUTLINE=$(OUTLINE_OTHER) \
+	$(MAKE) --no-print-directory place check-place check-floorplan power-sources-check OUTLINE=$(OUTLINE_OTHER) \
 	  FLOW_OUT=$(BUILD)/flow_$(OUTLINE_OTHER)
 
 CI_CHECKS := lint lint-selftest check-model check-model-selftest cases function place equiv-place equiv-place-negative early check-place check-place-selftest check-floorplan \
-  place-other check-floorplan-selftest scan-shift scan-shift-selftest scan-chains-selftest xcheck xcheck-selftest \
+  power-sources-check power-sources-selftest place-other check-floorplan-selftest scan-shift scan-shift-selftest scan-chains-selftest xcheck xcheck-selftest \
   eco-function eco-mutants eco-assert eco-assert-selftest eco-bench-selftest eco-except-selftest handoff-views handoff-views-selftest \
   route-check-selftest
 

@@ -21,8 +21,9 @@ Hand-off views
 ``build/handoff/base/`` from the final layout of the flow, and
 ``REVISION=eco`` builds the ECO revision's from ``build/eco_flow/``. The
 target never runs the layout flow itself. ``make handoff-folder`` copies the
-files that are kept in the repository into ``handoff/REVISION/``, where
-sign-off's rebuilt check compares them with a fresh build. The GDS, the
+files that are kept in the repository into ``handoff/OUTLINE/REVISION/``
+(``handoff/r10/base/`` for release 1.0's outline), where sign-off's rebuilt
+check compares them with a fresh build of the same outline. The GDS, the
 netlist and the parasitics stay in the build folder.
 
 .. list-table::
@@ -79,7 +80,7 @@ list byte for byte, the rebuild is the released hand-off:
 
 .. code-block:: sh
 
-   cmp handoff/base/rast_slice.sha256 build/handoff/base/rast_slice.sha256
+   cmp handoff/r10/base/rast_slice.sha256 build/handoff/base/rast_slice.sha256
 
 A single file can be checked by its line, for example the GDS with
 ``gzip -dc rast_slice.gds.gz | sha256sum`` in the build folder. Sign-off's

@@ -26,10 +26,10 @@ eco-rtl: $(ECO_DIR)/rtl/done
 
 # Sign-off's function checks on the ECO revision
 eco-bench: eco-rtl
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_eco_bench
+	signoff run $(ECO_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench --out $(BUILD)/signoff_eco_bench
 
 eco-function: eco-rtl
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_eco_function
+	signoff run $(ECO_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_eco_function
 
 # Sign-off's mutant draw over the changed module and the top's own lines
 eco-mutants: eco-rtl

@@ -88,37 +88,38 @@ eco-views: $(ECO_VIEWS_OUT)/views.done
 eco-final: eco-layout eco-gds eco-views
 
 # The [frozen] except list of the ECO configuration is the stage's list of
-# swept base cells and new flops, which follows the base layout: eco-except
-# rewrites it, eco-except-check (run before the ECO sign-off) compares it.
-ECO_CONFIG := signoff/$(TOP)_eco.toml
+# swept base cells and new flops, which follows the base layout, so each
+# outline has its own frozen table, included by the configuration: eco-except
+# rewrites its list, eco-except-check (run before the ECO sign-off) compares it.
+ECO_FROZEN_CONFIG := signoff/$(TOP)_eco_frozen_$(OUTLINE).toml
 ECO_FROZEN_LIST := $(ECO_REPORTS)/eco_frozen.txt
 ECO_EXCEPT_TEST := $(BUILD)/eco_except_selftest
 
 .PHONY: eco-except eco-except-check eco-except-selftest
 eco-except: $(ECO_OUT)/6_final.odb
-	$(PYTHON) scripts/eco_except.py --write $(ECO_CONFIG) $(ECO_FROZEN_LIST)
+	$(PYTHON) scripts/eco_except.py --write $(ECO_FROZEN_CONFIG) $(ECO_FROZEN_LIST)
 
 eco-except-check: $(ECO_OUT)/6_final.odb
-	$(PYTHON) scripts/eco_except.py --check $(ECO_CONFIG) $(ECO_FROZEN_LIST)
+	$(PYTHON) scripts/eco_except.py --check $(ECO_FROZEN_CONFIG) $(ECO_FROZEN_LIST)
 
 # The comparison must pass the configuration's own list and fail on a list
 # with one name more and on a configuration with one name dropped.
 eco-except-selftest:
 	rm -rf $(ECO_EXCEPT_TEST) && mkdir -p $(ECO_EXCEPT_TEST)
-	sed -n '/^except = \[/,/^\]/p' $(ECO_CONFIG) | grep -o '"[^"]*"' | tr -d '"' > $(ECO_EXCEPT_TEST)/listed.txt
+	sed -n '/^except = \[/,/^\]/p' $(ECO_FROZEN_CONFIG) | grep -o '"[^"]*"' | tr -d '"' > $(ECO_EXCEPT_TEST)/listed.txt
 	test -s $(ECO_EXCEPT_TEST)/listed.txt
-	$(PYTHON) scripts/eco_except.py --check $(ECO_CONFIG) $(ECO_EXCEPT_TEST)/listed.txt
+	$(PYTHON) scripts/eco_except.py --check $(ECO_FROZEN_CONFIG) $(ECO_EXCEPT_TEST)/listed.txt
 	{ cat $(ECO_EXCEPT_TEST)/listed.txt; echo no_such_cell; } > $(ECO_EXCEPT_TEST)/longer.txt
-	if $(PYTHON) scripts/eco_except.py --check $(ECO_CONFIG) $(ECO_EXCEPT_TEST)/longer.txt \
+	if $(PYTHON) scripts/eco_except.py --check $(ECO_FROZEN_CONFIG) $(ECO_EXCEPT_TEST)/longer.txt \
 	  > $(ECO_EXCEPT_TEST)/longer.log; then echo "the except check passed a missing name"; exit 1; fi
 	grep -q '^FAIL eco_except: no_such_cell is in' $(ECO_EXCEPT_TEST)/longer.log
 	first=$$(head -1 $(ECO_EXCEPT_TEST)/listed.txt); \
-	sed -e "/^except = \[/,/^\]/s/ \"$$first\",//" $(ECO_CONFIG) > $(ECO_EXCEPT_TEST)/dropped.toml; \
+	sed -e "/^except = \[/,/^\]/s/ \"$$first\",//" $(ECO_FROZEN_CONFIG) > $(ECO_EXCEPT_TEST)/dropped.toml; \
 	if $(PYTHON) scripts/eco_except.py --check $(ECO_EXCEPT_TEST)/dropped.toml $(ECO_EXCEPT_TEST)/listed.txt \
 	  > $(ECO_EXCEPT_TEST)/dropped.log; then echo "the except check passed a dropped name"; exit 1; fi; \
 	grep -q "^FAIL eco_except: $$first is in" $(ECO_EXCEPT_TEST)/dropped.log
-	cp $(ECO_CONFIG) $(ECO_EXCEPT_TEST)/rewritten.toml
+	cp $(ECO_FROZEN_CONFIG) $(ECO_EXCEPT_TEST)/rewritten.toml
 	$(PYTHON) scripts/eco_except.py --write $(ECO_EXCEPT_TEST)/rewritten.toml $(ECO_EXCEPT_TEST)/listed.txt
-	cmp $(ECO_CONFIG) $(ECO_EXCEPT_TEST)/rewritten.toml || \
+	cmp $(ECO_FROZEN_CONFIG) $(ECO_EXCEPT_TEST)/rewritten.toml || \
 	  { echo "rewriting the list from itself changed the configuration"; exit 1; }
 	@echo "eco-except-selftest: the check found every bad list"

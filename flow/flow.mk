@@ -1,8 +1,16 @@
 # Layout stages: floorplan, scan and placement
 
 # Outline: r10 (release 1.0) or r11, sizes in flow/outline_r11.tcl
-OUTLINE ?= r10
+OUTLINE_DEFAULT := r10
+OUTLINE ?= $(OUTLINE_DEFAULT)
 export FLOORPLAN_OUTLINE := $(OUTLINE)
+
+# Sign-off reads the outline's own committed files (feed points, frozen list,
+# hand-off views) through its [vars]. The default outline's level is named
+# rast_slice; the other one's carries its outline in the name, so that each
+# has its own rows in runs/signoff.csv and signoff/pending.
+LEVEL_SUFFIX := $(if $(filter $(OUTLINE_DEFAULT),$(OUTLINE)),,_$(OUTLINE))
+SIGNOFF_VARS := -D outline=$(OUTLINE) -D level_suffix=$(LEVEL_SUFFIX)
 
 FLOW_OUT := $(BUILD)/flow
 FLOW_REPORTS := $(FLOW_OUT)/reports

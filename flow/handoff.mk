@@ -12,7 +12,7 @@ HANDOFF_REPORTS ?= $(HANDOFF_REPORTS_$(REVISION))
 HANDOFF_VIEWS ?= $(HANDOFF_FLOW)/views
 HANDOFF_OUT := $(BUILD)/handoff/$(REVISION)
 HANDOFF_DEV := $(BUILD)/handoff_dev/$(REVISION)
-HANDOFF_COMMITTED := handoff/$(REVISION)
+HANDOFF_COMMITTED := handoff/$(OUTLINE)/$(REVISION)
 HANDOFF_MODES := func shift
 HANDOFF_CONSTRAINTS ?= constraints
 
@@ -211,8 +211,12 @@ HANDOFF_VIEWS_SELFTEST := $(BUILD)/handoff_views_selftest
 
 .PHONY: handoff-views handoff-views-selftest handoff-views-built handoff-views-built-selftest
 
+# Every committed folder, of each outline and revision
+HANDOFF_FOLDERS = $(sort $(wildcard handoff/r*/base handoff/r*/eco))
+
 handoff-views:
-	status=0; for revision in base eco; do $(PYTHON) scripts/handoff_views.py handoff/$$revision || status=1; done; exit $$status
+	test -n "$(HANDOFF_FOLDERS)" || { echo "FAIL handoff views: no committed folder handoff/OUTLINE/REVISION"; exit 1; }
+	status=0; for folder in $(HANDOFF_FOLDERS); do $(PYTHON) scripts/handoff_views.py $$folder || status=1; done; exit $$status
 
 # The same check with the netlist's ports, on the folder that make handoff builds
 handoff-views-built:
@@ -224,7 +228,7 @@ handoff-views-built:
 handoff-views-selftest:
 	rm -rf $(HANDOFF_VIEWS_SELFTEST)
 	for case in dropped clock moved missing; do \
-	  mkdir -p $(HANDOFF_VIEWS_SELFTEST)/$$case && cp handoff/base/* $(HANDOFF_VIEWS_SELFTEST)/$$case/; \
+	  mkdir -p $(HANDOFF_VIEWS_SELFTEST)/$$case && cp handoff/$(OUTLINE)/base/* $(HANDOFF_VIEWS_SELFTEST)/$$case/; \
 	done
 	$(PYTHON) -c "import re, sys; p = sys.argv[1]; t = open(p).read(); \
 	  i = t.index('pin(\"frame_req\")'); j = t.index('pin(', i + 5); open(p, 'w').write(t[:i] + t[j:])" \
@@ -233,7 +237,7 @@ handoff-views-selftest:
 	  i = t.index('pin(\"hsel\")'); j = t.index('pin(', i + 5); \
 	  open(p, 'w').write(t[:i] + t[i:j].replace('related_pin : \"hclk\"', 'related_pin : \"clk_rast\"') + t[j:])" \
 	  $(HANDOFF_VIEWS_SELFTEST)/clock/$(TOP)_ff_n40C_1v95.lib
-	awk -F, -v OFS=, '$$1 == "irq" { $$6 = sprintf("%.3f", $$6 + 1.84) } { print }' handoff/base/$(TOP)_pins.csv \
+	awk -F, -v OFS=, '$$1 == "irq" { $$6 = sprintf("%.3f", $$6 + 1.84) } { print }' handoff/$(OUTLINE)/base/$(TOP)_pins.csv \
 	  > $(HANDOFF_VIEWS_SELFTEST)/moved/$(TOP)_pins.csv
 	rm $(HANDOFF_VIEWS_SELFTEST)/missing/$(TOP)_ss_100C_1v60.lib
 	for case in dropped clock moved missing; do \
@@ -241,14 +245,14 @@ handoff-views-selftest:
 	    cat $(HANDOFF_VIEWS_SELFTEST)/$$case.log; echo "handoff views passed the $$case copy"; exit 1; \
 	  fi; \
 	done
-	if $(PYTHON) scripts/handoff_views.py --netlist handoff/base > $(HANDOFF_VIEWS_SELFTEST)/netlist.log; then \
+	if $(PYTHON) scripts/handoff_views.py --netlist handoff/$(OUTLINE)/base > $(HANDOFF_VIEWS_SELFTEST)/netlist.log; then \
 	  cat $(HANDOFF_VIEWS_SELFTEST)/netlist.log; echo "handoff views passed a folder without netlist"; exit 1; \
 	fi
 	grep -q 'frame_req is in the abstract but not in the tt_025C_1v80 model' $(HANDOFF_VIEWS_SELFTEST)/dropped.log
 	grep -q 'ff_n40C_1v95: hsel is timed against' $(HANDOFF_VIEWS_SELFTEST)/clock.log
 	grep -q '^finding: irq: pin order gives' $(HANDOFF_VIEWS_SELFTEST)/moved.log
 	grep -q '^FAIL handoff views: .*ss_100C_1v60.lib' $(HANDOFF_VIEWS_SELFTEST)/missing.log
-	grep -q '^FAIL handoff views: .*handoff/base/$(TOP).v.gz' $(HANDOFF_VIEWS_SELFTEST)/netlist.log
+	grep -q '^FAIL handoff views: .*handoff/$(OUTLINE)/base/$(TOP).v.gz' $(HANDOFF_VIEWS_SELFTEST)/netlist.log
 	tail -n 1 $(HANDOFF_VIEWS_SELFTEST)/*.log
 
 # A copy of the built folder whose netlist has lost the irq port must fail.

@@ -6,11 +6,41 @@ IR_TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 IR_SELFTEST ?= $(BUILD)/ir_row_selftest
 IR_ROW = $(PYTHON) scripts/ir_row.py --tlef $(IR_TECH_LEF)
 
-.PHONY: power-sources ir-row eco-ir-row ir-row-selftest
+.PHONY: power-sources power-sources-check power-sources-selftest ir-row eco-ir-row ir-row-selftest
 
-# Edge feed points for sign-off's ir check
-power-sources:
-	$(PYTHON) scripts/power_sources.py --def $(IR_DEF) --out signoff/$(TOP)_power.toml
+# Edge feed points for sign-off's ir check, one generated file for each
+# outline, which the configurations include through their [vars]. The grid is
+# complete from the floorplan on, so the placed layout serves; the check
+# compares the committed file with the layout of the outline built.
+POWER_DEF ?= $(FLOW_OUT)/3_place.def
+POWER_FILE := signoff/$(TOP)_power_$(OUTLINE).toml
+POWER_SELFTEST := $(BUILD)/power_sources_selftest
+
+power-sources: $(POWER_DEF)
+	$(PYTHON) scripts/power_sources.py --def $(POWER_DEF) --out $(POWER_FILE) --outline $(OUTLINE)
+
+power-sources-check: $(POWER_DEF)
+	$(PYTHON) scripts/power_sources.py --def $(POWER_DEF) --check $(POWER_FILE)
+
+# The check must fail on a copy with one feed point moved by 0.1 um, and on
+# the other outline's file where one is committed.
+power-sources-selftest: $(POWER_DEF)
+	rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)
+	awk '!done && /^  \["met5", / { sub(/\]/, ""); split($$0, f, ", "); \
+	  $$0 = sprintf("%s, %s, %.3f],", f[1], f[2], f[3] + 0.1); done = 1 } { print }' $(POWER_FILE) > $(POWER_SELFTEST)/moved.toml
+	! cmp -s $(POWER_FILE) $(POWER_SELFTEST)/moved.toml
+	if $(PYTHON) scripts/power_sources.py --def $(POWER_DEF) --check $(POWER_SELFTEST)/moved.toml > $(POWER_SELFTEST)/moved.log; then \
+	  cat $(POWER_SELFTEST)/moved.log; echo "the feed-point check passed a moved point"; exit 1; \
+	fi
+	grep -q '^FAIL power sources: 2 feed points differ' $(POWER_SELFTEST)/moved.log
+	for other in $(filter-out $(POWER_FILE),$(wildcard signoff/$(TOP)_power_r*.toml)); do \
+	  if $(PYTHON) scripts/power_sources.py --def $(POWER_DEF) --check $$other > $(POWER_SELFTEST)/other.log; then \
+	    echo "the feed-point check passed $$other on outline $(OUTLINE)"; exit 1; \
+	  fi; \
+	  tail -n 1 $(POWER_SELFTEST)/other.log; \
+	done
+	tail -n 1 $(POWER_SELFTEST)/moved.log
+	@echo "power-sources-selftest: the check failed every bad list"
 
 # Reads the output of a sign-off run whose configuration includes the edge feed points
 ir-row:

@@ -1,5 +1,6 @@
 # Sign-off configuration of the rast_slice block
-include = ["signoff/rast_slice.limits.toml", "signoff/rast_slice_power.toml"]
+include = ["signoff/rast_slice.limits.toml", "signoff/rast_slice_power_$outline.toml"]
+name = "rast_slice$level_suffix"
 design = "design.json"
 
 [files]
@@ -86,30 +87,37 @@ reason = "Scan flops and chains are inserted after the floorplan"
 mode = "func"
 workload = "test=workload"
 
-# Hand-off views of the base revision (make handoff, then make handoff-folder), each
+# Hand-off views of the base revision (make handoff, then make handoff-folder), in the
+# outline's own folder, each
 # against its fresh build. The GDS, netlist and parasitics are built only, and
 # rast_slice.sha256 holds their sums. The check fails a pattern that finds a built file
 # with no committed copy, so the abstract and the sums are named one by one.
 [[rebuilt]]
-committed = "handoff/base/rast_slice.lef"
+committed = "handoff/$outline/base/rast_slice.lef"
 built = "build/handoff/base/rast_slice.lef"
 
 [[rebuilt]]
-committed = "handoff/base/rast_slice.sha256"
+committed = "handoff/$outline/base/rast_slice.sha256"
 built = "build/handoff/base/rast_slice.sha256"
 
 [[rebuilt]]
-committed = "handoff/base/*.lib"
+committed = "handoff/$outline/base/*.lib"
 built = "build/handoff/base/*.lib"
 
 [[rebuilt]]
-committed = "handoff/base/*.sdc"
+committed = "handoff/$outline/base/*.sdc"
 built = "build/handoff/base/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/base/*.csv"
+committed = "handoff/$outline/base/*.csv"
 built = "build/handoff/base/*.csv"
 
 [[rebuilt]]
-committed = "handoff/base/*.txt"
+committed = "handoff/$outline/base/*.txt"
 built = "build/handoff/base/*.txt"
+
+# The outline and the level's name follow make's OUTLINE (flow/flow.mk passes both with
+# -D): the default outline's level is rast_slice, the other one's rast_slice_OUTLINE.
+[vars]
+outline = "r10"
+level_suffix = ""

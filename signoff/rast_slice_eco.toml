@@ -1,27 +1,13 @@
 # Sign-off configuration of the rast_slice ECO revision, patched on the routed base
-include = ["signoff/rast_slice_eco.limits.toml", "signoff/rast_slice_power.toml"]
+include = ["signoff/rast_slice_eco.limits.toml", "signoff/rast_slice_power_$outline.toml",
+           "signoff/rast_slice_eco_frozen_$outline.toml"]
+name = "rast_slice_eco$level_suffix"
 design = "eco/design_eco.json"
 
 [files]
 synth = "build/eco_flow/synth/rast_slice.v"
 def = "build/eco_flow/6_final.def"
 gds = "build/eco_flow/6_final.gds"
-
-# The start is the base DEF that the ECO stage read, kept beside its result.
-# The except list is generated: scripts/eco_except.py (make eco-except) writes
-# the stage's build/eco_flow/reports/eco_frozen.txt into it, and make
-# eco-except-check compares the two before each ECO sign-off run.
-[frozen]
-start = "build/eco_flow/base.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = [
-  "_21769_", "_38554_", "_38555_", "_38556_", "_38557_", "_38558_", "_38559_", "_38560_", "_38561_",
-  "_38562_", "_38563_", "_38564_", "_38565_", "_38566_", "_38567_", "_38568_", "_38570_", "_38571_",
-  "_38572_", "_38576_", "_38577_", "_38578_", "_38579_", "_38580_", "_38581_", "_38582_", "_38583_",
-  "_38584_", "_38675_", "_38676_", "_38677_", "_38689_", "rebuffer6039", "rebuffer6306",
-  "rebuffer6605", "u_bank_arbiter.sharing$_DFFE_PP_",
-]
-reason = "The patch sweeps these base gates, which drive nothing once the changed registers take their new cones, and the new flops are the only sinks that the clock tree gains."
 
 # Modes, macro, crossings, allowances and scan are the base's, since the ECO
 # revision is signed off to the same targets.
@@ -114,25 +100,32 @@ max = 300
 # netlist and parasitics are built only, and the check fails a pattern that finds a built
 # file with no committed copy, so the abstract and the sums are named one by one.
 [[rebuilt]]
-committed = "handoff/eco/rast_slice.lef"
+committed = "handoff/$outline/eco/rast_slice.lef"
 built = "build/handoff/eco/rast_slice.lef"
 
 [[rebuilt]]
-committed = "handoff/eco/rast_slice.sha256"
+committed = "handoff/$outline/eco/rast_slice.sha256"
 built = "build/handoff/eco/rast_slice.sha256"
 
 [[rebuilt]]
-committed = "handoff/eco/*.lib"
+committed = "handoff/$outline/eco/*.lib"
 built = "build/handoff/eco/*.lib"
 
 [[rebuilt]]
-committed = "handoff/eco/*.sdc"
+committed = "handoff/$outline/eco/*.sdc"
 built = "build/handoff/eco/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/eco/*.csv"
+committed = "handoff/$outline/eco/*.csv"
 built = "build/handoff/eco/*.csv"
 
 [[rebuilt]]
-committed = "handoff/eco/*.txt"
+committed = "handoff/$outline/eco/*.txt"
 built = "build/handoff/eco/*.txt"
+
+# The outline and the level's name follow make's OUTLINE, as in the base configuration.
+# The [frozen] table is the outline's own (rast_slice_eco_frozen_OUTLINE.toml), since
+# its except list follows the base layout.
+[vars]
+outline = "r10"
+level_suffix = ""
