@@ -14,6 +14,10 @@ FP1 to FP11 came from a review of the r11 outline, given only the
 requirements and the plan's Floorplan section. The section was written
 after the trials N1 to N21 had run to global route and before the sign-off
 trial of r11, so the trials themselves were not reviewed beforehand.
+CL1 to CL11 came from a review of the SRAM clock links on r11, given only
+the requirements and the plan's Clock tree section with its new text on the
+links, before the first run of the fix (L01). Findings N22a to N22d are the
+files that run N22 showed to follow r10.
 Bench runs are named by what they do, and "routed run" names the
 flow stage at which the check is made. A bench result marked "passes" is
 that of sign-off's bench and mutant checks in runs S13 and S13e, which the
@@ -213,3 +217,78 @@ release runs S21 and S21e repeated.
      - minor
      - No change. The goal stands in the sign-off limits as the specification's, and signoff/pending lists its miss together with the utilization's.
      - signoff/pending, rows for the die area and the utilization.
+   * - CL1
+     - The requirements ask for clock slew to be read at each corner and mode and the tree to be built to meet the limit at the slow corner, while the section judged only tt. The SRAM pins read 0.172 to 0.250 ns at ss.
+     - serious (judged as a reading)
+     - That sentence of the requirements applies where the constraints set a clock-path slew limit, which ours do not. The limit is sign-off's clocks check, 150 ps at typical, and our clock report holds every tree pin to it at tt. The tree stage builds to 0.19 ns at ss (tt reads about 0.6 of ss). The section now says so.
+     - Clock report at tt, ss and ff (runs L01 and L05). After the fix the SRAM pins read at most 0.166 ns at ss (L05).
+   * - CL2
+     - "The driver sets most of the slew" did not follow: at the table's loads the driver's rise transition leaves the wire at least half of the slew in quadrature.
+     - minor
+     - The section says that driver and wire share it about equally.
+     - Text only.
+   * - CL3
+     - The wire's share (0.08 to 0.10 ns) is more than the climb's own RC allows (0.062 ns for bank 7), so the estimate after the fix rests on a rough model.
+     - minor
+     - The section calls the split a rough model and leaves the figure to the routed run.
+     - Runs L01 and L05: at most 0.093 and 0.096 ns at tt after routing.
+   * - CL4
+     - The stated method gives 0.096 to 0.130 ns, not 0.092 to 0.121 ns, with the 0.08 ns input slew (clkinv_16 then rises in 0.063 ns, not 0.058 ns).
+     - minor
+     - Both figures are corrected.
+     - Text only.
+   * - CL5
+     - Neither reading of where the clkinv_8 stands holds: at the pin's column it is an extra cell, and at the tap it drives the run along the channel.
+     - minor
+     - L01 put the clkinv_8 at the tap, and its 20 fF input loaded the delay cells in front of it to 0.239 ns at tt. The link now keeps its first buffer, and both inverters replace its last buffer at the pin's column (L02 at the tree stage, L05 on the routed database).
+     - Runs L01, L02 and L05, clock report at tt.
+   * - CL6
+     - The delay cells that make up the pair's speed stand at the tap, which the claim of cells only in free rows did not cover, and the clkinv_16 is four sites wider.
+     - minor
+     - Made at the tree stage, the pair moved the placement and the repair on global routes overflowed lane 3's strip (L01 to L04). It now goes in on the routed database, where only the three nets of each link end are routed again, and the trim fits the links there.
+     - Runs L01 to L05 (global route, the stage log of L05).
+   * - CL7
+     - The table's bank 2 row left out 92 um of met4, and bank 2 (mostly met2) reads as slow as bank 1 (met4), so the layer alone does not set the capacitance.
+     - minor
+     - The row is complete, and the layer-range idea is judged on the slews of the met4 climbs (0.135 to 0.151 ns).
+     - Run N14's link report (scripts/clock_links.tcl).
+   * - CL8
+     - A repeater at the macro end moves the slow pin from the SRAM to the repeater's input, which would meet the 150 ps limit at seven banks.
+     - minor
+     - The rejection now rests on bank 3, whose repeater input would read 0.151 ns, and on the row pocket that it needs.
+     - Text only.
+   * - CL9
+     - The clk1 column does not say whether its margins include the 50 ps hold uncertainty; without it banks 4 and 7 would fail.
+     - minor
+     - They include it, as the clock report checks it, and the section says so.
+     - Clock report at ff.
+   * - CL10
+     - The clk1 margins also move with the loads on the taps, not only with the placement.
+     - minor
+     - The section says so. In L01 the clkinv_8 on the trunk cut the margins at ff to +0.005 ns (bank 7). L05 keeps the first buffer, and its margins equal N14's (+0.030 ns worst).
+     - Runs L01 and L05, clock report at ff.
+   * - CL11
+     - The clk1 pins read 0.055 to 0.058 ns where the Liberty gives 0.043 to 0.047 ns for the stated net.
+     - minor
+     - No change. The figures are the extracted run's, and the difference is the driver's input slew and the wire.
+     - Run N14's link report.
+   * - N22a
+     - ``make signoff OUTLINE=r11`` fed the ir check at r10's strap ends ("lies on no wire of VDD").
+     - serious
+     - One generated feed-point file for each outline, chosen by the configuration's ``outline`` variable; ``make power-sources-check`` compares it with the placed layout in CI and before each sign-off run.
+     - ``make power-sources-selftest`` (a moved point and the other outline's file fail).
+   * - N22b
+     - The ECO's except list followed r10 (7 and 3 cells apart), so the ECO sign-off did not run.
+     - serious
+     - The [frozen] table moves to a file for each outline, whose list ``make eco-except`` writes and ``eco-except-check`` compares.
+     - ``make eco-except-selftest``.
+   * - N22c
+     - The rebuilt check compared r11's views with r10's committed ones.
+     - serious
+     - Committed views move to ``handoff/OUTLINE/REVISION``.
+     - Sign-off's rebuilt check.
+   * - N22d
+     - The record check compared r11's figures with r10's rows of runs/signoff.csv.
+     - minor
+     - The outline that is not the default signs off under the level name ``rast_slice_OUTLINE``, with rows of its own.
+     - Sign-off's record check.

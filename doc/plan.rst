@@ -1037,9 +1037,12 @@ Row check
   Sign-off's ir check feeds a net over its block pins, and the grid generator
   makes each met5 strap a pin over its whole length, so on its own the check
   sees a slice fed all along its straps. ``make power-sources`` reads the
-  routed DEF and writes a feed point at each met5 strap end on the east and
-  west die edges into ``signoff/rast_slice_power.toml``, a generated file that
-  the sign-off configuration includes. The ir check then gives ``V_edge``.
+  placed DEF, whose grid is the routed one's, and writes a feed point at each
+  met5 strap end on the east and west die edges into
+  ``signoff/rast_slice_power_OUTLINE.toml``, a generated file for each
+  outline that the sign-off configurations include. ``make
+  power-sources-check`` compares the file with the layout of the outline
+  built, in CI for both outlines and before each sign-off run. The ir check then gives ``V_edge``.
   After the sign-off run, ``make ir-row`` takes ``R_s`` of each net from the
   DEF's met5 straps and the met5 sheet resistance of the technology LEF, and
   ``I_s`` from the run's ``power_mw`` at 1.8 V. It works out the boundary
@@ -1109,6 +1112,103 @@ and after routing checks it at every corner as a hold check from the
 ``clk1`` should also not be late by more than 0.2 ns, because that time comes
 out of the read-data window below.
 
+SRAM clock links
+----------------
+
+Each of the sixteen SRAM clock pins has a link of its own, built by hand at
+the tree stage. It starts at the tap of the lane quarter nearest the pin,
+runs along the channel's free rows to the pin's column with a repeater at
+least every 300 um, and ends in one net from the last repeater to the pin.
+``clk1`` sits on the read edge, next to the lane strip, so its last net is
+80 to 95 um. ``clk0`` sits at the far end of the port 0 edge, and its last
+net climbs a gap or side channel, which have no rows, for the macro's whole
+height: 460 to 515 um. In both outlines the run from the tap to the pin's
+column is 40 to 160 um, so every link has two cells, one at the tap and one
+at the pin's column. Delay cells in front of the first bring ``clk0`` to
+0.05 ns ahead of its lane's mean and ``clk1`` to its rule at ff.
+
+Sign-off's clocks check limits the slew at clock pins to 150 ps at the
+typical corner. The constraints set no clock-path slew limit of their own,
+so our clock report holds every tree pin to those 150 ps at tt, and the tree
+stage builds to 0.19 ns at ss, where tt reads about 0.6 of ss. We aim at
+140 ps for the SRAM pins. Outline r11 (run N14, its trial N22) missed the
+limit at one pin. The table gives each ``clk0`` link's last net, with the
+``clk1`` rule at ff beside it (margin after the 50 ps hold uncertainty).
+Every driver is a ``clkbuf_16``, and every ``clk1`` pin reads 0.055 to
+0.058 ns at tt. ``make clock-links`` writes such a table for any routed
+layout (scripts/clock_links.tcl).
+
+======  =========  ======  ==========================  =======  =======  ==========
+Bank    Wire (um)  C (pF)  Layers (um)                 tt (ns)  ss (ns)  clk1 at ff
+======  =========  ======  ==========================  =======  =======  ==========
+0       477        0.063   met2 252, met4 207          0.127    0.205    +0.116
+1       484        0.080   met4 418, met3 61           0.141    0.234    +0.046
+2       513        0.072   met2 326, met3 95, met4 92  0.141    0.226    +0.154
+3       501        0.084   met4 443, met3 41           0.151    0.250    +0.132
+4       482        0.076   met4 425, met2 34           0.138    0.227    +0.040
+5       471        0.064   met2 254, met4 195          0.129    0.208    +0.116
+6       460        0.075   met4 420, met3 30           0.135    0.226    +0.170
+7       463        0.049   met2 452                    0.109    0.172    +0.030
+======  =========  ======  ==========================  =======  =======  ==========
+
+The driver and the wire share the slew about equally. The drivers put out
+0.075 to 0.113 ns at tt (the ``clkbuf_16`` rise transition is 0.095 ns at
+0.075 pF), and the pins read 0.03 to 0.04 ns more. The four climbs that run
+on met4 for most of their height read 0.135 to 0.151 ns, and the others,
+mostly on met2, read 0.109 to 0.141 ns. Bank 7's climb, all on met2, has
+the least capacitance and the lowest slew despite 580 ohm of wire. The
+ideas weighed against this table:
+
+* A layer range on met3 and met4 for the link nets would put every climb
+  where banks 1, 3, 4 and 6 are now, 0.135 to 0.151 ns. A wider wire lowers
+  the resistance but adds area capacitance on the same nets. Neither has
+  support in the table, so neither is used.
+* A repeater at the macro end leaves the climb as it is. Its input (7.4 fF)
+  loads the climb as the pin does (6.9 fF), so the repeater's input would
+  read what the pin reads now, 0.151 ns at bank 3, and it is a tree pin
+  with the same limit. It would also need a row pocket, with rails and a
+  tap, in gaps that have none.
+* The climb's only other loads are the antenna load gates that the routed
+  stage adds, under 1 fF each. Taking them off (runs N23 and N34) changed
+  the routes and gave 0.156 to 0.160 ns.
+
+The fix is a stronger edge at the driver. ``clkinv_16`` rises in 0.063 ns
+into 0.075 pF with a 0.08 ns input, against 0.095 ns for ``clkbuf_16``, so
+the last buffer of every ``clk0`` link becomes an inverter pair: a
+``clkinv_8`` and a ``clkinv_16`` side by side at the pin's column, in the
+channel's free rows. The pair keeps the pin on the rising edge, and the
+link's first buffer stays, so the delay cells in front of it keep their
+load. Scaling each driver's output by the Liberty tables and keeping the
+wire's share as it is, the pins come to about 0.096 to 0.130 ns at tt, but
+that split of the slew is only a rough model of the delay calculator.
+
+The pair goes in on the routed database, at the start of the routed stage,
+and only the three nets of each link end are routed again. Made at the tree
+stage, it moved the placement, and the repair on global routes then
+overflowed the strip of lane 3 by one to fifteen tracks (runs L01 to L04).
+The routed stage's trim then fits every link to its arrival as before, so
+``clk0`` keeps its place against its lane. The ``clk1`` links do not
+change.
+
+After the fix we aim at 140 ps or less at every SRAM clock pin at tt, the
+``clk1`` rule met at ff at every bank, and register skew at ss no worse than
+release 1.0's 0.353 ns. The next slowest tree pins (the leaf buffers of one
+gated group) read 0.130 ns in N14, and the fix leaves them alone. Run L05
+gives the result:
+
+==========================  ============  ============  =============
+Figure                      N14           L05           Release 1.0
+==========================  ============  ============  =============
+Worst SRAM clock pin, tt    0.151 ns      0.096 ns      0.146 ns
+Worst tree pin, tt          0.151 ns      0.130 ns      0.146 ns
+Worst SRAM clock pin, ss    0.250 ns      0.166 ns      0.249 ns
+clk1 rule at ff, worst      +0.030 ns     +0.030 ns     +0.043 ns
+Register skew at ss         0.356 ns      0.356 ns      0.353 ns
+==========================  ============  ============  =============
+
+The skew misses its aim by 3 ps. All of it lies in the raw_word groups,
+which are clocked 0.25 ns ahead of their lanes on purpose, while the other
+groups span 0.149 ns.
 
 Budgets
 =======

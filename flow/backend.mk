@@ -9,7 +9,7 @@ SRAM_GDS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-.PHONY: cts route eco final gds views clock-report clock-report-negative clock-groups antenna-check-negative
+.PHONY: cts route eco final gds views clock-report clock-report-negative clock-groups clock-links antenna-check-negative
 
 # $(1): stage, $(2): script, $(3): input database
 define backend_step
@@ -109,6 +109,17 @@ clock-report: $(VIEWS_OUT)/views.done
 	    || { grep -h "^FAIL\|Error" $(FLOW_LOGS)/clock_$$corner.log; status=1; }; \
 	done; \
 	exit $$status
+
+# SRAM clock links' last nets (driver, wire by layer, slews) at tt and ss, for
+# the record of the tree (no check)
+clock-links: $(VIEWS_OUT)/views.done
+	for corner in tt_025C_1v80 ss_100C_1v60; do \
+	  $(BACKEND_ENV) CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_CORNER=$$corner \
+	    CLOCK_SPEF=$(VIEWS_OUT)/rast_slice_$$corner.spef \
+	    $(PNR_RUN) scripts/clock_links.tcl > $(FLOW_LOGS)/clock_links_$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW_LOGS)/clock_links_$$corner.log; exit 1; }; \
+	  tail -1 $(FLOW_REPORTS)/clock_links_$$corner.rpt; \
+	done
 
 # Register arrivals by tree group at ss, for the record of the tree (no check)
 clock-groups: $(VIEWS_OUT)/views.done

@@ -209,6 +209,95 @@ for {set round 1} {$round <= $eco(split_rounds)} {incr round} {
 }
 puts "clock nets split on extracted wires: $split_count"
 
+# SRAM clk0 link ends
+# Each clk0 link ends in a climb of about 500 um up a gap or side channel,
+# where its clkbuf_16 put out up to 0.113 ns and the pin read 0.151 ns at tt
+# (run N22). clkinv_16 rises in 0.063 ns into 0.075 pF against 0.095 ns for
+# clkbuf_16, so the last buffer of each link becomes an inverter pair on the
+# routed database. Made at the tree stage, the pair moved the placement, and
+# the repair on global routes then overflowed the strip of lane 3 (runs L01
+# to L04). The link's first buffer stays, because a clkinv_8 there loaded the
+# delay cells in front of it to 0.239 ns (run L01).
+set link_end_masters [lmap name {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} {
+  [ord::get_db] findMaster $name
+}]
+set link_ends {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sram_clock_[0-9]+_clk0_[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "clk0" && [[[$iterm getInst] getMaster] getName] eq $sram_master} {
+      lappend link_ends $inst
+    }
+  }
+}
+if {[llength $link_ends] != 8} {
+  error "found [llength $link_ends] clk0 link ends, not 8"
+}
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+set link_nets {}
+foreach inst $link_ends {
+  set name [$inst getName]
+  regexp {^(.*)_([0-9]+)$} $name -> stem piece
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  lassign $link_end_masters small_master large_master
+  set small [odb::dbInst_create $block $small_master $name]
+  set large [odb::dbInst_create $block $large_master ${stem}_[expr {$piece + 1}]]
+  set middle [odb::dbNet_create $block ${name}_inverted]
+  $middle setSigType CLOCK
+  $large setOrient $orient
+  $large setLocation $x $y
+  $small setOrient $orient
+  $small setLocation [expr {$x - [$small_master getWidth]}] $y
+  foreach cell [list $small $large] {
+    $cell setPlacementStatus PLACED
+  }
+  [$small findITerm A] connect $input
+  [$small findITerm Y] connect $middle
+  [$large findITerm A] connect $middle
+  [$large findITerm Y] connect $output
+  lappend link_nets $input $middle $output
+  puts "clk0 link end $name: [$small_master getName] and [$large_master getName]"
+}
+global_route -start_incremental
+detailed_placement
+global_connect
+set touched $link_nets
+foreach inst [$block getInsts] {
+  if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+end_incremental_route 5_3_eco_link_ends
+detailed_route -output_drc $reports_dir/5_3_eco_link_ends_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+foreach inst [$block getInsts] {
+  if {[regexp {^sram_clock_[0-9]+_clk0_[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "clk0 link ends: [llength $link_ends] links, [llength $touched] nets routed again"
+
 source [file join [file dirname [info script]] clock_trim.tcl]
 
 name_routed_repair_report 5_3_eco_routed_repair
