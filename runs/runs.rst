@@ -845,6 +845,56 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - not measured
      - `N1 to N34: the r11 outline`_
+   * - L01
+     - ``7e4d908`` with N14's sizes, trial change
+     - routed, clock report
+     - +0.022 (routing stage)
+     - 0.000
+     - +0.093 (ff)
+     - 0
+     - 0
+     - not measured
+     - `L01 to L05: the SRAM clock links on r11`_
+   * - L02
+     - ``7e4d908`` with N14's sizes, trial change
+     - global route
+     - -0.032
+     - -0.037
+     - +0.047 (ff)
+     - 15 after the repair
+     - not run
+     - not measured
+     - `L01 to L05: the SRAM clock links on r11`_
+   * - L03
+     - ``7e4d908`` with N14's sizes, trial change
+     - global route
+     - -0.032
+     - -0.037
+     - +0.047 (ff)
+     - 1 after the repair
+     - not run
+     - not measured
+     - `L01 to L05: the SRAM clock links on r11`_
+   * - L04
+     - ``7e4d908`` with N14's sizes, trial change
+     - global route
+     - -0.032
+     - -0.037
+     - +0.047 (ff)
+     - 1 after the repair
+     - not run
+     - not measured
+     - `L01 to L05: the SRAM clock links on r11`_
+   * - L05
+     - ``7e4d908`` with N14's sizes and the routed stage of ``f434851``
+     - routed, clock report
+     - +0.231
+     - 0.000
+     - +0.033 (ff)
+     - 0
+     - 0
+     - not measured
+     - `L01 to L05: the SRAM clock links on r11`_
 
 Other runs
 ----------
@@ -925,3 +975,4 @@ Tag                    Commit           Runs at       Runs and layouts
 .. _S21 and S21e\: the release runs with the reset evidence of the shift and the ECO module's mutants: s21_signoff.rst
 .. _N1 to N34\: the r11 outline: n01_outline.rst
 .. _S22 and S22e\: release 1.0 with hand-off text views only: s22_signoff.rst
+.. _L01 to L05\: the SRAM clock links on r11: l01_clock_links.rst
