@@ -166,7 +166,7 @@ release runs S21 and S21e repeated.
      - The plan keeps two outlines selectable and does not say which one carries the signed-off base and the ECO, while the requirements freeze macros, pins and clock tree for the ECO. r11 moves every macro, and the pin slot's west edge by 41.4 um.
      - serious
      - The Floorplan section states that r10 is the default and carries both revisions of release 1.0, and that a release on r11 would sign off its base there and run the ECO on that routed base.
-     - r11 was not released, as its sign-off trial missed the clock-pin slew limit at one pin (run N22). Runs S22 and S22e sign off both revisions on r10 as before.
+     - Release 1.0 signs off both revisions on r10 (runs S22 and S22e). Release 1.1 makes r11 the default and signs off its base and the ECO on r11's routed base (runs S23 and S23e), after the link fix of run L05.
    * - FP2
      - The lower bound of 3.44 mm2 did not follow from the section's figures, which gave N14's cut only for channel 2-3 (189 wires, 80.3 um at 80%, 3.48 mm2 with S21's other cuts).
      - minor

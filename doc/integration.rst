@@ -2,16 +2,16 @@
 Araguaia-RAST slice integration notes
 =======================================
 
-The slice is a hard block of 2,364.86 x 1,629.28 um in sky130hd, placed
+The slice is a hard block of 2,307.36 x 1,580.32 um in sky130hd, placed
 eight times on the chip. It has two clocks, two active-low resets, ten scan
 chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
-it. Figures come from sign-off runs S13 (base) and S13e (ECO), which the
-release runs S22 and S22e of release 1.0 repeated from a clean checkout
-with the same final DEF and GDS of both revisions (run record *S22 and S22e:
-release 1.0 with hand-off text views only*), and from whose
-layouts the hand-off views are built.
+it. They describe release 1.1, whose outline is r11. Figures come from
+sign-off runs S23 (base) and S23e (ECO) of release 1.1 (run record *S23 and
+S23e: release 1.1 on outline r11*), from whose layouts the hand-off views
+are built. Release 1.0 (outline r10, 2,364.86 x 1,629.28 um) has its own
+notes at its tag.
 
 
 Hand-off views
@@ -22,7 +22,7 @@ Hand-off views
 ``REVISION=eco`` builds the ECO revision's from ``build/eco_flow/``. The
 target never runs the layout flow itself. ``make handoff-folder`` copies the
 files that are kept in the repository into ``handoff/OUTLINE/REVISION/``
-(``handoff/r10/base/`` for release 1.0's outline), where sign-off's rebuilt
+(``handoff/r11/base/`` for release 1.1), where sign-off's rebuilt
 check compares them with a fresh build of the same outline. The GDS, the
 netlist and the parasitics stay in the build folder.
 
@@ -59,7 +59,7 @@ netlist and the parasitics stay in the build folder.
      - yes
    * - ``rast_slice_CORNER.spef.gz``
      - extracted parasitics at each corner
-     - no, 14 to 15 MB each (run S13)
+     - no, 14 to 16 MB each (run S23)
 
 The repository holds no layout, netlist or parasitics, so the integrator
 builds them from a checkout of the release. The base revision needs the
@@ -80,7 +80,7 @@ list byte for byte, the rebuild is the released hand-off:
 
 .. code-block:: sh
 
-   cmp handoff/r10/base/rast_slice.sha256 build/handoff/base/rast_slice.sha256
+   cmp handoff/r11/base/rast_slice.sha256 build/handoff/base/rast_slice.sha256
 
 A single file can be checked by its line, for example the GDS with
 ``gzip -dc rast_slice.gds.gz | sha256sum`` in the build folder. Sign-off's
@@ -123,12 +123,8 @@ one nearest the mean clock arrival at all three corners. A single number
 could not serve every corner, because the mean arrival moves by 2.3 ns from
 ss to ff. The header of each file gives the mean arrivals. ``make handoff``
 reads both files alone in sta at every corner and requires the same slack at
-every port as the mode's own constraints give. In runs S19 to S21 (the
-layout of S13) the largest difference is 2.0 ps (at ff), from the choice of
-the reference register (run records *R35 to R37, S18 and S19: the routed
-repair command's own routes*, *S20 and S20e: the release runs with the
-protocol models in CI* and *S21 and S21e: the release runs with the reset
-evidence of the shift and the ECO module's mutants*).
+every port as the mode's own constraints give. In run S23 the largest
+difference is 0.7 ps (at ff), from the choice of the reference register.
 
 
 Placement and power
@@ -136,8 +132,8 @@ Placement and power
 
 The eight slices stand in two rows of four whose north edges abut, with the
 northern row mirrored about the east-west axis (MX), so both rows face their
-pins outward. The pair of rows is 9,459.44 x 3,258.56 um. VDD and VSS enter
-only at the ends of the met5 straps (64 of each net, 10 um wide, one of each
+pins outward. The pair of rows is 9,229.44 x 3,160.64 um. VDD and VSS enter
+only at the ends of the met5 straps (63 of each net, 10 um wide, one of each
 net every 25 um), and the chip grid must meet every strap end at the west
 edge of the first slice and the east edge of the last slice of each row. No
 supply reaches the north or south edge. The interface specification
@@ -147,29 +143,29 @@ supply reaches the north or south edge. The interface specification
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Static IR drop of the worst slice of a row (run S13, 137.37 mW a slice)
+   * - Static IR drop of the worst slice of a row (run S23, 136.55 mW a slice)
      - VDD
      - VSS
      - Limit
    * - along the row's met5 straps, row ends held ideal
-     - 16.1 mV
+     - 15.8 mV
      - 15.8 mV
      -
    * - inside the slice, fed at its edges
-     - 14.2 mV
-     - 19.1 mV
+     - 20.8 mV
+     - 20.5 mV
      -
    * - total
-     - 30.2 mV
-     - 34.9 mV
+     - 36.6 mV
+     - 36.3 mV
      - 54 mV
 
-The chip grid up to the row ends must therefore drop no more than 19.1 mV
-with base slices. The ECO revision's slices draw a little more (30.6 and
-35.1 mV in the same row, run S21e), which leaves 18.9 mV.
+The chip grid up to the row ends must therefore drop no more than 17.4 mV
+with base slices. The ECO revision's slices drop a little more (36.7 and
+36.8 mV in the same row, run S23e), which leaves 17.2 mV.
 The target is the row of four above, in two rows of four whose north edges
 abut. As a note for integration only, and not a target, the same slices in
-a single row of eight would drop 78.5 and 82.4 mV (run S13).
+a single row of eight would drop 84.1 and 83.8 mV (run S23).
 
 
 Clocks
@@ -196,25 +192,25 @@ The SRAMs launch their read data at the falling edge of ``clk_rast``, so
 ``func`` is timed at the latest falling edge of the range (6.6 ns). The
 interface specification (Clocks) states the range and what binds at each
 end: the earliest falling edge binds only minimum pulse widths, which keep
-more than 4 ns of margin (4.352 ns at ss in run S16, an estimate because
+more than 4 ns of margin (4.400 ns at ss in run S23, an estimate because
 the SRAM has typical timing only).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean clock arrival at the registers (run S13)
+   * - Mean clock arrival at the registers (run S23)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_rast``
-     - 3.666 ns
-     - 2.029 ns
-     - 1.354 ns
+     - 3.468 ns
+     - 1.937 ns
+     - 1.295 ns
    * - ``hclk``
-     - 1.399 ns
-     - 0.781 ns
-     - 0.529 ns
+     - 1.395 ns
+     - 0.783 ns
+     - 0.531 ns
 
 SRAM clk1 rule
 --------------
@@ -225,7 +221,7 @@ just after the rising edge of ``clk1``, while its Liberty times ``dout1`` only
 from the falling edge, so no static timing of the slice or of the chip shows
 an early ``clk1``. The slice's clock tree meets the rule at every corner, with
 a ``dout1`` hold of 0 ns assumed because the kit gives none, and the worst
-margin is +0.043 ns at ff (bank 2 in ``func``, run S13). The chip must therefore keep the
+margin is +0.030 ns at ff (bank 7 in ``func``, run S23). The chip must therefore keep the
 slice's clock tree as delivered, and must not resize, move or re-synthesize
 anything in it.
 
@@ -326,7 +322,7 @@ Scan shifts with ``scan_en`` and ``test_mode`` high and both clocks at
 from ``scan_in[n]`` to ``scan_out[n]``, its flops stitched in order of their
 place after a first placement, and no chain mixes clocks or starts or ends on
 a synchronizer stage. The lengths below are counted along the chains of the
-final netlist (run S13), and they hold all 5,502 flops. The ECO revision's
+final netlist (run S23), and they hold all 5,502 flops. The ECO revision's
 new flop joins chain 4, which then holds 590.
 
 .. list-table::
@@ -357,9 +353,9 @@ A full load therefore takes 589 shift cycles. No mode times a capture with
 Pins
 ====
 
-All 423 signal pins are on met2 along the south edge, from x = 804.77 um to
-1,582.63 um at a 1.84 um pitch, with three steps of 2.30 um (after
-``hsize[2]``, ``map_data[187]`` and ``map_data[46]``). From west to east they follow the order of the
+All 423 signal pins are on met2 along the south edge, from x = 773.49 um to
+1,541.23 um at a 1.84 um pitch, with 19 steps of 1.38 um where their even
+spread over the pin slot rounds to the met2 tracks. From west to east they follow the order of the
 specification (Araguaia-RAST slice specification, Pins): the run stream, the
 clock and reset of ``clk_rast``, the AHB-Lite port with ``hclk`` and
 ``hresetn``, the map stream in bit-plane order, ``frame_req`` and ``irq``,
@@ -370,8 +366,8 @@ then ``scan_en``, ``test_mode`` and the scan pins of chains 0 to 9.
 Open items
 ==========
 
-Neither revision is signed off. The release runs S22 and S22e, like S13 and
-S13e before them, end in SIGNOFF OPEN with these items, which signoff/pending
+Neither revision is signed off. The runs S23 and S23e of release 1.1 end in
+SIGNOFF OPEN with these items, which signoff/pending
 lists with their figures. None of them changes the ports, the pins or the
 outline. A further row, from the mutant draw over the ECO's changed module
 (a configuration of its own, run M01), concerns the testbench only.
@@ -383,9 +379,9 @@ outline. A further row, from the mutant draw over the ECO's changed module
    * - Item
      - State
    * - Die area
-     - 3,853,000 um2 against the specification's goal of 2,930,000. The 3 x 3 macro grid with a channel on every side of every macro sets the outline.
+     - 3,646,000 um2 against the specification's goal of 2,930,000 (release 1.0: 3,853,000). The 3 x 3 macro grid with a channel on every side of every macro sets the outline.
    * - Utilization
-     - 17.7% after scan replacement against the 44% start, for the same reason.
+     - 20.4% after scan replacement against the 44% start, for the same reason.
    * - Placement check
      - sign-off's placement check stops inside its tool on every run, because the core has whole row heights without rows (the route-only gaps beside the macros), on which OpenROAD's check_placement stops. The project's own check passes in its place.
    * - Mutants of the ECO's changed module

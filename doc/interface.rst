@@ -515,11 +515,10 @@ only. No other path of the slice starts or ends at a falling edge.
 
 The cells' minimums grow with the slew at the pin, and static timing checks
 them at the slew it finds. The ``func`` run at the 6.6 ns falling edge sees
-a 5.4 ns low phase, and sign-off finds 4.35 ns of pulse-width slack there at
-ss, worst at ``clk0`` of bank 1, an estimate because the SRAM has typical
-timing only (runs S16 to S21, run records *S15 to S17:
-the routing stages' overflow checks* and *R35 to R37, S18 and S19: the
-routed repair command's own routes*). No high-phase minimum exceeds the
+a 5.4 ns low phase, and sign-off finds 4.40 ns of pulse-width slack there at
+ss, worst at ``clk1`` of bank 0, an estimate because the SRAM has typical
+timing only (release 1.1, run S23, run record *S23 and S23e: release 1.1 on
+outline r11*; 4.35 ns in release 1.0). No high-phase minimum exceeds the
 low-phase one of the same pin, so that run also covers the 45% end.
 
 
@@ -680,7 +679,7 @@ east-west axis (MX), so that both rows face their pins outward.
    +-------------+-------------+-------------+-------------+
          pins
 
-The slice takes VDD and VSS only on met5, on 64 horizontal straps of each
+The slice takes VDD and VSS only on met5, on 63 horizontal straps of each
 net (10 um wide, one of each net every 25 um) that run from its west edge to
 its east edge. No supply wire reaches the north or south edge. Abutted
 slices of a row join strap to strap, and the chip grid must connect to every
@@ -696,16 +695,16 @@ neighbours.
      - VDD
      - VSS
    * - along the row's met5 straps, row ends held ideal
-     - 16.1 mV
+     - 15.8 mV
      - 15.8 mV
    * - inside the slice, fed at its edges
-     - 14.2 mV
-     - 19.1 mV
+     - 20.8 mV
+     - 20.5 mV
    * - total, against 54 mV (3% of 1.8 V)
-     - 30.2 mV
-     - 34.9 mV
+     - 36.6 mV
+     - 36.3 mV
 
-These figures are at 137.37 mW a slice (run S13), with the two middle slices
-the worst. The drop of the chip grid up to the row ends is not included and
-must stay within the remaining 19.1 mV, or 18.9 mV with the ECO revision's
-slices (35.1 mV on VSS in run S21e).
+These figures are at 136.55 mW a slice (release 1.1, run S23), with the two
+middle slices the worst. The drop of the chip grid up to the row ends is not
+included and must stay within the remaining 17.4 mV, or 17.2 mV with the ECO
+revision's slices (36.8 mV on VSS in run S23e).

@@ -656,17 +656,16 @@ between macro rows. The channels need far more than that for their routes
 (see `Track demand`_), so the outline is set by the macro grid and its
 routes, not by the cell area.
 
-Two outlines are kept, and ``make OUTLINE=r10`` or ``OUTLINE=r11`` picks
-one. They differ only in the sizes that flow/outline_r11.tcl sets. r10 is
-the default and the outline of release 1.0, whose base and ECO revisions
-share its macros, pins and clock tree. r11 routes with no overflow, but one
-SRAM clock pin of its layout misses the clock-pin slew limit (see `Track
-demand`_), so it is not released. A release on r11 would sign off its base
-there and run the ECO on that routed base. The utilization below is that of
-the frozen RTL's synthesis, 271,220 um2 after scan replacement.
+Two outlines are kept, and ``make OUTLINE=r11`` or ``OUTLINE=r10`` picks
+one. They differ only in the sizes that flow/outline_r11.tcl sets. r11 is
+the default and the outline of release 1.1, whose base and ECO revisions
+share its macros, pins and clock tree, and the ECO runs on r11's routed
+base. r10 is the outline of release 1.0, which is rebuilt from its tag. The
+utilization below is that of the frozen RTL's synthesis, 271,220 um2 after
+scan replacement.
 
 =======================  ==================================  ==================================
-Figure                   r10 (release 1.0, runs R13 to S22)  r11 (run N14)
+Figure                   r10 (release 1.0, runs R13 to S22)  r11 (release 1.1, N14 to S23)
 =======================  ==================================  ==================================
 Die                      2,364.86 x 1,629.28 um              2,307.36 x 1,580.32 um
 Die area                 3.853 mm2                           3.646 mm2
@@ -796,15 +795,17 @@ was aimed at. The smallest outline that routed with no overflow at every
 global route is r11 at 3.646 mm2. The ones from 3.547 to 3.615 mm2 (runs N16
 to N21) overflowed in the strips of B2 and B3 or in the west side channel.
 
-r11 did not close. A sign-off trial of r11 (run N22) passed timing (setup
-+0.283 ns, an estimate on the typical-only SRAM, and hold +0.050 ns), DRC,
-LVS, antenna and the simulations, but bank 3's ``clk0`` read 0.151 ns at tt
-against the 150 ps limit. Its link ends in one net that climbs 455 um up gap
-A-B to the top of B2's port 0 edge, the slowest kind of clock net in both
-outlines (0.146 ns at bank 5 in r10). Taking the link from the nearer strips
-of row 3 brings it to 0.140 ns, but each such change to the trees moved the
+A first sign-off trial of r11 (run N22) passed timing (setup +0.283 ns, an
+estimate on the typical-only SRAM, and hold +0.050 ns), DRC, LVS, antenna
+and the simulations, but bank 3's ``clk0`` read 0.151 ns at tt against the
+150 ps limit. Its link ends in one net that climbs 455 um up gap A-B to the
+top of B2's port 0 edge, the slowest kind of clock net in both outlines
+(0.146 ns at bank 5 in r10). Changes to the trees before routing moved the
 placement enough for the strips of row 2 to overflow again or for the
-``clk1`` rule to fail by up to 0.011 ns (runs N23 to N34).
+``clk1`` rule to fail by up to 0.011 ns (runs N23 to N34, L01 to L04). The
+fix that closed r11 changes the link's last buffer into an inverter pair on
+the routed database (`SRAM clock links`_, run L05), and r11 was released as
+1.1 (runs S23 and S23e).
 
 Macro grid
 ----------
@@ -1057,12 +1058,14 @@ Row check
   ======  ===================  =================  ========  ======
   Rail    Along the row (mV)   Inside the slice   Sum (mV)  Limit
   ======  ===================  =================  ========  ======
-  VDD     16.07                14.16              30.24     54
-  VSS     15.83                19.10              34.92     54
+  VDD     15.84                20.79              36.63     54
+  VSS     15.84                20.47              36.30     54
   ======  ===================  =================  ========  ======
 
-  These are the figures of run S13 at 137.37 mW a slice. The chip grid's own
-  drop up to the row ends is not in the sum and has the remaining 19.1 mV.
+  These are the figures of run S23 (outline r11, release 1.1) at 136.55 mW
+  a slice. The chip grid's own drop up to the row ends is not in the sum
+  and has the remaining 17.4 mV. On r10 (release 1.0, run S13, 137.37 mW)
+  the sums were 30.24 and 34.92 mV, with 16.07 and 15.83 mV along the row.
   Inside the slice the drop rose from 9.3 mV (run S05) to 19.0 mV (run S08)
   when the lane strips' rail stacks were staggered toward the ends of their
   rows (run record *S04 to S08: whole sign-off runs of the closure and of
@@ -1242,7 +1245,7 @@ Figures that depend on the SRAM's typical-only Liberty are estimates.
    * - Hold
      - 50 ps uncertainty, checked at ff
    * - IR drop
-     - 54 mV per rail in a row of four, planned as 45 mV on met5 along the row and 9 mV inside the slice; run S13 measured 16.1 and 15.8 mV along the row and 14.2 and 19.1 mV inside the worst slice (30.2 mV on VDD, 34.9 mV on VSS)
+     - 54 mV per rail in a row of four, planned as 45 mV on met5 along the row and 9 mV inside the slice; run S23 (r11) measured 15.8 mV along the row on each rail and 20.8 and 20.5 mV inside the worst slice (36.6 mV on VDD, 36.3 mV on VSS)
    * - Deposit throughput
      - one run of up to 16 aligned rows per cycle, FIGURE deposit_rate_pct exactly 100
    * - Frame

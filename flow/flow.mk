@@ -1,7 +1,7 @@
 # Layout stages: floorplan, scan and placement
 
-# Outline: r10 (release 1.0) or r11, sizes in flow/outline_r11.tcl
-OUTLINE_DEFAULT := r10
+# Outline: r11 (release 1.1, sizes in flow/outline_r11.tcl) or r10 (release 1.0)
+OUTLINE_DEFAULT := r11
 OUTLINE ?= $(OUTLINE_DEFAULT)
 export FLOORPLAN_OUTLINE := $(OUTLINE)
 

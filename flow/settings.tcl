@@ -269,9 +269,9 @@ proc scan_twin_master {master} {
 }
 
 # Outline
-# Release 1.0 keeps the outline above (r10). The smaller outline of release
-# 1.1 (r11) changes only the sizes in flow/outline_r11.tcl.
-set floorplan(outline) [setting_from_env FLOORPLAN_OUTLINE r10]
+# The sizes above are release 1.0's outline (r10). Release 1.1's smaller
+# outline (r11, the default) changes only those in flow/outline_r11.tcl.
+set floorplan(outline) [setting_from_env FLOORPLAN_OUTLINE r11]
 switch -- $floorplan(outline) {
   r10 {}
   r11 {

@@ -11,8 +11,9 @@ sign-off's cell area of the final layout. The hold column is the worst over
 ff_n40C_1v95 and both modes; routed figures are sign-off's, on extracted
 parasitics.
 
-Sign-off's figures of runs S13 to S22, which came out identical, are in
-runs/signoff.csv. That file is written by the sign-off command's ``--record``
+Sign-off's figures of the last recorded run are in runs/signoff.csv: S23 and
+S23e, on outline r11 (release 1.1). Those of runs S13 to S22, which came out
+identical on r10, are in the file at the tag ``release-1.0``. That file is written by the sign-off command's ``--record``
 option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
 .. list-table::
@@ -895,6 +896,16 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - not measured
      - `L01 to L05: the SRAM clock links on r11`_
+   * - S23, S23e
+     - ``0a729d9`` with release 1.1's changes, worktree (layouts of L05)
+     - sign-off, base and ECO
+     - +0.283
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 348,738
+     - `S23 and S23e: release 1.1 on outline r11`_
 
 Other runs
 ----------
@@ -976,3 +987,4 @@ Tag                    Commit           Runs at       Runs and layouts
 .. _N1 to N34\: the r11 outline: n01_outline.rst
 .. _S22 and S22e\: release 1.0 with hand-off text views only: s22_signoff.rst
 .. _L01 to L05\: the SRAM clock links on r11: l01_clock_links.rst
+.. _S23 and S23e\: release 1.1 on outline r11: s23_signoff.rst

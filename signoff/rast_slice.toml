@@ -119,5 +119,5 @@ built = "build/handoff/base/*.txt"
 # The outline and the level's name follow make's OUTLINE (flow/flow.mk passes both with
 # -D): the default outline's level is rast_slice, the other one's rast_slice_OUTLINE.
 [vars]
-outline = "r10"
+outline = "r11"
 level_suffix = ""

@@ -127,5 +127,5 @@ built = "build/handoff/eco/*.txt"
 # The [frozen] table is the outline's own (rast_slice_eco_frozen_OUTLINE.toml), since
 # its except list follows the base layout.
 [vars]
-outline = "r10"
+outline = "r11"
 level_suffix = ""

@@ -14,176 +14,158 @@ notes, which gather what chip integration needs.
 
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
-The picture is the routed layout of sign-off run S13 (commit `1b34ec4`, the
-layout of run R30, which the release run S22 rebuilt byte for byte), drawn
-by flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
+The picture is the routed layout of release 1.1 (outline r11, sign-off run
+S23), drawn by flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
 
 ## Targets and results
 
-Figures come from sign-off runs S13 and S13e (clean checkout of commit
-`1b34ec4`), which S14 to S22 and S14e to S22e repeated exactly (the release
-runs S22 and S22e at `9d67e51`), unless the row names another run. The
-coverage and the ECO's IR figure are listed in the record of run S16 (*S15
-to S17: the routing stages' overflow checks*). The table of runs is the *Run
-table* in runs/.
+Figures come from sign-off runs S23 and S23e of release 1.1 (outline r11,
+the layouts of run L05), made in a worktree of commit `0a729d9` with the
+changes that the release commit holds (run record *S23 and S23e: release
+1.1 on outline r11*), unless the row names another run. The table of runs
+is the *Run table* in runs/.
 
 | Target (specification) | Required | Base | ECO |
 |---|---|---|---|
-| Setup, `clk_rast` and `hclk`, every mode and corner, 5% OCV, 10% on SRAMs, `clk_rast` falling edge at 6.6 ns | >= 0 | +0.181 ns, an estimate (bank 1's `dout1` path, and the SRAM has typical timing only) | +0.181 ns, an estimate |
-| Hold, every mode and corner | >= 0 | +0.086 ns | +0.086 ns |
+| Setup, `clk_rast` and `hclk`, every mode and corner, 5% OCV, 10% on SRAMs, `clk_rast` falling edge at 6.6 ns | >= 0 | +0.283 ns, an estimate (bank 2's `dout1` path, and the SRAM has typical timing only) | +0.283 ns, an estimate |
+| Hold, every mode and corner | >= 0 | +0.050 ns | +0.050 ns |
 | Deposit rate (bench_deposit_rate_pct) | >= 100 | 100 | 100 |
 | Frame length with the input idle (bench_frame_cycles) | <= 512 | 512 | 512 |
 | Frame length and deposit share with the input FIFO full (ECO figures) | at most 1,664 cycles (Araguaia-RAST slice interface specification, ECO revision) | n/a | 1,655 cycles, 30.73% |
 | Size | about 35,000 cells | 24,571 cells after synthesis, 5,502 flops | 24,464 cells |
-| Outline | about 1.5 to 1 | 2,364.86 x 1,629.28 um, 1.451 | same, frozen |
-| Die area (goal) | <= 2,930,000 um2 | 3,853,000 um2 (**open**; the smaller outline r11, 3,646,000 um2, did not close, see below) | same |
-| Starting utilization | 44% | 17.69% after scan (**open**; 20.43% in r11) | n/a |
+| Outline | about 1.5 to 1 | 2,307.36 x 1,580.32 um, 1.460 | same, frozen |
+| Die area (goal) | <= 2,930,000 um2 | 3,646,000 um2 (**open**; release 1.0: 3,853,000 um2) | same |
+| Starting utilization | 44% | 20.43% after scan (**open**; release 1.0: 17.69%) | n/a |
 | Pins | south edge, required order | pass | pass, frozen |
 | Routing layers | signals met1 to met4, met5 power only | pass | pass |
-| Global route | no overflow | 0 tracks at every global route that the flow opens and measures (runs R34 to S22), except the routed repair command's own inner route, which ended 1 track over on each of two edges before its own detailed route, which left no violation (runs S20 to S22, **open**, see the known weaknesses) | 0 at every global route that the flow opens and measures (runs R34 to S22), except the same inner route, 9 tracks over on seven edges (runs S20e to S22e, **open**, see the known weaknesses) |
+| Global route | no overflow | 0 tracks at every global route that the flow opens and measures, the link-end update of the routed stage included, except the routed repair command's own inner route (**open**, see the known weaknesses) | the same |
 | DRC, LVS | no marker | pass, pass | pass, pass |
 | Antenna | no violation | pass | pass |
 | Slew, capacitance, fanout | within limits | pass | pass |
 | Clock-pin slew at tt, sign-off (register pins) | <= 150 ps | pass | pass |
-| Clock-pin slew at tt, own check (every tree pin) | <= 150 ps | pass, worst 0.146 ns (bank 5's `clk0` link) | tree frozen |
-| SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.043 ns (ff) | tree frozen |
-| Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow | 0.353 ns at ss (0.243 tt, 0.160 ff; sign-off's figure 0.358 ns): the 0.25 ns `raw_word` lead, kept by choice, and the groups' spread (runs R28 to R30). This is not the least that the links allow, which could be lower by up to about the read path's +0.181 ns slack, an estimate, so the target stays **open** (see the known weaknesses) | tree frozen |
-| Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 19.1 mV | 19.4 mV |
-| Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 30.2 mV (VDD), 34.9 mV (VSS) | 30.6 mV (VDD), 35.1 mV (VSS), runs S21e and S22e |
-| Power (workload run) | recorded | 137.37 mW | 136.37 mW |
+| Clock-pin slew at tt, own check (every tree pin) | <= 150 ps | pass, worst 0.130 ns (a leaf buffer of one gated group); SRAM clock pins at most 0.096 ns (bank 3's `clk0`) | tree frozen |
+| SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.030 ns (ff, bank 7) | tree frozen |
+| Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow | 0.356 ns at ss (sign-off's figure 0.337 ns): the 0.25 ns `raw_word` lead, kept by choice, and 0.149 ns across the other groups. The target stays **open** (see the known weaknesses) | tree frozen |
+| Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 20.8 mV | 21.1 mV |
+| Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 36.6 mV (VDD), 36.3 mV (VSS) | 36.7 mV (VDD), 36.8 mV (VSS) |
+| Power (workload run) | recorded | 136.55 mW | 135.60 mW |
 | RTL coverage (lines, branches) | >= 90% | 100%, 99.76% | 100%, 99.76% |
 | Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% (one survivor, argued equivalent at the ports) | 96.7%, 95% (two survivors, both argued equivalent at the ports; run record *S13 and S13e: the release runs after the tree's balance*) |
 | Mutants of the ECO's changed module (sign-off's draw over `bank_arbiter` and the top's lines, `make eco-mutants`) | >= 85%, >= 70% | n/a | 83.3%, 100% (run M01, **open**, five survivors whose port differences, if any, are timing that the specification leaves open; *Testbench*, section Not covered) |
 | Equivalence and RTL match of the final netlist | proved | pass | pass (against the ECO RTL) |
 | Scan shift (all ten chains), four-state reset | pass | pass, routed netlist | pass, ECO netlist |
 | ECO cells moved plus resized | <= 300 | n/a | 0 moved, 0 resized |
-| ECO cells added, removed | reported | n/a | 81 added, 35 removed, one new flop |
+| ECO cells added, removed | reported | n/a | 83 added, 39 removed, one new flop |
 | Frozen macros, pins, pin order, outline, clock tree | unchanged | n/a | pass |
 | Placement legality | legal | own check passes; sign-off's stops in its tool (**open**, `tool:`) | same |
 
-## Release 1.0
+Release 1.1 against release 1.0, base revision unless named:
 
-Release 1.0 delivers two revisions from the RTL frozen at commit `1f1e601`:
-the base, and the ECO revision, in which deposits keep flowing during a frame
-readout once 12 or more runs wait. The ECO is a scripted stage on the base's
-routed database (flow/eco_patch.tcl), with its RTL change as a patch
-(eco/rtl.patch) applied to a copy. The layout of both revisions is that of
-commit `441b29f`. There the routed repair stage trims the clock tree's
-groups (run R28, run record *R25 to R28: the clock skew and what the SRAM
-links allow*), the tree stage keeps the tree's cells in place through its
-repair (R29), and the routed stage splits a clock net together with its
-siblings (R30, run record *R29 to R33: the tree's balance inside its
-groups*).
+| Figure | Release 1.1 (r11) | Release 1.0 (r10) |
+|---|---|---|
+| Die, aspect | 2,307.36 x 1,580.32 um, 1.460 | 2,364.86 x 1,629.28 um, 1.451 |
+| Die area | 3,646,000 um2 (-5.4%) | 3,853,000 um2 |
+| Utilization after scan | 20.43% | 17.69% |
+| Setup (sign-off, estimate) | +0.283 ns | +0.181 ns |
+| Hold (sign-off) | +0.050 ns | +0.086 ns |
+| Worst SRAM clock-pin slew at tt (own report) | 0.096 ns | 0.146 ns |
+| Register skew of `clk_rast` at ss (own report) | 0.356 ns | 0.353 ns |
+| Clock insertion of `clk_rast` at ss, mean (sign-off) | 3.468 ns | 3.666 ns |
+| Power (workload run) | 136.55 mW | 137.37 mW |
+| IR of the worst slice in a row of four (VDD, VSS) | 36.6 mV, 36.3 mV | 30.2 mV, 34.9 mV |
+| ECO cells moved plus resized | 0 | 0 |
+| Runs and commit | S23 and S23e, worktree of `0a729d9` with the release's changes | S22 and S22e at `9d67e51` (tag `release-1.0`) |
 
-Sign-off runs S13 (base) and S13e (ECO), from a clean checkout of commit
-`1b34ec4`, rebuilt both revisions from synthesis, found the hand-off folders
-equal to the committed ones and recorded their figures in runs/signoff.csv
-(run record *S13 and S13e: the release runs after the tree's balance*). Runs
-S14 to S22 (with S14e to S22e) repeated them from clean checkouts of later
-commits, each with the same final DEF and GDS of both revisions (the ECO GDS
-of S14 by sign-off's comparison of the hand-off folders) and the same
-figures (run records *S14 and S14e: S13's layouts again from commit
-fbd1dfa*, *S15 to S17: the routing stages' overflow checks*, *R35 to R37,
-S18 and S19: the routed repair command's own routes*, *S20 and S20e: the
-release runs with the protocol models in CI*, *S21 and S21e: the release
-runs with the reset evidence of the shift and the ECO module's mutants* and
-*S22 and S22e: release 1.0 with hand-off text views only*).
-S22 and S22e, from a clean checkout of commit `9d67e51`, are the release
-runs. Since S21 at commit `ba598b8`, the hand-off folders keep only the text views
-and checksum lists, and `make handoff` builds the GDS and netlist and checks
-the netlist's ports there. `make signoff` prints an own check that passes
-with a listed item open as OPEN (listed) and ends with the open own checks
-of each revision. The outline is chosen by `OUTLINE` (r10, release 1.0's, by
-default), and CI places both outlines. S22 rebuilt both layouts equal to
-S21's, so the figures did not move. The commits since S15
-add an overflow check after every global route that the flow opens (runs R34
-and S17), self-tests of lint, the model check, the placed netlist's proof,
-the scan chain table, the clock report's limits, the antenna check and the
-bench's frame split, the Murphi models in CI, a line in each hand-off text
-file but the pin list and the checksum list that names its generator
-(*Hand-off views*), the records of runs R35 to R37 on the routed repair
-command's own routes, a second scan shift with the reset pins drawn at every
-clock edge, the row IR check of the ECO revision, and sign-off's mutant draw
-over the ECO's changed module with the bench checks that it called for
-(run M01). The commit that records S22 carries the tag
-`release-1.0`, and earlier cuts carry tags of their own (*Run table*,
-section Release tags). The text views of both revisions' hand-off stand in
-handoff/ with their notes, and `make handoff` builds the GDS, netlist and
-parasitics, whose sums the committed checksum lists hold (*Hand-off views*).
+## Release 1.1
 
-**Neither revision is signed off.** The release runs S22 and S22e end in
-SIGNOFF OPEN. Every check passes but for the rows that stand in
-signoff/pending, each with its figure and cause.
+Release 1.1 delivers the same two revisions as release 1.0, from the RTL
+frozen at commit `1f1e601`, on the smaller outline r11: the base, and the
+ECO revision, in which deposits keep flowing during a frame readout once 12
+or more runs wait. The ECO is a scripted stage on the base's routed
+database (flow/eco_patch.tcl), with its RTL change as a patch
+(eco/rtl.patch) applied to a copy. r11's channels were sized from the
+routed track demand of release 1.0's layout (`scripts/channel_demand.py`;
+*Araguaia-RAST slice specification*, section Track demand), and its best
+layout, run N14, routes with no overflow at every global route. Its first
+sign-off trial (N22) missed one own check: bank 3's `clk0` link, one net
+that climbs 455 um up gap A-B, read 0.151 ns against the 150 ps clock-pin
+slew limit at tt. The routed stage now ends every `clk0` link in an
+inverter pair (a `clkinv_8` and a `clkinv_16` in place of the last
+`clkbuf_16`), put in on the routed database so that the placement does not
+move (runs L01 to L05, run record *L01 to L05: the SRAM clock links on
+r11*; *Araguaia-RAST slice specification*, section SRAM clock links). The
+SRAM clock pins then read 0.081 to 0.096 ns at tt.
+
+`make` builds r11 by default (`OUTLINE=r11`). Sign-off reads each
+outline's own committed files through its `[vars]`: the feed points of the
+IR check (signoff/rast_slice_power_OUTLINE.toml, generated by `make
+power-sources` and compared with the layout by `make power-sources-check`),
+the ECO's frozen list (signoff/rast_slice_eco_frozen_OUTLINE.toml, `make
+eco-except`) and the hand-off views (handoff/OUTLINE/REVISION). The default
+outline's levels are named `rast_slice` and `rast_slice_eco`; `make
+signoff OUTLINE=r10` runs every check under `rast_slice_r10`, which has no
+rows of its own in runs/signoff.csv or signoff/pending. The text views of
+both revisions' hand-off stand in handoff/r11/ with their notes, and `make
+handoff` builds the GDS, netlist and parasitics, whose sums the committed
+checksum lists hold (*Hand-off views*).
+
+**Neither revision is signed off.** Runs S23 and S23e end in SIGNOFF OPEN,
+with the same two open checks as release 1.0. Every other check passes, and
+so does every own check, the floorplan check with its listed utilization.
 
 | Open item | Figure | Why it stays open |
 |---|---|---|
-| Die area (specification's goal) | 3,853,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid. The measured track demand of the channels bounds the die at about 3.54 mm2 (3.44 mm2 with denser lane strips). Four attempts are listed. P02 and O3 overflowed global routing, and S03 routed only because detailed routing cleared 3 tracks of overflow. The fourth, outline r11 at 3,646,000 um2, routed with no overflow and met timing in a sign-off trial, but one SRAM clock pin read 0.151 ns against the 150 ps slew limit, and the tree changes that fixed it broke the routing or the `clk1` rule (see below). |
-| Starting utilization (own check) | 17.7% against 44% | The logic is 55% of the planned estimate, and the macro grid sets the outline (20.4% in r11). |
+| Die area (specification's goal) | 3,646,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid. The measured track demand of the channels bounds the die at about 3.54 mm2 (3.44 mm2 with denser lane strips). Five outlines were tried: P02 and O3 overflowed global routing, S03 routed only because detailed routing cleared 3 tracks of overflow, r10 is release 1.0's, and r11, 5.4% smaller, is release 1.1's. The r11 outlines from 3.547 to 3.615 mm2 overflowed in the strips of row 2 or in the west side channel. |
+| Starting utilization (own check) | 20.4% against 44% | The logic is 55% of the planned estimate, and the macro grid sets the outline. |
 | Mutants of the ECO's changed module (a configuration of its own, run in CI) | 83.3% against 85% (run M01) | Five survivors change port values only by a cycle or two of timing that the specification does not bound, or not at all (a counter bit that no short run reaches, an owner move that no deposit op can see). |
-| Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on every run on a core that leaves whole row heights without rows, as this one does by design (route-only gaps beside the macros); on a scratch copy with an empty row at each such height it ran to its end with every cell legal. The place-and-route tool's check passes and stands in (`make check-place-final`). |
-
-Beyond sign-off, the register skew of `clk_rast` is 0.353 ns at ss (0.566
-ns before the trim of R28, 0.393 ns after it): the 0.25 ns lead of the
-`raw_word` groups, 0.07 ns between the other groups' centres and the spread
-inside the widest groups (run records *R25 to R28: the clock skew and what
-the SRAM links allow* and *R29 to R33: the tree's balance inside its
-groups*). The lead is kept by choice, not because the SRAM `clk1` links
-need all of it, so the skew is not the least that the links allow and stays
-an open point of closure (see the known weaknesses).
+| Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on every run on a core that leaves whole row heights without rows, as both outlines do by design (route-only gaps beside the macros); on a scratch copy of r10 with an empty row at each such height it ran to its end with every cell legal. The place-and-route tool's check passes and stands in (`make check-place-final`). |
 
 What is closed: the full-size RTL and its testbench and models, constraints
 for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
 floorplan, power grid, scan with a timed `scan_en` tree, placement, clock
-trees derived from the floorplan with every tree pin within 150 ps at tt and
-their groups matched on the routed database (register skew 0.353 ns at ss),
-routing at zero overflow at every global route that the flow opens and
-measures (the routed repair command's own inner route is the exception and
-stays a known weakness), the routed repair with its antenna
-check, timing in every mode and corner on
-extracted parasitics, DRC and LVS, IR of a row of four, the ECO stage with its
-proof of equivalence and frozen checks, and the hand-off views of both
-revisions.
+trees derived from the floorplan with every tree pin within 150 ps at tt,
+the SRAM clock pins at most 0.096 ns, and their groups matched on the
+routed database, routing at zero overflow at every global route that the
+flow opens and measures (the routed repair command's own inner route is
+the exception and stays a known weakness), the routed repair with its
+antenna check, timing in every mode and corner on extracted parasitics, DRC
+and LVS, IR of a row of four, the ECO stage with its proof of equivalence
+and frozen checks, and the hand-off views of both revisions.
 
 Known weaknesses besides the open rows:
 
+- Hold ends at +0.050 ns, the margin that the routed repair aims at, and
+  the `clk1` rule at +0.030 ns at ff (bank 7). Release 1.0 had +0.086 ns
+  and +0.043 ns. Both are met, with less to spare.
+- The register skew of `clk_rast` is 0.356 ns at ss, 3 ps over release
+  1.0's 0.353 ns, which the link fix aimed not to exceed. The tree is N14's,
+  unchanged by the fix; the skew is the 0.25 ns lead of the `raw_word`
+  groups, kept by choice, and 0.149 ns across the other groups. A smaller
+  lead moves the `clk1` links with those registers, and the read paths
+  from `dout1` then lose about as much setup as the lead gives up, so the
+  skew is not the least that the links allow (run record *R29 to R33: the
+  tree's balance inside its groups*).
 - The tree stage leaves its group centres about 0.33 ns apart at ss on
-  estimated wires (0.327 ns in run R33, and 0.465 ns once routed in the trim
-  log of run S16), because a trim there tips one global-route edge in channel
-  1-2 over capacity (runs R25 and R33). The groups are matched on the routed
-  database instead.
-- Spreads of up to 0.11 ns remain inside the largest gated groups (run R30,
-  the release layout; run record *R29 to R33: the tree's balance inside its
-  groups*).
-- The place-and-route tool's routed repair routes its own changes inside one
-  command. In run R34 its global routes ended 1 track over the derated
-  capacity on one edge and then 1 track over on each of two edges in the
-  base, and 9 tracks over on seven edges in the ECO, as again in the release
-  runs S20 to S22 and S20e to S22e. The router still counted unused tracks on each of those
-  edges. Its detailed routes left no violation, and the flow's overflow
-  checks, which measure the whole grid (run R37), found none after it, but
-  the flow can't measure between the command's two routes, so this inner
-  overflow stays open. The overflow comes
-  from the command's rounds that buffer 66 SRAM input nets against coupling
-  glitches. Without those rounds its routes stay within capacity (run R35),
-  but the nets lose that guard, and a design repair of the flow's own ahead
-  of the command overflowed in a measured update (run R36), so neither was
-  kept (run record *R35 to R37, S18 and S19: the routed repair command's own
-  routes*).
-- The register skew of `clk_rast` (0.353 ns at ss, run R30) is not the
-  least that the SRAM links allow. The 0.25 ns lead of the `raw_word`
-  groups is kept by choice. A smaller lead moves the `clk1` links with those
-  registers, and the read paths from `dout1` then lose about as much setup
-  as the lead gives up. Their worst slack, +0.181 ns on bank 1's read path,
-  is an estimate on the SRAM's typical-only timing model, so the skew that
-  the links allow could be lower by up to roughly that much. The skew has no
-  limit of its own, and the margin is left to the read paths (run record
-  *R29 to R33: the tree's balance inside its groups*).
+  estimated wires, because a trim there tips global routing in channel 1-2
+  over capacity (runs R25 and R33). The groups are matched on the routed
+  database instead. Spreads of up to 0.11 ns remain inside the largest
+  gated groups (run R30).
+- r11 routes with little to spare in the strips of row 2. Every change to
+  the trees or the placement before routing that was tried on it (runs N23
+  to N34 and L01 to L04) overflowed global routing there by 1 to 15 tracks
+  or broke the `clk1` rule, which is why the link fix stands on the routed
+  database.
+- The place-and-route tool's routed repair routes its own changes inside
+  one command. In run S23 its global routes ended 1 track over the derated
+  capacity on one edge and then 2 tracks over on two edges (its log's
+  GRT-9010 lines, "all have free tracks"), and none in the ECO stage; on
+  r10 they ended 1 to 9 tracks over (runs R34 and S20 to S22). Its detailed
+  routes left no violation, and the flow's overflow checks found none after
+  it, but the flow can't measure between the command's two routes, so this
+  inner overflow stays open (run record *R35 to R37, S18 and S19: the
+  routed repair command's own routes*).
 - Sign-off's mutant draw over the ECO's changed module catches 25 of 30
-  (83.3%, against the 85% bar, run M01) and stands in signoff/pending. New checks of
-  the bench caught three of its first eight survivors. Port traces of the
-  other five show only cycle shifts that the specification does not bound,
-  or no change at all (a counter bit that no short run reaches, an owner
-  move that no deposit op can see; *Testbench*, section Not covered).
+  (83.3%, against the 85% bar, run M01) and stands in signoff/pending.
 - Two mutants survive. Both were argued equivalent at the ports by reading
   the RTL. Sign-off's prover left both undecided, so that argument is all
   that stands behind them (run record *S13 and S13e: the release runs after
@@ -194,17 +176,11 @@ Known weaknesses besides the open rows:
 - The single stage of `u_hclk_reset` re-times the assertion of `hresetn`
   for the `hclk` domain. Sign-off's reset scheme asks for two stages, so
   this crossing stands in both sign-off configurations as an entry of its
-  own with a reason, which sign-off lists but does not verify (runs S20 to S22).
-  So does the shift-mode entry of both reset pins, under which sign-off
-  found no crossing, since it does not search the shift mode.
+  own with a reason, which sign-off lists but does not verify. So does the
+  shift-mode entry of both reset pins, under which sign-off found no
+  crossing, since it does not search the shift mode.
 - The parasitics are built but not committed: the three corners of both
-  revisions take about 90 MB compressed (14 to 15 MB a corner in run S13).
-- The link of each SRAM `clk0` pin ends in one net that climbs a gap or
-  side channel to the far end of its macro's port 0 edge. These are the
-  slowest clock nets of the slice, and bank 5's reads 0.146 ns at tt against
-  the 150 ps limit. In the r11 outline bank 3's read 0.151 ns, so a change to
-  the floorplan or the trees can tip them (run record *N1 to N34: the r11
-  outline*).
+  revisions take about 90 MB compressed (14 to 16 MB a corner in run S23).
 - The GDS and netlists that handoff/ held up to release 1.0's S21 record
   are still in the history, about 18 MB. `make handoff-views-built-selftest`
   runs outside both CI and `make signoff`.
@@ -212,38 +188,23 @@ Known weaknesses besides the open rows:
   and `31f3ad3`). They are left as they are, because rewriting them would
   change every later commit that the records cite.
 
-## Smaller outline (r11), not released
+## Release 1.0
 
-`make OUTLINE=r11` builds a smaller outline whose channels come from the
-routed track demand measured on run S21's layout
-(`scripts/channel_demand.py`; *Araguaia-RAST slice specification*, section
-Track demand). Its best layout, run N14, routes with no overflow at every
-global route. A sign-off trial of it (run N22) passed timing, DRC, LVS,
-antenna, the simulations and the own placement and floorplan checks (with
-sign-off's placement check stopped in its tool, as in r10), but bank 3's
-`clk0` link, one net that climbs 455 um up gap A-B to the top of its
-macro's port 0 edge, read 0.151 ns against the 150 ps clock-pin slew limit
-at tt. Changes to the clock links either left that pin over the limit or,
-where they brought it under, moved the placement, and then the strips of
-row 2 overflowed global routing again by 1 to 5 tracks, or the `clk1` rule
-failed by up to 0.011 ns (runs N23 to N34, run record *N1 to N34: the r11
-outline*). So release 1.0 keeps its outline, and r11 is the
-fourth attempt of the die-area row. CI places both outlines and runs the
-placement and floorplan checks on each (`make place` and `make place-other`).
+Release 1.0 is the same two revisions on the larger outline r10
+(2,364.86 x 1,629.28 um), signed off to the same SIGNOFF OPEN by the release
+runs S22 and S22e at commit `9d67e51` (run record *S22 and S22e: release 1.0
+with hand-off text views only*). The tag `release-1.0` stands on the
+commit that records them, where r10 is the default outline, and rebuilds it
+from a clean checkout:
 
-| Figure | r10, release 1.0 (runs S21 and S22, commits `ba598b8` and `9d67e51`) | r11 trial (runs N14 and N22, working tree of `a6b9058` with N14's sizes) |
-|---|---|---|
-| Die, aspect | 2,364.86 x 1,629.28 um, 1.451 | 2,307.36 x 1,580.32 um, 1.460 |
-| Die area | 3,853,000 um2 | 3,646,000 um2 (-5.4%) |
-| Utilization after scan | 17.69% | 20.43% |
-| Setup (sign-off, estimate) | +0.181 ns | +0.283 ns |
-| Hold (sign-off) | +0.086 ns | +0.050 ns |
-| Register skew of `clk_rast` at ss (own report) | 0.353 ns | 0.356 ns |
-| Clock insertion of `clk_rast` at ss, mean | 3.666 ns | 3.462 ns |
-| Worst clock-tree pin slew at tt | 0.146 ns | 0.151 ns (**fail**) |
-| Power (workload run) | 137.37 mW | 136.46 mW |
-| IR of the worst slice in a row of four | 30.2 mV, 34.9 mV | not measured (the trial's feed points were r10's) |
-| ECO cells moved plus resized | 0 | not reached (the ECO stage ran, its sign-off did not) |
+    git checkout release-1.0
+    make signoff SIGNOFF_ARGS=--record THREADS=8
+
+At later commits `make OUTLINE=r10` builds r10 with the current flow, which
+ends the `clk0` links in the inverter pair, so that layout is not release
+1.0's, and sign-off's rebuilt check would find it apart from handoff/r10/,
+which keeps release 1.0's views as released. Earlier cuts of release 1.0 carry tags of their own (*Run table*,
+section Release tags).
 
 ## RTL freeze
 
@@ -251,7 +212,9 @@ The RTL is frozen at commit `1f1e601` (Araguaia-RAST slice specification, RTL
 freeze). The outline
 frozen with it (2,357.96 x 1,607.52 um) grew at closure to 2,364.86 x
 1,629.28 um (3.853 mm2) so that global routing has no overflow, as the
-record of runs R07 to R13 gives.
+record of runs R07 to R13 gives. Release 1.1's outline r11 (2,307.36 x
+1,580.32 um, 3.646 mm2) sizes the channels from their measured track
+demand (run record *N1 to N34: the r11 outline*).
 
 ## Testing
 
@@ -266,11 +229,14 @@ eco-mutants`) and the ECO's owner-select assertions, tests the comparison of the
 ECO configuration's except list with the ECO stage's, synthesizes and places
 the slice, proves the placed netlist equal to the RTL, runs sign-off's early
 checks on the placed design, holds the placement to the floorplan and scan
-targets, places the other outline (r11) in a folder of its own and runs the
-placement and floorplan checks on it (`make place-other`), runs the scan-shift simulation (twice, the second time with both
+targets, compares each outline's committed feed points of the IR check with
+its placed layout and sees that comparison fail on a moved point and on the
+other outline's file (`make power-sources-check`, `power-sources-selftest`),
+places the other outline (r10) in a folder of its own and runs the
+placement, floorplan and feed-point checks on it (`make place-other`), runs the scan-shift simulation (twice, the second time with both
 reset pins drawn at random at every edge of both clocks) and the four-state
 reset simulation, and checks
-that the committed hand-off folders agree with themselves (pins of abstract,
+that the committed hand-off folders of both outlines agree with themselves (pins of abstract,
 models, pin order and constraints, and the models' arcs against the port
 budgets). In a clean checkout such as CI's, sign-off's lock check runs but
 finds no locked copy outside the repository to compare, and it passes as
@@ -291,13 +257,13 @@ their lines), the model check (and with it the golden cases), the proof
 of the placed netlist, the placement and floorplan checks, both
 simulations and the scan chain table (a stitching report whose lengths
 don't add up to the netlist's scan flops, whose chain ends on another
-output, or that lists no chain), the ECO's assertions, bench and except list, and the hand-off
-view check. The overflow check of the routing stages runs in the layout
+output, or that lists no chain), the ECO's assertions, bench and except list, the
+feed-point check and the hand-off view check. The overflow check of the routing stages runs in the layout
 flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
-CI passed 34 of 34 checks in 10 min 6 s in a clean clone of commit
-`0223507`, the commit that records runs S22 and S22e, with nothing else running (four threads
-for the serial checks, four for those beside them). .ci/run installs
+CI passed 36 of 36 checks in 11 min 18 s in a clean clone of commit
+`f434851` (four threads for the serial checks, four for those beside them,
+with a sign-off run of eight threads beside it). .ci/run installs
 make, git, patch, Python, docutils, a C compiler and Rumur where they are
 missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
@@ -319,7 +285,9 @@ routed checks (`make clock-report-negative`, `ir-row-selftest`,
 check fail on the damaged input in the clones of runs S18 to S21, the
 antenna self-test in S18's clone only once commit `2ccb920` had given it a
 damaged SRAM view in place of run S03's layout (run record *R35 to R37, S18
-and S19: the routed repair command's own routes*).
+and S19: the routed repair command's own routes*). `make clock-links`
+reports the last net of each SRAM clock link (driver, wire by layer, slews
+at tt and ss).
 `make handoff REVISION=base` (or `eco`) builds the hand-off views, GDS and
 netlist into build/handoff/REVISION/ and checks the netlist's ports there
 against the other views (`make handoff-views-built`). `make
@@ -353,7 +321,7 @@ OpenROAD-flow-scripts' sky130hd platform (`$FLOW_HOME`) are also used.
 | scripts/ | own checks of the layout, the ECO patch computation, pin order, hand-off constraints and the channels' track demand |
 | tools/ | tool-specific make includes, synthesis script, equivalence job, hooks and tool notes |
 | signoff/ | sign-off configurations of both revisions and of the mutant draw over the ECO's changed module, the specification's locked limits, open items |
-| handoff/ | hand-off text views and checksum lists of both revisions |
+| handoff/ | hand-off text views and checksum lists of both revisions, by outline (r11 of release 1.1, r10 of release 1.0) |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | table of runs, a record of each run that decided something, and the figures record |
 
