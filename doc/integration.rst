@@ -9,8 +9,10 @@ ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
 it. They describe release 1.1, whose outline is r11. Figures come from
 sign-off runs S23 (base) and S23e (ECO) of release 1.1 (run record *S23 and
-S23e: release 1.1 on outline r11*), from whose layouts the hand-off views
-are built. Release 1.0 (outline r10, 2,364.86 x 1,629.28 um) has its own
+S23e: release 1.1 on outline r11*), which the release runs S24 and S24e
+repeated from a clean clone with the same final DEF and GDS of both
+revisions (run record *S24 and S24e: release 1.1 from a clean clone*), and
+from whose layouts the hand-off views are built. Release 1.0 (outline r10, 2,364.86 x 1,629.28 um) has its own
 notes at its tag.
 
 

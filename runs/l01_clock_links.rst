@@ -33,9 +33,10 @@ Runs
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 24 10 10 12 10 28
+   :widths: 6 6 22 10 10 12 10 24
 
    * - Run
+     - Die (mm2)
      - Change
      - Overflow
      - WNS at GR (ns)
@@ -43,6 +44,7 @@ Runs
      - clk1 at ff (ns)
      - Result and the fix that followed
    * - L01
+     - 3.646
      - tree stage: the link's two cells become a ``clkinv_8`` at the tap and a ``clkinv_16`` at the pin's column
      - 0
      - -0.354
@@ -50,6 +52,7 @@ Runs
      - +0.005
      - routed; eight tree pins over at tt, up to 0.239 ns at the delay cells in front of the ``clkinv_8`` (its input is 20 fF), so the first buffer stays
    * - L02
+     - 3.646
      - tree stage: first buffer kept, ``clkinv_8`` and ``clkinv_16`` side by side at the pin's column
      - 15 after the repair
      - -0.032
@@ -57,6 +60,7 @@ Runs
      - not measured
      - the repair on global routes resized 2,725 cells for two endpoints, and lane 3's strip overflowed
    * - L03
+     - 3.646
      - L02, with that repair limited to steps that change few cells
      - 1 after the repair
      - -0.032
@@ -64,6 +68,7 @@ Runs
      - not measured
      - 15 cells resized, 85 moved off sagging rails; one track over at the same place
    * - L04
+     - 3.646
      - L03, with no cell moves in that repair
      - 1 after the repair
      - -0.032
@@ -71,6 +76,7 @@ Runs
      - not measured
      - the same track over, so the pair moves to the routed database
    * - L05
+     - 3.646
      - N14's tree and routes; the routed stage replaces each ``clk0`` link's last buffer by the pair and routes its three nets again
      - 0
      - +0.061

@@ -11,8 +11,9 @@ sign-off's cell area of the final layout. The hold column is the worst over
 ff_n40C_1v95 and both modes; routed figures are sign-off's, on extracted
 parasitics.
 
-Sign-off's figures of the last recorded run are in runs/signoff.csv: S23 and
-S23e, on outline r11 (release 1.1). Those of runs S13 to S22, which came out
+Sign-off's figures of the last recorded runs are in runs/signoff.csv: S23 and
+S23e on outline r11, which the release runs S24 and S24e of release 1.1
+wrote again unchanged. Those of runs S13 to S22, which came out
 identical on r10, are in the file at the tag ``release-1.0``. That file is written by the sign-off command's ``--record``
 option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -906,6 +907,16 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 348,738
      - `S23 and S23e: release 1.1 on outline r11`_
+   * - S24, S24e
+     - ``df49d21``, clean checkout (layouts of L05), release runs
+     - sign-off, base and ECO
+     - +0.283
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 348,738
+     - `S24 and S24e: release 1.1 from a clean clone`_
 
 Other runs
 ----------
@@ -947,11 +958,13 @@ notes named in the table describe them.
 Release tags
 ------------
 
-Each tag of release 1.0 stands on the commit that records its runs.
+Each release tag stands on the commit that records its runs.
 
 =====================  ===============  ============  ==========================================
 Tag                    Commit           Runs at       Runs and layouts
 =====================  ===============  ============  ==========================================
+``release-1.1``        the S24 record   ``df49d21``   S24 and S24e, outline r11, the layouts of
+                                                      L05 and S23
 ``release-1.0``        the S22 record   ``9d67e51``   S22 and S22e, the layouts of R30, hand-off
                                                       text views only
 ``release-1.0-s21``    ``3c7441a``      ``ba598b8``   S21 and S21e, the same layouts
@@ -988,3 +1001,4 @@ Tag                    Commit           Runs at       Runs and layouts
 .. _S22 and S22e\: release 1.0 with hand-off text views only: s22_signoff.rst
 .. _L01 to L05\: the SRAM clock links on r11: l01_clock_links.rst
 .. _S23 and S23e\: release 1.1 on outline r11: s23_signoff.rst
+.. _S24 and S24e\: release 1.1 from a clean clone: s24_signoff.rst

@@ -15,14 +15,18 @@ notes, which gather what chip integration needs.
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
 
 The picture is the routed layout of release 1.1 (outline r11, sign-off run
-S23), drawn by flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
+S23, which the release run S24 rebuilt byte for byte), drawn by
+flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
 
 ## Targets and results
 
 Figures come from sign-off runs S23 and S23e of release 1.1 (outline r11,
 the layouts of run L05), made in a worktree of commit `0a729d9` with the
 changes that the release commit holds (run record *S23 and S23e: release
-1.1 on outline r11*), unless the row names another run. The table of runs
+1.1 on outline r11*), unless the row names another run. The release runs
+S24 and S24e, from a clean clone of the release commit `df49d21`, rebuilt
+both layouts byte for byte with the same figures (run record *S24 and S24e:
+release 1.1 from a clean clone*). The table of runs
 is the *Run table* in runs/.
 
 | Target (specification) | Required | Base | ECO |
@@ -74,7 +78,7 @@ Release 1.1 against release 1.0, base revision unless named:
 | Power (workload run) | 136.55 mW | 137.37 mW |
 | IR of the worst slice in a row of four (VDD, VSS) | 36.6 mV, 36.3 mV | 30.2 mV, 34.9 mV |
 | ECO cells moved plus resized | 0 | 0 |
-| Runs and commit | S23 and S23e, worktree of `0a729d9` with the release's changes | S22 and S22e at `9d67e51` (tag `release-1.0`) |
+| Runs and commit | S23 and S23e, repeated by the release runs S24 and S24e at `df49d21` (tag `release-1.1`) | S22 and S22e at `9d67e51` (tag `release-1.0`) |
 
 ## Release 1.1
 
@@ -109,8 +113,13 @@ both revisions' hand-off stand in handoff/r11/ with their notes, and `make
 handoff` builds the GDS, netlist and parasitics, whose sums the committed
 checksum lists hold (*Hand-off views*).
 
-**Neither revision is signed off.** Runs S23 and S23e end in SIGNOFF OPEN,
-with the same two open checks as release 1.0. Every other check passes, and
+The commit that records S24 carries the tag `release-1.1`. S24 ran
+sign-off's lock check against the locked copies beside its clone (passed),
+and the self-tests of the routed checks in that clone (passed).
+
+**Neither revision is signed off.** Runs S23 and S23e, and the release runs
+S24 and S24e, end in SIGNOFF OPEN, with the same two open checks as
+release 1.0. Every other check passes, and
 so does every own check, the floorplan check with its listed utilization.
 
 | Open item | Figure | Why it stays open |
@@ -261,9 +270,9 @@ output, or that lists no chain), the ECO's assertions, bench and except list, th
 feed-point check and the hand-off view check. The overflow check of the routing stages runs in the layout
 flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
-CI passed 36 of 36 checks in 11 min 18 s in a clean clone of commit
-`f434851` (four threads for the serial checks, four for those beside them,
-with a sign-off run of eight threads beside it). .ci/run installs
+CI passed 36 of 36 checks in 11 min 19 s in a clean clone of the release
+commit `df49d21` (four threads for the serial checks, four for those beside
+them, with the release run of eight threads beside it). .ci/run installs
 make, git, patch, Python, docutils, a C compiler and Rumur where they are
 missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
@@ -282,7 +291,7 @@ revision. It took 43 minutes on eight threads in run S22, and `SIGNOFF_ARGS=--re
 runs/signoff.csv. The self-tests of the
 routed checks (`make clock-report-negative`, `ir-row-selftest`,
 `antenna-check-negative`) run on a built layout outside both; each saw its
-check fail on the damaged input in the clones of runs S18 to S21, the
+check fail on the damaged input in the clones of runs S18 to S21 and S24, the
 antenna self-test in S18's clone only once commit `2ccb920` had given it a
 damaged SRAM view in place of run S03's layout (run record *R35 to R37, S18
 and S19: the routed repair command's own routes*). `make clock-links`
