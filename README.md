@@ -203,8 +203,8 @@ Release 1.0 is the same two revisions on the larger outline r10
 (2,364.86 x 1,629.28 um), signed off to the same SIGNOFF OPEN by the release
 runs S22 and S22e at commit `9d67e51` (run record *S22 and S22e: release 1.0
 with hand-off text views only*). The tag `release-1.0` stands on the
-commit that records them, where r10 is the default outline, and rebuilds it
-from a clean checkout:
+commit that records them (`0223507`), where r10 is the default outline, and
+rebuilds it from a clean checkout:
 
     git checkout release-1.0
     make signoff SIGNOFF_ARGS=--record THREADS=8
