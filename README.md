@@ -270,9 +270,10 @@ output, or that lists no chain), the ECO's assertions, bench and except list, th
 feed-point check and the hand-off view check. The overflow check of the routing stages runs in the layout
 flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
-CI passed 36 of 36 checks in 11 min 19 s in a clean clone of the release
-commit `df49d21` (four threads for the serial checks, four for those beside
-them, with the release run of eight threads beside it). .ci/run installs
+CI passed 36 of 36 checks in 10 min 54 s in a clean clone of commit
+`21751ab`, after the record of the release runs, with nothing else running
+(four threads for the serial checks, four for those beside them), and 36 of
+36 in 11 min 19 s on the release commit `df49d21` beside the release run. .ci/run installs
 make, git, patch, Python, docutils, a C compiler and Rumur where they are
 missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
