@@ -20,6 +20,11 @@ $(ECO_SYNTH_OUT)/$(TOP).v: $(ECO_SYNTH_OUT)/inputs.sha256
 
 synth-eco: $(ECO_SYNTH_OUT)/$(TOP).v
 
+# The patch's cone mapped onto the spare pool's gate types
+$(ECO_OUT)/cone_mapped.v: $(ECO_OUT)/cone.v $(ECO_OUT)/spare_types.txt tools/spare_map.tcl
+	$(SYNTH_RUN) tools/spare_map.tcl $(ECO_OUT)/cone.v $@ $$(cat $(ECO_OUT)/spare_types.txt) \
+	  > $(ECO_LOGS)/spare_map.log 2>&1 || { tail -20 $(ECO_LOGS)/spare_map.log; exit 1; }
+
 # Equivalence of the routed ECO netlist with the ECO RTL, the ECO synthesis giving the hints
 # $(1): job name, $(2): netlist
 eco_equivalence = $(let SYNTH_OUT EQ_OUT RTL,$(ECO_SYNTH_OUT) $(ECO_EQ_OUT) $(ECO_RTL),$(call equivalence,$(1),$(2)))
