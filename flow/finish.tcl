@@ -25,6 +25,9 @@ set_propagated_clock [all_clocks]
 # Filler cells
 filler_placement $fill_cells
 global_connect
+
+# Stub rows at the empty row heights, after the fill
+source [file join [file dirname [info script]] rows.tcl]
 check_placement
 
 # Final checks
