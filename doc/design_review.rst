@@ -17,7 +17,10 @@ trial of r11, so the trials themselves were not reviewed beforehand.
 CL1 to CL11 came from a review of the SRAM clock links on r11, given only
 the requirements and the plan's Clock tree section with its new text on the
 links, before the first run of the fix (L01). Findings N22a to N22d are the
-files that run N22 showed to follow r10.
+files that run N22 showed to follow r10. SP1 to SP10 came from a review of
+the spare pool, given only the requirements and the plan's Spare cells
+section, before the first routed run of the pool (K01). Only a placement
+trial of the insertion script (K00) had run before it.
 Bench runs are named by what they do, and "routed run" names the
 flow stage at which the check is made. A bench result marked "passes" is
 that of sign-off's bench and mutant checks in runs S13 and S13e, which the
@@ -292,3 +295,53 @@ release runs S21 and S21e repeated.
      - minor
      - The outline that is not the default signs off under the level name ``rast_slice_OUTLINE``, with rows of its own.
      - Sign-off's record check.
+   * - SP1
+     - Four front clusters 45 um from the arbiter's centre put the pool 90 um on average from any gate of the cone, and a nor3_1 on 20 fF of wire takes 0.98 ns, so an eight-level cone could lose 2 to 4 ns of the 12.0 ns period.
+     - serious
+     - The clusters stand 20 um from the hand-over registers that the patch changes, and the ECO stage fails on any spare more than 200 um from its neighbours. In K05 the farthest spare is 60 um away and the longest rerouted net 262 um. The ECO's routed setup slack is sign-off's.
+     - Runs K04 and K05 (eco_patch.rpt), sign-off run S25e.
+   * - SP2
+     - The pool plans one flop near the front end, and a four-flop change would take all four, up to 180 um apart.
+     - moderate
+     - Two flops in each front cluster, eight in all.
+     - Run K05 (6_spares.rpt).
+   * - SP3
+     - A tile group of ten gates can't take a 4-bit compare, and cells near the pins lie up to 648 um from a group.
+     - moderate
+     - Tile groups hold 15 spares with a second XOR and a NAND3, enough for a 4-bit compare and one state bit. The cells along the die's edges stay up to 652 um from a group, which the section gives.
+     - Run K05 (reach figures of the section).
+   * - SP4
+     - The new flop's leaf is chosen by distance, so it may land behind a clock gate with another enable.
+     - moderate
+     - No change. The stage takes the nearest register on the same clock source, a port or a clock gate, as the patch names it. The section now says so.
+     - Run K05 (``spare_front3_0_15`` on a leaf of ``clk_rast``), equivalence of the ECO netlist in run S25e.
+   * - SP5
+     - Unused spare flops are registers without clock or chain, which timing, equivalence, scan and the CI checks may reject.
+     - moderate
+     - No change to the pool. Their clock pins are at a constant. The chain checks count a flop with its clock on a tie cell as a spare, and sign-off's timing, structure, crossing and equivalence checks ran on the base with 36 such flops.
+     - Sign-off run S25, ``make check-floorplan`` and the scan shift of runs S25 and S25e.
+   * - SP6
+     - conb_1 beside and3_1, o21ai_0 and a few other cells breaks npc.2, and the legalizer does not know the rule.
+     - moderate
+     - The final stage sets the same one-site padding on conb_1 as every other stage before it places the spares.
+     - DRC of sign-off run S25.
+   * - SP7
+     - A tie net of a front group loads up to 48 pins, which may break a fanout limit that repair can't mend on a dont_touch net.
+     - moderate
+     - No change. Neither the Liberty nor the constraints set a fanout limit, the tie cell's LO pin allows 1.9 pF, and sign-off's electrical check passes.
+     - Sign-off run S25 (electrical).
+   * - SP8
+     - Moving every input of a cut gate to the nearest tie net adds long tie routes, some across channel 1-2.
+     - moderate
+     - A cut gate's input keeps its net where the net stays alive, and only the inputs of a net whose driver is cut move to a tie net.
+     - Run K05 (39 cut cells, 133 nets rerouted, no overflow).
+   * - SP9
+     - 700 cells without a function go against "every cell serves the function".
+     - moderate
+     - No change. The spares serve the change that the compositor's owner has not yet approved, which the requirements plan as an ECO after sign-off. Without them that change needs new base layers.
+     - Not a run.
+   * - SP10
+     - The pool was said to raise utilization by 0.3 points, where 1.2% of the cell area at 44% would be 0.53, and "Front group" named a cluster of 59.
+     - minor
+     - Utilization is counted over the core less the macros (1.328 mm2), where 4,599 um2 is 0.35 points. The column is now "Front cluster".
+     - The section's figures (run K05).

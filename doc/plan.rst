@@ -445,7 +445,9 @@ stage of the release runs (S13e, repeated up to S22e) added 81 cells, which
 are 72 patch gates, eight slew buffers and the one new flop ``sharing``, and
 it removed 35. The logic is within that estimate, and one flop was enough
 because the patch (``eco/rtl.patch``) counts each turn down in the existing
-``drain`` register instead of a burst counter of its own.
+``drain`` register instead of a burst counter of its own. From release 1.2
+the same patch goes in on spare cells of the base, on metal and via layers
+only (see `Spare cells`_).
 
 Both revisions build from the repository. The base revision is ``rtl/`` as
 frozen, listed in ``design.json``. ``make eco-rtl`` copies the frozen RTL to
@@ -631,6 +633,208 @@ returns, and the destination cannot capture it sooner than two of its own
 cycles after that edge (24 ns for ``clk_rast``, 40 ns for ``hclk``). A 12.0 ns
 bound keeps the captured word settled with at least one ``clk_rast`` cycle of
 margin, and bounds the skew between toggle and data on every crossing.
+
+
+Spare cells
+-----------
+
+The base carries a pool of spare cells, so that a change approved after its
+masks are made goes in on metal and via layers only. Release 1.1 made the
+ECO on every layer, adding 83 cells and removing 39 (run S23e). From release
+1.2 the ECO revision connects spares and cuts the gates that its patch
+sweeps, and every cell of the base, fill included, stays where it is.
+
+We sized the mix from the ECO itself. The patch of ``eco/rtl.patch`` is 72
+gates of the synthesis library and one flop (``sharing``). Mapped by
+synthesis onto the pool's gate types alone, the same cone takes 93 gates,
+shown below. The routed patch of release 1.1 also needed ten slew and hold
+buffers. The pool therefore holds these types:
+
+* inverters (``inv_2``), two- and three-input NAND and NOR (``nand2_1``,
+  ``nor2_1``, ``nand3_1``, ``nor3_1``),
+* AOI and OAI gates (``a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``o22ai_1``),
+* XOR and XNOR (``xor2_1``, ``xnor2_1``) and a mux (``mux2i_1``),
+* buffers of two drives (``buf_2``, ``buf_4``) and two delay cells
+  (``dlygate4sd1_1``, ``dlygate4sd3_1``) for slew and hold repair,
+* the scan flop ``sdfxtp_1``, the type of every register of the base.
+
+.. list-table:: Pool of base 1.2 against the ECO's needs (run K05)
+   :header-rows: 1
+   :widths: 20 12 14 12 12 12
+
+   * - Type
+     - ECO cone
+     - Front cluster
+     - Tile group
+     - Total
+     - Area (um2)
+   * - inv_2
+     - 13
+     - 7
+     - 2
+     - 84
+     - 315.3
+   * - nand2_1
+     - 23
+     - 12
+     - 2
+     - 104
+     - 390.4
+   * - nor2_1
+     - 21
+     - 11
+     - 2
+     - 100
+     - 375.4
+   * - nand3_1
+     - 10
+     - 5
+     - 1
+     - 48
+     - 240.2
+   * - nor3_1
+     - 7
+     - 4
+     -
+     - 16
+     - 80.1
+   * - a21oi_1
+     - 5
+     - 3
+     - 1
+     - 40
+     - 200.2
+   * - o21ai_1
+     - 11
+     - 6
+     - 1
+     - 52
+     - 260.2
+   * - o22ai_1
+     - 3
+     - 2
+     -
+     - 8
+     - 50.0
+   * - a22oi_1
+     -
+     - 1
+     -
+     - 4
+     - 30.0
+   * - xor2_1
+     -
+     - 1
+     - 2
+     - 60
+     - 525.5
+   * - xnor2_1
+     -
+     - 1
+     -
+     - 4
+     - 35.0
+   * - mux2i_1
+     -
+     - 1
+     - 1
+     - 32
+     - 320.3
+   * - buf_2
+     - slew
+     - 2
+     -
+     - 8
+     - 40.0
+   * - buf_4
+     - slew
+     - 2
+     - 1
+     - 36
+     - 270.3
+   * - dlygate4sd1_1
+     - hold
+     - 1
+     -
+     - 4
+     - 35.0
+   * - dlygate4sd3_1
+     - hold
+     - 1
+     - 1
+     - 32
+     - 320.3
+   * - sdfxtp_1
+     - 1
+     - 2
+     - 1
+     - 36
+     - 945.9
+   * - conb_1 (tie)
+     -
+     - 4
+     - 1
+     - 44
+     - 165.2
+
+A front cluster holds 62 spares. Four of them stand around the arbiter's
+hand-over registers (``phase``, ``drain``, ``owner_q``, ``dep_grant`` and
+``sweep_grant``), 20 um from their centre in x and y, so the front end holds
+at least twice the ECO cone of every type, 8 flops and 24 buffers and delay
+cells. Each cluster is split into four groups of at most 16 spares. The
+rest of the core gets one tile group of 15 spares at the logic cell nearest
+the centre of the logic of each 230 um tile that holds 60 cells or more.
+That puts 28 groups in the lane strips of channels 1-2 and 2-3 (ten each),
+the sweep and output FIFO, the register port, the run FIFO and decoder and
+the reciprocal unit. A tile group can take a 4-bit compare (two XORs, an
+XNOR built from a NAND and an OAI, a second XNOR from the mux and an
+inverter, and a NOR, the NAND3 and an inverter to join them) and one state
+bit. Half the logic
+cells lie within 87 um of a group (Manhattan distance, run K05), 95% within
+152 um and 99% within 197 um. The 343 cells beyond lie along the die's
+edges in the north channel and the south band, 652 um at most from a group. In all there are 668
+spares in 44 groups, 2.0% of the 33,817 cells of the base, plus 44 tie
+cells.
+
+Every spare of a group has its inputs on the group's own ``conb_1`` LO
+net, its outputs left open and no scan or clock connection. The flop's
+``CLK``, ``D``, ``SCD`` and ``SCE`` go to the tie net too, so an unused
+spare flop is no clock sink and stands in no scan chain, and the timer
+sees its clock pin at a constant. Neither the Liberty nor our constraints
+set a fanout limit, and a tie net of a front group loads at most 40 pins.
+Gates, tie cells and tie nets are marked dont_touch against repair. The
+groups go in at the final stage (``flow/spares.tcl`` from
+``flow/finish.tcl``), after the routed repair and before fill. Each spare
+takes the free site nearest its group while every other cell is locked,
+``conb_1`` keeps one free site on each side as everywhere else (npc.2), and
+only the tie nets are routed. The logic, the trees and the repair are then
+those of release 1.1. Added after global placement instead, the spares
+moved the tree and the hold repair enough for the strips of row 2 to
+overflow (runs K01 to K03, run record *K00 to K05: the spare pool and the
+metal-only ECO*). The router does move the wires of some neighbours to
+reach the spares' pins (183 nets, 11 of them clock leaves, in run K05).
+
+The ECO stage maps its cone onto the pool's gate types by synthesis and
+gives each gate the nearest free spare of its type, first the gates whose
+nets already reach placed cells. Three refinement passes then move each
+gate to the spare nearest the centre of all its neighbours, and a spare
+more than 200 um from that centre fails the stage. A spare flop that takes
+a new register moves its ``CLK`` onto the leaf net of the nearest register
+on the same clock source, which is a port or a clock gate, so a register
+behind a gate joins a leaf of that gate. It enters that register's scan
+chain just ahead of it, with the neighbour's enable net, so the chain ends
+and the scan ports stay as they are. A base gate whose output net loses its
+last load is cut. The net goes, and the inputs that it fed move to the
+nearest tie net, so no input floats. A cut gate's input on a net that stays
+alive keeps its connection. Timing, slew and antenna misses of the change
+would be fixed with routes, layers and spare buffers and delay cells only.
+
+The pool costs 712 cells and 4,599 um2, 1.3% of the base's cell area.
+Utilization counts the standard-cell area over the core less the macros
+(1.328 mm2), so it rises by 0.35 points to 20.78%. The free sites that the
+spares take in the strips of row 2 were left to fill before, and their tie
+nets stay inside a few gcells, so the channels' track demand (see
+`Track demand`_) gains no wire across a cut.
 
 
 Floorplan

@@ -31,7 +31,7 @@ $(FLOW_OUT)/5_3_eco.sha256: $(FLOW_OUT)/5_route.sha256 FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/6_final.sha256: $(FLOW_OUT)/5_3_eco.sha256 FORCE
-	sha256sum $< flow/finish.tcl flow/rows.tcl $(PNR_HOOKS)/final_wiring.tcl > $@.new
+	sha256sum $< flow/finish.tcl flow/spares.tcl flow/rows.tcl flow/route_check.tcl $(PNR_HOOKS)/final_wiring.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/6_final_gds.sha256: $(FLOW_OUT)/6_final.sha256 FORCE

@@ -21,12 +21,12 @@ $(ECO_OUT)/patch.sha256: $(ECO_SYNTH_OUT)/$(TOP).v FORCE
 	for file in $(ECO_BASE_NETLIST) $(ECO_BASE).def $(ECO_BASE).odb; do \
 	  test -f $$file || { echo "no base $$file; make final builds it"; exit 1; }; \
 	done
-	sha256sum $(ECO_BASE_NETLIST) $(ECO_BASE).def $< scripts/eco_cone.py $(KIT_VIEWS) > $@.new
+	sha256sum $(ECO_BASE_NETLIST) $(ECO_BASE).def $< scripts/eco_cone.py tools/spare_map.tcl $(KIT_VIEWS) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_OUT)/layout.sha256: $(ECO_OUT)/patch.tcl FORCE
-	sha256sum $< $(ECO_BASE).odb $(FLOW_SDC) $(SHIFT_SDC) flow/eco_patch.tcl flow/scenes.tcl flow/route_check.tcl flow/settings.tcl \
-	  flow/antenna_check.tcl $(PNR_HOOKS)/routed_repair.tcl $(PNR_HOOKS)/final_wiring.tcl > $@.new
+	sha256sum $< $(ECO_BASE).odb $(FLOW_SDC) $(SHIFT_SDC) flow/eco_patch.tcl flow/scenes.tcl flow/route_check.tcl flow/settings.tcl scripts/eco_layers.py \
+	  flow/antenna_check.tcl $(PNR_HOOKS)/final_wiring.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_OUT)/gds.sha256: $(ECO_OUT)/layout.sha256 FORCE
@@ -37,13 +37,21 @@ $(ECO_OUT)/views.sha256: $(ECO_OUT)/layout.sha256 FORCE
 	sha256sum $< flow/views.tcl > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Netlist patch: the cones that the ECO synthesis changed, mapped onto the base
-$(ECO_OUT)/patch.tcl: $(ECO_OUT)/patch.sha256
+# Netlist patch: the cones that the ECO synthesis changed, mapped onto the base,
+# then onto the gate types of the base's spare pool (tools/eco.mk)
+$(ECO_OUT)/patch_cone.tcl $(ECO_OUT)/cone.v $(ECO_OUT)/cone.json $(ECO_OUT)/spare_types.txt &: $(ECO_OUT)/patch.sha256
 	$(PYTHON) scripts/eco_cone.py --liberty $(CELL_LIB) --liberty $(KIT)/$(SRAM)_TT_1p8V_25C.lib \
 	  --base $(ECO_BASE_NETLIST) --eco $(ECO_SYNTH_OUT)/$(TOP).v --layout $(ECO_BASE).def \
-	  --patch $@ --report $(ECO_REPORTS)/eco_cone.rpt > $(ECO_LOGS)/eco_cone.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/eco_cone.log; exit 1; }
+	  --patch $(ECO_OUT)/patch_cone.tcl --report $(ECO_REPORTS)/eco_cone.rpt \
+	  --cone $(ECO_OUT)/cone.v --cone-json $(ECO_OUT)/cone.json --spare-types $(ECO_OUT)/spare_types.txt \
+	  > $(ECO_LOGS)/eco_cone.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_cone.log; exit 1; }
 	grep -E "^(endpoints to patch|registers|gates added|pins)" $(ECO_REPORTS)/eco_cone.rpt
+
+$(ECO_OUT)/patch.tcl: $(ECO_OUT)/cone_mapped.v scripts/eco_spare_map.py
+	$(PYTHON) scripts/eco_spare_map.py --liberty $(CELL_LIB) --cone-json $(ECO_OUT)/cone.json \
+	  --mapped $< --patch $@ --report $(ECO_REPORTS)/eco_spare_map.rpt > $(ECO_LOGS)/eco_spare_map.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_spare_map.log; exit 1; }
+	cat $(ECO_REPORTS)/eco_spare_map.rpt
 
 # Patch, placement, clock, scan and routing on the base database, then the
 # antenna check of sign-off's checker, which fails the stage on any violation.
@@ -54,7 +62,9 @@ $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v &: $(ECO_OUT)
 	  > $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_patch.log; exit 1; }
 	( $(call antenna_check,$(ECO_OUT)/6_final.def,$(ECO_REPORTS)/eco_antenna_openroad.rpt) ) \
 	  || { mv $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final_failed.def; rm -f $(ECO_OUT)/6_final.odb; exit 1; }
-	grep -E "^(patch|cells added|base cells|nets|detailed|eco )" $(ECO_REPORTS)/eco_patch.rpt
+	grep -E "^(cells added|cut cells|spares taken|free spares|longest|nets|detailed|eco )" $(ECO_REPORTS)/eco_patch.rpt
+	$(PYTHON) scripts/eco_layers.py $(ECO_OUT)/base.def $(ECO_OUT)/6_final.def --report $(ECO_REPORTS)/eco_layers.rpt \
+	  || { mv $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final_failed.def; rm -f $(ECO_OUT)/6_final.odb; exit 1; }
 
 # GDS from the kit's cell layouts
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/gds.sha256 | $(ECO_OUT)/6_final.def
@@ -123,3 +133,18 @@ eco-except-selftest:
 	cmp $(ECO_FROZEN_CONFIG) $(ECO_EXCEPT_TEST)/rewritten.toml || \
 	  { echo "rewriting the list from itself changed the configuration"; exit 1; }
 	@echo "eco-except-selftest: the check found every bad list"
+
+# The layer report must fail on an ECO that moves a cell.
+ECO_LAYERS_TEST := $(BUILD)/eco_layers_selftest
+
+.PHONY: eco-layers-selftest
+eco-layers-selftest: $(ECO_OUT)/6_final.odb
+	rm -rf $(ECO_LAYERS_TEST) && mkdir -p $(ECO_LAYERS_TEST)
+	awk '/^COMPONENTS/ {on = 1} on && !done && /\+ PLACED \( [0-9]+ / {sub(/\+ PLACED \( [0-9]+ /, "+ PLACED ( 460 "); done = 1} {print}' \
+	  $(ECO_OUT)/6_final.def > $(ECO_LAYERS_TEST)/moved.def
+	! cmp -s $(ECO_OUT)/6_final.def $(ECO_LAYERS_TEST)/moved.def
+	if $(PYTHON) scripts/eco_layers.py $(ECO_OUT)/base.def $(ECO_LAYERS_TEST)/moved.def \
+	  --report $(ECO_LAYERS_TEST)/moved.rpt > $(ECO_LAYERS_TEST)/moved.log; then \
+	  echo "the layer report passed an ECO with a moved cell"; exit 1; fi
+	grep -q '^components: differ' $(ECO_LAYERS_TEST)/moved.rpt
+	@echo "eco-layers-selftest: the report failed the moved cell"

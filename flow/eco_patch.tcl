@@ -1,4 +1,4 @@
-# ECO on the routed base: the netlist patch, its placement, clock, scan and routing
+# ECO on the routed base as a metal-only change: the patch on spare cells, clock, scan and routing
 source [file join [file dirname [info script]] settings.tcl]
 
 set input_db [setting_from_env INPUT_DB build/flow/6_final.odb]
@@ -7,20 +7,14 @@ set patch_file $::env(ECO_PATCH)
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set eco(setup_margin) 0.05
-set eco(hold_margin) 0.05
-set eco(rounds) 3
-set eco(slew_margin) 55
-set eco(diode) sky130_fd_sc_hd__diode_2
-set eco(antenna_margin) 30
-set eco(antenna_rounds) 3
-# Fill is taken out only this far around each new cell, so that the rest of
-# the base keeps its cells, names and places.
-set eco(fill_window) 6.0
 set eco(fill_cells) {
   sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
   sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 }
+set eco(refine_passes) 3
+set eco(front_reach) 150.0
+# A spare further than this from the centre of its neighbours fails the stage.
+set eco(spare_reach) 200.0
 
 # Corners and modes, as at the routing stage
 source [file join [file dirname [info script]] scenes.tcl]
@@ -33,13 +27,239 @@ foreach inst [$block getInsts] {
   set base_place([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-
-# Patch cells and flops
 source $patch_file
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# Spare pool
+# A spare is free while every input is on a tie net of the pool and no
+# output is connected.
+proc is_tie_net {net} {
+  return [expr {$net ne "NULL" && [string match "$::spare(prefix)_*_low" [$net getName]]}]
+}
+
+set free_spares [dict create]
+set tie_cells {}
+foreach inst [$block getInsts] {
+  if {![string match "$spare(prefix)_*" [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master eq $spare(tie)} {
+    lappend tie_cells $inst
+    continue
+  }
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        set free 0
+      }
+    } elseif {![is_tie_net [$iterm getNet]]} {
+      set free 0
+    }
+  }
+  if {$free} {
+    dict lappend free_spares $master $inst
+  }
+}
+if {![llength $tie_cells]} {
+  error "the base has no spare tie cell"
+}
+
+proc nearest_tie {x y} {
+  set best ""
+  foreach tie $::tie_cells {
+    lassign [centre $tie] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tie
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc tie_net {value x y} {
+  set tie [nearest_tie $x $y]
+  $tie setDoNotTouch 0
+  set iterm [$tie findITerm [expr {$value ? "HI" : "LO"}]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[string range [$tie getName] 0 end-4]_high"]
+    $iterm connect $net
+  }
+  $net setDoNotTouch 0
+  lappend ::touched [$net getName]
+  return $net
+}
+
+# Patch items: gates, then new registers on spare scan flops
 set touched {}
-set new_insts {}
-proc patch_net {ref} {
+set items {}
+foreach cell $eco_patch(cells) {
+  lassign $cell name master connections
+  lappend items [list $name $master $connections]
+}
+set new_flop_names {}
+foreach flop $eco_patch(flops) {
+  lassign $flop name master d_ref q_name clock
+  set twin [[scan_twin_master [[ord::get_db] findMaster $master]] getName]
+  lappend items [list $name $twin [list D $d_ref Q [list new $q_name]]]
+  set flop_clock($name) $clock
+  lappend new_flop_names $name
+}
+
+# Places that each item's nets already reach: drivers of the database nets
+# it reads, and the endpoints that take its new nets
+set endpoint_points [dict create]
+foreach entry $eco_patch(reconnect) {
+  lassign $entry kind name pin ref
+  if {$kind eq "cell"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "patch names instance $name, which the database lacks"
+    }
+    dict lappend endpoint_points [lindex $ref 1] [centre $inst]
+  }
+}
+foreach item $items {
+  lassign $item name master connections
+  foreach {pin ref} $connections {
+    lassign $ref kind net_name
+    if {$kind eq "new"} {
+      dict lappend readers $net_name $name
+    }
+  }
+}
+
+proc item_points {item} {
+  lassign $item name master connections
+  set points {}
+  foreach {pin ref} $connections {
+    lassign $ref kind net_name
+    if {$kind eq "db"} {
+      set net [$::block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "patch names net $net_name, which the database lacks"
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend points [centre [$iterm getInst]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [$box xCenter] [$box yCenter]]
+      }
+    } elseif {$kind eq "new"} {
+      if {[dict exists $::endpoint_points $net_name]} {
+        lappend points {*}[dict get $::endpoint_points $net_name]
+      }
+      if {[info exists ::driver_of($net_name)] && [info exists ::assigned($::driver_of($net_name))]} {
+        lappend points [centre $::assigned($::driver_of($net_name))]
+      }
+      if {[dict exists $::readers $net_name]} {
+        foreach reader [dict get $::readers $net_name] {
+          if {$reader ne $name && [info exists ::assigned($reader)]} {
+            lappend points [centre $::assigned($reader)]
+          }
+        }
+      }
+    }
+  }
+  return $points
+}
+
+foreach item $items {
+  lassign $item name master connections
+  foreach {pin ref} $connections {
+    if {[lindex $ref 0] eq "new" && $pin in {Y X Q}} {
+      set driver_of([lindex $ref 1]) $name
+    }
+  }
+}
+
+proc take_spare {name master x y} {
+  if {![dict exists $::free_spares $master] || ![llength [dict get $::free_spares $master]]} {
+    error "no free spare $master for $name"
+  }
+  set best ""
+  foreach inst [dict get $::free_spares $master] {
+    lassign [centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set left [lsearch -exact -all -inline -not [dict get $::free_spares $master] $best]
+  dict set ::free_spares $master $left
+  set ::assigned($name) $best
+  return $best
+}
+
+proc give_back {name master} {
+  dict lappend ::free_spares $master $::assigned($name)
+  unset ::assigned($name)
+}
+
+proc mean {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+# Spares for the items
+# Items whose nets reach placed cells go first, each to the free spare of its
+# type nearest their centre; the others follow round by round. Refinement
+# passes then give each item back and take the nearest spare to the centre
+# of all its neighbours.
+set waiting $items
+for {set round 0} {$round < 40 && [llength $waiting]} {incr round} {
+  set left {}
+  set ready {}
+  foreach item $waiting {
+    set points [item_points $item]
+    if {[llength $points]} {
+      lappend ready [list $item [mean $points]]
+    } else {
+      lappend left $item
+    }
+  }
+  foreach entry $ready {
+    lassign $entry item point
+    take_spare [lindex $item 0] [lindex $item 1] {*}$point
+  }
+  set waiting $left
+}
+if {[llength $waiting]} {
+  error "[llength $waiting] patch items connect to nothing placed, such as [lindex $waiting 0 0]"
+}
+for {set pass 0} {$pass < $eco(refine_passes)} {incr pass} {
+  foreach item $items {
+    lassign $item name master connections
+    give_back $name $master
+    take_spare $name $master {*}[mean [item_points $item]]
+  }
+}
+
+# Connections
+proc patch_net {ref inst} {
   lassign $ref kind name
+  if {$kind eq "tie"} {
+    return [tie_net $name {*}[centre $inst]]
+  }
   set net [$::block findNet $name]
   if {$kind eq "db" && $net eq "NULL"} {
     error "patch names net $name, which the database lacks"
@@ -55,53 +275,57 @@ proc patch_net {ref} {
   return $net
 }
 
-proc patch_inst {name master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "no master $master_name"
+# Spares, tie cells and tie nets are held against repair in the base.
+proc release_spare {inst} {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 0
+      lappend ::touched [$net getName]
+      $iterm disconnect
+    }
   }
-  if {[$::block findInst $name] ne "NULL"} {
-    error "the database has an instance $name already"
-  }
-  set inst [odb::dbInst_create $::block $master $name]
-  lappend ::new_insts $inst
-  return $inst
 }
 
-foreach cell $eco_patch(cells) {
-  lassign $cell name master connections
-  set inst [patch_inst $name $master]
+set reach [expr {round($eco(spare_reach) * $dbu)}]
+foreach item $items {
+  lassign [mean [item_points $item]] x y
+  lassign [centre $assigned([lindex $item 0])] sx sy
+  set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+  set spare_distance([lindex $item 0]) $distance
+  if {$distance > $reach} {
+    error "spare [$assigned([lindex $item 0]) getName] for [lindex $item 0] lies\
+      [expr {$distance / double($dbu)}] um from its neighbours, beyond $eco(spare_reach) um"
+  }
+}
+
+set used {}
+foreach item $items {
+  lassign $item name master connections
+  set inst $assigned($name)
+  release_spare $inst
   foreach {pin ref} $connections {
-    [$inst findITerm $pin] connect [patch_net $ref]
+    [$inst findITerm $pin] connect [patch_net $ref $inst]
   }
-}
-
-set new_flops {}
-foreach flop $eco_patch(flops) {
-  lassign $flop name master d_ref q_name clock
-  set twin [scan_twin_master [[ord::get_db] findMaster $master]]
-  set inst [patch_inst $name [$twin getName]]
-  [$inst findITerm D] connect [patch_net $d_ref]
-  [$inst findITerm Q] connect [patch_net [list new $q_name]]
-  lappend new_flops [list $inst $clock]
+  lappend used [list $name $inst]
 }
 
 # Endpoints onto their new cones
 set old_nets {}
 foreach entry $eco_patch(reconnect) {
   lassign $entry kind name pin ref
-  set net [patch_net $ref]
   if {$kind eq "cell"} {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "patch names instance $name, which the database lacks"
-    }
+    set net [patch_net $ref $inst]
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
   } else {
     set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set net [patch_net $ref [nearest_tie [$box xCenter] [$box yCenter]]]
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
@@ -111,16 +335,23 @@ foreach entry $eco_patch(reconnect) {
   }
 }
 
-# Sweep of dead base logic
-# A net counts as dead when only antenna diodes still load it; the diodes go with it.
-set removed {}
+# Cut of dead base logic
+# A net is dead once every load it has left is a cut gate or a diode. Its
+# driver loses its output and is cut, and the inputs that the net fed move
+# to the nearest tie net, so that no input floats. A cut gate's input on a
+# net that stays alive keeps its connection, and every cell stays in place.
+set cut {}
+set cut_cells [dict create]
 proc is_diode {inst} {
   return [string match *__diode_* [[$inst getMaster] getName]]
 }
 
-proc remove_inst {inst} {
-  lappend ::removed [list [$inst getName] [[$inst getMaster] getName]]
-  odb::dbInst_destroy $inst
+proc tie_input {iterm} {
+  set tie [[nearest_tie {*}[centre [$iterm getInst]]] findITerm LO]
+  [$tie getNet] setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect [$tie getNet]
+  lappend ::touched [[$tie getNet] getName]
 }
 
 proc sweep_net {net} {
@@ -128,20 +359,20 @@ proc sweep_net {net} {
     return
   }
   set driver ""
-  set diodes {}
+  set tied {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal]} {
-      if {![is_diode $inst]} {
+      if {![is_diode $inst] && ![dict exists $::cut_cells [$inst getName]]} {
         return
       }
-      lappend diodes $inst
+      lappend tied $iterm
     } elseif {[$iterm isOutputSignal]} {
       set driver $inst
     }
   }
-  foreach diode $diodes {
-    remove_inst $diode
+  foreach iterm $tied {
+    tie_input $iterm
   }
   odb::dbNet_destroy $net
   if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
@@ -156,12 +387,12 @@ proc sweep_net {net} {
       lappend inputs [[$iterm getNet] getName]
     }
   }
-  remove_inst $driver
+  dict set ::cut_cells [$driver getName] 1
+  lappend ::cut [list [$driver getName] [[$driver getMaster] getName]]
   # An input can die on the way through another one, so each is found again by name.
   foreach input [lsort -unique $inputs] {
     set net [$::block findNet $input]
-    if {$net ne "NULL"} {
-      lappend ::touched $input
+    if {$net ne "NULL" && ![is_tie_net $net]} {
       sweep_net $net
     }
   }
@@ -174,109 +405,15 @@ foreach name [lsort -unique $old_nets] {
     sweep_net $net
   }
 }
-
-# Flops that the new netlist drops leave their chains closed behind them.
-# Once the sweep has taken their functional loads, what their outputs still
-# drive is the way to the next flop of the chain, which takes the scan data
-# of the flop instead.
-foreach name $eco_patch(remove_flops) {
-  set inst [$block findInst $name]
-  set scan_in [[$inst findITerm SCD] getNet]
-  set q_net [[$inst findITerm Q] getNet]
-  foreach iterm [$q_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $scan_in
-    }
-  }
-  foreach bterm [$q_net getBTerms] {
-    $bterm disconnect
-    $bterm connect $scan_in
-  }
-  lappend touched [$scan_in getName]
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [[$iterm getNet] getName]
-    }
-  }
-  remove_inst $inst
-  odb::dbNet_destroy $q_net
-  foreach input [lsort -unique $inputs] {
-    set net [$block findNet $input]
-    if {$net ne "NULL"} {
-      lappend touched $input
-      sweep_net $net
-    }
-  }
+if {[llength $eco_patch(remove_flops)]} {
+  error "the patch drops registers, which this stage does not cut"
 }
 
-# Places near the cone
-# Each new cell goes to the centre of the drivers of its inputs and the loads
-# of its outputs; cells that connect only to new ones follow once those have
-# a place.
-proc pin_centre {inst placed_var} {
-  upvar $placed_var placed
-  set sx 0.0
-  set sy 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set output [$iterm isOutputSignal]
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst || [$other isOutputSignal] == $output} {
-        continue
-      }
-      if {[info exists placed($neighbour)]} {
-        lassign $placed($neighbour) x y
-      } elseif {[lsearch -exact $::new_insts $neighbour] < 0 && [$neighbour isPlaced]} {
-        set box [$neighbour getBBox]
-        set x [$box xCenter]
-        set y [$box yCenter]
-      } else {
-        continue
-      }
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    return {}
-  }
-  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
-}
-
-set waiting $new_insts
-for {set round 0} {$round < 20 && [llength $waiting]} {incr round} {
-  set left {}
-  foreach inst $waiting {
-    set centre [pin_centre $inst placed]
-    if {$centre eq {}} {
-      lappend left $inst
-    } else {
-      set target($inst) $centre
-    }
-  }
-  foreach inst $waiting {
-    if {[info exists target($inst)]} {
-      set placed($inst) $target($inst)
-    }
-  }
-  set waiting $left
-}
-if {[llength $waiting]} {
-  error "[llength $waiting] new cells connect to nothing placed, such as [[lindex $waiting 0] getName]"
-}
-foreach inst $new_insts {
-  lassign $placed($inst) x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
-  $inst setPlacementStatus PLACED
+# New registers
+set new_flops {}
+foreach name $new_flop_names {
+  lappend new_flops [list $assigned($name) $flop_clock($name)]
+  set placed($assigned($name)) [centre $assigned($name)]
 }
 
 # Clock leaves
@@ -307,10 +444,12 @@ proc clock_source {net} {
   return ""
 }
 
+set new_insts [lmap entry $new_flops {lindex $entry 0}]
 set registers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential] && [lsearch -exact $new_insts $inst] < 0
-      && [$inst findITerm CLK] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
+      && [$inst findITerm CLK] ne "NULL" && [$inst findITerm SCD] ne "NULL"
+      && ![is_tie_net [[$inst findITerm CLK] getNet]]} {
     lappend registers $inst
   }
 }
@@ -357,70 +496,8 @@ foreach entry $new_flops {
 }
 global_connect
 
-# Room among the fill
-set window [expr {round($eco(fill_window) * $dbu)}]
-set fill_rows [dict create]
-foreach fill [$block getInsts] {
-  if {[[$fill getMaster] getName] in $eco(fill_cells)} {
-    set box [$fill getBBox]
-    dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $fill]
-  }
-}
-set fill_removed 0
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $window}]
-  set x1 [expr {[$box xMax] + $window}]
-  set y0 [expr {[$box yMin] - $window}]
-  set y1 [expr {[$box yMax] + $window}]
-  dict for {row fills} $fill_rows {
-    if {$row >= $y1 || $row < $y0 - $window} {
-      continue
-    }
-    set kept {}
-    foreach entry $fills {
-      lassign $entry fill_x0 fill_x1 fill_y1 fill
-      if {$fill_x1 > $x0 && $fill_x0 < $x1 && $fill_y1 > $y0} {
-        odb::dbInst_destroy $fill
-        incr fill_removed
-      } else {
-        lappend kept $entry
-      }
-    }
-    dict set fill_rows $row $kept
-  }
-}
-
-# Legal sites for the new cells alone
-proc lock_base {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [info exists ::base_place([$inst getName])]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-
-proc unlock {locked} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-set locked [lock_base]
-detailed_placement
-unlock $locked
 
 # Routing of what changed
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      lappend touched [[$iterm getNet] getName]
-    }
-  }
-}
 set rerouted {}
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
@@ -434,70 +511,17 @@ foreach name [lsort -unique $touched] {
 }
 end_incremental_route eco_route
 detailed_route -output_drc $reports_dir/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
-
-# Timing of the patch
-# Synthesis timed the patch with ideal wires and an early reset, which in the
-# base arrives late behind its hold cells. The routed repair may size and
-# buffer the new cells and the data nets they touch; every base cell, clock
-# and scan enable net is held and locked.
-foreach name $touched {
-  dict set open_nets $name 1
-}
-foreach entry $new_flops {
-  foreach pin {CLK SCE} {
-    dict unset open_nets [[[[lindex $entry 0] findITerm $pin] getNet] getName]
-  }
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {[info exists base_place([$inst getName])] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-foreach net [$block getNets] {
-  if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-set locked [lock_base]
-name_routed_repair_report eco_routed_repair
-source $::env(PNR_HOOKS)/routed_repair.tcl
-unlock $locked
-foreach object $held {
-  $object setDoNotTouch 0
-}
-
-# Antennas
-# Rerouted long nets can break the rule again, so repair and route repeat
-# while the check finds any.
-set new_diodes 0
-set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
-for {set round 1} {$round <= $eco(antenna_rounds) && $antenna_count > 0} {incr round} {
-  set locked [lock_base]
-  clear_route_markers
-  incr new_diodes [llength [repair_antennas $eco(diode) -ratio_margin $eco(antenna_margin)]]
-  detailed_placement
-  unlock $locked
-  global_connect
-  check_route_overflow eco_antenna_$round
-  detailed_route -output_drc $reports_dir/eco_antenna_${round}_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
-  set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
-}
 set drc_count [detailed_route_num_drvs]
+set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
 
-# Fill and final checks
-set locked [lock_base]
-filler_placement -prefix ECO_FILL_ $eco(fill_cells)
-unlock $locked
+# Final checks
 global_connect
 check_placement
 detailed_route -check_only -output_drc $reports_dir/eco_final_drc.rpt
 set final_drc [detailed_route_num_drvs]
 set final_antenna [check_antennas -report_file $reports_dir/eco_final_antenna.rpt]
 
-# Moved and resized base cells
+# Base cells moved, resized, added or removed, fill included
 set moved 0
 set resized 0
 set kept 0
@@ -505,9 +529,7 @@ set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists base_place($name)]} {
-    if {[[$inst getMaster] getName] ni $eco(fill_cells)} {
-      lappend added "$name [[$inst getMaster] getName]"
-    }
+    lappend added "$name [[$inst getMaster] getName]"
     continue
   }
   incr kept
@@ -522,22 +544,69 @@ foreach inst [$block getInsts] {
     puts $report "resized  $name $master [[$inst getMaster] getName]"
   }
 }
-puts $report "removed cells: [llength $removed]"
-foreach entry $removed {
+set removed [expr {[array size base_place] - $kept}]
+puts $report "cut cells: [llength $cut]"
+foreach entry $cut {
   puts $report "  [lindex $entry 0] [lindex $entry 1]"
 }
-puts $report "patch cells [expr {[llength $new_insts] - [llength $new_flops]}], patch flops [llength $new_flops],\
-  antenna diodes $new_diodes, removed cells [llength $removed], fill taken out $fill_removed"
-puts $report "cells added outside fill: [llength $added]"
-foreach entry [lsort $added] {
-  puts $report "  $entry"
-}
-puts $report "base cells moved $moved, resized $resized, of $kept kept"
 
-# Base cells that the patch removed and the flops that the clock tree gains,
-# by the names that the frozen check of sign-off prints
+# Spares taken, by type, and the longest routed net of the change
+set taken [dict create]
+puts $report "spares taken: [llength $used]"
+foreach entry $used {
+  lassign $entry name inst
+  dict incr taken [[$inst getMaster] getName]
+  lassign [centre $inst] x y
+  puts $report [format "  %-16s %-26s %-30s %9.1f %9.1f %7.1f" $name [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$spare_distance($name) / double($dbu)}]]
+}
+dict for {master count} $taken {
+  puts $report [format "  taken %-32s %d" $master $count]
+}
+set front_points {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[is_front_register $name]} {
+    lappend front_points [centre $inst]
+  }
+}
+set home [mean $front_points]
+set reach [expr {round($eco(front_reach) * $dbu)}]
+set near [dict create]
+dict for {master spares} $free_spares {
+  foreach inst $spares {
+    lassign [centre $inst] x y
+    if {abs($x - [lindex $home 0]) + abs($y - [lindex $home 1]) <= $reach} {
+      dict incr near $master
+    }
+  }
+}
+puts $report [format "free spares within %.0f um of the hand-over registers of %s (%.1f, %.1f):" $eco(front_reach) $spare(front_module) \
+  [expr {[lindex $home 0] / double($dbu)}] [expr {[lindex $home 1] / double($dbu)}]]
+dict for {master count} $near {
+  puts $report [format "  near  %-32s %d" $master $count]
+}
+set longest 0
+set longest_net ""
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    set length [[$net getWire] getLength]
+    if {$length > $longest} {
+      set longest $length
+      set longest_net $name
+    }
+  }
+}
+puts $report [format "longest rerouted net %s, %.1f um" $longest_net [expr {$longest / double($dbu)}]]
+puts $report "cells added [llength $added], removed $removed, moved $moved, resized $resized, of $kept kept"
+foreach entry $added {
+  puts $report "  added $entry"
+}
+
+# Registers that the clock tree gains, by the names that the frozen check of sign-off prints
 set frozen [open $reports_dir/eco_frozen.txt w]
-foreach name [lsort [concat [lmap entry $removed {lindex $entry 0}] [lmap entry $new_flops {[lindex $entry 0] getName}]]] {
+foreach name [lsort [lmap entry $new_flops {[lindex $entry 0] getName}]] {
   puts $frozen [string map {\\ ""} $name]
 }
 close $frozen
@@ -610,7 +679,7 @@ foreach in_port [lreverse [port_bits $scan(in_port)]] {
 }
 close $chain_report
 puts $report "nets rerouted [llength $rerouted]"
-puts $report "detailed route violations $drc_count, after fill $final_drc; antenna violations $antenna_count, after fill $final_antenna"
+puts $report "detailed route violations $drc_count, at the final check $final_drc; antenna violations $antenna_count, at the final check $final_antenna"
 close $report
 source $::env(PNR_HOOKS)/final_wiring.tcl
 
@@ -638,8 +707,9 @@ foreach scene [get_scenes *] {
 close $report
 
 # Paths through the patch
-report_checks -path_delay max -scenes ss_100C_1v60 -through [get_pins -of_objects [get_cells eco_*]] \
+set patch_cells [get_cells [lmap entry $used {[lindex $entry 1] getName}]]
+report_checks -path_delay max -scenes ss_100C_1v60 -through [get_pins -of_objects $patch_cells] \
   -group_path_count 5 -digits 3 > $reports_dir/eco_setup.rpt
-report_checks -path_delay min -scenes {ff_n40C_1v95 shift_ff} -through [get_pins -of_objects [get_cells eco_*]] \
+report_checks -path_delay min -scenes {ff_n40C_1v95 shift_ff} -through [get_pins -of_objects $patch_cells] \
   -group_path_count 5 -digits 3 > $reports_dir/eco_hold.rpt
 puts [read [open $reports_dir/eco_patch.rpt]]

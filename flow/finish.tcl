@@ -22,6 +22,24 @@ read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc_file
 set_propagated_clock [all_clocks]
 
+# Spare cells
+# The spares take free sites of the routed layout, and only their tie nets
+# are routed, so that the logic, the trees and their routes stay as the
+# repair closed them. Added before the tree, they moved the repair enough
+# for the strips of row 2 to overflow (runs K01 to K03).
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+source [file join [file dirname [info script]] route_check.tcl]
+global_route -start_incremental
+source [file join [file dirname [info script]] spares.tcl]
+end_incremental_route 6_spares
+detailed_route -output_drc $reports_dir/6_spares_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+
 # Filler cells
 filler_placement $fill_cells
 global_connect

@@ -66,7 +66,7 @@ place: $(FLOW_OUT)/3_place.odb
 place-picture: $(FLOW_OUT)/3_place.png
 
 $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 PICTURE_HIGHLIGHT='spare_*' \
 	  SRAM_LEF=$(KIT)/$(SRAM).lef openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	  > $(FLOW_LOGS)/$*_picture.log 2>&1
 

@@ -22,6 +22,10 @@ proc draw_picture {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    select -type Net -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
 }
 gui::show draw_picture false

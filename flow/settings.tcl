@@ -202,6 +202,38 @@ set place(slew_margin) 10
 set place(cap_margin) 10
 set place(report_corner) ss_100C_1v60
 
+# Spare cells, added on the routed layout by the final stage
+# Front groups sit around the arbiter's hand-over registers, which the ECO
+# changes, and hold twice the gates, flops and buffers that its cone takes
+# once mapped onto these types.
+# One tile group stands at the centre of the cells of every tile of the
+# core that holds some logic, so that a later change elsewhere finds a few
+# gates of each kind nearby. Each group has its own tie cell.
+set spare(prefix) spare
+set spare(front_module) u_bank_arbiter
+set spare(front_registers) {phase drain owner_q dep_grant sweep_grant}
+set spare(front_clusters) 4
+set spare(front_offset) 20.0
+set spare(front_mix) {
+  inv_2 7 nand2_1 12 nor2_1 11 nand3_1 5 nor3_1 4 a21oi_1 3 o21ai_1 6
+  a22oi_1 1 o22ai_1 2 xor2_1 1 xnor2_1 1 mux2i_1 1
+  buf_2 2 buf_4 2 dlygate4sd1_1 1 dlygate4sd3_1 1 sdfxtp_1 2
+}
+set spare(group_size) 16
+set spare(tile) 230.0
+set spare(tile_min_cells) 60
+set spare(tile_mix) {
+  inv_2 2 nand2_1 2 nor2_1 2 nand3_1 1 a21oi_1 1 o21ai_1 1 xor2_1 2 mux2i_1 1
+  buf_4 1 dlygate4sd3_1 1 sdfxtp_1 1
+}
+set spare(tie) sky130_fd_sc_hd__conb_1
+
+proc is_front_register {name} {
+  set module $::spare(front_module)
+  set register [regsub {[\\[$].*} [string range $name [string length $module]+1 end] ""]
+  return [expr {[string match "$module.*" $name] && [lsearch -exact $::spare(front_registers) $register] >= 0}]
+}
+
 # Global-route layer adjustments for the congestion measurement
 set place(route_adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 

@@ -537,7 +537,14 @@ def check_scan(report, design, masters, settings):
             net = net_of.get((source[0], "A"))
         return None
 
-    flops = [n for n, c in components.items() if "SCD" in masters.get(c["master"], {"pins": {}})["pins"]]
+    # Spare flops have their clock on a tie cell and stand on no chain.
+    def tied_clock(flop):
+        source = driver.get(net_of.get((flop, "CLK")))
+        return source is not None and source[0] != "PIN" and "__conb_" in master_name(source[0])
+
+    scan_cells = [n for n, c in components.items() if "SCD" in masters.get(c["master"], {"pins": {}})["pins"]]
+    flops = [n for n in scan_cells if not tied_clock(n)]
+    spares = len(scan_cells) - len(flops)
     root = {flop: clock_root(flop) for flop in flops}
     depth = int(scan["sync_cone_depth"])
     first_stage = set()
@@ -598,7 +605,7 @@ def check_scan(report, design, masters, settings):
     summary = ", ".join(f"{clock} {length}" for _, clock, length in chains)
     report.result("scan chains", not problems, "; ".join(problems[:6]) or
                   f"{len(chains)} chains ({summary}), {len(flops)} flops, "
-                  f"{len(sync)} synchronizer stages off the chain ends")
+                  f"{len(sync)} synchronizer stages off the chain ends, {spares} spare flops with their clock tied")
 
 
 def fnmatch(name, pattern):

@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import hashlib
 import itertools
+import json
 import re
 import sys
 from collections import defaultdict
@@ -104,6 +105,59 @@ def parse_function(text):
     evaluate = eval("lambda v, m: " + disjunction())
     names = sorted({t for t in tokens if re.match(r"[A-Za-z_]", t)})
     return evaluate, names
+
+
+def verilog_function(text, inputs):
+    """Liberty function as a Verilog expression, pins renamed by the inputs dictionary."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'&*|+^()]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def unary():
+        token = take()
+        if token == "!":
+            node = "~%s" % unary()
+        elif token == "(":
+            node = "(%s)" % disjunction()
+            take()
+        elif token in ("0", "1"):
+            node = "1'b" + token
+        else:
+            node = inputs[token]
+        while peek() == "'":
+            take()
+            node = "~%s" % node
+        return node
+
+    def conjunction():
+        node = unary()
+        while peek() is not None and peek() not in ("|", "+", "^", ")"):
+            if peek() in ("&", "*"):
+                take()
+            node = "(%s & %s)" % (node, unary())
+        return node
+
+    def exclusive():
+        node = conjunction()
+        while peek() == "^":
+            take()
+            node = "(%s ^ %s)" % (node, conjunction())
+        return node
+
+    def disjunction():
+        node = exclusive()
+        while peek() in ("|", "+"):
+            take()
+            node = "(%s | %s)" % (node, exclusive())
+        return node
+
+    return disjunction()
 
 
 class CellModel:
@@ -783,6 +837,66 @@ class Patch:
                 out.write("  %s\n" % word(self.layout.raw.get(name, name)))
             out.write("}\n")
 
+    def write_spare_types(self, path, prefix, tie):
+        """Gate types of the base's spare pool, which the cone may be mapped onto."""
+        types = set()
+        for name, (master, pins) in self.layout.spares.items():
+            if not name.startswith(prefix) or master == tie:
+                continue
+            if self.model.kind(master) != "other" or re.search(r"__(dlygate|dlymetal|clkdlybuf)", master):
+                continue
+            types.add(master)
+        if not types:
+            raise SystemExit("the database has no spare gate named %s*" % prefix)
+        with open(path, "w") as out:
+            out.write("\n".join(sorted(types)) + "\n")
+
+    def write_cone(self, verilog_path, json_path):
+        """The patch's gates as one combinational module, for mapping onto spare cells, and the
+        patch itself with the module's port names."""
+        names = {}
+
+        def port(ref):
+            if ref not in names:
+                names[ref] = "%s_%d" % ("d" if ref[0] == "db" else "n", len(names))
+            return names[ref]
+
+        driven = set()
+        body = []
+        for name, master, connections, source in self.cells:
+            pins = dict(connections)
+            inputs = {pin: port(ref) for pin, ref in connections if not self.model.is_output(master, pin)}
+            for pin, ref in connections:
+                if self.model.is_output(master, pin):
+                    text = self.model.pin(master, pin).get("function")
+                    if not text:
+                        raise SystemExit("%s/%s has no function to map" % (master, pin))
+                    driven.add(ref)
+                    body.append("  assign %s = %s;" % (port(ref), verilog_function(text, inputs)))
+        outputs = set()
+        for ref in [entry[1] for entry in self.reconnect] + [flop[2] for flop in self.flops]:
+            if ref in driven:
+                outputs.add(port(ref))
+        inputs = sorted(n for ref, n in names.items() if ref not in driven)
+        wires = sorted(n for ref, n in names.items() if ref in driven and n not in outputs)
+        with open(verilog_path, "w") as out:
+            out.write("module eco_cone (%s);\n" % ", ".join(inputs + sorted(outputs)))
+            for kind, group in (("input", inputs), ("output", sorted(outputs)), ("wire", wires)):
+                for net in group:
+                    out.write("  %s %s;\n" % (kind, net))
+            out.write("\n".join(body) + "\nendmodule\n")
+        patch = {
+            "ports": {n: list(ref) for ref, n in names.items()},
+            "cells": [[name, master, [[pin, list(ref)] for pin, ref in connections]]
+                      for name, master, connections, source in self.cells],
+            "flops": [[name, master, list(d_ref), q_name, list(clock)]
+                      for name, master, d_ref, q_name, clock in self.flops],
+            "reconnect": [[list(target), list(ref)] for target, ref in self.reconnect],
+            "remove_flops": [self.layout.raw.get(name, name) for name in self.removed_registers],
+        }
+        with open(json_path, "w") as out:
+            json.dump(patch, out, indent=1)
+
     def write_report(self, path):
         def point(key):
             kind, name, pin = key
@@ -825,6 +939,11 @@ def main():
     parser.add_argument("--layout", required=True, help="DEF of the routed base database")
     parser.add_argument("--patch", required=True, help="Tcl patch for the layout stage")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--cone", help="Verilog of the patch's gates, for mapping onto spares")
+    parser.add_argument("--cone-json", help="the patch, with the cone's port names")
+    parser.add_argument("--spare-types", help="file of the spare pool's gate types")
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--spare-tie", default="sky130_fd_sc_hd__conb_1")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--inserted-ports", nargs="*", default=["scan_out*"],
                         help="output ports that the layout rewires, left out of the comparison")
@@ -841,6 +960,10 @@ def main():
     for path, reader in ((args.base, read_verilog), (args.eco, read_verilog), (args.layout, read_def)):
         netlist = reader(path)
         netlist.path = path
+        # Spares of the database are no part of its function until the patch takes them.
+        if reader is read_def:
+            netlist.spares = {name: cell for name, cell in netlist.cells.items() if name.startswith(args.spare_prefix)}
+            netlist.cells = {name: cell for name, cell in netlist.cells.items() if name not in netlist.spares}
         netlist.finish(model)
         netlists.append(netlist)
     unknown = sorted({master for netlist in netlists for master, _ in netlist.cells.values()
@@ -848,6 +971,10 @@ def main():
     patch = Patch(args, model, *netlists)
     patch.build()
     patch.write_tcl(args.patch)
+    if args.cone:
+        patch.write_cone(args.cone, args.cone_json)
+    if args.spare_types:
+        patch.write_spare_types(args.spare_types, args.spare_prefix, args.spare_tie)
     for line in patch.write_report(args.report):
         print(line)
     if unknown:

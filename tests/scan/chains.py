@@ -29,8 +29,19 @@ def read_netlist(path):
     return text, cells, aliases
 
 
+def tie_nets(cells):
+    return {pins[pin] for kind, pins, _ in cells.values() if "__conb_" in kind for pin in ("HI", "LO") if pin in pins}
+
+
+# Spare flops have their clock on a tie cell and stand on no chain until a change takes them.
 def scan_flops(cells):
-    return [name for name, (kind, pins, _) in cells.items() if "SCD" in pins]
+    tied = tie_nets(cells)
+    return [name for name, (kind, pins, _) in cells.items() if "SCD" in pins and pins.get("CLK") not in tied]
+
+
+def spare_flops(cells):
+    tied = tie_nets(cells)
+    return [name for name, (kind, pins, _) in cells.items() if "SCD" in pins and pins.get("CLK") in tied]
 
 
 def lengths(args):
@@ -59,7 +70,8 @@ def lengths(args):
     # Reset synchronizer stages are named in the log because the shift
     # test is what shows that they clear nothing while data passes them.
     stages = sorted(name for name in flops if re.search(r"u_\w+\.stage", name))
-    print(f"{len(chains)} chains, {total} scan flops, {len(stages)} reset synchronizer stages on chains")
+    print(f"{len(chains)} chains, {total} scan flops, {len(stages)} reset synchronizer stages on chains, "
+          f"{len(spare_flops(cells))} spare flops with their clock tied")
     for name in stages:
         print(f"  {name}")
 
