@@ -95,17 +95,13 @@ slice's clock insertion on ``clk_rast`` and ``hclk`` (min and max clock tree
 path), so the chip's clock tree can balance the slice's registers with its
 own.
 
-The models are those of the ``func`` mode. Besides the two clocks, 392 pins
+The models are those of the ``func`` mode. Besides the two clocks, 391 pins
 have arcs, each against the clock of its port budget: setup and hold on an
-input, a launch from the rising edge on an output. The reset pins also carry
-setup and hold arcs into synchronizers of the clock to which they are
-asynchronous: ``rst_rast_n`` into both clocks and ``hresetn`` into
-``clk_rast``. The slice bounds those wires by a 12 ns maximum delay with no
-hold check (Resets below), and the chip should treat them the same way
-rather than time them as synchronous inputs. 29 pins have no arc, as the
-interface specification has it: ``scan_en`` and ``test_mode``, held at 0 in
-``func``; ``hreadyout`` and ``hresp``, tied; ``haddr[1:0]`` and
-``htrans[0]``, which the AHB-Lite port ignores; and ``hwdata[3]``,
+input, a launch from the rising edge on an output. ``rst_rast_n`` has no arc,
+and ``hresetn`` has arcs against ``hclk`` only (Resets below). 29 more pins
+have no arc, as the interface specification has it: ``scan_en`` and
+``test_mode``, held at 0 in ``func``; ``hreadyout`` and ``hresp``, tied;
+``haddr[1:0]`` and ``htrans[0]``, which the AHB-Lite port ignores; and ``hwdata[3]``,
 ``hwdata[7]`` and ``hwdata[31:12]``, which no register field takes. Scan
 shift has no model of its own. The arcs that shift uses are in these
 models already: setup and hold of each ``scan_in`` at its chain's first
@@ -127,6 +123,50 @@ ss to ff. The header of each file gives the mean arrivals. ``make handoff``
 reads both files alone in sta at every corner and requires the same slack at
 every port as the mode's own constraints give. In run S23 the largest
 difference is 0.7 ps (at ff), from the choice of the reference register.
+
+
+ECO revision
+============
+
+The ECO revision is a metal-only change of the base. It connects spare
+cells that the base already holds and cuts the base gates that its patch
+sweeps, so both revisions have the same cells in the same places, fill and
+taps included (sign-off's frozen check, ``base_layers``). The change
+redraws wires and vias on these layers (``eco_layers.rpt`` in the ECO's
+``rast_slice_reports.txt``, run K05):
+
+==========  ============  ============  =====
+Layer       Shapes gone   Shapes new    Nets
+==========  ============  ============  =====
+mcon        386           441           172
+met1        742           891           167
+via         280           588           163
+met2        248           571           164
+via2        36            212           89
+met3        28            195           89
+via3        14            80            32
+met4        11            41            32
+==========  ============  ============  =====
+
+The mcon vias bring their li1 pads with them, so the li1 mask changes by
+those pads and by nothing else. Diffusion, poly, met5, via4 and the
+supply straps do not change.
+
+The patch takes 94 spares: 93 gates (23 ``nand2_1``, 21 ``nor2_1``, 13
+``inv_2``, 11 ``o21ai_1``, 10 ``nand3_1``, 7 ``nor3_1``, 5 ``a21oi_1`` and 3
+``o22ai_1``) and the flop ``spare_front3_0_15``, which holds the new
+register ``sharing``. The ECO's ``rast_slice_reports.txt`` lists each of them
+by name with its place, and the 39 cut base gates. The spare flop joined
+the ``clk_rast`` leaf ``clknet_leaf_3_clk_rast_tap_front_q2_n_out`` and the
+scan chain of ``u_recip_unit.valid_q[0]``, just ahead of that register.
+
+The pool leaves 574 spares and all 44 tie cells for a further change. Within
+150 um of the arbiter's hand-over registers there remain 29 ``nand2_1``, 27
+``nor2_1``, 19 ``inv_2``, 15 ``o21ai_1``, 12 ``nand3_1``, 9 ``nor3_1``, 9
+``a21oi_1``, 8 ``xor2_1``, 6 ``mux2i_1``, 5 ``o22ai_1``, 4 each of
+``a22oi_1`` and ``xnor2_1``, 18 buffers, 10 delay cells and 9 flops. Every
+other region keeps its tile groups of 15 (Araguaia-RAST slice
+specification, Spare cells).
 
 
 Placement and power
@@ -232,22 +272,49 @@ Resets
 ======
 
 Both resets are active low and may be asserted and released in any order.
-Each must be held low for at least four cycles of the slower clock, 80 ns in
+Neither pin clears a flop directly. Each enters synchronizers on the
+receiving clocks, chains of flops without reset, and every other flop is
+reset synchronously from a chain's output (Araguaia-RAST slice
+specification, Reset scheme). The fall and the rise of a pin therefore both
+act through its chains, and both clocks must run while a reset is held. Each
+pin must be held low for at least four cycles of the slower clock, 80 ns in
 ``func`` and 200 ns in scan shift.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 60
+   :widths: 14 30 28 28
 
    * - Reset
+     - Synchronizers
      - Timing at the pin
-     - Inside the slice
+     - Arcs in the timing models
    * - ``rst_rast_n``
-     - asynchronous
-     - two-stage synchronizers into ``clk_rast`` and ``hclk``. The clear after it writes the whole map, so ``run_ready`` rises about 520 ``clk_rast`` cycles after the release.
+     - ``u_rast_reset`` (two stages, ``clk_rast``) and ``u_rast_clear_h`` (two stages, ``hclk``)
+     - asynchronous to both clocks
+     - none
    * - ``hresetn``
-     - released synchronously to ``hclk``, 9.0 ns input budget
-     - one stage re-times it for the ``hclk`` domain, so the first AHB transfer after the release is served, and a two-stage synchronizer carries it into ``clk_rast``
+     - ``u_hclk_reset`` (one stage, ``hclk``) and ``u_hclk_clear_rast`` (two stages, ``clk_rast``)
+     - may fall at any time, rises in step with ``hclk`` (9.0 ns input budget), asynchronous to ``clk_rast``
+     - setup and hold against ``hclk``, none against ``clk_rast``
+
+The chip must therefore route ``rst_rast_n`` as an asynchronous signal, with
+no setup or hold check against either clock. It must release ``hresetn``
+within its ``hclk`` budget, which the model's arcs check at
+``u_hclk_reset``, and must not time ``hresetn`` against ``clk_rast``. The
+slice bounds the wires of both pins to those synchronizers itself (Port
+budgets).
+
+The clear after ``rst_rast_n`` writes the whole map, so ``run_ready`` rises
+about 520 ``clk_rast`` cycles after the release. The single stage of
+``u_hclk_reset`` lets the slice serve the first AHB transfer after the
+release of ``hresetn``.
+
+The models of release 1.1 still carried setup and hold arcs of
+``rst_rast_n`` against both clocks and of ``hresetn`` against ``clk_rast``,
+because the model writer drops the exceptions of the constraints that end
+at those synchronizers. From release 1.2 the views session cuts those checks
+before it writes the models, and ``make handoff-views`` fails a model that
+still has them.
 
 With ``test_mode`` high every synchronizer passes its reset pin straight
 through, so in scan shift both pins are timed as inputs of both clocks. The

@@ -47,6 +47,18 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set_input_transition 0.0 [all_inputs]
 
+# Reset pins into synchronizers
+# rst_rast_n is asynchronous to both clocks and hresetn to clk_rast, so the
+# model must hold no check of them there, while hresetn keeps its hclk arcs.
+# The writer drops every exception with -to or -through, so the check of
+# u_hclk_clear_rast's first stage is cut instead of false-pathing it.
+set_false_path -from [get_ports rst_rast_n]
+set hresetn_stage [get_cells -quiet {u_hclk_clear_rast.stage[0]*}]
+if {[llength $hresetn_stage] != 1} {
+  error "expected one first stage of u_hclk_clear_rast, found [llength $hresetn_stage]"
+}
+set_disable_timing -from CLK -to D $hresetn_stage
+
 # Parasitics
 extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rc_rules.calibre
 write_spef $views_dir/rast_slice_$corner.spef

@@ -9,10 +9,10 @@ give the abstract's pin shape. In each model the two clock pins are clocks
 with their insertion (min and max clock tree path); every other input is
 checked against the one clock that its port budget in the mode's
 constraints names (setup and hold), and every output is launched by that
-clock, besides the reset pins' arcs into synchronizers of the other clock
-(ASYNC_ENTRIES). The pins with no arc are exactly those that the interface
-specification leaves untimed in the func mode (NO_ARC). The models of all
-corners carry the same arcs.
+clock. The pins with no arc are exactly those that the interface
+specification leaves untimed in the func mode (NO_ARC), rst_rast_n among
+them, and hresetn carries no arc against clk_rast, whose synchronizer it
+enters asynchronously. The models of all corners carry the same arcs.
 
 The netlist is built only, so --netlist belongs on the folder that make
 handoff writes. Asked for and missing, it fails the check.
@@ -46,15 +46,7 @@ NO_ARC = {
     "hwdata[7]": "in no register field",
 }
 NO_ARC.update({f"hwdata[{bit}]": "in no register field" for bit in range(12, 32)})
-
-# Reset pins that enter synchronizers of a clock to which they are
-# asynchronous (interface specification, Resets): the models carry setup
-# and hold arcs into those first stages, which the slice's constraints bound
-# with a maximum delay and no hold check.
-ASYNC_ENTRIES = {
-    "rst_rast_n": {"clk_rast", "hclk"},
-    "hresetn": {"clk_rast"},
-}
+NO_ARC["rst_rast_n"] = "asynchronous to both clocks, enters only synchronizers"
 
 
 class Findings:
@@ -226,12 +218,12 @@ def check(folder, top, findings, with_netlist):
             related = {related for _, related in arcs}
             kinds = {kind for kind, _ in arcs}
             budget = budgets.get(name, set())
-            expected = budget | ASYNC_ENTRIES.get(name, set())
-            if len(budget) > 1 or (not budget and name not in ASYNC_ENTRIES):
+            expected = budget
+            if len(budget) != 1:
                 findings.add(f"{corner}: {name} has port budgets on {sorted(budget) or 'no clock'}")
             elif related != expected:
                 findings.add(f"{corner}: {name} is timed against {sorted(related) or 'nothing'}, "
-                             f"its budget and synchronizer entries against {sorted(expected)}")
+                             f"its budget against {sorted(expected)}")
             needed = {"setup_rising", "hold_rising"} if pin["direction"] == "input" else {"rising_edge"}
             if not needed <= kinds:
                 findings.add(f"{corner}: {name} lacks {sorted(needed - kinds)}")
@@ -262,7 +254,7 @@ def main():
     views = "abstract, models, netlist and pin order" if args.netlist else "abstract, models and pin order"
     print(f"PASS handoff views: {args.folder}, {count} signal pins in {views}, "
           f"{len(CLOCKS)} clocks with their insertion, {timed} pins timed against their budget's clock at "
-          f"{len(CORNERS)} corners ({len(ASYNC_ENTRIES)} resets also into synchronizers), {len(NO_ARC)} untimed as specified")
+          f"{len(CORNERS)} corners, {len(NO_ARC)} untimed as specified")
     return 0
 
 
