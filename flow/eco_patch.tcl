@@ -15,6 +15,13 @@ set eco(refine_passes) 3
 set eco(front_reach) 150.0
 # A spare further than this from the centre of its neighbours fails the stage.
 set eco(spare_reach) 200.0
+# Slew threshold on the flow's extraction, below the constraints' 0.75 ns
+# to leave room for sign-off's own.
+set eco(slew_limit) 0.70
+set eco(slew_rounds) 3
+set eco(buffers) {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2}
+# A buffer further than this from the driver would only move the long wire.
+set eco(buffer_reach) 80.0
 
 # Corners and modes, as at the routing stage
 source [file join [file dirname [info script]] scenes.tcl]
@@ -336,10 +343,11 @@ foreach entry $eco_patch(reconnect) {
 }
 
 # Cut of dead base logic
-# A net is dead once every load it has left is a cut gate or a diode. Its
-# driver loses its output and is cut, and the inputs that the net fed move
-# to the nearest tie net, so that no input floats. A cut gate's input on a
-# net that stays alive keeps its connection, and every cell stays in place.
+# A net is dead once only diodes load it. Its driver loses its output and is
+# cut, and every input of the cut gate moves to the nearest tie net, so that
+# no input floats and the nets that stay alive keep only their own loads
+# (run K05 left three cut inputs on a live net, whose slew then passed the
+# limit). Every cell stays in place.
 set cut {}
 set cut_cells [dict create]
 proc is_diode {inst} {
@@ -389,10 +397,16 @@ proc sweep_net {net} {
   }
   dict set ::cut_cells [$driver getName] 1
   lappend ::cut [list [$driver getName] [[$driver getMaster] getName]]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![is_tie_net [$iterm getNet]]} {
+      tie_input $iterm
+    }
+  }
   # An input can die on the way through another one, so each is found again by name.
   foreach input [lsort -unique $inputs] {
     set net [$::block findNet $input]
     if {$net ne "NULL" && ![is_tie_net $net]} {
+      lappend ::touched $input
       sweep_net $net
     }
   }
@@ -511,7 +525,117 @@ foreach name [lsort -unique $touched] {
 }
 end_incremental_route eco_route
 detailed_route -output_drc $reports_dir/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+
+# Slew of the change
+# A spare gate of the smallest drive that feeds a few spread loads can pass
+# the slew limit (run K05: 1.12 ns from a nor3_1 into three loads), so the
+# nearest free spare buffer takes the loads of each net whose slew on
+# extracted wires passes the threshold, and the net is routed again.
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+set slew_fixes {}
+set slew_unfixed {}
+for {set round 1} {$round <= $eco(slew_rounds)} {incr round} {
+  extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+  write_spef $results_dir/eco_slew.spef
+  read_spef -corner ss_100C_1v60 $results_dir/eco_slew.spef
+  set over {}
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [is_tie_net $net] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]
+        || [info exists buffered_net($name)]} {
+      continue
+    }
+    set slew [net_slew $net]
+    if {$slew > $eco(slew_limit)} {
+      lappend over [list $net $slew]
+    }
+  }
+  puts "slew round $round: [llength $over] nets over $eco(slew_limit) ns"
+  foreach entry $over {
+    puts [format "  %-40s %6.3f" [[lindex $entry 0] getName] [lindex $entry 1]]
+  }
+  if {![llength $over]} {
+    break
+  }
+  global_route -start_incremental
+  foreach entry $over {
+    lassign $entry net slew
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [centre [$driver getInst]] x y
+    set buffer ""
+    set reach [expr {round($eco(buffer_reach) * $dbu)}]
+    foreach master $eco(buffers) {
+      foreach inst [expr {[dict exists $free_spares $master] ? [dict get $free_spares $master] : {}}] {
+        lassign [centre $inst] bx by
+        if {abs($bx - $x) + abs($by - $y) <= $reach} {
+          set buffer [take_spare "slew_[llength $slew_fixes]" $master $x $y]
+          break
+        }
+      }
+      if {$buffer ne ""} {
+        break
+      }
+    }
+    if {$buffer eq ""} {
+      lappend slew_unfixed [list [$net getName] $slew]
+      set buffered_net([$net getName]) 1
+      continue
+    }
+    release_spare $buffer
+    set buffered [odb::dbNet_create $block eco_slew_net_[llength $slew_fixes]]
+    set buffered_net([$net getName]) 1
+    set buffered_net([$buffered getName]) 1
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    lappend used [list "slew_[llength $slew_fixes]" $buffer]
+    set spare_distance(slew_[llength $slew_fixes]) [expr {abs([lindex [centre $buffer] 0] - $x) + abs([lindex [centre $buffer] 1] - $y)}]
+    lappend slew_fixes [list [$net getName] $slew [llength $loads] [$buffer getName] [[$buffer getMaster] getName]]
+    foreach name [list [$net getName] [$buffered getName]] {
+      lappend touched $name
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  end_incremental_route eco_slew_$round
+  detailed_route -output_drc $reports_dir/eco_slew_${round}_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+}
 set drc_count [detailed_route_num_drvs]
+set rerouted {}
+foreach name [lsort -unique $touched] {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend rerouted $name
+  }
+}
 set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
 
 # Final checks
@@ -599,6 +723,14 @@ foreach name $rerouted {
   }
 }
 puts $report [format "longest rerouted net %s, %.1f um" $longest_net [expr {$longest / double($dbu)}]]
+foreach entry $slew_unfixed {
+  puts $report [format "slew left, no spare buffer within %.0f um: %s %.3f ns" $eco(buffer_reach) {*}$entry]
+}
+puts $report "slew fixes: [llength $slew_fixes]"
+foreach fix $slew_fixes {
+  lassign $fix name slew loads buffer master
+  puts $report [format "  %-40s %6.3f ns  %2d loads  %s %s" $name $slew $loads $buffer $master]
+}
 puts $report "cells added [llength $added], removed $removed, moved $moved, resized $resized, of $kept kept"
 foreach entry $added {
   puts $report "  added $entry"

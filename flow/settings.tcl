@@ -217,7 +217,7 @@ set spare(front_offset) 20.0
 set spare(front_mix) {
   inv_2 7 nand2_1 12 nor2_1 11 nand3_1 5 nor3_1 4 a21oi_1 3 o21ai_1 6
   a22oi_1 1 o22ai_1 2 xor2_1 1 xnor2_1 1 mux2i_1 1
-  buf_2 2 buf_4 2 dlygate4sd1_1 1 dlygate4sd3_1 1 sdfxtp_1 2
+  buf_2 3 buf_4 4 dlygate4sd1_1 1 dlygate4sd3_1 1 sdfxtp_1 2
 }
 set spare(group_size) 16
 set spare(tile) 230.0

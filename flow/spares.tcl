@@ -139,6 +139,27 @@ foreach key [lsort [dict keys $tiles]] {
 }
 global_connect
 
+# Keep-out of the clock routes
+# A spare in a gcell that a clock route crosses made the router move that
+# wire, and with it the clock arrival of the registers and the port budgets
+# that count from it (run K05: 183 nets moved, 11 clock leaves and three
+# trunk segments among them, 1.3 ps of setup lost). The gcells of every
+# clock route are blocked while the spares find their sites.
+set keepouts {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set key "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    if {![info exists blocked($key)]} {
+      set blocked($key) 1
+      lappend keepouts [odb::dbBlockage_create $block {*}$key]
+    }
+  }
+}
+
 # Legal sites for the spares alone
 set locked {}
 foreach inst $logic_cells {
@@ -150,6 +171,9 @@ foreach inst $logic_cells {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $keepouts {
+  odb::dbBlockage_destroy $blockage
 }
 
 # Report

@@ -23,6 +23,21 @@ proc fail {message} {
 with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
 set open_endpoints {}
 set bounded 0
+set spares 0
+set unclocked 0
+
+# Spare flops have their clock pin on a tie cell until a change takes them.
+proc tied_clock {pin} {
+  if {![regexp {/CLK$} [get_full_name $pin]]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match *__conb_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set other {}
 foreach line [split $report \n] {
   set line [string trim $line]
@@ -30,6 +45,9 @@ foreach line [split $report \n] {
     continue
   }
   if {[string match "Warning: There are * unconstrained endpoints." $line]} {
+    continue
+  }
+  if {[regexp {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $line -> unclocked]} {
     continue
   }
   set pin [get_pins -quiet $line]
@@ -40,6 +58,10 @@ foreach line [split $report \n] {
     lappend other $line
     continue
   }
+  if {[tied_clock $pin]} {
+    incr spares
+    continue
+  }
   with_output_to_variable path {report_checks -to $pin -format end}
   if {[string match "*max_delay*" $path]} {
     incr bounded
@@ -47,12 +69,16 @@ foreach line [split $report \n] {
     lappend open_endpoints $line
   }
 }
+if {$unclocked != $spares} {
+  lappend other "$unclocked unclocked register pins, of which $spares are spare flops with their clock tied"
+}
 if {[llength $open_endpoints] || [llength $other]} {
   foreach line [lrange [concat $open_endpoints $other] 0 9] {
     fail "timing setup: $line"
   }
 } else {
-  puts "PASS timing setup: every endpoint constrained ($bounded bounded by set_max_delay), every register clocked, no loop"
+  puts "PASS timing setup: every endpoint constrained ($bounded bounded by set_max_delay), every register clocked\
+    but $spares spare flops with their clock tied, no loop"
 }
 
 # Legal placement of every cell
