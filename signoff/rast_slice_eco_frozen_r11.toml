@@ -7,6 +7,6 @@
 start = "build/eco_flow/base.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 except = [
-  "spare_front3_0_15",
+  "spare_front1_4_12",
 ]
 reason = "The ECO connects spare cells on metal and adds, removes, moves or resizes no cell. The spare flop that takes the new register joins an existing clock leaf, so it is the only sink that the clock tree gains."

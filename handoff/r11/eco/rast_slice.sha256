@@ -1,13 +1,13 @@
-c79461178c6256fdb00c444e9e1baa1b3b54f8e2e72b4b906eaad2f67560f47f  rast_slice.gds
+4fedc0835c085c5442b5f59d1455e2cb53ccb7d5e254434b19c5bc900149d066  rast_slice.gds
 db4f31aedefa3093ba7e5084bd4dba9931c0be1091bf1204739452fc8e160688  rast_slice.lef
-4bf273f1678cad20edbca436132aa34220a8ccb93d1cff1530f537cb0731ecff  rast_slice.v
-c413afcde02ba0c3cabc782d0b39d3979a0cff66e488ad4f4b9dcaae2c035415  rast_slice_ff_n40C_1v95.lib
-fae70b7fdb38b4b03a95825553e92b1b017b5de4ba2c29387fd237128fd82dc4  rast_slice_ff_n40C_1v95.spef
-1810283483805809bc52aaa397e7b0452248d0824389a852c06240c56bff3ef7  rast_slice_func.sdc
+fa8781295daadca16c9d65fda4d98afa6ee511699852c7de889a0128c10a04b4  rast_slice.v
+2a4f176bad4cd51c3d7ea7878f3fa97aad2826cd374c55ca4aab4f13a06b373e  rast_slice_ff_n40C_1v95.lib
+a68f66249a34d3b52e88fd0e033ec922f45fb74f7a6182becc9ee6322827ab3f  rast_slice_ff_n40C_1v95.spef
+ac0fe27a176349a7498c416bc6d796715e4920261f3d9a022ac92ef1cce3b515  rast_slice_func.sdc
 b9cd5b8b7d669e9d3c6b8169df0608def229bfcaad4e584c2627b39577fcbcb5  rast_slice_pins.csv
-07fe2bab385267344c7d8cce790f59df52b077ffda2fba6b8eef24975d689122  rast_slice_reports.txt
-214eaf55c9928ca517fd66767279ef1e11ea35f2fc56ce0007a5878ed590dea4  rast_slice_shift.sdc
-10187c81b3a09cfab3771bb2e8348ce8a6570ff4ce046bb859b0d30f6fa7f5fc  rast_slice_ss_100C_1v60.lib
-1b4d69e20de13b753f401c5fc2b5925c3ee7eef9ef23727cc63e9a327d524a6a  rast_slice_ss_100C_1v60.spef
-77eb527b3b512775da0ffd0aaf1cf54a69d543857e2b7b2257dabd54cb758bb4  rast_slice_tt_025C_1v80.lib
-176dee8fe9d6fdd28bdfe84274302b0c97259ac3365b1e4eef0cc0ac301f9ea2  rast_slice_tt_025C_1v80.spef
+5b0585be8ac3174c42a049befe87c0dcfc095c188fcf5e32077426e993406f1a  rast_slice_reports.txt
+9c57fcc956b5a8162b6e869df567bec5548a4349099910d882a2848cd96eb7d1  rast_slice_shift.sdc
+0389bd6e97b9afb4133e62d189b0a8c19e398166674edabd7821ceb56f10782d  rast_slice_ss_100C_1v60.lib
+b9ef7578e5bfffc3bedc9070f18b4aaf4146fa74b81b56aea1059ec5aa44e91f  rast_slice_ss_100C_1v60.spef
+4b2cb888bc8e486c8f85fca611bba8775ba6b21372777f2764b66c86938482a2  rast_slice_tt_025C_1v80.lib
+e7e71542c6252256ce6464013dfbb7f3ab8d6113028e6f6174e1d3964c365be4  rast_slice_tt_025C_1v80.spef
