@@ -18,7 +18,7 @@ set eco(spare_reach) 200.0
 # Slew threshold on the flow's extraction, below the constraints' 0.75 ns
 # to leave room for sign-off's own.
 set eco(slew_limit) 0.70
-set eco(slew_rounds) 3
+set eco(slew_rounds) 4
 set eco(buffers) {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2}
 # A buffer further than this from the driver would only move the long wire.
 set eco(buffer_reach) 80.0
@@ -530,7 +530,9 @@ detailed_route -output_drc $reports_dir/eco_route_drc.rpt -bottom_routing_layer 
 # A spare gate of the smallest drive that feeds a few spread loads can pass
 # the slew limit (run K05: 1.12 ns from a nor3_1 into three loads), so the
 # nearest free spare buffer takes the loads of each net whose slew on
-# extracted wires passes the threshold, and the net is routed again.
+# extracted wires passes the threshold, and the net is routed again. The
+# net from the driver to that buffer is measured again in the next round,
+# since a buffer 64 um away still left 0.85 ns there (run K07).
 proc net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -550,7 +552,7 @@ proc net_slew {net} {
 
 set slew_fixes {}
 set slew_unfixed {}
-for {set round 1} {$round <= $eco(slew_rounds)} {incr round} {
+for {set round 1} {1} {incr round} {
   extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre
   write_spef $results_dir/eco_slew.spef
   read_spef -corner ss_100C_1v60 $results_dir/eco_slew.spef
@@ -558,7 +560,7 @@ for {set round 1} {$round <= $eco(slew_rounds)} {incr round} {
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [is_tie_net $net] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]
-        || [info exists buffered_net($name)]} {
+        || [info exists unfixed_net($name)]} {
       continue
     }
     set slew [net_slew $net]
@@ -571,6 +573,12 @@ for {set round 1} {$round <= $eco(slew_rounds)} {incr round} {
     puts [format "  %-40s %6.3f" [[lindex $entry 0] getName] [lindex $entry 1]]
   }
   if {![llength $over]} {
+    break
+  }
+  if {$round > $eco(slew_rounds)} {
+    foreach entry $over {
+      lappend slew_unfixed [list [[lindex $entry 0] getName] [lindex $entry 1]]
+    }
     break
   }
   global_route -start_incremental
@@ -602,13 +610,11 @@ for {set round 1} {$round <= $eco(slew_rounds)} {incr round} {
     }
     if {$buffer eq ""} {
       lappend slew_unfixed [list [$net getName] $slew]
-      set buffered_net([$net getName]) 1
+      set unfixed_net([$net getName]) 1
       continue
     }
     release_spare $buffer
     set buffered [odb::dbNet_create $block eco_slew_net_[llength $slew_fixes]]
-    set buffered_net([$net getName]) 1
-    set buffered_net([$buffered getName]) 1
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $buffered
@@ -724,7 +730,7 @@ foreach name $rerouted {
 }
 puts $report [format "longest rerouted net %s, %.1f um" $longest_net [expr {$longest / double($dbu)}]]
 foreach entry $slew_unfixed {
-  puts $report [format "slew left, no spare buffer within %.0f um: %s %.3f ns" $eco(buffer_reach) {*}$entry]
+  puts $report [format "slew left over %.2f ns: %s %.3f ns" $eco(slew_limit) {*}$entry]
 }
 puts $report "slew fixes: [llength $slew_fixes]"
 foreach fix $slew_fixes {
