@@ -42,7 +42,7 @@ cut cells: 39
   hold18553 sky130_fd_sc_hd__clkbuf_1
   rebuffer6179 sky130_fd_sc_hd__buf_2
   _21769_ sky130_fd_sc_hd__o41ai_1
-spares taken: 109
+spares taken: 113
   eco_cell_1       spare_front1_0_1           sky130_fd_sc_hd__inv_2            1015.0     330.5     9.8
   eco_cell_2       spare_front1_4_4           sky130_fd_sc_hd__nor2_1            991.5     363.1    11.4
   eco_cell_3       spare_front3_0_1           sky130_fd_sc_hd__inv_2             968.5     365.8    26.5
@@ -152,6 +152,10 @@ spares taken: 109
   slew_12          spare_front2_3_11          sky130_fd_sc_hd__buf_4             974.3     423.0    61.0
   slew_13          spare_front3_1_11          sky130_fd_sc_hd__buf_2            1017.5     374.0    38.3
   slew_14          spare_front1_1_11          sky130_fd_sc_hd__buf_2            1019.8     297.8    12.8
+  slew_15          spare_front2_0_12          sky130_fd_sc_hd__buf_4             956.3     420.2    65.0
+  slew_16          spare_front0_4_11          sky130_fd_sc_hd__buf_4             916.8     382.2    77.7
+  slew_17          spare_front3_0_11          sky130_fd_sc_hd__buf_2             968.8     374.0    10.0
+  slew_18          spare_front1_4_10          sky130_fd_sc_hd__buf_2             992.2     360.4    24.1
   taken sky130_fd_sc_hd__inv_2           13
   taken sky130_fd_sc_hd__nor2_1          21
   taken sky130_fd_sc_hd__nand2_1         23
@@ -161,8 +165,8 @@ spares taken: 109
   taken sky130_fd_sc_hd__nor3_1          7
   taken sky130_fd_sc_hd__o22ai_1         3
   taken sky130_fd_sc_hd__sdfxtp_1        1
-  taken sky130_fd_sc_hd__buf_4           12
-  taken sky130_fd_sc_hd__buf_2           3
+  taken sky130_fd_sc_hd__buf_4           14
+  taken sky130_fd_sc_hd__buf_2           5
 free spares within 150 um of the hand-over registers of u_bank_arbiter (963.7, 348.4):
   near  sky130_fd_sc_hd__inv_2           19
   near  sky130_fd_sc_hd__nand2_1         29
@@ -172,8 +176,8 @@ free spares within 150 um of the hand-over registers of u_bank_arbiter (963.7, 3
   near  sky130_fd_sc_hd__a21oi_1         9
   near  sky130_fd_sc_hd__o21ai_1         15
   near  sky130_fd_sc_hd__o22ai_1         5
-  near  sky130_fd_sc_hd__buf_2           9
-  near  sky130_fd_sc_hd__buf_4           6
+  near  sky130_fd_sc_hd__buf_2           7
+  near  sky130_fd_sc_hd__buf_4           4
   near  sky130_fd_sc_hd__xor2_1          8
   near  sky130_fd_sc_hd__dlygate4sd1_1   4
   near  sky130_fd_sc_hd__xnor2_1         4
@@ -182,7 +186,7 @@ free spares within 150 um of the hand-over registers of u_bank_arbiter (963.7, 3
   near  sky130_fd_sc_hd__mux2i_1         6
   near  sky130_fd_sc_hd__sdfxtp_1        8
 longest rerouted net net7370, 641.2 um
-slew fixes: 15
+slew fixes: 19
   _19520_                                   0.708 ns   4 loads  spare_front1_3_11 sky130_fd_sc_hd__buf_4
   eco_net_106                               0.920 ns   1 loads  spare_front0_3_11 sky130_fd_sc_hd__buf_4
   eco_net_80                                0.780 ns   1 loads  spare_front3_0_12 sky130_fd_sc_hd__buf_4
@@ -198,8 +202,12 @@ slew fixes: 15
   eco_net_m72                               1.057 ns   2 loads  spare_front2_3_11 sky130_fd_sc_hd__buf_4
   eco_net_m16                               0.702 ns   3 loads  spare_front3_1_11 sky130_fd_sc_hd__buf_2
   eco_net_m17                               0.709 ns   2 loads  spare_front1_1_11 sky130_fd_sc_hd__buf_2
+  eco_net_m27                               0.809 ns   1 loads  spare_front2_0_12 sky130_fd_sc_hd__buf_4
+  eco_net_m72                               0.752 ns   1 loads  spare_front0_4_11 sky130_fd_sc_hd__buf_4
+  eco_net_m27                               0.864 ns   1 loads  spare_front3_0_11 sky130_fd_sc_hd__buf_2
+  eco_net_m72                               1.088 ns   1 loads  spare_front1_4_10 sky130_fd_sc_hd__buf_2
 cells added 0, removed 0, moved 0, resized 0, of 134115 kept
-nets rerouted 161
+nets rerouted 165
 detailed route violations 0, at the final check 0; antenna violations 0, at the final check 0
 eco        ss_100C_1v60   setup wns   0.230 tns     0.000  hold wns   0.196 tns     0.000
 eco        ff_n40C_1v95   setup wns   2.214 tns     0.000  hold wns   0.031 tns     0.000
@@ -210,12 +218,12 @@ layers of build/eco_flow/6_final.def against build/eco_flow/base.def
 components: the same cells in the same places
 special nets: unchanged
 layer   removed    added   nets
-mcon        438      508    202
-met1        882      992    202
-met2        430      769    198
-met3        105      315    128
-met4         24       82     57
-via         422      650    197
-via2        117      325    128
-via3         39      140     57
+mcon        443      517    206
+met1        886      997    205
+met2        430      770    201
+met3        105      307    130
+met4         24       82     55
+via         424      651    200
+via2        117      322    130
+via3         39      134     55
 changed layers: mcon met1 met2 met3 met4 via via2 via3
