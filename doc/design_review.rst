@@ -298,43 +298,43 @@ release runs S21 and S21e repeated.
    * - SP1
      - Four front clusters 45 um from the arbiter's centre put the pool 90 um on average from any gate of the cone, and a nor3_1 on 20 fF of wire takes 0.98 ns, so an eight-level cone could lose 2 to 4 ns of the 12.0 ns period.
      - serious
-     - The clusters stand 20 um from the hand-over registers that the patch changes, and the ECO stage fails on any spare more than 200 um from its neighbours. In K05 the farthest spare is 60 um away and the longest rerouted net 262 um. The ECO's routed setup slack is sign-off's.
-     - Runs K04 and K05 (eco_patch.rpt), sign-off run S25e.
+     - The clusters stand 20 um from the hand-over registers that the patch changes, and the ECO stage fails on any spare more than 200 um from its neighbours. The slew of weak spares into spread loads did bind (K05, K07), so the stage now repairs it with spare buffers within 80 um of the driver. In K08 the farthest gate is 67 um from its neighbours, the longest new net 224 um, and the cone's paths keep 1.42 ns of setup slack in the flow.
+     - Runs K05 to K08 (eco_patch.rpt), sign-off runs S25e, S26e and S27e.
    * - SP2
      - The pool plans one flop near the front end, and a four-flop change would take all four, up to 180 um apart.
      - moderate
      - Two flops in each front cluster, eight in all.
-     - Run K05 (6_spares.rpt).
+     - Run K07 (6_spares.rpt).
    * - SP3
      - A tile group of ten gates can't take a 4-bit compare, and cells near the pins lie up to 648 um from a group.
      - moderate
-     - Tile groups hold 15 spares with a second XOR and a NAND3, enough for a 4-bit compare and one state bit. The cells along the die's edges stay up to 652 um from a group, which the section gives.
-     - Run K05 (reach figures of the section).
+     - Tile groups hold 15 spares with a second XOR and a NAND3, enough for a 4-bit compare and one state bit. The cells along the die's edges stay up to 649 um from a group, which the section gives.
+     - Run K07 (reach figures of the section).
    * - SP4
      - The new flop's leaf is chosen by distance, so it may land behind a clock gate with another enable.
      - moderate
      - No change. The stage takes the nearest register on the same clock source, a port or a clock gate, as the patch names it. The section now says so.
-     - Run K05 (``spare_front3_0_15`` on a leaf of ``clk_rast``), equivalence of the ECO netlist in run S25e.
+     - Run K08 (``spare_front1_4_12`` on a leaf of ``clk_rast``), equivalence of the ECO netlist in run S27e.
    * - SP5
      - Unused spare flops are registers without clock or chain, which timing, equivalence, scan and the CI checks may reject.
      - moderate
-     - No change to the pool. Their clock pins are at a constant. The chain checks count a flop with its clock on a tie cell as a spare, and sign-off's timing, structure, crossing and equivalence checks ran on the base with 36 such flops.
-     - Sign-off run S25, ``make check-floorplan`` and the scan shift of runs S25 and S25e.
+     - No change to the pool. Their clock pins are at a constant. The own chain and placement checks count a flop with its clock on a tie cell as a spare, and sign-off's timing, structure, crossing and equivalence checks pass on the base with 36 such flops.
+     - Sign-off run S26, own checks check-place-final and the scan shift of runs S26 and S27e.
    * - SP6
      - conb_1 beside and3_1, o21ai_0 and a few other cells breaks npc.2, and the legalizer does not know the rule.
      - moderate
      - The final stage sets the same one-site padding on conb_1 as every other stage before it places the spares.
-     - DRC of sign-off run S25.
+     - DRC of sign-off runs S26 and S27e.
    * - SP7
      - A tie net of a front group loads up to 48 pins, which may break a fanout limit that repair can't mend on a dont_touch net.
      - moderate
      - No change. Neither the Liberty nor the constraints set a fanout limit, the tie cell's LO pin allows 1.9 pF, and sign-off's electrical check passes.
-     - Sign-off run S25 (electrical).
+     - Sign-off runs S26 and S27e (electrical).
    * - SP8
      - Moving every input of a cut gate to the nearest tie net adds long tie routes, some across channel 1-2.
      - moderate
-     - A cut gate's input keeps its net where the net stays alive, and only the inputs of a net whose driver is cut move to a tie net.
-     - Run K05 (39 cut cells, 133 nets rerouted, no overflow).
+     - First taken: a cut gate kept its inputs on nets that stayed alive. In K05 three such inputs took a live net (``sweep_request``) to 0.752 ns of slew, so every input of a cut gate moves to a tie net again. The 39 cut gates lie among the arbiter's logic, next to the front groups' tie nets, and the ECO's routes have no overflow.
+     - Runs K05 and K08, sign-off runs S25e and S27e (electrical).
    * - SP9
      - 700 cells without a function go against "every cell serves the function".
      - moderate
@@ -343,5 +343,5 @@ release runs S21 and S21e repeated.
    * - SP10
      - The pool was said to raise utilization by 0.3 points, where 1.2% of the cell area at 44% would be 0.53, and "Front group" named a cluster of 59.
      - minor
-     - Utilization is counted over the core less the macros (1.328 mm2), where 4,599 um2 is 0.35 points. The column is now "Front cluster".
-     - The section's figures (run K05).
+     - Utilization is counted over the core less the macros (1.328 mm2), where 4,695 um2 is 0.35 points. The column is now "Front cluster".
+     - The section's figures (run K07).

@@ -7,13 +7,15 @@ eight times on the chip. It has two clocks, two active-low resets, ten scan
 chains and 423 signal pins, all on its south edge. Everything it shows at its
 ports is stated in the Araguaia-RAST slice interface specification. These
 notes collect what the chip needs to place, feed, clock, constrain and test
-it. They describe release 1.1, whose outline is r11. Figures come from
-sign-off runs S23 (base) and S23e (ECO) of release 1.1 (run record *S23 and
-S23e: release 1.1 on outline r11*), which the release runs S24 and S24e
-repeated from a clean clone with the same final DEF and GDS of both
-revisions (run record *S24 and S24e: release 1.1 from a clean clone*), and
-from whose layouts the hand-off views are built. Release 1.0 (outline r10, 2,364.86 x 1,629.28 um) has its own
-notes at its tag.
+it. They describe release 1.2, whose outline is r11 and whose base holds a
+pool of spare cells, so that its ECO revision is a metal-only change. Figures
+come from sign-off runs S26 (base) and S27e (ECO) of release 1.2 (run record
+*K00 to K08: the spare pool and the metal-only ECO*), which the release runs
+S28 and S28e repeated from a clean clone with the same final DEF and GDS of
+both revisions (run record *S28 and S28e: release 1.2 from a clean clone*),
+and from whose layouts the hand-off views are built. Releases 1.1 (r11,
+without spares) and 1.0 (outline r10, 2,364.86 x 1,629.28 um) have their own
+notes at their tags.
 
 
 Hand-off views
@@ -24,7 +26,7 @@ Hand-off views
 ``REVISION=eco`` builds the ECO revision's from ``build/eco_flow/``. The
 target never runs the layout flow itself. ``make handoff-folder`` copies the
 files that are kept in the repository into ``handoff/OUTLINE/REVISION/``
-(``handoff/r11/base/`` for release 1.1), where sign-off's rebuilt
+(``handoff/r11/base/`` for release 1.2), where sign-off's rebuilt
 check compares them with a fresh build of the same outline. The GDS, the
 netlist and the parasitics stay in the build folder.
 
@@ -61,7 +63,7 @@ netlist and the parasitics stay in the build folder.
      - yes
    * - ``rast_slice_CORNER.spef.gz``
      - extracted parasitics at each corner
-     - no, 14 to 16 MB each (run S23)
+     - no, 14 to 16 MB each (run S26)
 
 The repository holds no layout, netlist or parasitics, so the integrator
 builds them from a checkout of the release. The base revision needs the
@@ -121,8 +123,8 @@ one nearest the mean clock arrival at all three corners. A single number
 could not serve every corner, because the mean arrival moves by 2.3 ns from
 ss to ff. The header of each file gives the mean arrivals. ``make handoff``
 reads both files alone in sta at every corner and requires the same slack at
-every port as the mode's own constraints give. In run S23 the largest
-difference is 0.7 ps (at ff), from the choice of the reference register.
+every port as the mode's own constraints give. In run S26 the largest
+difference is 0.9 ps (at ss), from the choice of the reference register.
 
 
 ECO revision
@@ -133,39 +135,41 @@ cells that the base already holds and cuts the base gates that its patch
 sweeps, so both revisions have the same cells in the same places, fill and
 taps included (sign-off's frozen check, ``base_layers``). The change
 redraws wires and vias on these layers (``eco_layers.rpt`` in the ECO's
-``rast_slice_reports.txt``, run K05):
+``rast_slice_reports.txt``, run K08):
 
 ==========  ============  ============  =====
 Layer       Shapes gone   Shapes new    Nets
 ==========  ============  ============  =====
-mcon        386           441           172
-met1        742           891           167
-via         280           588           163
-met2        248           571           164
-via2        36            212           89
-met3        28            195           89
-via3        14            80            32
-met4        11            41            32
+mcon        443           517           206
+met1        886           997           205
+via         424           651           200
+met2        430           770           201
+via2        117           322           130
+met3        105           307           130
+via3        39            134           55
+met4        24            82            55
 ==========  ============  ============  =====
 
 The mcon vias bring their li1 pads with them, so the li1 mask changes by
-those pads and by nothing else. Diffusion, poly, met5, via4 and the
-supply straps do not change.
+those pads and by nothing else. Diffusion, poly, met5, via4 and the supply
+straps do not change.
 
-The patch takes 94 spares: 93 gates (23 ``nand2_1``, 21 ``nor2_1``, 13
+The patch takes 113 spares: 93 gates (23 ``nand2_1``, 21 ``nor2_1``, 13
 ``inv_2``, 11 ``o21ai_1``, 10 ``nand3_1``, 7 ``nor3_1``, 5 ``a21oi_1`` and 3
-``o22ai_1``) and the flop ``spare_front3_0_15``, which holds the new
-register ``sharing``. The ECO's ``rast_slice_reports.txt`` lists each of them
-by name with its place, and the 39 cut base gates. The spare flop joined
-the ``clk_rast`` leaf ``clknet_leaf_3_clk_rast_tap_front_q2_n_out`` and the
-scan chain of ``u_recip_unit.valid_q[0]``, just ahead of that register.
+``o22ai_1``), 19 buffers (14 ``buf_4`` and 5 ``buf_2``) that keep its nets
+within the slew limit, and the flop ``spare_front1_4_12``, which holds the
+new register ``sharing``. The ECO's ``rast_slice_reports.txt`` lists each of
+them by name with its place, the nets that the buffers serve, and the 39
+cut base gates. The spare flop joined the ``clk_rast`` leaf
+``clknet_leaf_4_clk_rast_tap_front_q1_n_out`` and the scan chain of
+``u_recip_unit.beat_q[149]``, just ahead of that register.
 
-The pool leaves 574 spares and all 44 tie cells for a further change. Within
-150 um of the arbiter's hand-over registers there remain 29 ``nand2_1``, 27
-``nor2_1``, 19 ``inv_2``, 15 ``o21ai_1``, 12 ``nand3_1``, 9 ``nor3_1``, 9
-``a21oi_1``, 8 ``xor2_1``, 6 ``mux2i_1``, 5 ``o22ai_1``, 4 each of
-``a22oi_1`` and ``xnor2_1``, 18 buffers, 10 delay cells and 9 flops. Every
-other region keeps its tile groups of 15 (Araguaia-RAST slice
+The pool leaves 567 spares and all 48 tie cells for a further change.
+Within 150 um of the arbiter's hand-over registers there remain 29
+``nand2_1``, 27 ``nor2_1``, 19 ``inv_2``, 15 ``o21ai_1``, 12 ``nand3_1``, 9
+``nor3_1``, 9 ``a21oi_1``, 8 ``xor2_1``, 6 ``mux2i_1``, 5 ``o22ai_1``, 4 each
+of ``a22oi_1`` and ``xnor2_1``, 11 buffers, 10 delay cells and 8 flops.
+Every other region keeps its tile group of 15 (Araguaia-RAST slice
 specification, Spare cells).
 
 
@@ -185,7 +189,7 @@ supply reaches the north or south edge. The interface specification
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Static IR drop of the worst slice of a row (run S23, 136.55 mW a slice)
+   * - Static IR drop of the worst slice of a row (run S26, 136.55 mW a slice)
      - VDD
      - VSS
      - Limit
@@ -204,7 +208,7 @@ supply reaches the north or south edge. The interface specification
 
 The chip grid up to the row ends must therefore drop no more than 17.4 mV
 with base slices. The ECO revision's slices drop a little more (36.7 and
-36.8 mV in the same row, run S23e), which leaves 17.2 mV.
+36.8 mV in the same row, run S27e), which leaves 17.2 mV.
 The target is the row of four above, in two rows of four whose north edges
 abut. As a note for integration only, and not a target, the same slices in
 a single row of eight would drop 84.1 and 83.8 mV (run S23).
@@ -234,14 +238,14 @@ The SRAMs launch their read data at the falling edge of ``clk_rast``, so
 ``func`` is timed at the latest falling edge of the range (6.6 ns). The
 interface specification (Clocks) states the range and what binds at each
 end: the earliest falling edge binds only minimum pulse widths, which keep
-more than 4 ns of margin (4.400 ns at ss in run S23, an estimate because
+more than 4 ns of margin (4.400 ns at ss in run S26, an estimate because
 the SRAM has typical timing only).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean clock arrival at the registers (run S23)
+   * - Mean clock arrival at the registers (run S26)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
@@ -263,7 +267,7 @@ just after the rising edge of ``clk1``, while its Liberty times ``dout1`` only
 from the falling edge, so no static timing of the slice or of the chip shows
 an early ``clk1``. The slice's clock tree meets the rule at every corner, with
 a ``dout1`` hold of 0 ns assumed because the kit gives none, and the worst
-margin is +0.030 ns at ff (bank 7 in ``func``, run S23). The chip must therefore keep the
+margin is +0.030 ns at ff (bank 7 in ``func``, run S26). The chip must therefore keep the
 slice's clock tree as delivered, and must not resize, move or re-synthesize
 anything in it.
 
@@ -391,7 +395,7 @@ Scan shifts with ``scan_en`` and ``test_mode`` high and both clocks at
 from ``scan_in[n]`` to ``scan_out[n]``, its flops stitched in order of their
 place after a first placement, and no chain mixes clocks or starts or ends on
 a synchronizer stage. The lengths below are counted along the chains of the
-final netlist (run S23), and they hold all 5,502 flops. The ECO revision's
+final netlist (run S26), and they hold all 5,502 flops. The ECO revision's
 new flop joins chain 4, which then holds 590.
 
 .. list-table::
@@ -435,7 +439,7 @@ then ``scan_en``, ``test_mode`` and the scan pins of chains 0 to 9.
 Open items
 ==========
 
-Neither revision is signed off. The runs S23 and S23e of release 1.1 end in
+Neither revision is signed off. The runs S26 and S27e of release 1.2 end in
 SIGNOFF OPEN with these items, which signoff/pending
 lists with their figures. None of them changes the ports, the pins or the
 outline. A further row, from the mutant draw over the ECO's changed module
@@ -450,8 +454,6 @@ outline. A further row, from the mutant draw over the ECO's changed module
    * - Die area
      - 3,646,000 um2 against the specification's goal of 2,930,000 (release 1.0: 3,853,000). The 3 x 3 macro grid with a channel on every side of every macro sets the outline.
    * - Utilization
-     - 20.4% after scan replacement against the 44% start, for the same reason.
-   * - Placement check
-     - sign-off's placement check stops inside its tool on every run, because the core has whole row heights without rows (the route-only gaps beside the macros), on which OpenROAD's check_placement stops. The project's own check passes in its place.
+     - 20.4% after scan replacement against the 44% start, for the same reason, and 20.8% with the spare pool.
    * - Mutants of the ECO's changed module
      - 25 of 30 caught (83.3%) against 85%, 20 of 20 in control logic (run M01). The five survivors change port values only in timing that the specification leaves open, or not at all.

@@ -658,7 +658,7 @@ buffers. The pool therefore holds these types:
   (``dlygate4sd1_1``, ``dlygate4sd3_1``) for slew and hold repair,
 * the scan flop ``sdfxtp_1``, the type of every register of the base.
 
-.. list-table:: Pool of base 1.2 against the ECO's needs (run K05)
+.. list-table:: Pool of base 1.2 against the ECO's needs (run K07)
    :header-rows: 1
    :widths: 20 12 14 12 12 12
 
@@ -742,16 +742,16 @@ buffers. The pool therefore holds these types:
      - 320.3
    * - buf_2
      - slew
-     - 2
+     - 3
      -
-     - 8
-     - 40.0
+     - 12
+     - 60.1
    * - buf_4
      - slew
-     - 2
+     - 4
      - 1
-     - 36
-     - 270.3
+     - 44
+     - 330.3
    * - dlygate4sd1_1
      - hold
      - 1
@@ -772,16 +772,17 @@ buffers. The pool therefore holds these types:
      - 945.9
    * - conb_1 (tie)
      -
-     - 4
+     - 5
      - 1
-     - 44
-     - 165.2
+     - 48
+     - 180.2
 
-A front cluster holds 62 spares. Four of them stand around the arbiter's
+A front cluster holds 65 spares. Four of them stand around the arbiter's
 hand-over registers (``phase``, ``drain``, ``owner_q``, ``dep_grant`` and
 ``sweep_grant``), 20 um from their centre in x and y, so the front end holds
-at least twice the ECO cone of every type, 8 flops and 24 buffers and delay
-cells. Each cluster is split into four groups of at most 16 spares. The
+at least twice the ECO cone of every type, 8 flops, 28 buffers and 8 delay
+cells. Each cluster is split into five groups of at most 16 spares, and the
+front spares lie within 142 um of that centre (73 um for half of them). The
 rest of the core gets one tile group of 15 spares at the logic cell nearest
 the centre of the logic of each 230 um tile that holds 60 cells or more.
 That puts 28 groups in the lane strips of channels 1-2 and 2-3 (ten each),
@@ -789,12 +790,11 @@ the sweep and output FIFO, the register port, the run FIFO and decoder and
 the reciprocal unit. A tile group can take a 4-bit compare (two XORs, an
 XNOR built from a NAND and an OAI, a second XNOR from the mux and an
 inverter, and a NOR, the NAND3 and an inverter to join them) and one state
-bit. Half the logic
-cells lie within 87 um of a group (Manhattan distance, run K05), 95% within
-152 um and 99% within 197 um. The 343 cells beyond lie along the die's
-edges in the north channel and the south band, 652 um at most from a group. In all there are 668
-spares in 44 groups, 2.0% of the 33,817 cells of the base, plus 44 tie
-cells.
+bit. Half the logic cells lie within 85 um of a group (Manhattan distance,
+run K07), 95% within 152 um and 99% within 203 um. The 338 cells beyond lie
+along the die's edges in the north channel and the south band, 649 um at
+most from a group. In all there are 680 spares in 48 groups, 2.0% of the
+33,817 cells of the base, plus 48 tie cells.
 
 Every spare of a group has its inputs on the group's own ``conb_1`` LO
 net, its outputs left open and no scan or clock connection. The flop's
@@ -805,14 +805,15 @@ set a fanout limit, and a tie net of a front group loads at most 40 pins.
 Gates, tie cells and tie nets are marked dont_touch against repair. The
 groups go in at the final stage (``flow/spares.tcl`` from
 ``flow/finish.tcl``), after the routed repair and before fill. Each spare
-takes the free site nearest its group while every other cell is locked,
-``conb_1`` keeps one free site on each side as everywhere else (npc.2), and
-only the tie nets are routed. The logic, the trees and the repair are then
-those of release 1.1. Added after global placement instead, the spares
-moved the tree and the hold repair enough for the strips of row 2 to
-overflow (runs K01 to K03, run record *K00 to K05: the spare pool and the
-metal-only ECO*). The router does move the wires of some neighbours to
-reach the spares' pins (183 nets, 11 of them clock leaves, in run K05).
+takes the free site nearest its group while every other cell is locked and
+the gcells of every clock route are blocked, ``conb_1`` keeps one free site
+on each side as everywhere else (npc.2), and only the tie nets are routed.
+The logic, the trees and the repair are then those of release 1.1. Added
+after global placement instead, the spares moved the tree and the hold
+repair enough for the strips of row 2 to overflow (runs K01 to K03, run
+record *K00 to K08: the spare pool and the metal-only ECO*). The router
+still moves the wires of some data nets and clock leaves to reach the
+spares' pins, which changes the slacks by fractions of a picosecond.
 
 The ECO stage maps its cone onto the pool's gate types by synthesis and
 gives each gate the nearest free spare of its type, first the gates whose
@@ -824,12 +825,16 @@ on the same clock source, which is a port or a clock gate, so a register
 behind a gate joins a leaf of that gate. It enters that register's scan
 chain just ahead of it, with the neighbour's enable net, so the chain ends
 and the scan ports stay as they are. A base gate whose output net loses its
-last load is cut. The net goes, and the inputs that it fed move to the
-nearest tie net, so no input floats. A cut gate's input on a net that stays
-alive keeps its connection. Timing, slew and antenna misses of the change
-would be fixed with routes, layers and spare buffers and delay cells only.
+last load is cut. The net goes, and every input of the gate moves to the
+nearest tie net, so no input floats and the nets that stay alive keep only
+their own loads. The stage then extracts its routes, and each net of the
+change over 0.70 ns of slew gets the nearest free spare buffer within 80 um
+of its driver, for up to three rounds, since a spare of the smallest drive
+into loads some 60 um apart passes the 0.75 ns limit. Timing and antenna
+misses would be fixed in the same way, with routes, layers and spare buffers
+and delay cells only.
 
-The pool costs 712 cells and 4,599 um2, 1.3% of the base's cell area.
+The pool costs 728 cells and 4,695 um2, 1.3% of the base's cell area.
 Utilization counts the standard-cell area over the core less the macros
 (1.328 mm2), so it rises by 0.35 points to 20.78%. The free sites that the
 spares take in the strips of row 2 were left to fill before, and their tie
@@ -862,9 +867,9 @@ routes, not by the cell area.
 
 Two outlines are kept, and ``make OUTLINE=r11`` or ``OUTLINE=r10`` picks
 one. They differ only in the sizes that flow/outline_r11.tcl sets. r11 is
-the default and the outline of release 1.1, whose base and ECO revisions
-share its macros, pins and clock tree, and the ECO runs on r11's routed
-base. r10 is the outline of release 1.0, which is rebuilt from its tag. The
+the default and the outline of releases 1.1 and 1.2, whose base and ECO
+revisions share its macros, pins and clock tree, and the ECO runs on r11's
+routed base. r10 is the outline of release 1.0, which is rebuilt from its tag. The
 utilization below is that of the frozen RTL's synthesis, 271,220 um2 after
 scan replacement.
 
@@ -1267,7 +1272,7 @@ Row check
   ======  ===================  =================  ========  ======
 
   These are the figures of run S23 (outline r11, release 1.1) at 136.55 mW
-  a slice. The chip grid's own drop up to the row ends is not in the sum
+  a slice, which run S26 of release 1.2 repeats. The chip grid's own drop up to the row ends is not in the sum
   and has the remaining 17.4 mV. On r10 (release 1.0, run S13, 137.37 mW)
   the sums were 30.24 and 34.92 mV, with 16.07 and 15.83 mV along the row.
   Inside the slice the drop rose from 9.3 mV (run S05) to 19.0 mV (run S08)

@@ -716,19 +716,25 @@ puts $report [format "free spares within %.0f um of the hand-over registers of %
 dict for {master count} $near {
   puts $report [format "  near  %-32s %d" $master $count]
 }
-set longest 0
-set longest_net ""
+# Longest wire of the change: of the nets that it made, and of the base
+# nets that it routed again
+set longest(new) {0 ""}
+set longest(base) {0 ""}
 foreach name $rerouted {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    set length [[$net getWire] getLength]
-    if {$length > $longest} {
-      set longest $length
-      set longest_net $name
-    }
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set kind [expr {[info exists created($name)] || [string match eco_slew_net_* $name] ? "new" : "base"}]
+  set length [[$net getWire] getLength]
+  if {$length > [lindex $longest($kind) 0]} {
+    set longest($kind) [list $length $name]
   }
 }
-puts $report [format "longest rerouted net %s, %.1f um" $longest_net [expr {$longest / double($dbu)}]]
+foreach kind {new base} {
+  lassign $longest($kind) length name
+  puts $report [format "longest rerouted %s net %s, %.1f um" $kind $name [expr {$length / double($dbu)}]]
+}
 foreach entry $slew_unfixed {
   puts $report [format "slew left over %.2f ns: %s %.3f ns" $eco(slew_limit) {*}$entry]
 }

@@ -11,9 +11,9 @@ sign-off's cell area of the final layout. The hold column is the worst over
 ff_n40C_1v95 and both modes; routed figures are sign-off's, on extracted
 parasitics.
 
-Sign-off's figures of the last recorded runs are in runs/signoff.csv: S23 and
-S23e on outline r11, which the release runs S24 and S24e of release 1.1
-wrote again unchanged. Those of runs S13 to S22, which came out
+Sign-off's figures of the last recorded runs are in runs/signoff.csv: those
+of the release runs S28 and S28e of release 1.2 on outline r11. Release
+1.1's (S23, S24) are in the file at the tag ``release-1.1``. Those of runs S13 to S22, which came out
 identical on r10, are in the file at the tag ``release-1.0``. That file is written by the sign-off command's ``--record``
 option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -917,6 +917,96 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 348,738
      - `S24 and S24e: release 1.1 from a clean clone`_
+   * - K00
+     - ``ea40ac4`` with the first insertion script, worktree
+     - placement, trial before the review
+     - +0.100
+     - 0.000
+     - not run
+     - 1 at placement, as release 1.1
+     - not run
+     - not measured
+     - `K00 to K08: the spare pool and the metal-only ECO`_
+   * - K01
+     - ``ea40ac4`` with the reviewed pool, spares after global placement
+     - global route after the repair
+     - not run
+     - not run
+     - not run
+     - 3 after the repair
+     - not run
+     - not measured
+     - `K00 to K08: the spare pool and the metal-only ECO`_
+   * - K02
+     - K01, spares in free sites after legalization
+     - global route after the repair
+     - +0.102 (placement)
+     - 0.000
+     - not run
+     - 5 after the repair
+     - not run
+     - not measured
+     - `K00 to K08: the spare pool and the metal-only ECO`_
+   * - K03
+     - K02, groups at the logic cell nearest the tile centre
+     - routed stage, link-end update
+     - not run
+     - not run
+     - not run
+     - 1 at the link-end update
+     - not run
+     - not measured
+     - `K00 to K08: the spare pool and the metal-only ECO`_
+   * - K04
+     - spares at the final stage, by hand on S23's routed stage, and the ECO on it
+     - final stage and ECO
+     - +0.230 (ECO, flow)
+     - 0.000
+     - +0.031 (ff, flow)
+     - 0
+     - 0
+     - not measured
+     - `K00 to K08: the spare pool and the metal-only ECO`_
+   * - K05, S25, S25e
+     - ``d63cd11``, worktree
+     - sign-off, base and ECO
+     - +0.282 (base), +0.282 (ECO)
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 353,338
+     - `K00 to K08: the spare pool and the metal-only ECO`_
+   * - K06
+     - clock routes kept clear of spares (a, b), ECO slew repair (c), by hand on S23's routed stage
+     - final stage, ECO, sign-off's slack check
+     - +0.283 (a, b)
+     - 0.000
+     - +0.050 (a, b)
+     - 0
+     - 0
+     - not measured
+     - `K00 to K08: the spare pool and the metal-only ECO`_
+   * - K07, S26
+     - ``a79a411``, worktree (sign-off at ``1340015``)
+     - sign-off, base
+     - +0.283
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 353,433
+     - `K00 to K08: the spare pool and the metal-only ECO`_
+   * - K08, S27e
+     - ``96767f1`` on K07's base, worktree (sign-off at ``10b5e9b``)
+     - sign-off, ECO
+     - +0.283
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 353,433
+     - `K00 to K08: the spare pool and the metal-only ECO`_
 
 Other runs
 ----------
@@ -1002,3 +1092,4 @@ Tag                    Commit           Runs at       Runs and layouts
 .. _L01 to L05\: the SRAM clock links on r11: l01_clock_links.rst
 .. _S23 and S23e\: release 1.1 on outline r11: s23_signoff.rst
 .. _S24 and S24e\: release 1.1 from a clean clone: s24_signoff.rst
+.. _K00 to K08\: the spare pool and the metal-only ECO: k00_spare_pool.rst

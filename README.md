@@ -12,22 +12,22 @@ slice specification*) stands in doc/ beside the interface specification,
 which states everything seen at the ports and registers, and the integration
 notes, which gather what chip integration needs.
 
-![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins](doc/layout.png)
+![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins, the spare cells in bright green](doc/layout.png)
 
-The picture is the routed layout of release 1.1 (outline r11, sign-off run
-S23, which the release run S24 rebuilt byte for byte), drawn by
-flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`).
+The picture is the routed base of release 1.2 (outline r11, sign-off run
+S26, which the release run S28 rebuilds), drawn by
+flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`). The spare
+cells and their tie nets are highlighted in bright green: four front
+clusters at the arbiter in the open slot and one group in each tile of the
+lane strips and the front end.
 
 ## Targets and results
 
-Figures come from sign-off runs S23 and S23e of release 1.1 (outline r11,
-the layouts of run L05), made in a worktree of commit `0a729d9` with the
-changes that the release commit holds (run record *S23 and S23e: release
-1.1 on outline r11*), unless the row names another run. The release runs
-S24 and S24e, from a clean clone of the release commit `df49d21`, rebuilt
-both layouts byte for byte with the same figures (run record *S24 and S24e:
-release 1.1 from a clean clone*). The table of runs
-is the *Run table* in runs/.
+Figures come from sign-off runs S26 (base, the layout of run K07) and S27e
+(ECO, the layout of run K08) of release 1.2 (outline r11), made in a
+worktree of commits `1340015` and `10b5e9b` (run record *K00 to K08: the
+spare pool and the metal-only ECO*), unless the row names another run.
+The release runs S28 and S28e from a clean clone of the release commit are recorded in the run record *S28 and S28e: release 1.2 from a clean clone*. The table of runs is the *Run table* in runs/.
 
 | Target (specification) | Required | Base | ECO |
 |---|---|---|---|
@@ -39,95 +39,100 @@ is the *Run table* in runs/.
 | Size | about 35,000 cells | 24,571 cells after synthesis, 5,502 flops | 24,464 cells |
 | Outline | about 1.5 to 1 | 2,307.36 x 1,580.32 um, 1.460 | same, frozen |
 | Die area (goal) | <= 2,930,000 um2 | 3,646,000 um2 (**open**; release 1.0: 3,853,000 um2) | same |
-| Starting utilization | 44% | 20.43% after scan (**open**; release 1.0: 17.69%) | n/a |
+| Starting utilization | 44% | 20.43% after scan at placement, 20.78% with the spare pool (**open**; release 1.0: 17.69%) | n/a |
+| Spare pool | metal-only ECO, about 1 to 2% of the logic cells | 680 spares in 48 groups (2.0%), 48 tie cells, 4,695 um2 | 113 taken, the rest left |
 | Pins | south edge, required order | pass | pass, frozen |
 | Routing layers | signals met1 to met4, met5 power only | pass | pass |
-| Global route | no overflow | 0 tracks at every global route that the flow opens and measures, the link-end update of the routed stage included, except the routed repair command's own inner route (**open**, see the known weaknesses) | the same |
+| Global route | no overflow | 0 tracks at every global route that the flow opens and measures, the spare stage's included, except the routed repair command's own inner route (**open**, see the known weaknesses) | 0 tracks at the ECO's routes |
 | DRC, LVS | no marker | pass, pass | pass, pass |
 | Antenna | no violation | pass | pass |
-| Slew, capacitance, fanout | within limits | pass | pass |
+| Slew, capacitance, fanout | within limits | pass | pass, with 19 spare buffers |
 | Clock-pin slew at tt, sign-off (register pins) | <= 150 ps | pass | pass |
 | Clock-pin slew at tt, own check (every tree pin) | <= 150 ps | pass, worst 0.130 ns (a leaf buffer of one gated group); SRAM clock pins at most 0.096 ns (bank 3's `clk0`) | tree frozen |
 | SRAM `clk1` no earlier than its capture registers | hold >= 0 with 0 ns `dout1` hold | +0.030 ns (ff, bank 7) | tree frozen |
-| Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow | 0.356 ns at ss (sign-off's figure 0.337 ns): the 0.25 ns `raw_word` lead, kept by choice, and 0.149 ns across the other groups. The target stays **open** (see the known weaknesses) | tree frozen |
+| Register skew of `clk_rast` (closure target, no sign-off limit) | down to what the SRAM links allow | 0.358 ns at ss (sign-off's figure 0.336 ns): the 0.25 ns `raw_word` lead, kept by choice, and 0.149 ns across the other groups, 2 ps over release 1.1 (a leaf that the spares moved). The target stays **open** (see the known weaknesses) | tree frozen |
 | Static IR drop of the slice, fed at its met5 strap ends | <= 3% (54 mV) per rail | 20.8 mV | 21.1 mV |
 | Static IR drop of the worst slice in a row of four | <= 54 mV per rail | 36.6 mV (VDD), 36.3 mV (VSS) | 36.7 mV (VDD), 36.8 mV (VSS) |
-| Power (workload run) | recorded | 136.55 mW | 135.60 mW |
+| Power (workload run) | recorded | 136.55 mW | 135.62 mW |
 | RTL coverage (lines, branches) | >= 90% | 100%, 99.76% | 100%, 99.76% |
 | Mutants caught (all, control) | >= 85%, >= 70% | 100%, 95% (one survivor, argued equivalent at the ports) | 96.7%, 95% (two survivors, both argued equivalent at the ports; run record *S13 and S13e: the release runs after the tree's balance*) |
 | Mutants of the ECO's changed module (sign-off's draw over `bank_arbiter` and the top's lines, `make eco-mutants`) | >= 85%, >= 70% | n/a | 83.3%, 100% (run M01, **open**, five survivors whose port differences, if any, are timing that the specification leaves open; *Testbench*, section Not covered) |
 | Equivalence and RTL match of the final netlist | proved | pass | pass (against the ECO RTL) |
 | Scan shift (all ten chains), four-state reset | pass | pass, routed netlist | pass, ECO netlist |
 | ECO cells moved plus resized | <= 300 | n/a | 0 moved, 0 resized |
-| ECO cells added, removed | reported | n/a | 83 added, 39 removed, one new flop |
-| Frozen macros, pins, pin order, outline, clock tree | unchanged | n/a | pass |
-| Placement legality | legal | own check passes; sign-off's stops in its tool (**open**, `tool:`) | same |
+| ECO cells added, removed | reported | n/a | 0 added, 0 removed; 113 spares connected, 39 base gates cut |
+| Frozen base layers, macros, pins, pin order, outline, clock tree | unchanged | n/a | pass, the spare flop that joins a clock leaf listed |
+| Placement legality | legal | pass | pass |
 
-Release 1.1 against release 1.0, base revision unless named:
+Release 1.2 against release 1.1, base revision unless named. Each column's
+figures come from the runs and commit in its last row.
 
-| Figure | Release 1.1 (r11) | Release 1.0 (r10) |
+| Figure | Release 1.2 (r11) | Release 1.1 (r11) |
 |---|---|---|
-| Die, aspect | 2,307.36 x 1,580.32 um, 1.460 | 2,364.86 x 1,629.28 um, 1.451 |
-| Die area | 3,646,000 um2 (-5.4%) | 3,853,000 um2 |
-| Utilization after scan | 20.43% | 17.69% |
-| Setup (sign-off, estimate) | +0.283 ns | +0.181 ns |
-| Hold (sign-off) | +0.050 ns | +0.086 ns |
-| Worst SRAM clock-pin slew at tt (own report) | 0.096 ns | 0.146 ns |
-| Register skew of `clk_rast` at ss (own report) | 0.356 ns | 0.353 ns |
-| Clock insertion of `clk_rast` at ss, mean (sign-off) | 3.468 ns | 3.666 ns |
-| Power (workload run) | 136.55 mW | 137.37 mW |
-| IR of the worst slice in a row of four (VDD, VSS) | 36.6 mV, 36.3 mV | 30.2 mV, 34.9 mV |
-| ECO cells moved plus resized | 0 | 0 |
-| Runs and commit | S23 and S23e, repeated by the release runs S24 and S24e at `df49d21` (tag `release-1.1`) | S22 and S22e at `9d67e51` (tag `release-1.0`) |
+| Die, aspect | 2,307.36 x 1,580.32 um, 1.460 | the same |
+| Die area | 3,646,000 um2 | 3,646,000 um2 |
+| Utilization | 20.43% after scan at placement, 20.78% with the spares | 20.43% |
+| Setup (sign-off, estimate) | +0.282986 ns | +0.282993 ns |
+| Hold (sign-off) | +0.050437 ns | +0.050359 ns |
+| Worst SRAM clock-pin slew at tt (own report) | 0.096 ns | 0.096 ns |
+| Register skew of `clk_rast` at ss (own report) | 0.358 ns | 0.356 ns |
+| Power (workload run) | 136.55 mW | 136.55 mW |
+| IR of the worst slice in a row of four (VDD, VSS) | 36.63 mV, 36.30 mV | 36.63 mV, 36.30 mV |
+| ECO: cells added, removed | 0, 0 | 83, 39 |
+| ECO: cells moved, resized | 0, 0 | 0, 0 |
+| ECO: base cells cut, left in place | 39 | none (removed) |
+| Spares in the pool, taken by the ECO | 680, 113 (93 gates, 1 flop, 19 buffers) | none |
+| Layers that the ECO changes | mcon (with its li1 pads), met1 to met4, via to via3 | every layer |
+| Runs and commit | S26 and S27e in a worktree of `1340015` and `10b5e9b`, repeated by the release runs S28 and S28e | S23 and S23e, repeated by S24 and S24e at `df49d21` (tag `release-1.1`) |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 delivers the same two revisions as release 1.0, from the RTL
-frozen at commit `1f1e601`, on the smaller outline r11: the base, and the
-ECO revision, in which deposits keep flowing during a frame readout once 12
-or more runs wait. The ECO is a scripted stage on the base's routed
-database (flow/eco_patch.tcl), with its RTL change as a patch
-(eco/rtl.patch) applied to a copy. r11's channels were sized from the
-routed track demand of release 1.0's layout (`scripts/channel_demand.py`;
-*Araguaia-RAST slice specification*, section Track demand), and its best
-layout, run N14, routes with no overflow at every global route. Its first
-sign-off trial (N22) missed one own check: bank 3's `clk0` link, one net
-that climbs 455 um up gap A-B, read 0.151 ns against the 150 ps clock-pin
-slew limit at tt. The routed stage now ends every `clk0` link in an
-inverter pair (a `clkinv_8` and a `clkinv_16` in place of the last
-`clkbuf_16`), put in on the routed database so that the placement does not
-move (runs L01 to L05, run record *L01 to L05: the SRAM clock links on
-r11*; *Araguaia-RAST slice specification*, section SRAM clock links). The
-SRAM clock pins then read 0.081 to 0.096 ns at tt.
+Release 1.2 delivers the same two revisions on outline r11, from the RTL
+frozen at commit `1f1e601`, with a pool of spare cells in the base and the
+ECO revision as a metal-only change of that base. The change that the
+compositor's owner has not yet approved then needs no new base layers once
+the base's masks are made. The pool (*Araguaia-RAST slice specification*,
+section Spare cells) holds 680 spares in 48 groups, each group with its own
+tie cell: four front clusters at the arbiter's hand-over registers with
+twice the ECO's cone of every type, its flop and the buffers its routes
+need, and one group of 15 in every 230 um tile that holds logic. The
+final stage places them in free sites of the routed layout, with every
+other cell locked and the gcells of the clock routes blocked, and routes
+only their tie nets, so the logic, the trees and the repair are release
+1.1's (runs K01 to K08).
 
-`make` builds r11 by default (`OUTLINE=r11`). Sign-off reads each
-outline's own committed files through its `[vars]`: the feed points of the
-IR check (signoff/rast_slice_power_OUTLINE.toml, generated by `make
-power-sources` and compared with the layout by `make power-sources-check`),
-the ECO's frozen list (signoff/rast_slice_eco_frozen_OUTLINE.toml, `make
-eco-except`) and the hand-off views (handoff/OUTLINE/REVISION). The default
-outline's levels are named `rast_slice` and `rast_slice_eco`; `make
-signoff OUTLINE=r10` runs every check under `rast_slice_r10`, which has no
-rows of its own in runs/signoff.csv or signoff/pending. The text views of
-both revisions' hand-off stand in handoff/r11/ with their notes, and `make
-handoff` builds the GDS, netlist and parasitics, whose sums the committed
-checksum lists hold (*Hand-off views*).
+The ECO stage (flow/eco_patch.tcl) maps its cone onto the pool's gate types
+by synthesis (93 gates of eight types), gives each gate the nearest free
+spare, hangs the spare flop `spare_front1_4_12` on the leaf and scan chain
+of the nearest register on `clk_rast`, cuts the 39 base gates that the
+patch sweeps and ties their inputs, and repairs slew with spare buffers. It
+adds, removes, moves and resizes no cell, fill included, which sign-off's
+frozen check holds with `base_layers` in its keep list; its except list is
+the one spare flop that joins a clock leaf. scripts/eco_layers.py reports
+the layers that the change redraws: mcon, met1 to met4 and via to via3
+(*Araguaia-RAST slice integration notes*, section ECO revision).
 
-The commit that records S24 carries the tag `release-1.1`. S24 ran
-sign-off's lock check against the locked copies beside its clone (passed),
-and the self-tests of the routed checks in that clone (passed).
+Sign-off's placement check now runs to its end. The final stage adds a
+4-site row under a hard placement blockage at each row height that the
+floorplan leaves empty, after the power grid, so no followpin is drawn and
+no cell can go there (flow/rows.tcl), and the `tool:` rows are gone. The
+hand-off models no longer carry setup and hold arcs of `rst_rast_n`, nor of
+`hresetn` against `clk_rast` (*Araguaia-RAST slice integration notes*,
+section Resets), and `make handoff-views` fails a model that still has
+them.
 
-**Neither revision is signed off.** Runs S23 and S23e, and the release runs
-S24 and S24e, end in SIGNOFF OPEN, with the same two open checks as
-release 1.0. Every other check passes, and
-so does every own check, the floorplan check with its listed utilization.
+The release runs S28 and S28e are made from a clean clone of the release commit with the locked limits beside it, with the self-tests of the routed checks and the record check in compare mode run in that clone (run record *S28 and S28e: release 1.2 from a clean clone*).
+
+**Neither revision is signed off.** Runs S26 and S27e end in
+SIGNOFF OPEN with one open check, the die-area goal.
+Every other check passes, and so does every own check, the floorplan check
+with its listed utilization.
 
 | Open item | Figure | Why it stays open |
 |---|---|---|
-| Die area (specification's goal) | 3,646,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid. The measured track demand of the channels bounds the die at about 3.54 mm2 (3.44 mm2 with denser lane strips). Five outlines were tried: P02 and O3 overflowed global routing, S03 routed only because detailed routing cleared 3 tracks of overflow, r10 is release 1.0's, and r11, 5.4% smaller, is release 1.1's. The r11 outlines from 3.547 to 3.615 mm2 overflowed in the strips of row 2 or in the west side channel. |
+| Die area (specification's goal) | 3,646,000 um2 against at most 2,930,000 | Eight macros that each need a channel on all four sides fill a 3 x 3 grid. The measured track demand of the channels bounds the die at about 3.54 mm2 (3.44 mm2 with denser lane strips). Five outlines were tried: P02 and O3 overflowed global routing, S03 routed only because detailed routing cleared 3 tracks of overflow, r10 is release 1.0's, and r11, 5.4% smaller, is release 1.1's and 1.2's. The r11 outlines from 3.547 to 3.615 mm2 overflowed in the strips of row 2 or in the west side channel. |
 | Starting utilization (own check) | 20.4% against 44% | The logic is 55% of the planned estimate, and the macro grid sets the outline. |
 | Mutants of the ECO's changed module (a configuration of its own, run in CI) | 83.3% against 85% (run M01) | Five survivors change port values only by a cycle or two of timing that the specification does not bound, or not at all (a counter bit that no short run reaches, an owner move that no deposit op can see). |
-| Sign-off's placement check | no verdict | `tool:` OpenROAD's check_placement crashes on every run on a core that leaves whole row heights without rows, as both outlines do by design (route-only gaps beside the macros); on a scratch copy of r10 with an empty row at each such height it ran to its end with every cell legal. The place-and-route tool's check passes and stands in (`make check-place-final`). |
 
 What is closed: the full-size RTL and its testbench and models, constraints
 for `func` (with the 45% to 55% duty-cycle range) and `shift`, synthesis,
@@ -137,51 +142,65 @@ the SRAM clock pins at most 0.096 ns, and their groups matched on the
 routed database, routing at zero overflow at every global route that the
 flow opens and measures (the routed repair command's own inner route is
 the exception and stays a known weakness), the routed repair with its
-antenna check, timing in every mode and corner on extracted parasitics, DRC
-and LVS, IR of a row of four, the ECO stage with its proof of equivalence
-and frozen checks, and the hand-off views of both revisions.
+antenna check, the spare pool, timing in every mode and corner on extracted
+parasitics, DRC and LVS, placement legality, IR of a row of four, the
+metal-only ECO stage with its proof of equivalence and frozen checks, and
+the hand-off views of both revisions.
 
 Known weaknesses besides the open rows:
 
-- Hold ends at +0.050 ns, the margin that the routed repair aims at, and
-  the `clk1` rule at +0.030 ns at ff (bank 7). Release 1.0 had +0.086 ns
-  and +0.043 ns. Both are met, with less to spare.
-- The register skew of `clk_rast` is 0.356 ns at ss, 3 ps over release
-  1.0's 0.353 ns, which the link fix aimed not to exceed. The tree is N14's,
-  unchanged by the fix; the skew is the 0.25 ns lead of the `raw_word`
-  groups, kept by choice, and 0.149 ns across the other groups. A smaller
-  lead moves the `clk1` links with those registers, and the read paths
-  from `dout1` then lose about as much setup as the lead gives up, so the
-  skew is not the least that the links allow (run record *R29 to R33: the
-  tree's balance inside its groups*).
+- The spare pool did not go in at no cost in every figure. The router moves
+  the wires of some neighbours to reach the spares' pins (183 nets in run
+  K07, three front clock leaves among them, no trunk). Setup reads
+  +0.282986 ns against release 1.1's +0.282993 ns (0.007 ps less), hold
+  +0.050437 ns against +0.050359 ns, and the own report's register skew of
+  `clk_rast` at ss 0.358 ns against 0.356 ns, because one rerouted leaf
+  made the latest register 2 ps later (sign-off's skew fell from 0.337 to
+  0.336 ns). In run K05, before the clock routes were kept clear of the
+  spares, the router moved three trunk segments and setup lost 1.3 ps. A
+  halo round the clock routes moved no clock wire but spread the front
+  spares so far that the ECO could not meet the slew limit (runs K06b and
+  K06e).
+- Hold ends at about +0.050 ns, the margin that the routed repair aims at,
+  and the `clk1` rule at +0.030 ns at ff (bank 7). Release 1.0 had +0.086
+  ns and +0.043 ns. Both are met, with less to spare.
+- The register skew of `clk_rast` is 0.358 ns at ss, 5 ps over release
+  1.0's 0.353 ns, which release 1.1's link fix aimed not to exceed. The
+  skew is the 0.25 ns lead of the `raw_word` groups, kept by choice, and
+  0.149 ns across the other groups (run record *R29 to R33: the tree's
+  balance inside its groups*).
+- The front spares lie up to 142 um from the arbiter's hand-over registers,
+  since the clock routes there keep them out of many gcells. The ECO's
+  weak spare gates then drive loads some 60 um apart, and 19 of its nets
+  needed a spare buffer to meet the slew limit. The cone is mapped for
+  area, with no timing goal; its paths keep more than 1.6 ns of setup
+  slack.
+- A later change near the die's edges finds its nearest group up to 649 um
+  away (338 cells lie beyond 203 um), and a tile group holds one flop.
 - The tree stage leaves its group centres about 0.33 ns apart at ss on
   estimated wires, because a trim there tips global routing in channel 1-2
   over capacity (runs R25 and R33). The groups are matched on the routed
-  database instead. Spreads of up to 0.11 ns remain inside the largest
-  gated groups (run R30).
+  database instead.
 - r11 routes with little to spare in the strips of row 2. Every change to
   the trees or the placement before routing that was tried on it (runs N23
-  to N34 and L01 to L04) overflowed global routing there by 1 to 15 tracks
-  or broke the `clk1` rule, which is why the link fix stands on the routed
-  database.
+  to N34, L01 to L04 and K01 to K03) overflowed global routing there by 1
+  to 15 tracks or broke the `clk1` rule, which is why the link fix and the
+  spares go in on the routed database.
 - The place-and-route tool's routed repair routes its own changes inside
   one command. In run S23 its global routes ended 1 track over the derated
   capacity on one edge and then 2 tracks over on two edges (its log's
-  GRT-9010 lines, "all have free tracks"), and none in the ECO stage; on
-  r10 they ended 1 to 9 tracks over (runs R34 and S20 to S22). Its detailed
-  routes left no violation, and the flow's overflow checks found none after
-  it, but the flow can't measure between the command's two routes, so this
-  inner overflow stays open (run record *R35 to R37, S18 and S19: the
-  routed repair command's own routes*).
+  GRT-9010 lines, "all have free tracks"); on r10 they ended 1 to 9 tracks
+  over (runs R34 and S20 to S22). Its detailed routes left no violation,
+  and the flow's overflow checks found none after it, but the flow can't
+  measure between the command's two routes, so this inner overflow stays
+  open (run record *R35 to R37, S18 and S19: the routed repair command's
+  own routes*). The ECO no longer runs that command.
 - Sign-off's mutant draw over the ECO's changed module catches 25 of 30
   (83.3%, against the 85% bar, run M01) and stands in signoff/pending.
 - Two mutants survive. Both were argued equivalent at the ports by reading
   the RTL. Sign-off's prover left both undecided, so that argument is all
   that stands behind them (run record *S13 and S13e: the release runs after
   the tree's balance*).
-- The timing models carry setup and hold arcs of the reset pins into
-  synchronizers of the other clock, which the chip must treat as
-  asynchronous entries (Araguaia-RAST slice integration notes, Resets).
 - The single stage of `u_hclk_reset` re-times the assertion of `hresetn`
   for the `hclk` domain. Sign-off's reset scheme asks for two stages, so
   this crossing stands in both sign-off configurations as an entry of its
@@ -189,13 +208,25 @@ Known weaknesses besides the open rows:
   shift-mode entry of both reset pins, under which sign-off found no
   crossing, since it does not search the shift mode.
 - The parasitics are built but not committed: the three corners of both
-  revisions take about 90 MB compressed (14 to 16 MB a corner in run S23).
+  revisions take about 90 MB compressed (14 to 16 MB a corner).
 - The GDS and netlists that handoff/ held up to release 1.0's S21 record
   are still in the history, about 18 MB. `make handoff-views-built-selftest`
-  runs outside both CI and `make signoff`.
+  and `make eco-layers-selftest` run outside both CI and `make signoff`.
 - Two early commit messages name tools that only tools/ may name (`aee314b`
   and `31f3ad3`). They are left as they are, because rewriting them would
   change every later commit that the records cite.
+
+## Release 1.1
+
+Release 1.1 is the same two revisions on the same outline r11, with the ECO
+made on every layer (83 cells added, 39 removed) and no spare pool, signed
+off to SIGNOFF OPEN by the release runs S24 and S24e at commit `df49d21`
+(run record *S24 and S24e: release 1.1 from a clean clone*). The tag
+`release-1.1` stands on the commit that records them (`1098a01`) and
+rebuilds it from a clean checkout:
+
+    git checkout release-1.1
+    make signoff SIGNOFF_ARGS=--record THREADS=8
 
 ## Release 1.0
 
@@ -210,10 +241,10 @@ rebuilds it from a clean checkout:
     make signoff SIGNOFF_ARGS=--record THREADS=8
 
 At later commits `make OUTLINE=r10` builds r10 with the current flow, which
-ends the `clk0` links in the inverter pair, so that layout is not release
-1.0's, and sign-off's rebuilt check would find it apart from handoff/r10/,
-which keeps release 1.0's views as released. Earlier cuts of release 1.0 carry tags of their own (*Run table*,
-section Release tags).
+ends the `clk0` links in the inverter pair and adds the spare pool, so that
+layout is neither release's. Its hand-off views stay at the tag. Earlier
+cuts of release 1.0 carry tags of their own (*Run table*, section Release
+tags).
 
 ## RTL freeze
 
@@ -223,7 +254,7 @@ frozen with it (2,357.96 x 1,607.52 um) grew at closure to 2,364.86 x
 1,629.28 um (3.853 mm2) so that global routing has no overflow, as the
 record of runs R07 to R13 gives. Release 1.1's outline r11 (2,307.36 x
 1,580.32 um, 3.646 mm2) sizes the channels from their measured track
-demand (run record *N1 to N34: the r11 outline*).
+demand (run record *N1 to N34: the r11 outline*), and release 1.2 keeps it.
 
 ## Testing
 
@@ -245,9 +276,10 @@ places the other outline (r10) in a folder of its own and runs the
 placement, floorplan and feed-point checks on it (`make place-other`), runs the scan-shift simulation (twice, the second time with both
 reset pins drawn at random at every edge of both clocks) and the four-state
 reset simulation, and checks
-that the committed hand-off folders of both outlines agree with themselves (pins of abstract,
+that the committed hand-off folders agree with themselves (pins of abstract,
 models, pin order and constraints, and the models' arcs against the port
-budgets). In a clean checkout such as CI's, sign-off's lock check runs but
+budgets, with no arc of `rst_rast_n` and none of `hresetn` against
+`clk_rast`). In a clean checkout such as CI's, sign-off's lock check runs but
 finds no locked copy outside the repository to compare, and it passes as
 not applicable. The copies of the locked limits in signoff/ are then held
 only by the commit history. On four threads of their own beside these, it checks the
@@ -327,11 +359,11 @@ OpenROAD-flow-scripts' sky130hd platform (`$FLOW_HOME`) are also used.
 | model/ | Python reference model, golden-case generator, Murphi models |
 | tests/ | golden cases, scan-shift and four-state simulations, the routing overflow check's self-test |
 | constraints/ | `func.sdc` and `shift.sdc` |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO stage, GDS, view and hand-off scripts |
-| scripts/ | own checks of the layout, the ECO patch computation, pin order, hand-off constraints and the channels' track demand |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, spare cells, ECO stage, GDS, view and hand-off scripts |
+| scripts/ | own checks of the layout, the ECO patch computation and its mapping onto spares, the ECO's layer report, pin order, hand-off constraints and the channels' track demand |
 | tools/ | tool-specific make includes, synthesis script, equivalence job, hooks and tool notes |
 | signoff/ | sign-off configurations of both revisions and of the mutant draw over the ECO's changed module, the specification's locked limits, open items |
-| handoff/ | hand-off text views and checksum lists of both revisions, by outline (r11 of release 1.1, r10 of release 1.0) |
+| handoff/ | hand-off text views and checksum lists of both revisions of release 1.2, by outline (r11) |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | table of runs, a record of each run that decided something, and the figures record |
 
