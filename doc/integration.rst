@@ -11,8 +11,8 @@ it. They describe release 1.2, whose outline is r11 and whose base holds a
 pool of spare cells, so that its ECO revision is a metal-only change. Figures
 come from sign-off runs S26 (base) and S27e (ECO) of release 1.2 (run record
 *K00 to K08: the spare pool and the metal-only ECO*), which the release runs
-S28 and S28e repeated from a clean clone with the same final DEF and GDS of
-both revisions (run record *S28 and S28e: release 1.2 from a clean clone*),
+S29 and S29e repeated from a clean clone with the same final DEF and GDS of
+both revisions (run record *S28 to S29e: release 1.2 from a clean clone*),
 and from whose layouts the hand-off views are built. Releases 1.1 (r11,
 without spares) and 1.0 (outline r10, 2,364.86 x 1,629.28 um) have their own
 notes at their tags.

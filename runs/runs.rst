@@ -12,7 +12,7 @@ ff_n40C_1v95 and both modes; routed figures are sign-off's, on extracted
 parasitics.
 
 Sign-off's figures of the last recorded runs are in runs/signoff.csv: those
-of the release runs S28 and S28e of release 1.2 on outline r11. Release
+of the release runs S29 and S29e of release 1.2 on outline r11. Release
 1.1's (S23, S24) are in the file at the tag ``release-1.1``. Those of runs S13 to S22, which came out
 identical on r10, are in the file at the tag ``release-1.0``. That file is written by the sign-off command's ``--record``
 option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.

@@ -5,7 +5,7 @@ db4f31aedefa3093ba7e5084bd4dba9931c0be1091bf1204739452fc8e160688  rast_slice.lef
 aae658ddabafd3ed9fd8b80538d14b13322ba675147e7af689f9cf10fb40a5f2  rast_slice_ff_n40C_1v95.spef
 ac0fe27a176349a7498c416bc6d796715e4920261f3d9a022ac92ef1cce3b515  rast_slice_func.sdc
 b9cd5b8b7d669e9d3c6b8169df0608def229bfcaad4e584c2627b39577fcbcb5  rast_slice_pins.csv
-4ef630c4af839b7c9f4cd40bbf2210898019fdd9ecb2c502c8d0a0a6bcba6357  rast_slice_reports.txt
+f2b521ec4ed11cec1f29baa462ac29f93c5623215b2d701c7c841f6a0b73d761  rast_slice_reports.txt
 9c57fcc956b5a8162b6e869df567bec5548a4349099910d882a2848cd96eb7d1  rast_slice_shift.sdc
 61480ea318f551b14e7fddc4eeaf9e4bdc66540e7ef6a75bd326e1a4c1314fd1  rast_slice_ss_100C_1v60.lib
 7deaba4fb9658d2ba50afbe363aaea7603e448cbeb0ea1aef032eae37fa6c6b5  rast_slice_ss_100C_1v60.spef

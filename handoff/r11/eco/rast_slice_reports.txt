@@ -185,7 +185,8 @@ free spares within 150 um of the hand-over registers of u_bank_arbiter (963.7, 3
   near  sky130_fd_sc_hd__a22oi_1         4
   near  sky130_fd_sc_hd__mux2i_1         6
   near  sky130_fd_sc_hd__sdfxtp_1        8
-longest rerouted net net7370, 641.2 um
+longest rerouted new net eco_net_120, 223.8 um
+longest rerouted base net net7370, 641.2 um
 slew fixes: 19
   _19520_                                   0.708 ns   4 loads  spare_front1_3_11 sky130_fd_sc_hd__buf_4
   eco_net_106                               0.920 ns   1 loads  spare_front0_3_11 sky130_fd_sc_hd__buf_4

@@ -15,7 +15,7 @@ notes, which gather what chip integration needs.
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins, the spare cells in bright green](doc/layout.png)
 
 The picture is the routed base of release 1.2 (outline r11, sign-off run
-S26, which the release run S28 rebuilds), drawn by
+S26, which the release run S29 rebuilds), drawn by
 flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`). The spare
 cells and their tie nets are highlighted in bright green: four front
 clusters at the arbiter in the open slot and one group in each tile of the
@@ -27,7 +27,7 @@ Figures come from sign-off runs S26 (base, the layout of run K07) and S27e
 (ECO, the layout of run K08) of release 1.2 (outline r11), made in a
 worktree of commits `1340015` and `10b5e9b` (run record *K00 to K08: the
 spare pool and the metal-only ECO*), unless the row names another run.
-The release runs S28 and S28e from a clean clone of the release commit are recorded in the run record *S28 and S28e: release 1.2 from a clean clone*. The table of runs is the *Run table* in runs/.
+The release runs S29 and S29e from a clean clone of the release commit are recorded in the run record *S28 to S29e: release 1.2 from a clean clone*. The table of runs is the *Run table* in runs/.
 
 | Target (specification) | Required | Base | ECO |
 |---|---|---|---|
@@ -83,7 +83,7 @@ figures come from the runs and commit in its last row.
 | ECO: base cells cut, left in place | 39 | none (removed) |
 | Spares in the pool, taken by the ECO | 680, 113 (93 gates, 1 flop, 19 buffers) | none |
 | Layers that the ECO changes | mcon (with its li1 pads), met1 to met4, via to via3 | every layer |
-| Runs and commit | S26 and S27e in a worktree of `1340015` and `10b5e9b`, repeated by the release runs S28 and S28e | S23 and S23e, repeated by S24 and S24e at `df49d21` (tag `release-1.1`) |
+| Runs and commit | S26 and S27e in a worktree of `1340015` and `10b5e9b`, repeated by the release runs S29 and S29e | S23 and S23e, repeated by S24 and S24e at `df49d21` (tag `release-1.1`) |
 
 ## Release 1.2
 
@@ -121,7 +121,7 @@ hand-off models no longer carry setup and hold arcs of `rst_rast_n`, nor of
 section Resets), and `make handoff-views` fails a model that still has
 them.
 
-The release runs S28 and S28e are made from a clean clone of the release commit with the locked limits beside it, with the self-tests of the routed checks and the record check in compare mode run in that clone (run record *S28 and S28e: release 1.2 from a clean clone*).
+The release runs S29 and S29e are made from a clean clone of the release commit with the locked limits beside it, with the self-tests of the routed checks and the record check in compare mode run in that clone (run record *S28 to S29e: release 1.2 from a clean clone*).
 
 **Neither revision is signed off.** Runs S26 and S27e end in
 SIGNOFF OPEN with one open check, the die-area goal.
