@@ -1007,6 +1007,26 @@ option (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
      - 0
      - 353,433
      - `K00 to K08: the spare pool and the metal-only ECO`_
+   * - S28, S28e
+     - ``f3dff5e``, clean checkout (layouts of K07 and K08), release runs
+     - sign-off, base and ECO
+     - +0.283
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 353,433
+     - `S28 to S29e: release 1.2 from a clean clone`_
+   * - S29, S29e
+     - ``be6c4ab``, clean checkout (layouts of K07 and K08), release runs
+     - sign-off, base and ECO
+     - +0.283
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 353,433
+     - `S28 to S29e: release 1.2 from a clean clone`_
 
 Other runs
 ----------
@@ -1053,7 +1073,9 @@ Each release tag stands on the commit that records its runs.
 =====================  ===============  ============  ==========================================
 Tag                    Commit           Runs at       Runs and layouts
 =====================  ===============  ============  ==========================================
-``release-1.1``        the S24 record   ``df49d21``   S24 and S24e, outline r11, the layouts of
+``release-1.2``        the S29 record   ``be6c4ab``   S29 and S29e, outline r11 with the spare
+                                                      pool, the layouts of K07 and K08
+``release-1.1``        ``1098a01``      ``df49d21``   S24 and S24e, outline r11, the layouts of
                                                       L05 and S23
 ``release-1.0``        the S22 record   ``9d67e51``   S22 and S22e, the layouts of R30, hand-off
                                                       text views only
@@ -1093,3 +1115,4 @@ Tag                    Commit           Runs at       Runs and layouts
 .. _S23 and S23e\: release 1.1 on outline r11: s23_signoff.rst
 .. _S24 and S24e\: release 1.1 from a clean clone: s24_signoff.rst
 .. _K00 to K08\: the spare pool and the metal-only ECO: k00_spare_pool.rst
+.. _S28 to S29e\: release 1.2 from a clean clone: s28_signoff.rst

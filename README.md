@@ -15,7 +15,7 @@ notes, which gather what chip integration needs.
 ![Routed slice: eight SRAMs in a 3 x 3 grid, the front end in the open slot above the pins, the spare cells in bright green](doc/layout.png)
 
 The picture is the routed base of release 1.2 (outline r11, sign-off run
-S26, which the release run S29 rebuilds), drawn by
+S26, which the release run S29 rebuilt byte for byte), drawn by
 flow/picture.tcl at 1,200 pixels (`make build/flow/6_final.png`). The spare
 cells and their tie nets are highlighted in bright green: four front
 clusters at the arbiter in the open slot and one group in each tile of the
@@ -27,7 +27,11 @@ Figures come from sign-off runs S26 (base, the layout of run K07) and S27e
 (ECO, the layout of run K08) of release 1.2 (outline r11), made in a
 worktree of commits `1340015` and `10b5e9b` (run record *K00 to K08: the
 spare pool and the metal-only ECO*), unless the row names another run.
-The release runs S29 and S29e from a clean clone of the release commit are recorded in the run record *S28 to S29e: release 1.2 from a clean clone*. The table of runs is the *Run table* in runs/.
+The release runs S29 and S29e, from a clean clone of the release commit
+`be6c4ab`, rebuilt both layouts byte for byte with the same figures (run
+record *S28 to S29e: release 1.2 from a clean clone*), and runs/s26_signoff.rst
+holds excerpts of the worst paths and of the frozen check. The table of
+runs is the *Run table* in runs/.
 
 | Target (specification) | Required | Base | ECO |
 |---|---|---|---|
@@ -83,7 +87,7 @@ figures come from the runs and commit in its last row.
 | ECO: base cells cut, left in place | 39 | none (removed) |
 | Spares in the pool, taken by the ECO | 680, 113 (93 gates, 1 flop, 19 buffers) | none |
 | Layers that the ECO changes | mcon (with its li1 pads), met1 to met4, via to via3 | every layer |
-| Runs and commit | S26 and S27e in a worktree of `1340015` and `10b5e9b`, repeated by the release runs S29 and S29e | S23 and S23e, repeated by S24 and S24e at `df49d21` (tag `release-1.1`) |
+| Runs and commit | S26 and S27e in a worktree of `1340015` and `10b5e9b`, repeated by the release runs S29 and S29e at `be6c4ab` (tag `release-1.2`) | S23 and S23e, repeated by S24 and S24e at `df49d21` (tag `release-1.1`) |
 
 ## Release 1.2
 
@@ -121,10 +125,19 @@ hand-off models no longer carry setup and hold arcs of `rst_rast_n`, nor of
 section Resets), and `make handoff-views` fails a model that still has
 them.
 
-The release runs S29 and S29e are made from a clean clone of the release commit with the locked limits beside it, with the self-tests of the routed checks and the record check in compare mode run in that clone (run record *S28 to S29e: release 1.2 from a clean clone*).
+The commit that records S29 carries the tag `release-1.2`. The first release
+run, S28 and S28e at `f3dff5e`, failed only sign-off's rebuilt check on the
+ECO's committed report list and its checksum line, which predated the
+stage's report of its longest new net; `be6c4ab` took both files from that
+build. S29 and S29e ran the whole `make signoff SIGNOFF_ARGS=--record
+THREADS=8` at `be6c4ab` in 47 min 44 s, with sign-off's lock check against
+the locked copies beside the clone (passed). In that clone the self-tests
+of the routed checks passed, `make eco-layers-selftest` among them, and the
+record check then ran once in compare mode on each level (passed, 12 and 14
+items).
 
-**Neither revision is signed off.** Runs S26 and S27e end in
-SIGNOFF OPEN with one open check, the die-area goal.
+**Neither revision is signed off.** Runs S26 and S27e, and the release runs
+S29 and S29e, end in SIGNOFF OPEN with one open check, the die-area goal.
 Every other check passes, and so does every own check, the floorplan check
 with its listed utilization.
 
@@ -302,10 +315,9 @@ output, or that lists no chain), the ECO's assertions, bench and except list, th
 feed-point check and the hand-off view check. The overflow check of the routing stages runs in the layout
 flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
-CI passed 36 of 36 checks in 10 min 54 s in a clean clone of commit
-`21751ab`, after the record of the release runs, with nothing else running
-(four threads for the serial checks, four for those beside them), and 36 of
-36 in 11 min 19 s on the release commit `df49d21` beside the release run. .ci/run installs
+CI passed 36 of 36 checks in 11 min 30 s in a clean clone of commit
+`f3dff5e`, beside release run S28 (four threads for the serial checks, four
+for those beside them). .ci/run installs
 make, git, patch, Python, docutils, a C compiler and Rumur where they are
 missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
@@ -320,11 +332,11 @@ sign-off of each and then the own checks on the placed and routed designs
 (scan shift and four-state simulation of the routed netlists, floorplan on
 the placed design, placement, clock tree and row IR checks, and the row IR
 check of the ECO revision), and ends with the open own checks of each
-revision. It took 43 minutes on eight threads in run S22, and `SIGNOFF_ARGS=--record` renews
+revision. It took 47 min 44 s on eight threads in run S29, and `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The self-tests of the
 routed checks (`make clock-report-negative`, `ir-row-selftest`,
 `antenna-check-negative`) run on a built layout outside both; each saw its
-check fail on the damaged input in the clones of runs S18 to S21 and S24, the
+check fail on the damaged input in the clones of runs S18 to S21, S24 and S29, the
 antenna self-test in S18's clone only once commit `2ccb920` had given it a
 damaged SRAM view in place of run S03's layout (run record *R35 to R37, S18
 and S19: the routed repair command's own routes*). `make clock-links`
