@@ -315,9 +315,10 @@ output, or that lists no chain), the ECO's assertions, bench and except list, th
 feed-point check and the hand-off view check. The overflow check of the routing stages runs in the layout
 flow, and CI runs its self-test. The sign-off command's checks are the
 command's own and have no self-test here.
-CI passed 36 of 36 checks in 11 min 30 s in a clean clone of commit
-`f3dff5e`, beside release run S28 (four threads for the serial checks, four
-for those beside them). .ci/run installs
+CI passed 36 of 36 checks in 11 min 44 s in a clean clone of commit
+`1ae8a37`, the record of the release runs, with nothing else running (four
+threads for the serial checks, four for those beside them), and 36 of 36 in
+11 min 30 s on `f3dff5e` beside release run S28. .ci/run installs
 make, git, patch, Python, docutils, a C compiler and Rumur where they are
 missing, stops when Verilator, Yosys, OpenROAD, `signoff`
 or one of the tools of tools/ is missing (`make tools-present`), and calls
