@@ -207,7 +207,15 @@ What failed or went unchecked
 - K01 to K03 and K06b and e failed as the table gives. S25e and S26e failed
   the electrical check, which K08 mended.
 - The base's setup and own skew are 0.007 ps and 2 ps off release 1.1's,
-  so the pool did cost a little in those two figures. Both stay listed as known weaknesses.
+  so the pool did cost a little in those two figures. Both stay listed as
+  known weaknesses.
+- From K04 on the trees, their SRAM clock links and the routed repair are
+  release 1.1's: the own clock report of K07 and S29 gives the SRAM clock
+  pins 0.081 to 0.096 ns at tt, the worst tree pin 0.130 ns and the
+  ``clk1`` rule +0.030 ns at ff, as S23 did. K01 to K03 stopped before the
+  clock report, so their link slews were not measured, and the worktree
+  that held their logs was removed before their WNS at global route was
+  copied out; the table gives what was read at the time.
 - The mapping of the cone is for area; its paths keep over 1.4 ns of setup
   slack, which no goal of the mapping required.
 - A fresh reviewer judged the section before K01, but not the later
