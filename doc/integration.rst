@@ -308,8 +308,9 @@ within its ``hclk`` budget, which the model's arcs check at
 slice bounds the wires of both pins to those synchronizers itself (Port
 budgets).
 
-The clear after ``rst_rast_n`` writes the whole map, so ``run_ready`` rises
-about 520 ``clk_rast`` cycles after the release. The single stage of
+The clear after ``rst_rast_n`` writes the whole map before ``run_ready``
+rises, and the interface specification (Resets) gives the number of cycles.
+The single stage of
 ``u_hclk_reset`` lets the slice serve the first AHB transfer after the
 release of ``hresetn``.
 

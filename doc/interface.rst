@@ -269,9 +269,12 @@ deposits in this order, in both revisions, and a frame shows each cell with a
 prefix of its own deposits.
 
 In the base revision the deposit grant is withdrawn at the decoder when a
-frame starts. The last group that the frame holds is the one issued in the
-cycle that begins at its start edge, and the groups after it are deposited
-once the frame has ended and show in the next frame. The cut can fall between
+frame starts, and the decoder takes no run, dropped or not, until the sweep's
+last write-back has landed. The last group that the frame holds is the one
+issued in the cycle that begins at its start edge. The groups after it are
+issued from then on, at the latest from the cycle that begins at the edge
+after beat 511 is taken (earlier while beat 511 waits on ``map_ready``), and
+show in the next frame. The cut can fall between
 two groups of one run, since a 256-row run is 16 groups and takes 16 cycles.
 With the input FIFO empty and the decoder idle, a 256-row run accepted at edge
 ``a`` issues group ``k`` in the cycle that begins at edge ``a + k``, which gives:
@@ -341,10 +344,11 @@ The slave is AHB-Lite with zero wait states. ``hreadyout`` is always 1 and
 ``hresp`` always OKAY. An address phase is taken at a rising edge of ``hclk``
 with ``hsel``, ``hready`` and ``htrans[1]`` high, and the write data or read
 data follows in the next cycle. ``haddr[11:2]`` selects the word and
-``haddr[1:0]`` are ignored. Accesses are words, and a write with ``hsize``
-other than 3'b010 is ignored. Addresses not in the map read 0 and ignore
-writes, and so do the unused bits of every register. A read in the transfer
-right after a write to the same register returns the value written.
+``haddr[1:0]`` are ignored. A write with ``hsize`` other than 3'b010 is
+ignored, and a read of any size returns the whole word. Addresses not in the
+map read 0 and ignore writes, and so do the unused bits of every register. A
+read in the transfer right after a write to the same register returns the
+register as that write left it.
 
 Register map
 ------------
@@ -461,12 +465,13 @@ adds two to the count, while the order 0, 3, 10 adds one.
 Interrupt
 ---------
 
-An IRQ_STATUS bit is set when a round of the counter loop brings a value of
-its counter that differs from the mirror, except in the first round after a
-clear of the ``hclk`` half of that loop (after either reset). Several changes
-within one round set the bit once. A write of 1 clears a bit, but a set in
-the same cycle wins. ``irq`` is the registered OR of IRQ_STATUS AND
-IRQ_ENABLE, so it follows a change of either by one ``hclk`` cycle.
+An IRQ_STATUS bit is set one ``hclk`` cycle after a round of the counter
+loop brings a value of its counter that differs from the mirror, except in
+the first round after a clear of the ``hclk`` half of that loop (after either
+reset). Several changes within one round set the bit once. A write of 1
+clears a bit, but a set in the same cycle wins. ``irq`` is the registered OR
+of IRQ_STATUS AND IRQ_ENABLE, so it follows a change of either by one
+``hclk`` cycle.
 
 
 Clocks
@@ -540,7 +545,7 @@ shift). Each is synchronized inside the slice into both clocks.
    * - ``rst_rast_n`` alone
      - input FIFO, decoder, pipelines, counters, frame state, the ``clk_rast`` copy of CTRL, both loops, then the map (512 cycles writing zero), mirrors to 0
      - CTRL, IRQ_STATUS, IRQ_ENABLE, ``irq``
-     - ``run_ready`` rises when the clear is done and a control word has landed, about 520 ``clk_rast`` cycles after the release, and a run offered then is taken. A frame request is served once the clear is done.
+     - ``run_ready`` rises when the clear is done and a control word has landed, 520 ``clk_rast`` cycles after the first rising edge after the release (521 when the release is close to that edge), and a run offered then is taken. A frame request is served once the clear is done.
    * - ``hresetn`` alone
      - CTRL, IRQ_STATUS, IRQ_ENABLE, ``irq``, mirrors to 0, the ``clk_rast`` copy of CTRL back to its default, both loops
      - the map, the counters, runs in the input FIFO, a frame in progress
@@ -563,16 +568,20 @@ What happens around a reset:
   clear is done, and that frame shows the cleared map plus what has been
   deposited since.
 * While the ``clk_rast`` copy of CTRL is back at its default and no control
-  word has landed, ``run_ready`` is low and the decoder takes no run. After
-  ``hresetn`` alone this lasts until the first round after the release
-  lands, about 100 ns after ``hresetn`` rises, and the runs in the FIFO are then decoded with the default CTRL
+  word has landed, ``run_ready`` is low, and the decoder takes no run and
+  issues no group, not even of a run that it is splitting, which continues
+  without being judged again once a control word lands. After ``hresetn``
+  alone this lasts until the first round after the release lands, at most
+  128 ns (one round) after ``hresetn`` rises, and the runs in the FIFO are then decoded with the default CTRL
   (DEP_EN 1, SLICE 0, DECAY 0), so a slice other than slice 0 drops them
   until CTRL is written again.
 * A frame in progress at ``hresetn`` completes with the decay shift it
   latched. A frame that starts later uses DECAY 0 until a new value lands.
-* The mirrors read 0 and STATUS.MIRROR_VALID is 0 after either reset, until
-  the first round of the counter loop lands. That round sets no IRQ_STATUS
-  bit. After ``rst_rast_n`` the counters restart from 0.
+* The mirrors read 0 and STATUS.MIRROR_VALID is 0 from four ``hclk`` cycles
+  after either reset falls until the first round of the counter loop after
+  the release lands, and that round sets no IRQ_STATUS bit. A read before
+  then may return the old values. After ``rst_rast_n`` the counters restart
+  from 0.
 * ``frame_req`` held through a reset is served once the clear is done.
 
 The first access after ``hresetn`` is served because ``hresetn`` is released
@@ -602,7 +611,7 @@ Where requests meet
    * - ``frame_req`` during the clear or a reset
      - Served once the clear is done, as one frame.
    * - ``frame_req`` during a frame
-     - Requests the next frame, which starts after beat 511 has been taken and the write-back has landed. Held high throughout, it gives back-to-back frames, and deposits then get only the cycles between frames.
+     - Requests the next frame, which starts after beat 511 has been taken and the write-back has landed. Held high throughout, it gives back-to-back frames, and in the base revision, with ``map_ready`` high, deposits then get one group a frame, the one issued in the cycle that begins at each start edge.
    * - IRQ_STATUS write of 1 against a set of the same bit
      - The set wins and the bit stays 1.
    * - AHB read against a mirror update
