@@ -259,6 +259,15 @@ layout is neither release's. Its hand-off views stay at the tag. Earlier
 cuts of release 1.0 carry tags of their own (*Run table*, section Release
 tags).
 
+## Limits of a 100 MHz grade
+
+signoff/ also holds the locked limits of a 100 MHz speed grade of both
+revisions, `rast_slice_g100` and `rast_slice_g100_eco`. No configuration,
+constraint or layout of that grade exists yet, so neither level is run or
+signed off. The tags `release-1.2`, `release-1.1` and `release-1.0` predate
+these two files, so sign-off's lock check against the locked copies fails
+at those tags on the two files only, and passes on the other seven.
+
 ## RTL freeze
 
 The RTL is frozen at commit `1f1e601` (Araguaia-RAST slice specification, RTL
