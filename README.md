@@ -264,9 +264,15 @@ tags).
 signoff/ also holds the locked limits of a 100 MHz speed grade of both
 revisions, `rast_slice_g100` and `rast_slice_g100_eco`. No configuration,
 constraint or layout of that grade exists yet, so neither level is run or
-signed off. The tags `release-1.2`, `release-1.1` and `release-1.0` predate
-these two files, so sign-off's lock check against the locked copies fails
-at those tags on the two files only, and passes on the other seven.
+signed off.
+
+The tags `release-1.2`, `release-1.1` and `release-1.0` predate these two
+files and the current testbench notes, whose two sentences on the length of
+the clear follow the interface specification's 520 cycles (*Testbench*,
+section Not covered). At those tags sign-off's lock check against the locked
+copies therefore fails on three files: the two limits files, which are
+missing there, and tb/README.rst, which holds the earlier notes. It passes
+on the other six.
 
 ## RTL freeze
 
